@@ -1,0 +1,856 @@
+=====================================
+Multicast Distributor Specification
+=====================================
+
+
+1. Design
+=========
+
+The multicast distributor ``mcd`` is the frame store of an avionics display
+network switch. It takes ARINC 818 video frames (Fibre Channel class 3) from
+four receive MACs, holds them in a shared cell buffer and sends each complete
+frame to any set of eight transmit MACs. The MACs and the CRC check are outside
+the block. A 144-bit chip bus from the video capture DMA to the memory
+controller also crosses the block from north to south.
+
+A frame enters a writer as 32-bit words. The writer looks up the destination ID
+in the route table, cuts the frame into 64-byte cells and stripes each cell, one
+64-bit word per bank, over eight data SRAMs. The buffer manager hands out free
+cells and counts the references to each one, and a link SRAM chains the cells of
+a frame. When the last word is in, a descriptor of the frame enters the queue of
+every destination output. Each output reads the cells back in order, paces them
+with a token bucket and gives up its reference to each cell once the cell is
+read. A four-phase register port on its own clock writes routes and pacing rates
+and reads status.
+
+The block is hardened flat as one level in IHP SG13G2, with ten kit SRAMs, at
+137 MHz (7.30 ns). Three revisions ship, built from one routed database.
+
+============  ======================  ========================================
+Revision      Sign-off configuration  Change from the base revision
+============  ======================  ========================================
+Base          ``mcd``                 none
+Revision 1    ``mcd-eco1``            whole-frame pacing (section 13)
+Revision 2    ``mcd-eco2``            revision 1 and a free-cell reserve
+                                      (section 14)
+============  ======================  ========================================
+
+The ports, frame rules and registers are specified in *Multicast Distributor
+Ports and Registers*. The findings of the design review are kept in *Multicast
+Distributor Design Review*, and the chip team's notes in *Multicast Distributor
+Integration Notes*.
+
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks and modes
+--------------------
+
+The block has two clocks. Their periods in each mode are listed below.
+
+==========  =========  ========  ========  ===========================
+Clock       Port       func      shift     Relation
+==========  =========  ========  ========  ===========================
+core_clk    clk        7.30 ns   40 ns     all data paths
+reg_clk     reg_clk    40 ns     40 ns     asynchronous to core_clk
+==========  =========  ========  ========  ===========================
+
+The mode is set by two static pins, as follows.
+
+=======  =======  =========  ===============================================
+Mode     scan_en  test_mode  Use
+=======  =======  =========  ===============================================
+func     0        0          operation
+shift    1        1          scan shift through 8 chains at 25 MHz
+=======  =======  =========  ===============================================
+
+Setup is timed at the slow corner (1.08 V, 125 C), and hold at the slow and the
+fast corner (1.32 V). Every clock has an uncertainty of 0.22 ns for setup and
+0.05 ns for hold in both modes, and cells and nets get a derate of 5% early and
+late.
+
+The register port is the only crossing between the clocks. Its request and
+acknowledge pass through two-flop synchronisers (``sync_cell``). The address,
+write enable, write data and read data cross as data that the handshake holds
+stable, and the constraints bound them with a maximum delay of one core period.
+
+Clock gates (``clock_gate``, built on sg13g2_slgcp_1) stop the clock of the
+descriptor queues, the writer cell buffers and the register file while they do
+not load. Their test enable is scan_en, so that shift reaches all flops.
+
+2.2 Resets
+----------
+
+``rst_n`` resets the core domain, which is everything clocked by clk.
+``reg_rst_n`` resets the register-port domain only. Each is asserted
+asynchronously and released through a two-flop reset synchroniser
+(``reset_sync``) in its own domain. In test_mode the pin drives the reset
+directly. The crossing bus has no reset and keeps running through both.
+
+The table gives what a reset of one domain alone does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Effect
+     - ``rst_n`` alone
+     - ``reg_rst_n`` alone
+   * - Cleared
+     - Free map, free count, reference counts, stocks, descriptor queues,
+       reader and writer state, route VALID bits, PACE registers, credit and
+       status counters
+     - Request, acknowledge and read-data registers of the register port
+   * - Kept
+     - Route SRAM fields (MASK, PRIORITY, TAG) and the register-port domain
+     - All traffic and all core registers
+   * - Lost
+     - Every frame in the block, whether being received, queued or being sent
+     - The register access in flight, unless the core had already executed it
+   * - After release
+     - All 256 cells free and the stocks refilled within 8 cycles, all routes
+       invalid, all outputs unpaced
+     - A new access may start in the first reg_clk cycle
+
+The outcome at the ports, including a register access that meets either reset,
+is given in *Multicast Distributor Ports and Registers*, section 7.
+
+2.3 Minimum reset length
+------------------------
+
+Each reset must be held low for at least four reg_clk periods (160 ns) with both
+clocks running, alone or together with the other. Every flop of a domain that
+holds state clears at assertion, so the length serves what must unwind on clock
+edges around the register handshake:
+
+- The core's acknowledge reaches reg_ack through a two-flop synchroniser and the
+  output register, three reg_clk edges. After a core reset, reg_ack shows the
+  cleared acknowledge within three reg_clk periods (120 ns).
+- After a register-port reset, the core sees the request fall two or three
+  core_clk edges later and drops its acknowledge one edge after that, within
+  four core cycles (29 ns).
+- Each reset synchroniser releases its domain two clock edges after
+  the pin rises.
+
+Four periods cover the slowest of these, the three-edge acknowledge path, with
+one period to spare, and they are about 22 core cycles. The clocks must run
+because the release and the handshake move only on clock edges.
+
+
+3. Units
+========
+
+The RTL has one module per file, and each unit below is at full size from the
+first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit (instances)
+     - Function
+   * - ``rx_writer`` (4)
+     - Input stage, frame parse, route lookup request, admission, 64-bit word
+       assembly, cell buffer, link entries, descriptor
+   * - ``route_table`` (1)
+     - Route SRAM 64x64, a lookup slot for each lane, register access in the
+       other slots, 64 VALID flops
+   * - ``data_bank`` (8)
+     - Data SRAM 256x64, owner select, read capture register at the macro pins
+   * - ``link_bank`` (1)
+     - Link SRAM 256x16, scheduled as a ninth bank
+   * - ``bank_select`` (9)
+     - Slot owner select and write-through compare of one data or link bank
+   * - ``buffer_manager`` (1)
+     - Free map, free count, reference counts, one transaction and one release
+       per cycle
+   * - ``tx_scheduler`` (8)
+     - Phase choice, cell reader, release list, read crossbar leg
+   * - ``descriptor_queue`` (8)
+     - QUEUE_DEPTH descriptors, up to four entering per cycle
+   * - ``pacer`` (8)
+     - Token bucket of one output
+   * - ``transmit_buffer`` (8)
+     - TX_ENTRIES 64-bit entries and the transmit port register
+   * - ``reg_port`` (1)
+     - Register-port handshake, clock crossing, PACE registers, status
+       counters
+   * - ``xbus_pipe`` (1)
+     - Two core-clock stages of the crossing bus
+   * - ``slot_counter`` (1)
+     - Free-running 4-bit slot counter
+   * - Wrappers
+     - ``sram_256x64``, ``sram_64x64``, ``sram_256x16``, ``clock_gate``,
+       ``sync_cell``, ``reset_sync``
+
+
+4. Memories and slot table
+==========================
+
+4.1 Memories
+------------
+
+The ten SRAMs are single-port kit macros. Their sizes are taken from the kit's
+LEF views.
+
+================================  =====  ======================  ==============
+Macro                             Count  Use                     Size (um)
+================================  =====  ======================  ==============
+RM_IHPSG13_1P_256x64_c2_bm_bist   8      data banks              784.48 x 118.78
+RM_IHPSG13_1P_64x64_c2_bm_bist    1      route table             784.48 x 64.36
+RM_IHPSG13_1P_256x16_c2_bm_bist   1      link table              236.80 x 118.78
+================================  =====  ======================  ==============
+
+A cell has an 8-bit index and is one address in all eight banks and in the link
+table. Bank k holds bytes 8k to 8k+7 of each cell. A link entry holds the
+successor cell in bits 7 to 0 and the byte count of the cell (1 to 64) in bits
+14 to 8. A route entry uses bits 31 to 0 of its word, and the upper half is
+written 0. The wrappers tie the bit masks to ones, A_DLY to 1 and the BIST pins
+to 0. With A_WEN and A_REN both high the macro writes the word and returns it on
+A_DOUT in the same cycle (write-through), as the RM_IHPSG13_1P_256x64_c2_bm_bist
+datasheet states.
+
+4.2 Slot table
+--------------
+
+All data-bank access follows a fixed table of 16 cycles, so the crossbars need
+no arbitration. The slot counter t runs modulo 16. A port that holds phase p
+accesses the banks in the cycles below.
+
+==========================  ========================
+Access                      Cycle t (modulo 16)
+==========================  ========================
+Data bank b (0 to 7)        p + 2b
+Link bank                   p + 13
+==========================  ========================
+
+In every cycle each bank serves one phase, (t - 2b) mod 16 for data bank b and
+(t - 13) mod 16 for the link bank. A phase sees a bank every second cycle, which
+matches 32 bits a cycle. The link entry is read late in the cell, so that each
+link entry of a complete frame exists (written or pending) when it is read, and
+the successor is captured at p + 14, in time for the next cell's bank 0 at
+p + 16.
+
+Phases are owned as follows:
+
+- Reader r (the reader of output r) has two home phases, r and r + 8. A reader
+  that starts a frame from idle takes whichever home phase reaches bank 0
+  first, after 0 to 7 cycles. It holds that phase while it has bank reads left
+  for queued frames. After the last bank read of the last queued frame it holds
+  no phase.
+- A slot in which no reader reads belongs to writer w = (p mod 8) div 2. Writer
+  w thus uses the free slots of phases 2w, 2w + 1, 2w + 8 and 2w + 9.
+- When a reader's slot addresses a cell word that a writer still holds in its
+  cell buffer, the writer's word is written in that slot with write-through and
+  the reader captures the written data. A reader does not wait for a writer, and
+  a writer does not stall a reader. The link bank works the same way.
+
+The other shared resources are also given fixed slots, as listed below.
+
+=================================  =========  =================================
+Resource                           Holder     Cycles
+=================================  =========  =================================
+Route SRAM lookup                  lane l     t mod 4 = l
+Route SRAM register access         register   a cycle whose lane has no lookup
+                                   port
+Buffer manager transaction         writer w   t mod 4 = w
+Cell release                       reader r   t mod 8 = r
+=================================  =========  =================================
+
+4.3 Writer slots
+----------------
+
+A reader needs one slot per bank per 16 cycles and has it in its held
+phase. At line rate a writer fills one 64-bit word every second cycle, which is
+also one word per bank per 16 cycles. Readers 2w and 2w + 1 hold at most
+one phase each, so at least two of writer w's four phases stay free. The table
+gives writer w's slots per bank for each way in which the two readers can hold
+phases, with the longest gap between two of them.
+
+=====================================  ==================  ============  =======
+Phases held by readers 2w and 2w + 1   Free phases         Slots per 16  Gap
+=====================================  ==================  ============  =======
+none                                   all four            4             7
+one phase                              three               3             8
+2w and 2w + 9, or 2w + 8 and 2w + 1    two, 7 and 9 apart  2             9
+2w and 2w + 1, or 2w + 8 and 2w + 9    two, adjacent       2             15
+=====================================  ==================  ============  =======
+
+A writer therefore has at least twice the slots it needs, and a word in the cell
+buffer waits at most 15 cycles for its slot.
+
+4.4 Writer input and cell buffer
+--------------------------------
+
+The receive port register is the head of a two-entry input stage (port register
+and skid register). A word moves on into its cell-buffer entry only when that
+entry is free. rx_ready is a register, computed from the next-state occupancy of
+the input stage (high when it will hold fewer than two words), so it is correct
+whatever the slot table does. A late slot can stall a lane but does not lose a
+word.
+
+The cell buffer holds two 64-bit entries per bank, 16 in all, and consecutive
+cells of a writer use them alternately (cell parity). Each entry carries its
+cell index and a pending bit. At line rate an entry is filled again 32 cycles
+after it was filled, so it has 31 cycles to reach the SRAM, more than two of the
+worst 15-cycle gaps. A slot that a reader starting from idle takes away is
+absorbed without a stall. With one entry per bank an entry would have 15 cycles,
+no more than the worst gap, and a single lost slot would hold up the lane
+(design review S2). Link entries are kept in the same way and written in the
+link bank's writer slots.
+
+
+5. Buffer management and admission
+==================================
+
+5.1 Cells and references
+------------------------
+
+The buffer manager holds a 256-bit free map, a 9-bit free count and a 4-bit
+reference count per cell. It follows these rules:
+
+- Each writer keeps a stock of two granted cells, so that a cell-starting word
+  does not wait for the allocator and a frame's head cell is known at its first
+  word. Stock cells are neither free nor counted in the free count.
+- Writer w has one transaction in the cycles with t mod 4 = w. In it, the writer
+  binds one started cell, setting its reference count to the number of
+  destinations of its frame, and receives one free cell for its stock.
+- A head cell is bound only after its frame is admitted (section 5.2), and a
+  later cell at the first transaction after it starts. A count is thus set
+  within four cycles of admission, before the cell can be read out.
+- A reader releases a cell once all its banks are read. The cell goes into the
+  reader's release list of four entries and is released in the reader's release
+  slot (t mod 8 = r), so at most one release reaches the buffer manager per
+  cycle.
+- A release decrements the count. A count that reaches zero marks the cell free
+  and increments the free count in the same cycle, which is the one-cycle loop
+  that the customer requirements fix. A cell freed in cycle n can be granted
+  from cycle n + 1.
+
+The release list never fills. A reader holds one phase at a time and the bank-0
+slots of its two home phases are 8 cycles apart, so it starts at most one cell
+per 8 cycles, and its release slot comes every 8 cycles.
+
+5.2 Admission
+-------------
+
+A frame is admitted once its route and its seventh word (or its end) are known.
+Each lane looks up its route in the lane's lookup slot, so the result is in the
+writer at most 6 cycles after the first word, which at line rate is no later
+than the seventh word. The route is read from the route SRAM and its VALID flop
+in the same slot. A frame is dropped whole when it has fewer than seven words,
+because its route could still be unknown at its last word and its descriptor
+would then miss E1 (section 7.1). It is also dropped when its route is missing
+or its mask is empty. An admitted frame is ended after 535 words (2,140 bytes,
+the largest Fibre Channel frame without its delimiters), so that a frame holds
+at most 34 cells. The exact rules and counters are in *Multicast Distributor
+Ports and Registers*, section 2.
+
+A dropped frame costs no cell. Its head cell came from the stock at the first
+word but is bound only on admission. On a drop the frame's pending cell-buffer
+entries are cancelled and the head cell stays in the stock for the next frame
+(design review S1). The rest of a dropped frame is drained at line rate.
+
+5.3 Full buffer
+---------------
+
+When the free count is zero and a writer's stock is empty, the writer cannot
+start a cell, its input stage fills and rx_ready falls. Frames still being
+received hold at most 4 x 34 = 136 cells and the stocks 8, so a full buffer
+holds at least 112 cells of complete frames. These drain as soon as their
+outputs accept words, the writers then go on, and the buffer cannot deadlock.
+
+
+6. Output scheduling and pacing
+===============================
+
+This section describes the base revision. Sections 13 and 14 give the changes of
+the two later revisions.
+
+6.1 Descriptor queues
+---------------------
+
+A descriptor holds the head cell (8 bits), the frame length in words (10 bits)
+and the cell count (6 bits). Each output queues descriptors in a flip-flop FIFO
+of QUEUE_DEPTH entries. Up to four frames can complete in one cycle, and they
+enter each destination queue in that cycle in lane order. A frame enters each
+destination queue that has room at once. The writer keeps a mask of the
+destinations still owed and lets its lane's next frame go on only when the mask
+is empty, so that a full queue at one output never delays the frame at another
+(design review R5). Frames from one lane leave each output in the order in
+which they were received.
+
+6.2 Cell reader and transmit buffer
+-----------------------------------
+
+The reader takes the descriptor at the head of its queue, keeps or chooses its
+phase (section 4.2) and reads the cell's banks in order, one in each bank slot.
+It reads only the banks that hold words of the cell, and reads the link entry at
+p + 13 when the frame has a further cell.
+
+Each output has TX_ENTRIES = 10 entries of 64 bits ahead of the transmit port
+register. A bank read is issued only when an entry is reserved for its data. A
+read that finds no entry is skipped and retried in the next round of the held
+phase, and the reads behind it wait for it, so that cells and words stay in
+order. A cell is released only after all its banks are read.
+
+The ten entries are sized for a MAC that holds tx_ready low now and then. With
+one low cycle in every 16, the output sends 15 words in 16 cycles while the
+reads bring 16, so a backlog builds until a read is skipped, and that read
+returns 16 cycles later. Eight entries (16 words) cover those 16 cycles and two
+more hold the reads in flight between the SRAM and the buffer, so the port does
+not run dry and the output moves words at the rate the MAC accepts. With two
+entries each low cycle cost a round of 16 cycles, and an output fed one cell per
+20 cycles fell to one cell per 32 (design review S4).
+
+6.3 Pacing
+----------
+
+Each output has a token bucket with a rate (RATE, in 2^-16 cell per cycle), a
+depth (DEPTH, in cells) and an enable. Its credit is a signed count in 2^-16
+cell. It gains RATE every cycle and is clamped at the depth. In the base
+revision a paced output starts a cell (issues its bank-0 read) only with at
+least one cell of credit, and the start debits one cell, so a frame can pause at
+a cell boundary. Within a frame and between queued frames the reader keeps its
+phase while it waits, and a paced start can then come only once in 16 cycles.
+The arithmetic, and the depth an output needs to reach its rate, are given in
+*Multicast Distributor Ports and Registers*, section 5.
+
+
+7. Latency and throughput
+=========================
+
+7.1 First word
+--------------
+
+The customer requirements bound the first word out of an idle, unpaced output
+at 12 cycles after the frame's last word enters. An output is idle when none of
+its frames is queued or being read and all its earlier words have been
+accepted. Edge E0 is the clock edge at which the frame's last word is accepted.
+An admitted frame has at least seven words, so its route is known by E0. The
+path then runs as follows.
+
+==========  ==================================================================
+Edge        Event
+==========  ==================================================================
+E0          Last word accepted into the receive port register
+E1          Last word moved into its cell-buffer entry. The frame-complete
+            descriptor is registered in each destination scheduler with room,
+            and an idle reader takes the home phase that reaches bank 0 first
+E2 to E9    Bank 0 latches the head cell's address in that phase's slot. This
+            edge is Es, after a phase wait of s - 2 = 0 to 7 cycles
+E(s+1)      Bank 0's capture register holds the first two words
+E(s+2)      First word in the transmit port register, tx_valid high
+E(s+3)      First word accepted, at E12 at the latest
+==========  ==================================================================
+
+The budget has no spare cycle. Two paths must close in one cycle at 137 MHz: the
+descriptor path from the writer's registers to the eight schedulers, and the
+address path from the scheduler's registered cell index through the owner
+select to the SRAM pins (design review R1). The bound holds when four lanes
+complete seven-word frames in the same cycle with a register access pending,
+because each lane has a lookup slot (R2). It also holds just after the
+output sent a frame whose last cell has one word, because the reader gives up
+its phase after its last bank read (S3).
+
+The last word moves into its entry at E1 unless that entry is still pending,
+which takes more than 31 cycles without a writer slot on one bank. Only the
+corner in section 12.2 does that.
+
+7.2 Sustained throughput
+------------------------
+
+A held phase reads one cell every 16 cycles, which is 32 bits a cycle, and a
+writer has at least twice the bank slots it needs. Each port therefore moves one
+cell every 16 cycles (4 bytes a cycle, 4.38 Gbit/s at 137 MHz) whenever no
+output is oversubscribed, including one input replicated to all eight outputs.
+For this limit a partial last cell counts as one cell. The descriptor queue
+depth does not change the rate. It sets only how many complete frames can wait
+at an output. Section 12.2 gives the one known case in which a lane falls below
+this rate.
+
+
+8. Register port and crossing bus
+=================================
+
+The register port is a four-phase request and acknowledge port on reg_clk. The
+request is registered on reg_clk, crosses to the core through a ``sync_cell``
+and is executed there: a route read or write in a free route-SRAM slot, a PACE
+write, or a read of a status register. The acknowledge returns through a
+``sync_cell``. The host holds address, write enable and write data while reg_req
+is high, and the core holds the read data while its acknowledge is high, so
+these cross as qualified data. The register map and the protocol are in
+*Multicast Distributor Ports and Registers*, section 6.
+
+The VALID bits of the 64 routes are flops in the core domain, so a core reset
+invalidates all routes while the SRAM keeps the other fields. A lookup reads
+the VALID flop and the SRAM word of its entry in the same slot.
+
+The crossing bus has two core-clock stages (``xbus_pipe``) and a latency of two
+cycles. Stage 1 is placed at the north edge and stage 2 at the south edge, and
+the 144 wires between them run in one vertical corridor east of the bank column,
+across the east-west buses at right angles. The bus has no reset. In shift mode
+its flops are part of the core chains.
+
+
+9. Timing budgets
+=================
+
+9.1 SRAM read
+-------------
+
+The read path from an SRAM to its capture register has the least slack in the
+block. The budget below uses the kit's slow-corner Liberty (1.08 V, 125 C) for
+RM_IHPSG13_1P_256x64_c2_bm_bist at a clock slew of 0.19 ns and a load of 10 fF.
+Over the Liberty's load range, at its smallest clock slew, the clock-to-output
+lies between 5.15 and 5.29 ns.
+
+=======================================================  ========
+Item                                                     ns
+=======================================================  ========
+Clock period                                             7.30
+Setup uncertainty                                        -0.22
+Clock to A_DOUT, rising                                  -5.24
+Late derate of 5% on the macro                           -0.26
+Setup of the capture flop (sg13g2_sdfrbpq_1, pin D)      -0.34
+Left for the wire to the capture flop and clock skew     1.24
+=======================================================  ========
+
+The capture register is therefore placed at the macro's pins with no logic in
+between, and the read crossbar and the transmit buffer follow in the next cycle.
+Each SRAM and its capture register hang on the same clock leaves (section 10.6).
+The route macro's clock-to-output is within 0.01 ns of the data banks', and the
+link macro's is 0.16 ns shorter.
+
+9.2 SRAM inputs
+---------------
+
+Address, write data and controls are driven from the owning port's registers
+through the owner select in one cycle, with no register between the select and
+the pins. A_ADDR and A_DIN have a negative setup at the slow corner (-0.59 to
+-0.94 ns at small slews), and A_MEN and A_WEN need 0.31 to 0.46 ns. The longest
+of these paths runs from a northern scheduler to the address pins of bank 0 at
+the south end of the column, about 3 mm of wire (estimate from the outline in
+section 10.1). Its placed timing is the run that covers design review R1.
+
+Hold at the SRAM inputs is larger than a flop's clock-to-output and larger at
+the slow corner than at the fast one, as the kit's Liberty gives at small slews.
+
+=============  ==============  ==============
+Pin            Hold, slow      Hold, fast
+=============  ==============  ==============
+A_ADDR         0.85 ns         0.34 ns
+A_DIN          1.05 ns         0.41 ns
+A_MEN, A_WEN   0.38 ns         0.18 ns
+A_REN          0.42 ns         0.19 ns
+=============  ==============  ==============
+
+Short paths to these pins get delay cells, and hold is signed off at both
+corners (design review R13).
+
+9.3 Ports
+---------
+
+Every port is registered directly behind its pin, rx_ready and tx_valid
+included, and tx_ready feeds only the transmit buffer's next-state logic. The
+port budgets, taken from the customer requirements, are given with the other
+boundary figures in *Multicast Distributor Integration Notes*, section 5.
+
+
+10. Floorplan
+=============
+
+10.1 Area and outline
+---------------------
+
+The die is a 3:2 rectangle, wider than tall, whose core is filled to 45% by
+standard cells and macros at the first placement. The macro area is taken from
+the LEF views. The standard-cell area is an estimate until the first synthesis,
+built from the flip-flops that the architecture fixes.
+
+=====================================================  ==========  ============
+Contribution                                           Count       Area (mm2)
+=====================================================  ==========  ============
+Data banks, 784.48 x 118.78 um                         8           0.745
+Route SRAM, 784.48 x 64.36 um                          1           0.050
+Link SRAM, 236.80 x 118.78 um                          1           0.028
+Flip-flops at 63.5 um2 each, estimate                  18,700      1.19
+Other cells at 12 um2 on average, estimate             18,000      0.22
+Total                                                              2.23
+=====================================================  ==========  ============
+
+Most of the flip-flops are fixed by the architecture. The estimate counts them
+by unit as follows.
+
+=================================================================  ==========
+Unit                                                               Flip-flops
+=================================================================  ==========
+Writers, 4 x (cell buffer 1,024, entry tags 144, the rest 270)     5,750
+Schedulers, 8 x (queue 384, transmit buffer 640, the rest 240)     10,100
+Capture registers, 8 x 64                                          512
+Buffer manager (free map 256, reference counts 1,024, the rest)    1,310
+Register port and file, route VALID, route and link capture        740
+Crossing bus, 2 x 144                                              288
+=================================================================  ==========
+
+At 45% the core is 2.23 / 0.45 = 4.95 mm2, about 2.72 x 1.81 mm at 3:2, and the
+macros take 17% of it (estimate). With QUEUE_DEPTH 16 the estimate comes to
+about 37,000 cells. QUEUE_DEPTH adds 8 x 24 flip-flops per entry and is set
+after the first synthesis, within 8 to 32, to come nearest the 32,000 cells
+planned. The core is then sized from that netlist.
+
+10.2 Regions
+------------
+
+The floorplan follows the data flow from west to east, as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Content
+   * - West
+     - Four writers, lane 0 at the north. Route SRAM in the north-west corner,
+       pins facing south toward the writers
+   * - West, beside the column
+     - The owner select and write-through compare of each bank, driving one
+       64-bit write bus, the address and the controls into the west end of
+       that bank's channel
+   * - Centre column
+     - Eight data banks stacked, bank 7 at the top, pins facing south. Each
+       channel below a bank holds only its capture register and the buses to
+       its pins
+   * - East of the column
+     - Crossing-bus corridor, then the read crossbar legs
+   * - East
+     - Eight schedulers, output 0 at the north, each beside its transmit pins
+   * - South
+     - Buffer manager, link SRAM in the south-west beside the column, register
+       port, clock and test pins
+
+10.3 Bank column and channels
+-----------------------------
+
+A channel below a bank can be entered only at its ends on the horizontal layers,
+because the banks above and below block Metal1 to Metal4. Its west end takes the
+64-bit write bus, the 8-bit address and three controls (A_MEN, A_WEN, A_REN), 75
+wires, and its east end gives out the 64-bit read bus. The macro's data pins are
+spread along its south edge about 11.2 um apart, with the address and controls
+near the middle, so no cut across the channel carries more than the 75 wires at
+its west end, and the middle carries about 64. A 60 um channel has 142 Metal3
+tracks at the 0.42 um pitch, where a 64-bit bus alone needs 64 tracks (27 um),
+and the worst cut uses 53% of them. The rest serves the capture register's
+local wiring and the router's derating. Metal5 over the channel carries grid
+straps and is not counted. The capture register of 64 scan
+flops (about 16.8 um wide each) needs two rows under the 784 um macro, three
+with room to place, 11.3 um of the channel.
+
+Every channel is at least 60 um, so the column is 8 x (118.78 + 60) = 1,430 um
+tall, which leaves about 380 um of the core's height (estimate) for the crossing
+bus stages at the north edge and the south region. The readers' cell indices (64
+wires) cross the column on Metal5 to the owner selects.
+
+10.4 Crossing-bus corridor
+--------------------------
+
+The 144 crossing-bus wires run north to south on Metal2 and Metal4. At the
+Metal4 pitch of 0.48 um they need 69 um of one layer, and the corridor is
+planned at least 70 um wide, so that half the tracks of the two layers stay free
+for the east-west buses' vias and the read crossbar's vertical wiring. The
+buses cross the corridor on Metal3 and Metal5.
+
+10.5 Power grid and IR drop
+---------------------------
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps over the
+rows, and Metal5 straps across each SRAM's Metal4 supply pins over the whole
+macro height. The straps must cross the whole height because VDDARRAY! lies only
+in the upper part of the macro (from 45.5 um up on the 118.78 um data bank) and
+VDD! only in the lower part (design review R12). TopMetal1 straps carry the
+block's supply pins. TopMetal2 belongs to the chip and is not used.
+
+The customer requirements allow a static drop of 3% per rail, shared between
+the levels of the hierarchy because their drops add. The block takes 2%, from
+its feed points to the cell rails, and leaves 1% to the chip, from its pads
+through its TopMetal2 grid to the feed points. The feed points are the crossings
+of the block's TopMetal1 straps with the chip's TopMetal2 straps of the same
+net, at the assumed pitch given in *Multicast Distributor Integration Notes*,
+section 3. The block's drop is computed with these feed points as sources, at
+the power of the sustained workload. Sign-off judges the block against the 3%
+limit, and the block is designed to its 2% share.
+
+10.6 Clock tree
+---------------
+
+The clock tree is built from a root at the south edge. Each SRAM and its capture
+register are balanced together. Leaves are clusters of at most seven sinks, one
+below the Liberty fanout limit of eight. The ungated leaves beside the register
+file and each pacer have at most six, so that each ECO's flops find free sinks
+on the frozen tree (design review R7). The reg_clk tree serves only the
+register-port flops.
+
+
+11. Scan and ECO readiness
+==========================
+
+Every flop is a scan flop. The flow stitches eight chains by location after
+global placement, split by clock domain, and no chain ends on the first stage of
+a synchroniser.
+
+========  ===================  =========  ======================================
+Chain     Ports                Clock      Length
+========  ===================  =========  ======================================
+0 to 6    scan_in[6:0] to      core_clk   about 2,650 flops each (estimate)
+          scan_out[6:0]
+7         scan_in[7] to        reg_clk    about 80 flops (estimate)
+          scan_out[7]
+========  ===================  =========  ======================================
+
+Both clocks shift at 25 MHz. In test_mode the reset synchronisers are bypassed,
+so rst_n and reg_rst_n must be held high while shifting. The RTL ties scan_out
+low, and the chains are inserted after synthesis.
+
+Each ECO adds at most 150 gates and a few flops and moves under 1% of the placed
+cells. New cells go into free area beside the changed logic. New flops use a
+load-enable multiplexer instead of a clock gate, join an ungated leaf with a
+free sink (section 10.6) and join the nearest scan chain. The clock tree stays
+frozen. Each revision is proved equivalent to its changed RTL and signed off
+again.
+
+
+12. Limits and special cases
+============================
+
+12.1 Behaviour at the limits
+----------------------------
+
+Each limit that the design review worked through (R1 to R13, and S1 to S4 of the
+review of the changes) is met as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Case
+     - Limit
+     - Behaviour
+   * - R1
+     - Phase wait of 7 cycles at an idle output
+     - First word accepted at E12 (section 7.1)
+   * - R2
+     - Four lanes start seven-word frames in one cycle, register access
+       pending
+     - Each lookup in its lane's slot, result at most 6 cycles after the first
+       word, register access in a later free slot
+   * - R2
+     - Frame of 1 to 6 words
+     - Dropped whole and counted
+   * - R3
+     - Four lanes end 17-word frames on one edge
+     - Successors come from the stocks at the cell-starting word, so each link
+       entry exists when it is read at p + 13
+   * - R4
+     - tx_ready low inside a cell
+     - Read skipped and retried in the next round, no word lost, cell released
+       after all its banks are read
+   * - R5
+     - Multicast frame with one destination queue full
+     - Enters the other queues at once, the lane waits for the full one
+   * - R6
+     - Frame of more cells than the bucket holds (revision 1)
+     - Starts on min(cells, depth) of credit (section 13)
+   * - R7
+     - ECO flop needs a clock leaf
+     - Leaves of at most seven sinks, ungated leaves of at most six beside the
+       register file and pacers
+   * - R8
+     - Wiring of a bank channel
+     - One write bus in at the west end, one read bus out at the east end,
+       60 um (section 10.3)
+   * - R9
+     - Queue empties as a frame starts
+     - The reader keeps its phase while bank reads are left
+   * - R10
+     - Writer slots 15 cycles apart
+     - Absorbed by two cell-buffer entries per bank (section 4.4)
+   * - R11
+     - Reserve with frames already admitted (revision 2)
+     - Up to 3 x 34 cells taken below the reserve (section 14)
+   * - R12
+     - VDDARRAY! only in the upper part of the SRAM
+     - Straps across the whole macro height
+   * - R13
+     - SRAM input hold at the slow corner
+     - Delay cells, hold signed off at both corners
+   * - S1
+     - Hundreds of dropped frames in a row
+     - No cell is spent on a dropped frame, the free count returns when quiet
+   * - S2
+     - A 17-word frame followed directly by another, readers idle
+     - A late slot stalls the word in the input stage, the next cell uses the
+       other entry
+   * - S3
+     - New frame just after a frame whose last cell has one word
+     - The reader is idle after its last bank read, first word within E12
+   * - S4
+     - tx_ready low one cycle in 16
+     - The transmit buffer absorbs the skipped round, the output runs at the
+       MAC's rate
+   * - Other
+     - All outputs stopped until the buffer is full
+     - rx_ready falls, and traffic resumes once outputs accept (section 5.3)
+   * - Other
+     - Frame longer than 535 words
+     - Ended after word 535, the rest discarded and counted
+
+12.2 Known weakness of the phase choice
+---------------------------------------
+
+A reader that goes idle may take its other home phase for the next frame within
+the same round. Readers 2w and 2w + 1 that are fed seven-word frames timed so
+that each new frame arrives just after the reader went idle can alternate
+between their two home phases every 8 cycles. A seven-word frame occupies banks
+0 to 3, so the two readers then take all slots of writer w on banks 0 to 3.
+While the timing lasts, lane w's entries on those banks stay pending, its input
+stage fills and rx_ready falls. No word is lost, and frames of lane w can exceed
+the latency bound of section 7.1. Queued frames keep a reader on one phase, so
+the pattern needs a new frame to arrive in a window of one or two cycles in
+every 8, at two outputs at once. The case is listed and not fixed.
+
+
+13. Revision 1: whole-frame pacing
+==================================
+
+Revision 1 changes only the start condition of the pacer. A paced output starts
+a frame (its head cell's bank-0 read) only with credit of at least the smaller
+of the frame's cell count and the bucket depth, and the start debits the frame's
+whole cell count. The later cells of the frame start without a credit check, so
+a paced frame no longer pauses between cells. The credit may go negative, down
+to 33 cells below zero, and is repaid at RATE before the next frame starts.
+Starting on the depth rather than the cell count keeps a frame larger than the
+bucket from waiting for ever (design review R6). The descriptor already carries
+the cell count, and the credit counter is signed from the base revision on, so
+the change is a compare and a debit. Unpaced outputs, the latency of section 7.1
+and the register map do not change. The change awaits the display vendor's
+approval of its receive FIFO depth.
+
+
+14. Revision 2: free-cell reserve
+=================================
+
+Revision 2 adds a free-cell reserve to revision 1. The RESERVE register, which
+reads 0 in the earlier revisions, becomes writable. At the admission decision a
+frame whose route has PRIORITY 0 is dropped whole when the free count is below
+RESERVE. The check sits at the existing drop point, after the runt and no-route
+checks, so such a frame is drained at line rate and costs no cell. These drops
+are not counted, which keeps the change within an ECO's size. Priority frames
+are admitted as before. The priority list awaits the chip integrator.
+
+The reserve does not cover frames admitted before the free count fell below it.
+The other three lanes can each have a non-priority frame of up to 34 cells in
+progress, so up to 3 x 34 = 102 cells can still be taken below the reserve. A
+reserve of at least 136 cells (those 102 and 34 for the priority frame itself)
+guarantees that non-priority traffic cannot make a priority frame wait for
+cells. A smaller reserve only makes that wait less likely.
