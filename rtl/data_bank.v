@@ -1,0 +1,69 @@
+// ============================================================================
+// data_bank.v
+// Data bank: owner select, SRAM, capture register
+// ============================================================================
+
+module data_bank #(
+    parameter BANK = 0
+) (
+    input          clk,
+    input  [3:0]   slot,
+    input  [7:0]   reader_enable,
+    input  [7:0]   reader_upper,
+    input  [63:0]  reader_cell,
+    input  [7:0]   entry_pending,
+    input  [63:0]  entry_tag,
+    input  [511:0] entry_data,
+    input  [3:0]   writer_parity,
+    output [7:0]   entry_written,
+    output [63:0]  read_data
+);
+
+    wire        memory_enable;
+    wire        write_enable;
+    wire        read_enable;
+    wire [7:0]  address;
+    wire [63:0] write_data;
+    wire [63:0] macro_data;
+
+    bank_select #(
+        .WIDTH  (64),
+        .OFFSET (2 * BANK)
+    ) u_select (
+        .slot          (slot),
+        .reader_enable (reader_enable),
+        .reader_upper  (reader_upper),
+        .reader_cell   (reader_cell),
+        .entry_pending (entry_pending),
+        .entry_tag     (entry_tag),
+        .entry_data    (entry_data),
+        .writer_parity (writer_parity),
+        .entry_written (entry_written),
+        .memory_enable (memory_enable),
+        .write_enable  (write_enable),
+        .read_enable   (read_enable),
+        .address       (address),
+        .write_data    (write_data)
+    );
+
+    sram_256x64 u_memory (
+        .clk           (clk),
+        .memory_enable (memory_enable),
+        .write_enable  (write_enable),
+        .read_enable   (read_enable),
+        .address       (address),
+        .write_data    (write_data),
+        .read_data     (macro_data)
+    );
+
+    // Capture at the macro pins
+    // The macro output arrives late in the cycle, so nothing sits in front
+    // of this register.
+    reg [63:0] capture;
+
+    always @(posedge clk)
+        capture <= macro_data;
+
+    assign read_data = capture;
+
+endmodule
