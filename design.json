@@ -24,20 +24,52 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.3, "target_ns": 7.3},
-    {"port": "reg_clk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk",
+      "period_ns": 7.3,
+      "target_ns": 7.3
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mcd_tb",
-    "files": ["tb/mcd_model.sv", "tb/mcd_tb.sv"],
+    "files": [
+      "tb/mcd_model.sv",
+      "tb/mcd_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=3",
+      "+test=reset_core +seed=5",
+      "+test=reset_port +seed=7",
+      "+test=reset_both +seed=11",
+      "+test=stale_link",
+      "+test=tx_stall +seed=13",
+      "+test=full_queue",
+      "+test=drops +seed=17",
+      "+test=buffer_full +seed=19",
+      "+test=registers_pacing +seed=23"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/mcd_model.sv",
@@ -47,7 +79,18 @@
     "RM_IHPSG13_1P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/mcd_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/mcd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -16,7 +16,7 @@ module buffer_manager (
     output [3:0]     grant_valid,
     output [7:0]     grant_cell,
 
-    // Reader releases, reader slot[2:0]
+    // Reader releases, reader slot[2:0] + 1
     input  [7:0]     release_valid,
     input  [63:0]    release_cell,
 
@@ -27,13 +27,27 @@ module buffer_manager (
     // Transaction owners of this cycle
     // ------------------------------------------------------------------------
     wire [1:0] writer = slot[1:0];
-    wire [2:0] reader = slot[2:0];
+    wire [2:0] reader = slot[2:0] + 3'd1;
 
     wire       bind_active    = bind_valid[writer];
     wire [7:0] bind_target    = bind_cell[8*writer +: 8];
     wire [3:0] bind_value     = bind_count[4*writer +: 4];
-    wire       release_active = release_valid[reader];
-    wire [7:0] release_target = release_cell[8*reader +: 8];
+
+    // Reader r hands over its release in the slots with t mod 8 = r - 1, and
+    // it is applied from this register in the next cycle. That keeps the
+    // read-out path from the outputs off the reference counts.
+    reg       release_active;
+    reg [7:0] release_target;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_active <= 1'b0;
+            release_target <= 8'd0;
+        end else begin
+            release_active <= release_valid[reader];
+            release_target <= release_cell[8*reader +: 8];
+        end
+    end
 
     wire [255:0] free_map;
     wire [1023:0] reference;

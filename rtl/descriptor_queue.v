@@ -4,7 +4,7 @@
 // ============================================================================
 
 module descriptor_queue #(
-    parameter DEPTH = 16,
+    parameter DEPTH = 8,
     parameter WIDTH = 24
 ) (
     input                clk,

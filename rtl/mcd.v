@@ -4,7 +4,7 @@
 // ============================================================================
 
 module mcd #(
-    parameter QUEUE_DEPTH = 16
+    parameter QUEUE_DEPTH = 8
 ) (
     input          clk,
     input          rst_n,
@@ -47,6 +47,7 @@ module mcd #(
     // ------------------------------------------------------------------------
     wire       core_rst_n;
     wire       register_rst_n;
+    wire       core_rst_n_at_port;
     wire [3:0] slot;
 
     reset_sync u_core_reset (
@@ -61,6 +62,14 @@ module mcd #(
         .rst_n     (reg_rst_n),
         .test_mode (test_mode),
         .rst_n_out (register_rst_n)
+    );
+
+    // Core reset seen in the register clock domain
+    reset_sync u_core_reset_at_port (
+        .clk       (reg_clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (core_rst_n_at_port)
     );
 
     slot_counter u_slot (
@@ -97,7 +106,7 @@ module mcd #(
     wire [63:0]   link_tag;
     wire [7:0]    link_written;
 
-    wire [31:0]   enqueue;
+    wire [31:0]   offer;
     wire [95:0]   descriptor;
     wire [31:0]   queue_room;
 
@@ -170,7 +179,7 @@ module mcd #(
                 .link_tag      (link_tag[16*w +: 16]),
                 .link_written  (link_written[2*w +: 2]),
                 .queue_room    (room),
-                .enqueue       (enqueue[8*w +: 8]),
+                .offer         (offer[8*w +: 8]),
                 .descriptor    (descriptor[24*w +: 24]),
                 .runt_event    (events[w]),
                 .noroute_event (events[4 + w]),
@@ -277,7 +286,7 @@ module mcd #(
             wire [3:0] arriving;
             genvar l;
             for (l = 0; l < 4; l = l + 1) begin : g_lane
-                assign arriving[l] = enqueue[8*l + s];
+                assign arriving[l] = offer[8*l + s];
             end
 
             tx_scheduler #(
@@ -289,7 +298,7 @@ module mcd #(
                 .rst_n          (core_rst_n),
                 .scan_en        (scan_en),
                 .slot           (slot),
-                .enqueue        (arriving),
+                .offer          (arriving),
                 .descriptor     (descriptor),
                 .room           (queue_room[4*s +: 4]),
                 .pace_rate      (pace_rate[16*s +: 16]),
@@ -321,6 +330,7 @@ module mcd #(
         .scan_en           (scan_en),
         .reg_clk           (reg_clk),
         .reg_rst_n         (register_rst_n),
+        .core_rst_n_at_port (core_rst_n_at_port),
         .reg_req           (reg_req),
         .reg_we            (reg_we),
         .reg_addr          (reg_addr),

@@ -29,17 +29,28 @@ module pacer (
     wire [22:0] filled_next = filled_over ? limit : filled;
     wire [22:0] spent_next  = spent_over ? limit : spent;
 
+    // One cell of credit, registered with the credit
+    reg credit_ok;
+
+    wire filled_ok = ~filled_next[22] & |filled_next[21:16];
+    wire spent_ok  = ~spent_next[22] & |spent_next[21:16];
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            credit <= 23'd0;
-        else if (load)
-            credit <= limit;
-        else if (start & enable)
-            credit <= spent_next;
-        else
-            credit <= filled_next;
+        if (!rst_n) begin
+            credit    <= 23'd0;
+            credit_ok <= 1'b0;
+        end else if (load) begin
+            credit    <= limit;
+            credit_ok <= 1'b1;
+        end else if (start & enable) begin
+            credit    <= spent_next;
+            credit_ok <= spent_ok;
+        end else begin
+            credit    <= filled_next;
+            credit_ok <= filled_ok;
+        end
     end
 
-    assign ready = ~enable | (~credit[22] & |credit[21:16]);
+    assign ready = ~enable | credit_ok;
 
 endmodule

@@ -12,6 +12,7 @@ module reg_port (
     // Register clock side, reset already synchronised
     input             reg_clk,
     input             reg_rst_n,
+    input             core_rst_n_at_port,
     input             reg_req,
     input             reg_we,
     input      [9:0]  reg_addr,
@@ -56,21 +57,32 @@ module reg_port (
             write_held   <= 1'b0;
             address_held <= 10'd0;
             wdata_held   <= 32'd0;
-            reg_ack      <= 1'b0;
-            reg_rdata    <= 32'd0;
         end else begin
             request_held <= reg_req;
             write_held   <= reg_we;
             address_held <= reg_addr;
             wdata_held   <= reg_wdata;
-            reg_ack      <= acknowledge_sync;
-            reg_rdata    <= acknowledge_sync ? rdata_core : 32'd0;
+        end
+    end
+
+    // Acknowledge side
+    // A core reset also clears it, so that reg_ack stays low while the core
+    // that would execute the access is in reset.
+    wire acknowledge_rst_n = reg_rst_n & core_rst_n_at_port;
+
+    always @(posedge reg_clk or negedge acknowledge_rst_n) begin
+        if (!acknowledge_rst_n) begin
+            reg_ack   <= 1'b0;
+            reg_rdata <= 32'd0;
+        end else begin
+            reg_ack   <= acknowledge_sync;
+            reg_rdata <= acknowledge_sync ? rdata_core : 32'd0;
         end
     end
 
     sync_cell u_ack_sync (
         .clk   (reg_clk),
-        .rst_n (reg_rst_n),
+        .rst_n (acknowledge_rst_n),
         .d     (acknowledge),
         .q     (acknowledge_sync)
     );

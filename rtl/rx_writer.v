@@ -50,8 +50,8 @@ module rx_writer #(
 
     // Descriptors
     input      [7:0]  queue_room,
-    output     [7:0]  enqueue,
-    output     [23:0] descriptor,
+    output reg [7:0]  offer,
+    output reg [23:0] descriptor,
 
     // Status events
     output reg        runt_event,
@@ -115,16 +115,9 @@ module rx_writer #(
     reg [7:0]  link_tag1;
     reg [15:0] link_word0;
     reg [15:0] link_word1;
-    reg [7:0]  owed;
-    reg [23:0] owed_descriptor;
+    reg        move_ready;
 
-    wire       owed_clear      = ~|owed;
     wire [7:0] current_cell    = parity ? cell_tag1 : cell_tag0;
-    wire [7:0] pending_other   = parity ? entry_pending[7:0] : entry_pending[15:8];
-    wire       link_busy       = link_pending[parity];
-    wire       bind_free       = ~bind_valid | (slot[1:0] == LANE);
-    wire       route_ready     = (route_state == ROUTE_HAVE);
-    wire       start_ready     = (stock_count != 2'd0) & ~|pending_other;
     wire       cell_start      = (word_index[3:0] == 4'd0);
     wire       last_word       = head_eof | (word_index == LAST_INDEX);
 
@@ -143,24 +136,10 @@ module rx_writer #(
     wire complete     = (admit_ok & head_eof) | (in_store & last_word);
     wire complete_parity = store_start ? ~parity : parity;
 
-    reg can_move;
-
-    always @(*) begin
-        if (start_runt)
-            can_move = 1'b1;
-        else if (start_frame)
-            can_move = start_ready;
-        else if (admit_point)
-            can_move = route_ready & (~route_hit | (bind_free & (~head_eof | ~link_busy)));
-        else if (in_store)
-            can_move = (~cell_start | (start_ready & ~link_busy & bind_free)) &
-                       (~last_word | ~link_pending[complete_parity]);
-        else
-            can_move = 1'b1;
-    end
-
-    // Frames stay in lane order, so nothing moves while a descriptor is owed
-    wire move = head_valid & owed_clear & can_move;
+    // Frames stay in lane order, so nothing moves while a descriptor is owed.
+    // The move decision is taken one cycle ahead into move_ready, which keeps
+    // the offer to the schedulers a flop output.
+    wire move = head_valid & move_ready;
 
     wire drop       = move & (early_end | admit_drop);
     wire store      = move & (start_frame | (in_admit & ~early_end & ~admit_drop) | in_store);
@@ -207,13 +186,28 @@ module rx_writer #(
         end
     end
 
-    always @(posedge clk) begin
-        if (accept_word)
-            port_data <= rx_data;
+    wire port_clk;
+    wire skid_clk;
 
-        if (skid_load)
-            skid_data <= port_data;
-    end
+    clock_gate u_port_gate (
+        .clk       (clk),
+        .enable    (accept_word),
+        .scan_en   (scan_en),
+        .gated_clk (port_clk)
+    );
+
+    clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (skid_load),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    always @(posedge port_clk)
+        port_data <= rx_data;
+
+    always @(posedge skid_clk)
+        skid_data <= port_data;
 
     // ------------------------------------------------------------------------
     // Route lookup
@@ -227,6 +221,29 @@ module rx_writer #(
     assign lookup_tag   = lookup_pending ? saved_tag   : head_data[23:6];
     assign lookup_hold  = lookup_valid | (skid_valid & port_valid & port_start & ~port_eof);
 
+    wire       route_result    = result_valid & (route_state == ROUTE_WAIT);
+    reg  [1:0] route_state_next;
+    reg        lookup_pending_next;
+
+    always @(*) begin
+        route_state_next    = route_state;
+        lookup_pending_next = lookup_pending;
+        if (route_clear) begin
+            route_state_next    = ROUTE_EMPTY;
+            lookup_pending_next = 1'b0;
+        end else if (issue) begin
+            route_state_next    = ROUTE_WAIT;
+            lookup_pending_next = 1'b0;
+        end else if (route_result) begin
+            route_state_next    = ROUTE_HAVE;
+        end else if (move & start_frame & (route_state == ROUTE_EMPTY)) begin
+            lookup_pending_next = 1'b1;
+        end
+    end
+
+    wire       route_hit_next  = route_result ? result_hit  : route_hit;
+    wire [7:0] route_mask_next = route_result ? result_mask : route_mask;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             route_state    <= ROUTE_EMPTY;
@@ -236,22 +253,10 @@ module rx_writer #(
             saved_index    <= 6'd0;
             saved_tag      <= 18'd0;
         end else begin
-            if (route_clear) begin
-                route_state    <= ROUTE_EMPTY;
-                lookup_pending <= 1'b0;
-            end else if (issue) begin
-                route_state    <= ROUTE_WAIT;
-                lookup_pending <= 1'b0;
-            end else if (result_valid & (route_state == ROUTE_WAIT)) begin
-                route_state    <= ROUTE_HAVE;
-            end else if (move & start_frame & (route_state == ROUTE_EMPTY)) begin
-                lookup_pending <= 1'b1;
-            end
-
-            if (result_valid & (route_state == ROUTE_WAIT)) begin
-                route_hit  <= result_hit;
-                route_mask <= result_mask;
-            end
+            route_state    <= route_state_next;
+            lookup_pending <= lookup_pending_next;
+            route_hit      <= route_hit_next;
+            route_mask     <= route_mask_next;
 
             if (move & start_frame) begin
                 saved_index <= head_data[5:0];
@@ -263,6 +268,34 @@ module rx_writer #(
     // ------------------------------------------------------------------------
     // Frame progress
     // ------------------------------------------------------------------------
+    reg [1:0] mode_next;
+    reg [9:0] word_index_next;
+    reg [7:0] head_cell_next;
+
+    always @(*) begin
+        mode_next       = mode;
+        word_index_next = word_index;
+        head_cell_next  = head_cell;
+        if (move) begin
+            if (start_frame) begin
+                mode_next       = ADMIT;
+                word_index_next = 10'd1;
+                head_cell_next  = stock0;
+            end else if (drop | finish) begin
+                mode_next       = head_eof ? IDLE : DISCARD;
+            end else if (in_admit) begin
+                mode_next       = admit_point ? STORE : ADMIT;
+                word_index_next = word_index + 10'd1;
+            end else if (in_store) begin
+                word_index_next = word_index + 10'd1;
+            end else if (head_eof) begin
+                mode_next       = IDLE;
+            end
+        end
+    end
+
+    wire parity_next = parity ^ new_cell;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mode       <= IDLE;
@@ -271,31 +304,17 @@ module rx_writer #(
             cell_tag0  <= 8'd0;
             cell_tag1  <= 8'd0;
             head_cell  <= 8'd0;
-        end else if (move) begin
-            if (start_frame) begin
-                mode       <= ADMIT;
-                word_index <= 10'd1;
-                head_cell  <= stock0;
-            end else if (drop) begin
-                mode       <= head_eof ? IDLE : DISCARD;
-            end else if (finish) begin
-                mode       <= head_eof ? IDLE : DISCARD;
-            end else if (in_admit) begin
-                mode       <= admit_point ? STORE : ADMIT;
-                word_index <= word_index + 10'd1;
-            end else if (in_store) begin
-                word_index <= word_index + 10'd1;
-            end else if (head_eof) begin
-                mode       <= IDLE;
-            end
+        end else begin
+            mode       <= mode_next;
+            word_index <= word_index_next;
+            head_cell  <= head_cell_next;
+            parity     <= parity_next;
 
-            if (new_cell) begin
-                parity <= ~parity;
-                if (parity)
-                    cell_tag0 <= stock0;
-                else
-                    cell_tag1 <= stock0;
-            end
+            if (new_cell & parity)
+                cell_tag0 <= stock0;
+
+            if (new_cell & ~parity)
+                cell_tag1 <= stock0;
         end
     end
 
@@ -343,17 +362,19 @@ module rx_writer #(
                               {3'd0, route_mask[4]} + {3'd0, route_mask[5]} +
                               {3'd0, route_mask[6]} + {3'd0, route_mask[7]};
 
+    wire bind_valid_next = pop_stock | (bind_valid & (slot[1:0] != LANE));
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bind_valid <= 1'b0;
             bind_cell  <= 8'd0;
             bind_count <= 4'd0;
-        end else if (pop_stock) begin
-            bind_valid <= 1'b1;
-            bind_cell  <= stock0;
-            bind_count <= destinations;
-        end else if (slot[1:0] == LANE) begin
-            bind_valid <= 1'b0;
+        end else begin
+            bind_valid <= bind_valid_next;
+            if (pop_stock) begin
+                bind_cell  <= stock0;
+                bind_count <= destinations;
+            end
         end
     end
 
@@ -456,23 +477,122 @@ module rx_writer #(
     assign link_tag  = {link_tag1, link_tag0};
 
     // ------------------------------------------------------------------------
-    // Descriptor: head cell, length in words, cell count
+    // Move decision for the next cycle
     // ------------------------------------------------------------------------
-    wire [23:0] fresh_descriptor = {word_index[9:4] + 6'd1, word_index + 10'd1, head_cell};
-    wire [7:0]  offer = owed_clear ? ({8{finish}} & route_mask) : owed;
-    wire [7:0]  owed_next = offer & ~queue_room;
+    function move_allowed;
+        input       start;
+        input       eof;
+        input [1:0] state;
+        input [9:0] index;
+        input       cell_parity_in;
+        input       stock_ready;
+        input [15:0] pending;
+        input [1:0] links;
+        input       bind_ready;
+        input       have_route;
+        input       hit;
+        reg in_admit_at;
+        reg in_store_at;
+        reg admit_at;
+        reg starts_cell;
+        reg ends_frame;
+        reg entries_free;
+        reg link_free;
+        reg end_parity;
+        begin
+            in_admit_at  = ~start & (state == ADMIT);
+            in_store_at  = ~start & (state == STORE);
+            admit_at     = in_admit_at & (index[2:0] == 3'd6);
+            starts_cell  = (index[3:0] == 4'd0);
+            ends_frame   = eof | (index == LAST_INDEX);
+            entries_free = stock_ready & ~|(cell_parity_in ? pending[7:0] : pending[15:8]);
+            link_free    = ~links[cell_parity_in];
+            end_parity   = (in_store_at & starts_cell) ? ~cell_parity_in : cell_parity_in;
 
-    assign descriptor = owed_clear ? fresh_descriptor : owed_descriptor;
-    assign enqueue    = offer & queue_room;
+            if (start & eof)
+                move_allowed = 1'b1;
+            else if (start)
+                move_allowed = entries_free;
+            else if (admit_at)
+                move_allowed = have_route & (~hit | (bind_ready & (~eof | link_free)));
+            else if (in_store_at)
+                move_allowed = (~starts_cell | (entries_free & link_free & bind_ready)) &
+                               (~ends_frame | ~links[end_parity]);
+            else
+                move_allowed = 1'b1;
+        end
+    endfunction
 
+    function frame_complete;
+        input       start;
+        input       eof;
+        input [1:0] state;
+        input [9:0] index;
+        input       hit;
+        begin
+            frame_complete = (~start & (state == ADMIT) & (index[2:0] == 3'd6) & hit & eof) |
+                             (~start & (state == STORE) & (eof | (index == LAST_INDEX)));
+        end
+    endfunction
+
+    // Written entries and granted cells of this cycle are left out, which
+    // only delays a move by a cycle and keeps the bank selects and the
+    // buffer manager off this path.
+    wire [15:0] pending_after = (entry_pending & ~entry_cancel) | entry_set;
+    wire [1:0]  links_after   = link_pending | link_set;
+    wire        stock_after   = pop_stock ? (stock_count == 2'd2) : (stock_count != 2'd0);
+    wire [1:0]  slot_next     = slot[1:0] + 2'd1;
+    wire        bind_ready    = ~bind_valid_next | (slot_next[1:0] == LANE);
+    wire        route_after   = (route_state_next == ROUTE_HAVE);
+
+    // Next head word, either already held or arriving from the pins. The pin
+    // flags only steer the last multiplexers, because they arrive late.
+    wire held_valid      = skid_valid ? (~move | port_valid) : (port_valid & ~move);
+    wire held_start      = (skid_valid & ~move) ? skid_start : port_start;
+    wire held_eof        = (skid_valid & ~move) ? skid_eof   : port_eof;
+    wire head_from_pins  = accept_word & ~held_valid;
+    wire head_valid_next = held_valid | accept_word;
+
+    wire held_allowed = move_allowed(held_start, held_eof, mode_next, word_index_next,
+                                     parity_next, stock_after, pending_after, links_after,
+                                     bind_ready, route_after, route_hit_next);
+    wire last_allowed = move_allowed(~accept_open, 1'b1, mode_next, word_index_next,
+                                     parity_next, stock_after, pending_after, links_after,
+                                     bind_ready, route_after, route_hit_next);
+    wire more_allowed = move_allowed(~accept_open, 1'b0, mode_next, word_index_next,
+                                     parity_next, stock_after, pending_after, links_after,
+                                     bind_ready, route_after, route_hit_next);
+    wire held_complete = frame_complete(held_start, held_eof, mode_next, word_index_next,
+                                        route_hit_next);
+    wire last_complete = frame_complete(~accept_open, 1'b1, mode_next, word_index_next,
+                                        route_hit_next);
+    wire more_complete = frame_complete(~accept_open, 1'b0, mode_next, word_index_next,
+                                        route_hit_next);
+
+    wire pins_allowed  = rx_eof ? last_allowed  : more_allowed;
+    wire pins_complete = rx_eof ? last_complete : more_complete;
+
+    wire [7:0] owed_next       = offer & ~queue_room;
+    wire       move_ready_next = ~|owed_next & (head_from_pins ? pins_allowed : held_allowed);
+    wire       finish_next     = head_valid_next & move_ready_next &
+                                 (head_from_pins ? pins_complete : held_complete);
+
+    // ------------------------------------------------------------------------
+    // Descriptor offer: head cell, length in words, cell count
+    // ------------------------------------------------------------------------
+    // The offer goes out in the cycle in which the last word moves and stays
+    // for the outputs that had no room.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            owed            <= 8'd0;
-            owed_descriptor <= 24'd0;
+            move_ready <= 1'b0;
+            offer      <= 8'd0;
+            descriptor <= 24'd0;
         end else begin
-            owed <= owed_next;
-            if (owed_clear)
-                owed_descriptor <= fresh_descriptor;
+            move_ready <= move_ready_next;
+            offer      <= owed_next | ({8{finish_next}} & route_mask_next);
+            // Loaded whenever nothing is owed, so the pins stay off its enable
+            if (~|owed_next)
+                descriptor <= {word_index_next[9:4] + 6'd1, word_index_next + 10'd1, head_cell_next};
         end
     end
 

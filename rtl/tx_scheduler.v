@@ -5,7 +5,7 @@
 
 module tx_scheduler #(
     parameter OUTPUT      = 0,
-    parameter QUEUE_DEPTH = 16,
+    parameter QUEUE_DEPTH = 8,
     parameter TX_ENTRIES  = 10
 ) (
     input             clk,
@@ -14,7 +14,7 @@ module tx_scheduler #(
     input      [3:0]  slot,
 
     // Descriptors from the four writers
-    input      [3:0]  enqueue,
+    input      [3:0]  offer,
     input      [95:0] descriptor,
     output     [3:0]  room,
 
@@ -52,6 +52,9 @@ module tx_scheduler #(
     wire [23:0] front;
     wire        pop;
 
+    // Each writer checks the same room for what it still owes
+    wire [3:0] enqueue = offer & room;
+
     descriptor_queue #(
         .DEPTH (QUEUE_DEPTH),
         .WIDTH (24)
@@ -87,16 +90,38 @@ module tx_scheduler #(
 
     wire pace_ready;
     wire tx_room;
-    wire release_room;
+    reg  release_room;
 
     // ------------------------------------------------------------------------
     // Phase and offset of the next slot
     // ------------------------------------------------------------------------
-    // An idle reader takes the home phase that reaches bank 0 within 8 slots
-    wire [3:0] next_slot    = slot + 4'd1;
-    wire [3:0] home_wait    = HOME - next_slot;
-    wire       upper        = active ? phase_upper : home_wait[3];
-    wire [3:0] offset       = next_slot - {upper, HOME[2:0]};
+    // Registered one cycle ahead from slot + 2. An idle reader takes the home
+    // phase that reaches bank 0 within 8 slots.
+    localparam [3:0] FIRST_WAIT = HOME - 4'd1;
+
+    reg       home_upper;
+    reg       home_slot;
+    reg [3:0] active_offset;
+
+    wire [3:0] slot_ahead   = slot + 4'd2;
+    wire [3:0] wait_ahead   = HOME - slot_ahead;
+    wire [3:0] lower_ahead  = slot_ahead - {1'b0, HOME[2:0]};
+    wire       upper_ahead  = (pop & ~active) ? home_upper : phase_upper;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            home_upper    <= FIRST_WAIT[3];
+            home_slot     <= (HOME[2:0] == 3'd1);
+            active_offset <= 4'd0;
+        end else begin
+            home_upper    <= wait_ahead[3];
+            home_slot     <= (slot_ahead[2:0] == HOME[2:0]);
+            active_offset <= {lower_ahead[3] ^ upper_ahead, lower_ahead[2:0]};
+        end
+    end
+
+    wire       upper        = active ? phase_upper : home_upper;
+    wire [3:0] offset       = active ? active_offset : 4'd0;
 
     // ------------------------------------------------------------------------
     // Read decision for the next slot
@@ -107,7 +132,7 @@ module tx_scheduler #(
     wire       last_cell    = (cells_left == 6'd1);
     wire [2:0] cell_end     = last_cell ? last_bank : 3'd7;
     wire       cell_begin   = ~active | (bank_pointer == 3'd0);
-    wire       bank_slot    = ~offset[0] & (offset[3:1] == (active ? bank_pointer : 3'd0));
+    wire       bank_slot    = active ? (~active_offset[0] & (active_offset[3:1] == bank_pointer)) : home_slot;
     wire [7:0] use_cell     = active ? (await_link ? link_successor : reader_cell) : front_head;
     wire       use_first    = ~active | first_word;
 
@@ -142,7 +167,7 @@ module tx_scheduler #(
                 first_word   <= active | ~data_read;
                 await_link   <= 1'b0;
                 if (!active)
-                    phase_upper <= home_wait[3];
+                    phase_upper <= home_upper;
             end else if (frame_done) begin
                 active       <= 1'b0;
             end else if (cell_done) begin
@@ -236,7 +261,7 @@ module tx_scheduler #(
     end
 
     // ------------------------------------------------------------------------
-    // Release list, one release in each slot with t mod 8 = OUTPUT
+    // Release list, one release in each slot with t mod 8 = OUTPUT - 1
     // ------------------------------------------------------------------------
     reg [7:0] release_entry0;
     reg [7:0] release_entry1;
@@ -246,11 +271,11 @@ module tx_scheduler #(
     reg [1:0] release_read;
     reg [2:0] release_count;
 
-    wire release_push = cell_done;
-    wire release_pop  = release_valid & (slot[2:0] == HOME[2:0]);
+    wire       release_push       = cell_done;
+    wire       release_pop        = release_valid & (slot[2:0] == HOME[2:0] - 3'd1);
+    wire [2:0] release_count_next = release_count + {2'd0, release_push} - {2'd0, release_pop};
 
     assign release_valid = (release_count != 3'd0);
-    assign release_room  = (release_count != 3'd4);
     assign release_cell  = (release_read == 2'd0) ? release_entry0 :
                            (release_read == 2'd1) ? release_entry1 :
                            (release_read == 2'd2) ? release_entry2 : release_entry3;
@@ -264,6 +289,7 @@ module tx_scheduler #(
             release_write  <= 2'd0;
             release_read   <= 2'd0;
             release_count  <= 3'd0;
+            release_room   <= 1'b1;
         end else begin
             if (release_push) begin
                 case (release_write)
@@ -278,7 +304,8 @@ module tx_scheduler #(
             if (release_pop)
                 release_read <= release_read + 2'd1;
 
-            release_count <= release_count + {2'd0, release_push} - {2'd0, release_pop};
+            release_count <= release_count_next;
+            release_room  <= (release_count_next != 3'd4);
         end
     end
 
@@ -301,6 +328,7 @@ module tx_scheduler #(
     ) u_transmit (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .reserve         (data_read),
         .room            (tx_room),
         .incoming_valid  (arrive_data),
