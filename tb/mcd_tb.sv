@@ -78,6 +78,7 @@ module mcd_tb;
   localparam int          LATENCY_MAX  = 12;
   localparam real         INTERVAL_MAX = 16.0;
   localparam realtime     RESET_LENGTH = 160.0;
+  localparam int          ACK_EARLIEST = 6;
   localparam logic [31:0] ROUTE_BITS   = 32'hFFFF_C3FF;
   localparam logic [31:0] PACE_BITS    = 32'h803F_FFFF;
   localparam logic [9:0]  PACE_BASE    = 10'h040;
@@ -334,6 +335,7 @@ module mcd_tb;
 
   bit      reg_armed;
   int      port_reset_edges;
+  int      port_release_edges;
   int      core_reset_edges;
   bit      ack_before;
   bit      req_before;
@@ -342,6 +344,7 @@ module mcd_tb;
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       port_reset_edges++;
+      port_release_edges = 0;
       if (port_reset_edges >= 2)
         reg_armed = 1;
       if (reg_armed && (reg_ack !== 1'b0 || reg_rdata !== 32'h0))
@@ -366,10 +369,17 @@ module mcd_tb;
         // surface through the two synchroniser flops and the port register
         if (core_reset_edges > 3)
           fail($sformatf("reg_ack rose %0d reg_clk edges into a core reset (reg_req %b)", core_reset_edges, req_before));
+        // Two edges release the port domain, one registers reg_req and three
+        // return the acknowledge, so no access can finish sooner
+        if (port_release_edges < ACK_EARLIEST)
+          fail($sformatf("reg_ack rose at reg_clk edge %0d after reg_rst_n rose, earliest %0d",
+                         port_release_edges, ACK_EARLIEST));
       end
     end
     ack_before = reg_ack;
     req_before = reg_req;
+    if (reg_rst_n && port_release_edges < 1000)
+      port_release_edges++;
   end
 
   // ==========================================================================
@@ -1379,12 +1389,15 @@ module mcd_tb;
   task automatic run_full_queue();
     int lengths[4] = '{7, 17, 100, 7};
     int senders[4] = '{1, 2, 3, 1};
+    int filler_words = 40;
 
     set_ready(READY_HIGH);
 
     // Lane 0 fills the queue, because a block may keep the last entries for
     // lower lanes. The filling frames are longer than the transmit buffer, so
     // that a stalled output cannot pull further frames out of its queue.
+    // Each one follows the last after a gap, so that the owed state is set up
+    // before the lane is offered its next word.
     for (int round = 0; round < 4; round++) begin
       int full;
       int idle;
@@ -1406,7 +1419,7 @@ module mcd_tb;
       frames = 0;
       while (rx_stall[filler] < 64) begin
         if (stimulus.size(filler) == 0) begin
-          queue_frame(filler, destination(30), 40);
+          queue_frame(filler, destination(30), filler_words, 0, 24);
           frames++;
           if (frames > 80) begin
             fail($sformatf("output %0d queue never filled", full));
@@ -1416,6 +1429,9 @@ module mcd_tb;
         step(1);
       end
       $display("output %0d queue full after %0d frames from lane %0d", full, frames, filler);
+      if (stimulus.size(filler) != filler_words)
+        fail($sformatf("lane %0d took %0d words of a frame while it owed the full output %0d",
+                       filler, filler_words - stimulus.size(filler), full));
 
       ends = rx_end_total[sender];
       starts = tx_sof_total[idle];
@@ -1775,6 +1791,7 @@ module mcd_tb;
     port_busy = 0;
     reg_armed = 0;
     port_reset_edges = 0;
+    port_release_edges = 0;
     core_reset_edges = 0;
     ack_before = 0;
     req_before = 0;
