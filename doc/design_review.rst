@@ -31,134 +31,115 @@ the testbench run or flow run that covers it.
      - Fix
      - Covered by
    * - R1
-     - A register between the owner select and the SRAM address adds a cycle.
-       With a phase wait of 7 the first word leaves at E13
+     - A register before the SRAM address adds a cycle, so a phase wait of 7
+       gives E13
      - Serious
-     - No register between the owner select and the SRAM pins. The
-       scheduler's registered cell index drives A_ADDR through the select in
-       one cycle
+     - The scheduler's cell register drives A_ADDR through the owner select
+       in one cycle
      - ``latency`` at each phase wait, placed timing of the address path
    * - R2
-     - The lookup of a short frame could wait behind three lanes and a
-       register access, so frames of up to six words left at E14 to E18
+     - A short frame's lookup waited behind three lanes and a register
+       access, and left at E14 to E18
      - Serious
-     - A lookup slot per lane, register access in free slots, a stock of two
-       cells per writer, slotted binding, frames under seven words dropped and
-       counted
+     - Lookup slot per lane, stock of two cells, slotted binding, frames under
+       seven words dropped
      - ``latency`` (four lanes start seven-word frames in one cycle, register
        access pending), ``drops``
    * - R3
-     - Four lanes end 17-word frames on one edge. The last lane got its
-       second cell at E4, and an idle reader read the head cell's link entry
-       at E3, took a stale successor, sent another frame's words and released
-       a live cell
+     - Four lanes end 17-word frames on one edge. A reader read a link entry
+       before it was written and sent another frame's words
      - Serious
-     - Stock of granted cells, so that the successor is known at the
-       cell-starting word. Link read moved to p + 13
+     - Successor taken from the stock at the cell-starting word, link read
+       at p + 13
      - ``stale_link``
    * - R4
-     - tx_ready low inside a cell. Reads tied to slots found room for only a
-       word and a half, two words were lost, and the cell was already released
+     - tx_ready low inside a cell lost two words, and the cell was released
+       early
      - Serious
-     - Transmit buffer entries, a read only into a reserved entry, a skipped
-       read retried in the next round, release after all banks are read
+     - Reads only into reserved entries, skipped reads retried next round,
+       release after the last bank read
      - ``tx_stall``, ``random``
    * - R5
-     - A multicast frame to outputs 0 and 5 waited for output 0's full queue,
-       and idle output 5 got its first word hundreds of cycles late
+     - A multicast frame waited for one full queue, and an idle output got it
+       hundreds of cycles late
      - Serious
-     - A frame enters each queue with room at once. The writer holds its lane
-       until its mask of owed outputs is empty
+     - The frame enters each queue with room at once, and the lane waits
+       until nothing is owed
      - ``full_queue``
    * - R6
-     - Revision 1 with a depth of 16 and a 34-cell frame. Whole-frame credit
-       never accrues, the frame's cells are never released and every input
-       stops
+     - Revision 1, depth 16, a 34-cell frame. The credit never suffices and
+       every input stops
      - Serious
-     - Signed credit from the base revision on. Revision 1 starts a frame on
-       the smaller of its cell count and the depth and debits the whole frame
+     - Signed credit. A frame starts on min(cells, depth) and debits all its
+       cells
      - ``registers_pacing`` on revision 1
    * - R7
-     - Leaves of eight sinks sit at the Liberty fanout limit of eight, so an
-       ECO flop on the frozen tree had no leaf to join
+     - Leaves of eight sinks sit at the fanout limit, with no sink free for an
+       ECO flop
      - Serious
-     - Leaves of at most seven sinks, ungated leaves of at most six beside the
-       register file and each pacer, ECO flops with load-enable multiplexers
+     - Leaves of at most seven sinks, ungated ones of at most six beside the
+       register file and pacers
      - Clock-tree leaf report, sign-off of both ECO revisions
    * - R8
-     - Four writers' entries with tags (292 wires) entering at a channel's
-       west end needed 88 um channels and a column of 1,654 um, taller than
-       the core
+     - 292 writer wires into each channel needed 88 um channels and a column
+       taller than the core
      - Serious
-     - Owner selects and write-through compares beside the column. A channel
-       takes one write bus in and gives one read bus out, 60 um
+     - Owner selects beside the column, one bus in and one out, 60 um
+       channels
      - Placement congestion map
    * - R9
-     - The phase was freed when the last descriptor was popped while its cells
-       were still being read, so a following frame could start on the other
-       phase
+     - The phase was freed while cells were still being read
      - Minor
      - The phase is held while bank reads are left for queued frames
      - ``workload``, ``random``
    * - R10
-     - With two adjacent free phases a writer entry waits up to 15 cycles, not
-       16, and rx_ready dipped in 3 of 16 alignments
+     - A writer entry can wait 15 cycles, and rx_ready dipped in 3 of 16
+       alignments
      - Minor
-     - Bound stated as 15 cycles. rx_ready registered from the input stage's
-       occupancy, two entries per bank (S2)
+     - Bound of 15 cycles, rx_ready registered, two entries per bank (S2)
      - ``workload``
    * - R11
-     - Revision 2's reserve does not cover non-priority frames already
-       admitted, which can still take 3 x 34 cells
+     - Frames admitted before the reserve is reached can still take 3 x 34
+       cells
      - Minor
-     - The specification states it, and that a reserve of at least 136 cells
-       gives a guarantee
+     - Stated, and a reserve of 136 cells gives a guarantee
      - ``buffer_full`` on revision 2
    * - R12
-     - VDDARRAY! lies only in the upper part of the SRAM, so straps along the
-       pin band alone leave it unconnected
+     - Straps along the pin band miss VDDARRAY!, which lies in the upper part
+       of the SRAM
      - Minor
      - Metal5 straps cross the whole macro height
      - Grid and macros checks
    * - R13
-     - SRAM input hold at the slow corner (0.85 ns at A_ADDR, 1.05 ns at
-       A_DIN) exceeds a flop's clock-to-output
+     - SRAM input hold at the slow corner (up to 1.05 ns) exceeds a flop's
+       clock-to-output
      - Minor
-     - No register at the pins (R1, R8), delay cells on the short paths
+     - Delay cells on the short paths
      - Hold at both corners
    * - S1
-     - Each dropped frame kept its head cell, which was bound before its route
-       and length were known and never released. After enough drops all four
+     - Each dropped frame kept its head cell, and after enough drops all four
        inputs hang
      - Serious
-     - The head cell is bound only after admission. A dropped frame's pending
-       entries are cancelled and its head cell stays in the stock
-     - ``drops`` (over 300 dropped frames, then traffic, free count restored
-       when quiet)
+     - Head cell bound only on admission, a dropped frame's entries cancelled
+     - ``drops`` (320 dropped frames at line rate, then traffic)
    * - S2
-     - A 17-word frame followed directly by another. A reader starting from
-       idle took the slot on which rx_ready relied, and word 17 was
-       overwritten in the bank-0 entry
+     - A reader starting from idle took the slot on which rx_ready relied,
+       and word 17 was overwritten
      - Serious
-     - Two-entry input stage with rx_ready registered from its occupancy, a
-       word moves on only into a free entry, two entries per bank by cell
-       parity
+     - Two-entry input stage, registered rx_ready, two entries per bank
      - ``stale_link``, ``random``
    * - S3
-     - An idle output took 16 cycles to send its first word, because after a
-       one-word last cell its reader held the phase until bank 7
+     - After a one-word last cell the reader held its phase, and the next
+       first word took 16 cycles
      - Serious
-     - A reader is idle after the last bank read of its last queued frame.
-       Cells are released from a release list in the reader's release slot
-     - ``latency`` (new frame ending 1 to 6 cycles after a 17-word frame
-       left)
+     - The reader goes idle after its last bank read, releases go through a
+       release list
+     - ``latency`` (frame ending 1 to 6 cycles after a 17-word frame left)
    * - S4
-     - One low cycle of tx_ready cost an output a round of 16 cycles. At one
-       low cycle in 16, an output fed one cell per 20 cycles moved one cell
-       per 32
+     - At one low tx_ready cycle in 16, an output fed one cell per 20 cycles
+       moved one per 32
      - Serious
-     - Ten transmit buffer entries, counted in the first size count before
-       QUEUE_DEPTH is chosen
+     - Ten transmit buffer entries
      - ``tx_stall``
 
 The fix of S3 leaves one known corner, in which two readers that alternate

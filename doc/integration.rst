@@ -85,14 +85,16 @@ reg_rst_n    Register-port reset, active low            asynchronous assert
 ===========  =========================================  =====================
 
 The block generates no clock and drives no clock out. Each reset is released
-inside the block through a synchroniser in its own domain, so the chip can drive
-the pins from any clock or none. A reset must be held low for the minimum length
-given in *Multicast Distributor Specification*, section 2.3, with both clocks
-running. In test_mode the reset pins drive the block's resets directly.
+inside the block through a synchroniser in its own domain, and rst_n through a
+second one in the reg_clk domain, so the chip can drive the pins from any clock
+or none. A reset must be held low for the minimum length given in *Multicast
+Distributor Specification*, section 2.3, with both clocks running. In test_mode
+the reset pins drive the block's resets directly.
 
 A core reset stops the transmit lanes at once, and a frame can end without
 tx_eof. The transmit MACs must discard such a frame. Frame data that the
-receive MACs go on sending after a core reset is discarded and counted.
+receive MACs go on sending after a core reset is discarded and counted. A core
+reset also holds reg_ack low until it has been released in the reg_clk domain.
 
 
 5. Port budgets

@@ -243,7 +243,13 @@ the buffer has no free cell for the lane, while an earlier frame of the lane
 still waits for room in a destination queue (section 8), and for a few cycles
 when the lane's writer misses bank slots. Each output holds up to QUEUE_DEPTH
 complete frames waiting behind the frame it is sending. QUEUE_DEPTH is a
-parameter of the top, 16 by default.
+parameter of the top, 8 by default.
+
+Queue room is counted per lane. A frame of lane l enters a queue in a cycle only
+if the queue holds fewer than QUEUE_DEPTH - l frames at the start of that cycle,
+where a frame that the output took from the queue in the previous cycle still
+counts. Lane l alone can therefore fill at most QUEUE_DEPTH - l entries of a
+queue, and lane 1, for example, waits with one entry still free.
 
 
 3. Transmit frames
@@ -303,9 +309,10 @@ credit moves once per cycle as follows::
     C_next = min(C + RATE - debit, D)
 
 where debit is 65536 times the cells debited in that cycle. ENABLE = 0 makes
-the output unpaced, and its credit is then ignored. A write of PACE[o] sets C
-to D of the new value when the write executes. A core reset clears all PACE
-registers and credits.
+the output unpaced, and its credit is then ignored. A write of PACE[o] takes
+effect when it executes, and C is set to D of the new value one cycle later. A
+cell started in that one cycle is allowed on the old credit and is not debited.
+A core reset clears all PACE registers and credits.
 
 A paced output starts a cell by issuing its bank-0 read. The start condition
 depends on the revision.
@@ -431,9 +438,10 @@ clocks running. The ports behave as follows while a reset is low.
 =================  ==========================================================
 Reset low          Port behaviour
 =================  ==========================================================
-rst_n              rx_ready and tx_valid low from the assertion on. No
-                   register access executes, so reg_ack does not rise.
-                   xbus_out keeps running
+rst_n              rx_ready, tx_valid, reg_ack and reg_rdata low from the
+                   assertion on. No register access executes. reg_ack and
+                   reg_rdata stay low at least until two reg_clk edges after
+                   rst_n rises. xbus_out keeps running
 reg_rst_n          reg_ack and reg_rdata low. Traffic and xbus_out are
                    untouched
 =================  ==========================================================
@@ -441,8 +449,8 @@ reg_rst_n          reg_ack and reg_rdata low. Traffic and xbus_out are
 A core reset alone loses every frame in the block. Outputs stop at once, and a
 frame can be cut short without tx_eof. Words that a MAC sends after the reset
 for a frame it had started arrive without rx_sof and are counted as stray words.
-After the reset all routes are invalid and all outputs unpaced, and the
-register-port domain is untouched.
+After the reset all routes are invalid and all outputs unpaced. The register
+port keeps the request it holds.
 
 A register access meets the resets as follows:
 
@@ -455,6 +463,9 @@ A register access meets the resets as follows:
 - An access started in the first reg_clk cycle after reg_rst_n rises, or at any
   time after rst_n rises, executes normally. It waits for the core while the
   core finishes its reset.
+- reg_ack rises no earlier than the sixth reg_clk edge after reg_rst_n rises.
+  Two edges release the register-port domain, one registers reg_req and three
+  return the acknowledge.
 
 
 8. Requests that meet
@@ -470,8 +481,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - Outcome
    * - Frames of several lanes complete in one cycle for one output
      - They enter its queue in that cycle in lane order. When the queue has
-       room for fewer, which of them enter first is free, and the others wait
-       as owed frames
+       room for fewer, the lanes that pass the room rule of section 2.3 enter
+       and the others wait as owed frames
    * - Multicast frame whose destination queues fill unevenly
      - The frame enters each destination queue that has room at once, and
        idle destinations start it without waiting. The lane's next frame waits,
@@ -482,8 +493,9 @@ Where two requests meet on one address or resource, the outcome is as follows.
        the old one. In between either is used (order free), never a mix of the
        two
    * - Route access and lookups in one cycle
-     - The lookups go first. The register access waits for a cycle in which
-       the lane of that slot has no lookup
+     - The lookups go first. A register access waits for a cycle in which the
+       lane of that slot has no lookup. A route write also waits while any
+       lane holds a first word whose lookup has not been issued
    * - Register access and either reset
      - As in section 7
    * - Release and grant in one cycle
@@ -494,8 +506,9 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - The writer's word is written in the reader's slot with write-through and
        the reader sends the new word. The words sent are the words received
    * - PACE write while the output sends
-     - The credit is set when the write executes and governs the next start. A
-       started cell, or in revisions 1 and 2 a started frame, goes on
+     - The new fields apply from the write, and the credit is set one cycle
+       later (section 5). A started cell, or in revisions 1 and 2 a started
+       frame, goes on
    * - Counter event and a read of that counter in one cycle
      - The read returns the value before or after the event (order free)
 

@@ -37,8 +37,9 @@ Revision 2    ``mcd-eco2``            revision 1 and a free-cell reserve
 
 The ports, frame rules and registers are specified in *Multicast Distributor
 Ports and Registers*. The findings of the design review are kept in *Multicast
-Distributor Design Review*, and the chip team's notes in *Multicast Distributor
-Integration Notes*.
+Distributor Design Review*, the chip team's notes in *Multicast Distributor
+Integration Notes*, and the testbench and its results in *Multicast Distributor
+Verification*.
 
 
 2. Clocks, modes and resets
@@ -75,9 +76,12 @@ acknowledge pass through two-flop synchronisers (``sync_cell``). The address,
 write enable, write data and read data cross as data that the handshake holds
 stable, and the constraints bound them with a maximum delay of one core period.
 
-Clock gates (``clock_gate``, built on sg13g2_slgcp_1) stop the clock of the
-descriptor queues, the writer cell buffers and the register file while they do
-not load. Their test enable is scan_en, so that shift reaches all flops.
+Clock gates (``clock_gate``, built on sg13g2_slgcp_1) stop the clock of wide
+data registers while they do not load. They sit on each descriptor-queue entry,
+each half of a writer cell-buffer entry, the writers' port and skid data
+registers, each transmit-buffer entry, the transmit data register, and the
+register file (command, PACE and status registers). The trial synthesis has 313
+of them. Their test enable is scan_en, so that shift reaches all flops.
 
 2.2 Resets
 ----------
@@ -85,8 +89,10 @@ not load. Their test enable is scan_en, so that shift reaches all flops.
 ``rst_n`` resets the core domain, which is everything clocked by clk.
 ``reg_rst_n`` resets the register-port domain only. Each is asserted
 asynchronously and released through a two-flop reset synchroniser
-(``reset_sync``) in its own domain. In test_mode the pin drives the reset
-directly. The crossing bus has no reset and keeps running through both.
+(``reset_sync``) in its own domain. rst_n has a second synchroniser in the
+reg_clk domain, which resets the acknowledge side of the register port. In
+test_mode the pin drives the reset directly. The crossing bus has no reset and
+keeps running through both.
 
 The table gives what a reset of one domain alone does.
 
@@ -102,15 +108,21 @@ The table gives what a reset of one domain alone does.
        reader and writer state, route VALID bits, PACE registers, credit and
        status counters
      - Request, acknowledge and read-data registers of the register port
+   * - Also cleared
+     - reg_ack and reg_rdata, through a reset synchroniser that brings rst_n
+       into the reg_clk domain (``u_core_reset_at_port``)
+     - Nothing in the core
    * - Kept
-     - Route SRAM fields (MASK, PRIORITY, TAG) and the register-port domain
+     - Route SRAM fields (MASK, PRIORITY, TAG) and the request registers of
+       the register port
      - All traffic and all core registers
    * - Lost
      - Every frame in the block, whether being received, queued or being sent
      - The register access in flight, unless the core had already executed it
    * - After release
      - All 256 cells free and the stocks refilled within 8 cycles, all routes
-       invalid, all outputs unpaced
+       invalid, all outputs unpaced, reg_ack held low until two reg_clk
+       edges after rst_n rises
      - A new access may start in the first reg_clk cycle
 
 The outcome at the ports, including a register access that meets either reset,
@@ -121,21 +133,21 @@ is given in *Multicast Distributor Ports and Registers*, section 7.
 
 Each reset must be held low for at least four reg_clk periods (160 ns) with both
 clocks running, alone or together with the other. Every flop of a domain that
-holds state clears at assertion, so the length serves what must unwind on clock
-edges around the register handshake:
+holds state clears at assertion, and a core reset clears reg_ack and reg_rdata
+at assertion too. The length serves what must unwind on clock edges around the
+register handshake:
 
-- The core's acknowledge reaches reg_ack through a two-flop synchroniser and the
-  output register, three reg_clk edges. After a core reset, reg_ack shows the
-  cleared acknowledge within three reg_clk periods (120 ns).
 - After a register-port reset, the core sees the request fall two or three
   core_clk edges later and drops its acknowledge one edge after that, within
-  four core cycles (29 ns).
-- Each reset synchroniser releases its domain two clock edges after
-  the pin rises.
+  four core cycles (29 ns). The acknowledge synchroniser and reg_ack stay in
+  reset meanwhile, so the old acknowledge cannot reach the pin.
+- Each reset synchroniser releases its domain two clock edges after the pin
+  rises. reg_ack stays low until the core reset has been released in the
+  reg_clk domain as well.
 
-Four periods cover the slowest of these, the three-edge acknowledge path, with
-one period to spare, and they are about 22 core cycles. The clocks must run
-because the release and the handshake move only on clock edges.
+Four periods are about 22 core cycles and cover the longest of these, the four
+core cycles of the acknowledge, several times over. The clocks must run because
+the release and the handshake move only on clock edges.
 
 
 3. Units
@@ -205,11 +217,13 @@ RM_IHPSG13_1P_256x16_c2_bm_bist   1      link table              236.80 x 118.78
 A cell has an 8-bit index and is one address in all eight banks and in the link
 table. Bank k holds bytes 8k to 8k+7 of each cell. A link entry holds the
 successor cell in bits 7 to 0 and the byte count of the cell (1 to 64) in bits
-14 to 8. A route entry uses bits 31 to 0 of its word, and the upper half is
-written 0. The wrappers tie the bit masks to ones, A_DLY to 1 and the BIST pins
-to 0. With A_WEN and A_REN both high the macro writes the word and returns it on
-A_DOUT in the same cycle (write-through), as the RM_IHPSG13_1P_256x64_c2_bm_bist
-datasheet states.
+14 to 8. Readers take a frame's length from its descriptor, so they never read
+the link entry of a frame's last cell and never use the byte count. Both are
+written all the same. A route entry uses bits 31 to 0 of its word, and the
+upper half is written 0. The wrappers tie the bit masks to ones, A_DLY to 1 and
+the BIST pins to 0. With A_WEN and A_REN both high the macro writes the word
+and returns it on A_DOUT in the same cycle (write-through), as the
+RM_IHPSG13_1P_256x64_c2_bm_bist datasheet states.
 
 4.2 Slot table
 --------------
@@ -255,7 +269,8 @@ Route SRAM lookup                  lane l     t mod 4 = l
 Route SRAM register access         register   a cycle whose lane has no lookup
                                    port
 Buffer manager transaction         writer w   t mod 4 = w
-Cell release                       reader r   t mod 8 = r
+Cell release, handed over          reader r   t mod 8 = (r - 1) mod 8
+Cell release, applied              reader r   the cycle after the hand-over
 =================================  =========  =================================
 
 4.3 Writer slots
@@ -290,15 +305,25 @@ the input stage (high when it will hold fewer than two words), so it is correct
 whatever the slot table does. A late slot can stall a lane but does not lose a
 word.
 
+The writer decides each move one cycle ahead into a register (move_ready), from
+its registered state and the next head word, whether held or arriving at the
+pins. The decision leaves out the entries and link entries written and the
+cells granted in the current cycle, which keeps the bank selects and the buffer
+manager off that path. In rare cases a move therefore waits one cycle longer
+than it must.
+
 The cell buffer holds two 64-bit entries per bank, 16 in all, and consecutive
-cells of a writer use them alternately (cell parity). Each entry carries its
-cell index and a pending bit. At line rate an entry is filled again 32 cycles
-after it was filled, so it has 31 cycles to reach the SRAM, more than two of the
-worst 15-cycle gaps. A slot that a reader starting from idle takes away is
-absorbed without a stall. With one entry per bank an entry would have 15 cycles,
-no more than the worst gap, and a single lost slot would hold up the lane
-(design review S2). Link entries are kept in the same way and written in the
-link bank's writer slots.
+cells of a writer use them alternately (cell parity). The eight entries of one
+parity share a cell index, and each has a pending bit. A cell starts only when
+no entry of its parity is pending, so at line rate each entry of a cell must
+reach the SRAM before the cell after next starts, 32 cycles after the cell's
+first word. Bank 0's entry then has about 29 cycles, and bank 7's, filled last,
+15 cycles, which the worst gap of section 4.3 just covers. A slot that a reader
+starting from idle takes away is absorbed on banks 0 to 6. On bank 7 it can hold
+the lane for a few cycles in the input stage, without losing a word. With one
+entry per bank every entry would have 15 cycles, and a lost slot on any bank
+would hold up the lane (design review S2). Link entries are kept in the same way
+and written in the link bank's writer slots.
 
 
 5. Buffer management and admission
@@ -320,17 +345,19 @@ reference count per cell. It follows these rules:
   later cell at the first transaction after it starts. A count is thus set
   within four cycles of admission, before the cell can be read out.
 - A reader releases a cell once all its banks are read. The cell goes into the
-  reader's release list of four entries and is released in the reader's release
-  slot (t mod 8 = r), so at most one release reaches the buffer manager per
-  cycle.
-- A release decrements the count. A count that reaches zero marks the cell free
-  and increments the free count in the same cycle, which is the one-cycle loop
-  that the customer requirements fix. A cell freed in cycle n can be granted
-  from cycle n + 1.
+  reader's release list of four entries. Reader r hands the oldest entry to the
+  buffer manager in its release slot, the cycles with t mod 8 = (r - 1) mod 8,
+  so at most one release reaches the buffer manager per cycle.
+- The buffer manager registers the release and applies it in the next cycle,
+  which keeps the read-out path of the outputs off the reference counts. The
+  release decrements the count, and a count that reaches zero marks the cell
+  free and increments the free count in that same cycle, which is the
+  one-cycle loop that the customer requirements fix. A cell freed in cycle n
+  can be granted from cycle n + 1.
 
-The release list never fills. A reader holds one phase at a time and the bank-0
-slots of its two home phases are 8 cycles apart, so it starts at most one cell
-per 8 cycles, and its release slot comes every 8 cycles.
+The release list never holds more than two cells. A reader's cells end at least
+2 cycles apart, and any three of them span at least 16 cycles, while its release
+slot comes every 8 cycles.
 
 5.2 Admission
 -------------
@@ -373,13 +400,25 @@ the two later revisions.
 
 A descriptor holds the head cell (8 bits), the frame length in words (10 bits)
 and the cell count (6 bits). Each output queues descriptors in a flip-flop FIFO
-of QUEUE_DEPTH entries. Up to four frames can complete in one cycle, and they
-enter each destination queue in that cycle in lane order. A frame enters each
-destination queue that has room at once. The writer keeps a mask of the
-destinations still owed and lets its lane's next frame go on only when the mask
-is empty, so that a full queue at one output never delays the frame at another
-(design review R5). Frames from one lane leave each output in the order in
-which they were received.
+of QUEUE_DEPTH entries (8, section 10.1). Up to four frames can complete in one
+cycle, and they enter each destination queue in that cycle in lane order.
+
+Each writer offers its descriptor from registers, an offer bit per output and
+the 24-bit descriptor, in the cycle in which the frame's last word moves. Each
+scheduler enqueues the offers for which it has room. Room for lane l is a
+register that is set when the queue has more than l free entries. At most l
+lower lanes enter in the same cycle, so lane l's descriptor always fits and its
+room does not wait for the other offers. Lane l can therefore fill at most
+QUEUE_DEPTH - l entries of a queue. The room is formed before the reader's pop
+is known, so a descriptor that the reader takes still counts for one more
+cycle. The exact rule is given in *Multicast Distributor Ports and Registers*,
+section 2.3.
+
+A frame enters each destination queue that has room at once. The writer keeps
+its offer up for the destinations still owed and lets its lane's next frame go
+on only when none is owed, so that a full queue at one output never delays the
+frame at another (design review R5). Frames from one lane leave each output in
+the order in which they were received.
 
 6.2 Cell reader and transmit buffer
 -----------------------------------
@@ -412,8 +451,12 @@ depth (DEPTH, in cells) and an enable. Its credit is a signed count in 2^-16
 cell. It gains RATE every cycle and is clamped at the depth. In the base
 revision a paced output starts a cell (issues its bank-0 read) only with at
 least one cell of credit, and the start debits one cell, so a frame can pause at
-a cell boundary. Within a frame and between queued frames the reader keeps its
-phase while it waits, and a paced start can then come only once in 16 cycles.
+a cell boundary. The pacer forms the next credit both with and without the
+debit, and a flop loaded alongside the credit holds whether it is at least one
+cell, so the late start decision only selects between them. A PACE write
+reloads the credit to the depth one cycle after the write. Within a frame and
+between queued frames the reader keeps its phase while it waits, and a paced
+start can then come only once in 16 cycles.
 The arithmetic, and the depth an output needs to reach its rate, are given in
 *Multicast Distributor Ports and Registers*, section 5.
 
@@ -434,7 +477,9 @@ path then runs as follows.
 ==========  ==================================================================
 Edge        Event
 ==========  ==================================================================
-E0          Last word accepted into the receive port register
+E0          Last word accepted into the receive port register. The writer's
+            move decision and its descriptor offer are registered at the same
+            edge
 E1          Last word moved into its cell-buffer entry. The frame-complete
             descriptor is registered in each destination scheduler with room,
             and an idle reader takes the home phase that reaches bank 0 first
@@ -566,8 +611,10 @@ boundary figures in *Multicast Distributor Integration Notes*, section 5.
 
 The die is a 3:2 rectangle, wider than tall, whose core is filled to 45% by
 standard cells and macros at the first placement. The macro area is taken from
-the LEF views. The standard-cell area is an estimate until the first synthesis,
-built from the flip-flops that the architecture fixes.
+the LEF views. The standard-cell area is taken from a trial synthesis of the
+RTL with QUEUE_DEPTH 8 (Yosys, slow-corner Liberty, SRAMs as black boxes). That
+netlist has no scan flops yet, so its flip-flops are counted at the area of the
+scan flop sg13g2_sdfrbpq_1.
 
 =====================================================  ==========  ============
 Contribution                                           Count       Area (mm2)
@@ -575,30 +622,50 @@ Contribution                                           Count       Area (mm2)
 Data banks, 784.48 x 118.78 um                         8           0.745
 Route SRAM, 784.48 x 64.36 um                          1           0.050
 Link SRAM, 236.80 x 118.78 um                          1           0.028
-Flip-flops at 63.5 um2 each, estimate                  18,700      1.19
-Other cells at 12 um2 on average, estimate             18,000      0.22
-Total                                                              2.23
+Flip-flops at 63.5 um2 each, trial count               16,230      1.03
+Other cells, trial count and area                      37,160      0.39
+Total                                                              2.24
 =====================================================  ==========  ============
 
-Most of the flip-flops are fixed by the architecture. The estimate counts them
-by unit as follows.
+The same trial with its hierarchy kept counts the flip-flops by unit as follows.
 
 =================================================================  ==========
 Unit                                                               Flip-flops
 =================================================================  ==========
-Writers, 4 x (cell buffer 1,024, entry tags 144, the rest 270)     5,750
-Schedulers, 8 x (queue 384, transmit buffer 640, the rest 240)     10,100
-Capture registers, 8 x 64                                          512
-Buffer manager (free map 256, reference counts 1,024, the rest)    1,310
-Register port and file, route VALID, route and link capture        740
+Writers, 4 x 1,299 (cell buffer 1,024, input stage, frame state)   5,196
+Schedulers, 8 x (queue 212, transmit buffer 729, the rest 131)     8,576
+Capture registers, 8 x 64 data and 8 link                          520
+Buffer manager (free map 256, reference counts 1,024, the rest)    1,298
+Register port and file, route table, slot counter, synchronisers   758
 Crossing bus, 2 x 144                                              288
+Total, of which the flat netlist keeps 16,226                      16,636
 =================================================================  ==========
 
-At 45% the core is 2.23 / 0.45 = 4.95 mm2, about 2.72 x 1.81 mm at 3:2, and the
-macros take 17% of it (estimate). With QUEUE_DEPTH 16 the estimate comes to
-about 37,000 cells. QUEUE_DEPTH adds 8 x 24 flip-flops per entry and is set
-after the first synthesis, within 8 to 32, to come nearest the 32,000 cells
-planned. The core is then sized from that netlist.
+At 45% the core is 2.24 / 0.45 = 4.98 mm2, about 2.73 x 1.82 mm at 3:2, and the
+macros take 17% of it. These figures are estimates until the flow's own
+synthesis and placement.
+
+QUEUE_DEPTH was chosen from a size study on the first RTL, in which each entry
+of depth adds 8 x 24 flip-flops to the queues. The counts below are from Yosys
+with the typical-corner Liberty and the SRAMs as black boxes. Like the trial
+count below, they include the ten macros and a few hundred hierarchy markers.
+
+===========  ==========
+QUEUE_DEPTH  Cells
+===========  ==========
+8            58,466
+16           61,927
+32           68,044
+===========  ==========
+
+Depth 8 comes nearest the customer requirements' figure of about 32,000 cells
+and is used. Throughput does not depend on it (section 7.2). After the timing
+pass the trial count at depth 8 is 53,784 cells, with about 16,230 flip-flops
+and 313 clock gates. The block is therefore about two thirds larger than the
+customer requirements' figure, and no setting of QUEUE_DEPTH closes that gap.
+Most of the excess comes from two fixes of the second design review: the
+transmit buffers of 8 x 10 entries of 64 bits (design review S4) and the
+two-entry writer cell buffers (design review S2).
 
 10.2 Regions
 ------------
@@ -648,7 +715,7 @@ flops (about 16.8 um wide each) needs two rows under the 784 um macro, three
 with room to place, 11.3 um of the channel.
 
 Every channel is at least 60 um, so the column is 8 x (118.78 + 60) = 1,430 um
-tall, which leaves about 380 um of the core's height (estimate) for the crossing
+tall, which leaves about 390 um of the core's height (estimate) for the crossing
 bus stages at the north edge and the south region. The readers' cell indices (64
 wires) cross the column on Metal5 to the owner selects.
 
@@ -702,7 +769,7 @@ a synchroniser.
 ========  ===================  =========  ======================================
 Chain     Ports                Clock      Length
 ========  ===================  =========  ======================================
-0 to 6    scan_in[6:0] to      core_clk   about 2,650 flops each (estimate)
+0 to 6    scan_in[6:0] to      core_clk   about 2,300 flops each (estimate)
           scan_out[6:0]
 7         scan_in[7] to        reg_clk    about 80 flops (estimate)
           scan_out[7]

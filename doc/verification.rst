@@ -1,0 +1,217 @@
+=====================================
+Multicast Distributor Verification
+=====================================
+
+
+1. Testbench and model
+======================
+
+The block is verified at its ports by one self-checking testbench, ``mcd_tb``,
+and a frame-level reference model, ``mcd_model``. The testbench drives the four
+receive lanes from per-lane word queues with random gaps, drives tx_ready of
+each output in one of several patterns (high, low, random, one low cycle in 16,
+or short drops inside cells) and acts as the register host. The host drives and
+samples on the falling edge of reg_clk. clk runs at 7.30 ns and reg_clk at
+40 ns, with a phase between them that depends on the seed. Word 1 of every frame
+carries its lane and a serial number, so every frame differs.
+
+The model follows the routes as written through the register port and decides,
+for every frame received, whether it is dropped, counted or sent and to which
+outputs. A frame that meets a route write is allowed either the old or the new
+route, never a mix. At each output the model checks every word against the
+frames that may come next, in lane order, and checks the framing flags. It
+also checks the following:
+
+- tx_valid, tx_data, tx_sof and tx_eof hold while tx_ready is low.
+- tx_valid falls inside a frame only at a cell boundary of a paced output or
+  after tx_ready was low.
+- rx_ready and tx_valid are low while rst_n is low.
+- The first word of a frame at an idle, unpaced output comes at most 12 cycles
+  after its last word entered (*Multicast Distributor Specification*, section
+  7.1).
+- Frames that completed earlier, or in the same cycle on a lower lane, leave
+  first (where a run asks for it).
+
+The testbench itself checks the register port and the crossing bus. reg_ack
+and reg_rdata must be low while reg_rst_n is low, reg_rdata must be zero
+whenever reg_ack is low and during a write's acknowledge, and reg_ack must not
+rise before the sixth reg_clk edge after reg_rst_n rises. xbus_out must equal
+xbus_in of two cycles earlier throughout.
+
+Every run starts with both resets held for the minimum length of 160 ns from
+the power-up state. At its end, every complete frame must have reached exactly
+the outputs of its route, the sixteen status counters must match the model and
+FREE_COUNT must read 248.
+
+
+2. Runs
+=======
+
+The twelve runs and what each checks are listed below. All twelve pass on the
+RTL in sign-off's bench check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Run
+     - Seed
+     - Checks
+   * - ``workload``
+     - none
+     - One input to all eight outputs, then four inputs each to two outputs,
+       512-word frames. The slowest port must move a cell every 16 cycles
+   * - ``latency``
+     - none
+     - Single frames of 7, 17 and 100 words at every slot alignment, four lanes
+       ending seven-word frames in one cycle, and frames ending 1 to 6 cycles
+       after a 17-word frame left the same output. Register accesses are
+       pending throughout
+   * - ``random``
+     - 3
+     - Four lanes of mixed lengths from runts to over-length frames, stray
+       words, unknown routes and input gaps, with random tx_ready, route
+       rewrites every 150 to 500 cycles and two paced outputs
+   * - ``reset_core``
+     - 5
+     - Core reset alone in mid-traffic during a PACE write, then an access at
+       once, then swept over every core cycle of a register write. Allowed
+       register values afterwards, traffic after the last reset
+   * - ``reset_port``
+     - 7
+     - Register-port reset alone in mid-traffic during a read, with no access
+       followed by an access at once, and swept over a write. No delivery may
+       be lost
+   * - ``reset_both``
+     - 11
+     - Both resets together during a route write in mid-traffic, then swept
+       over a register write, then traffic
+   * - ``stale_link``
+     - none
+     - Four lanes ending 17-word frames in one cycle at all 16 alignments, and
+       a 17-word frame followed directly by another on one lane. Lane order is
+       checked
+   * - ``tx_stall``
+     - 13
+     - tx_ready low for 1 to 4 cycles inside cells on every output, then one
+       cell per 20 cycles with tx_ready low one cycle in 16, during which
+       rx_ready must stay high
+   * - ``full_queue``
+     - none
+     - One output's queue filled while its tx_ready is low. A frame to it and
+       to an idle output must reach the idle output within 12 cycles, and the
+       sending lane must then take no word. Four rounds on different outputs
+   * - ``drops``
+     - 17
+     - Runts of 1 to 6 words, invalid entries, empty masks, tag mismatches,
+       stray words, 535-word and longer frames, and rx_sof inside a frame, with
+       their counters. Then 320 runts at line rate with rx_ready held high,
+       then traffic
+   * - ``buffer_full``
+     - 19
+     - All outputs stopped until all four lanes stall, where FREE_COUNT must
+       read 0. The buffer must then drain
+   * - ``registers_pacing``
+     - 23
+     - Read-back of route and PACE fields, reserved, read-only and unmapped
+       addresses, route writes racing lookups of the same entry, and every
+       pacer against its token bucket and rate, including the refill after a
+       PACE write
+
+
+3. Figures
+==========
+
+The two performance figures, measured by the runs above, are given below. Both
+equal their limits, with no margin.
+
+=============================  ==========  ============  =================
+Figure                         Measured    Limit         Run
+=============================  ==========  ============  =================
+Cycles per cell, slowest port  16          16            ``workload``
+First-word latency             12 cycles   12 cycles     ``latency``
+=============================  ==========  ============  =================
+
+
+4. Mutants
+==========
+
+Sign-off's default draw of mutants on the RTL catches 26 of 30 overall (87%)
+and 17 of 20 in control logic (85%). The seven survivors change nothing that
+can be seen at the ports, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Location
+     - Mutation
+     - Reason it is not seen
+   * - rtl/pacer.v:30
+     - A bit of the constant in the clamp ``spent_over ? limit : spent``
+       inverted
+     - spent_over is never true. The credit never exceeds the bucket, and a
+       PACE write reloads the credit at the edge after its fields change
+   * - rtl/pacer.v:28
+     - spent[22] inverted
+     - A paced start needs at least one cell of credit, so spent is never
+       negative
+   * - rtl/sync_cell.v:16
+     - u_request_sync.stage2 without reset
+     - stage1 clears at reset, and the first core edge inside the minimum
+       reset copies that 0 into stage2. Everything that reads the request is
+       held in reset meanwhile
+   * - rtl/rx_writer.v:461
+     - Last-cell case of link_word0 never taken
+     - Changes only the link entry of a frame's last cell, which no reader
+       reads
+   * - rtl/rx_writer.v:137
+     - store_start stuck at 0 in complete_parity
+     - Changes only the link entry of a frame's last cell, which no reader
+       reads
+   * - rtl/tx_scheduler.v:294
+     - release_push stuck at 1 for release_entry3
+     - Needs four cells in a reader's release list, which never holds more
+       than two
+   * - rtl/tx_scheduler.v:296
+     - release_write[1] stuck at 0 for release_entry0
+     - Needs three cells in a reader's release list, which never holds more
+       than two
+
+A reader's release list never holds more than two cells because its cells end
+at least 2 cycles apart, any three of them span at least 16 cycles, and its
+release slot comes every 8 cycles (*Multicast Distributor Specification*,
+section 5.1).
+
+
+5. Coverage
+===========
+
+A trial coverage run over the twelve runs reaches 99.5% of lines (595 of 598)
+and 99.3% of branches (277 of 279). The two branches that are not reached are
+candidates for exclusion, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Branch
+     - Reason
+   * - rtl/reset_sync.v, test_mode arm
+     - test_mode is 0 in operation. The bypass from the pin serves only scan
+       shift
+   * - rtl/rx_writer.v, else arm of ``if (stock_count == 2'd1)``
+     - A grant needs a stock below two and a pop needs at least one, so a pop
+       and a grant in one cycle always meet a stock of one. The three lines of
+       this arm are the lines not reached
+
+
+6. Not yet run
+==============
+
+The following is not run yet:
+
+- Gate-level simulation of the netlist.
+- Scan shift simulation through every chain.
+- Wrap of the 16-bit status counters, which no run drives to 65,536 events.
+- The runs on revisions 1 and 2, whose RTL changes are not yet written.
