@@ -44,3 +44,25 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------------
+# Ports that the specification's limits leave out
+# ----------------------------------------------------------------------------
+# Scan, test, clock and reset pins in functional mode: a quarter of the core
+# period each way, which the constraints give the scan ports.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 1.825]
+output_ns = [0.0, 1.825]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# Every port in scan shift: the functional budgets at the 40 ns test clock
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.6]
+output_ns = [0.0, 2.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 20

@@ -1,0 +1,122 @@
+# ------------------------------------------------------------------------------
+# Makefile : mcd build, flow and checks
+# ------------------------------------------------------------------------------
+
+include flow/config.mk
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+include $(PLATFORM_DIR)/config.mk
+
+NUM_CORES ?= 8
+export NUM_CORES
+
+FLOW      ?= build/flow
+export FLOW_DIR = $(FLOW)
+ORFS_WORK  = $(CURDIR)/$(FLOW)/orfs
+ORFS_OUT  := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK)
+OPENROAD  := openroad -no_init -exit
+STAGE     := flow/scripts/stage.sh
+SCRIPTS   := flow/scripts
+SDC       := flow/constraints/mcd.sdc
+SETTINGS  := flow/config.mk $(SCRIPTS)/open.tcl
+
+export TMPDIR = /tmp
+
+.PHONY: synth floorplan place groute cts route finish picture signoff-early ci-flow check-floorplan check-floorplan-bad
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+SYNTH_VARIABLES := DESIGN_NAME PLATFORM VERILOG_FILES SDC_FILE LIB_FILES ADDITIONAL_LEFS \
+                   SYNTH_HIERARCHICAL ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_REPEATABLE_BUILD DONT_USE_CELLS
+
+synth:
+	@$(STAGE) synth "$(DESIGN_JSON) $(VERILOG_FILES)" "$(SYNTH_VARIABLES)" "$(FLOW)/1_synth.v" \
+	    sh -c '$(ORFS) clean_synth && $(ORFS) synth && cp $(ORFS_OUT)/1_2_yosys.v $(FLOW)/1_synth.v'
+
+# ==============================================================================
+# Floorplan: outline, macros, pins, scan flops and power grid
+# ==============================================================================
+floorplan: synth
+	@$(STAGE) floorplan "$(FLOW)/1_synth.v $(SCRIPTS)/floorplan.tcl $(SETTINGS)" "" "$(FLOW)/2_1_floorplan.odb" \
+	    $(OPENROAD) $(SCRIPTS)/floorplan.tcl
+	@$(STAGE) macros "$(FLOW)/2_1_floorplan.odb $(SCRIPTS)/macros.tcl $(SETTINGS)" "" "$(FLOW)/2_2_macros.odb" \
+	    $(OPENROAD) $(SCRIPTS)/macros.tcl
+	@$(STAGE) pins "$(FLOW)/2_2_macros.odb $(SCRIPTS)/pins.tcl $(SETTINGS)" "" "$(FLOW)/2_3_pins.odb" \
+	    $(OPENROAD) $(SCRIPTS)/pins.tcl
+	@$(STAGE) pdn "$(FLOW)/2_3_pins.odb $(SCRIPTS)/pdn.tcl $(SETTINGS)" "" "$(FLOW)/2_4_pdn.odb" \
+	    $(OPENROAD) $(SCRIPTS)/pdn.tcl
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+place: floorplan
+	@$(STAGE) global_place "$(FLOW)/2_4_pdn.odb $(SCRIPTS)/global_place.tcl $(SETTINGS) $(SDC)" "" "$(FLOW)/3_1_global_place.odb" \
+	    $(OPENROAD) $(SCRIPTS)/global_place.tcl
+	@$(STAGE) scan_stitch "$(FLOW)/3_1_global_place.odb $(SCRIPTS)/scan_stitch.tcl $(SETTINGS) $(SDC)" "" "$(FLOW)/3_2_scan.odb" \
+	    $(OPENROAD) $(SCRIPTS)/scan_stitch.tcl
+	@$(STAGE) place "$(FLOW)/3_2_scan.odb $(SCRIPTS)/place.tcl $(SETTINGS) $(SDC)" "" "$(FLOW)/3_3_place.odb" \
+	    $(OPENROAD) $(SCRIPTS)/place.tcl
+
+# ==============================================================================
+# Trial global route
+# ==============================================================================
+groute: place
+	@$(STAGE) groute "$(FLOW)/3_3_place.odb $(SCRIPTS)/global_route.tcl $(SETTINGS) $(SDC)" "" "$(FLOW)/4_groute.odb" \
+	    $(OPENROAD) $(SCRIPTS)/global_route.tcl
+
+# ==============================================================================
+# Later stages
+# ==============================================================================
+cts route finish:
+	@echo "$@: this stage has no script yet; the flow ends at placement and the trial global route" >&2
+	@exit 1
+
+# ==============================================================================
+# Picture
+# ==============================================================================
+picture: place
+	@$(STAGE) picture "$(FLOW)/3_3_place.odb $(SCRIPTS)/picture.py" "" "$(FLOW)/mcd_place.png" \
+	    sh -c 'echo "read_db $(FLOW)/3_3_place.odb; write_def $(FLOW)/3_3_place.def" | openroad -no_init -exit && \
+	    klayout -zz -r $(SCRIPTS)/picture.py -rd layout=$(FLOW)/3_3_place.def \
+	        -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd png=$(FLOW)/mcd_place.png -rd size=900'
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+SIGNOFF_CONFIG ?= signoff/mcd.toml
+
+# Constraints, macros and supplies of the placed design, in every mode. A
+# warning from STA while an SDC is read means a name that matches nothing.
+ci-flow: place
+	@for mode in flow func shift; do \
+	    CI_MODE=$$mode $(OPENROAD) $(SCRIPTS)/ci_checks.tcl > $(FLOW)/logs/ci_$$mode.log 2>&1; \
+	    status=$$?; \
+	    grep "^ci:" $(FLOW)/logs/ci_$$mode.log; \
+	    if grep -q "WARNING STA" $(FLOW)/logs/ci_$$mode.log; then \
+	        grep "WARNING STA" $(FLOW)/logs/ci_$$mode.log | head; \
+	        echo "ci: FAIL the $$mode constraints name objects that do not exist"; \
+	        exit 1; \
+	    fi; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The bad case turns a bank's pins north and moves a receive pin east. The
+# check must run to its end and fail on both points.
+check-floorplan-bad: place
+	$(OPENROAD) tests/cases/floorplan_bad.tcl > $(FLOW)/logs/floorplan_bad.log 2>&1
+	@if CHECK_DB=$(FLOW)/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/logs/check_floorplan_bad.log 2>&1; then \
+	    echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	fi
+	@grep -q "^FAIL macro placement" $(FLOW)/logs/check_floorplan_bad.log && \
+	 grep -q "^FAIL pin sides" $(FLOW)/logs/check_floorplan_bad.log && \
+	 grep -q "passed, [0-9]* failed" $(FLOW)/logs/check_floorplan_bad.log || \
+	 { cat $(FLOW)/logs/check_floorplan_bad.log; echo "check-floorplan-bad: the check did not fail as expected"; exit 1; }
+	@echo "check-floorplan-bad: failed as expected"
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_3_place.odb

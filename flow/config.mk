@@ -1,0 +1,103 @@
+# ------------------------------------------------------------------------------
+# config.mk : mcd settings for ORFS and the own stages
+# ------------------------------------------------------------------------------
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DESIGN_JSON  ?= $(PROJECT_ROOT)/design.json
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        := RM_IHPSG13_1P_256x64_c2_bm_bist \
+                RM_IHPSG13_1P_64x64_c2_bm_bist \
+                RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# ==============================================================================
+# Design
+# ==============================================================================
+export DESIGN_NAME   = mcd
+export PLATFORM      = ihp-sg13g2
+export VERILOG_FILES = $(shell python3 -c 'import json, os, sys; \
+                         print(" ".join(os.path.join(sys.argv[2], f) for f in json.load(open(sys.argv[1]))["files"]))' \
+                         $(DESIGN_JSON) $(PROJECT_ROOT))
+export SDC_FILE      = $(PROJECT_ROOT)/flow/constraints/mcd.sdc
+
+# ==============================================================================
+# Libraries and corners
+# ==============================================================================
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export CORNERS              = slow fast
+
+# Synthesis maps against the slow corner, where every path is judged
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7300
+export REMOVE_ABC_BUFFERS     = 1
+export SYNTH_REPEATABLE_BUILD = 1
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+export CORE_UTILIZATION = 45
+export DIE_ASPECT_RATIO = 1.5
+export CORE_MARGIN      = 10.0
+export TRACK_PITCH_X    = 0.48
+export TRACK_PITCH_Y    = 0.42
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+export BANK_CHANNEL      = 60.0
+export MACRO_HALO        = 10.0
+export COLUMN_TOP_GAP    = 40.0
+export COLUMN_WEST_UNITS = g_writer* u_route* g_bank*
+export COLUMN_EAST_UNITS = g_output* u_xbus*
+
+# ==============================================================================
+# Pins
+# ==============================================================================
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL   = Metal4
+export XBUS_PIN_PITCH       = 1.44
+
+# ==============================================================================
+# Power grid
+# ==============================================================================
+export RAIL_WIDTH         = 0.44
+export STRAP_M5_WIDTH     = 1.2
+export STRAP_M5_PITCH     = 75.6
+export STRAP_TM1_WIDTH    = 3.0
+export STRAP_TM1_PITCH    = 75.6
+export MACRO_M5_WIDTH     = 2.0
+export MACRO_M5_PITCH     = 20.0
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+export SCAN_CHAINS_CORE  = 7
+export SCAN_CHAINS_REG   = 1
+export SCAN_DATA_PIN     = SCD
+export SCAN_ENABLE_PIN   = SCE
+export SCAN_COLUMN_WIDTH = 45
+export SCAN_OUT_BUFFER   = sg13g2_buf_2
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+export PLACE_DENSITY             = 0.60
+export PLACED_UTILIZATION_GROWTH = 10
+export PLACE_REPAIR_TNS          = 0
+export MIN_ROUTING_LAYER         = Metal2
+export MAX_ROUTING_LAYER         = Metal5
+
+# ==============================================================================
+# Trial global route
+# ==============================================================================
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export GROUTE_ITERATIONS   = 10

@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------------------
+# place.tcl : port buffers, design repair and detailed placement
+# ------------------------------------------------------------------------------
+
+source flow/scripts/open.tcl
+open_stage 3_2_scan
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+buffer_ports
+repair_design
+
+# ==============================================================================
+# Detailed placement
+# ==============================================================================
+detailed_placement
+optimize_mirroring
+
+# ==============================================================================
+# Channels
+# ==============================================================================
+# Legalisation can push logic into a bank channel, which holds only the
+# capture row, the ties of the macro pins and repeaters. The channels are
+# closed by hard blockages for one more pass, with those cells held, so that
+# only the rest moves out.
+set block [ord::get_db_block]
+set tie_cells [list [lindex $::env(TIELO_CELL_AND_PORT) 0] [lindex $::env(TIEHI_CELL_AND_PORT) 0]]
+set closures {}
+set held {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        continue
+    }
+    set box [$blockage getBBox]
+    lappend closures [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach inst [$block getInsts] {
+        set cell_box [$inst getBBox]
+        if {[$inst getPlacementStatus] ne "PLACED" || [$cell_box xMax] <= [$box xMin] || [$cell_box xMin] >= [$box xMax]
+                || [$cell_box yMax] <= [$box yMin] || [$cell_box yMin] >= [$box yMax]} {
+            continue
+        }
+        set name [[$inst getMaster] getName]
+        set lib_cell [lindex [get_lib_cells */$name] 0]
+        if {$name in $tie_cells || [$lib_cell is_buffer] || [$lib_cell is_inverter]} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+}
+# A cell in the middle of a channel moves up to half a bank width to leave it
+detailed_placement -max_displacement {800 400}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+foreach closure $closures {
+    odb::dbBlockage_destroy $closure
+}
+
+# ==============================================================================
+# Setup pass
+# ==============================================================================
+# A quick pass on the worst paths takes out the buffer chains that placement
+# leaves on high-fanout nets and rebuffers cells moved out of the channels,
+# so that the slack reported here shows the logic and the floorplan. Full
+# setup and hold repair follow the clock tree.
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+repair_timing -setup -skip_last_gasp -repair_tns $::env(PLACE_REPAIR_TNS)
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+estimate_parasitics -placement
+set reports $flow_dir/reports
+file mkdir $reports
+
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $reports/3_place_setup.rpt
+report_checks -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 -sort_by_slack \
+    -format end > $reports/3_place_endpoints.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -digits 3 > $reports/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+
+save_stage 3_3_place
