@@ -7,6 +7,8 @@ module bank_select #(
     parameter WIDTH  = 64,
     parameter OFFSET = 0
 ) (
+    input                clk,
+    input                rst_n,
     input  [3:0]         slot,
 
     // Reader requests, one per output
@@ -30,35 +32,69 @@ module bank_select #(
 );
 
     // ------------------------------------------------------------------------
-    // Phase owning this slot
+    // Owner of the next slot
     // ------------------------------------------------------------------------
-    wire [3:0] phase = slot - OFFSET[3:0];
-    wire [2:0] reader = phase[2:0];
-    wire [1:0] writer = phase[2:1];
+    // The slot counter is free-running, so the owner of the next slot is
+    // decoded here one cycle early into this bank's own one-hot registers.
+    // That keeps the counter's fanout and the phase decode off the macro pins.
+    localparam [3:0] RESET_PHASE = 4'd0 - OFFSET[3:0];
 
-    wire       reader_read    = reader_enable[reader] & (reader_upper[reader] == phase[3]);
-    wire [7:0] reader_address = reader_cell[8*reader +: 8];
+    wire [3:0] phase_next = slot + 4'd1 - OFFSET[3:0];
+
+    reg [7:0] lower_owner;
+    reg [7:0] upper_owner;
+    reg [7:0] reader_owner;
+    reg [3:0] writer_owner;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lower_owner  <= {7'd0, ~RESET_PHASE[3]} << RESET_PHASE[2:0];
+            upper_owner  <= {7'd0,  RESET_PHASE[3]} << RESET_PHASE[2:0];
+            reader_owner <= 8'd1 << RESET_PHASE[2:0];
+            writer_owner <= 4'd1 << RESET_PHASE[2:1];
+        end else begin
+            lower_owner  <= {7'd0, ~phase_next[3]} << phase_next[2:0];
+            upper_owner  <= {7'd0,  phase_next[3]} << phase_next[2:0];
+            reader_owner <= 8'd1 << phase_next[2:0];
+            writer_owner <= 4'd1 << phase_next[2:1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Reader request of this slot
+    // ------------------------------------------------------------------------
+    wire [7:0] reader_hit = reader_enable & ((lower_owner & ~reader_upper) |
+                                             (upper_owner &  reader_upper));
+    wire       reader_read = |reader_hit;
+
+    reg [7:0] reader_address;
+    integer r;
+
+    always @(*) begin
+        reader_address = 8'd0;
+        for (r = 0; r < 8; r = r + 1)
+            reader_address = reader_address | (reader_cell[8*r +: 8] & {8{reader_owner[r]}});
+    end
 
     // ------------------------------------------------------------------------
     // Entry select
     // ------------------------------------------------------------------------
-    wire older_parity  = ~writer_parity[writer];
-    wire older_pending = entry_pending[2*writer + older_parity];
-
     wire [7:0] writer_pick;
     wire [7:0] select;
 
     genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_entry
-            wire match = entry_pending[i] & (entry_tag[8*i +: 8] == reader_address);
-
-            // The older cell of the owning writer goes first
             localparam [1:0] ENTRY_WRITER = i / 2;
             localparam       ENTRY_PARITY = i % 2;
 
-            assign writer_pick[i] = entry_pending[i] & (writer == ENTRY_WRITER) &
-                                    ((older_parity == ENTRY_PARITY[0]) | ~older_pending);
+            wire match = entry_pending[i] & (entry_tag[8*i +: 8] == reader_address);
+
+            // The older cell of the owning writer goes first
+            wire entry_older = ENTRY_PARITY[0] ^ writer_parity[ENTRY_WRITER];
+
+            assign writer_pick[i] = entry_pending[i] & writer_owner[ENTRY_WRITER] &
+                                    (entry_older | ~entry_pending[i ^ 1]);
 
             assign select[i] = reader_read ? match : writer_pick[i];
         end

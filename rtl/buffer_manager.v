@@ -33,30 +33,54 @@ module buffer_manager (
     wire [7:0] bind_target    = bind_cell[8*writer +: 8];
     wire [3:0] bind_value     = bind_count[4*writer +: 4];
 
+    wire [255:0] free_map;
+    wire [255:0] count_one;
+
+    // ------------------------------------------------------------------------
+    // Release and bind registers
+    // ------------------------------------------------------------------------
     // Reader r hands over its release in the slots with t mod 8 = r - 1, and
-    // it is applied from this register in the next cycle. That keeps the
-    // read-out path from the outputs off the reference counts.
-    reg       release_active;
-    reg [7:0] release_target;
+    // it is applied from a split one-hot register in the next cycle. That
+    // keeps the read-out path off the reference counts, and the test for the
+    // last reference becomes an AND-OR of the per-cell count flags.
+    //
+    // A bind is applied one cycle late as well. Its cell is read out many
+    // cycles later, so no release of the same cell can meet it.
+    reg [15:0] release_high;
+    reg [15:0] release_low;
+    reg [15:0] bind_high;
+    reg [15:0] bind_low;
+    reg [3:0]  bind_set;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            release_active <= 1'b0;
-            release_target <= 8'd0;
+            release_high <= 16'd0;
+            release_low  <= 16'd0;
+            bind_high    <= 16'd0;
+            bind_low     <= 16'd0;
+            bind_set     <= 4'd0;
         end else begin
-            release_active <= release_valid[reader];
-            release_target <= release_cell[8*reader +: 8];
+            release_high <= {15'd0, release_valid[reader]} << release_cell[8*reader+4 +: 4];
+            release_low  <= 16'd1 << release_cell[8*reader +: 4];
+            bind_high    <= {15'd0, bind_active} << bind_target[7:4];
+            bind_low     <= 16'd1 << bind_target[3:0];
+            bind_set     <= bind_value;
         end
     end
 
-    wire [255:0] free_map;
-    wire [1023:0] reference;
+    // ------------------------------------------------------------------------
+    // Last reference of the released cell
+    // ------------------------------------------------------------------------
+    wire [15:0] group_last;
 
-    // ------------------------------------------------------------------------
-    // Release: decrement, and free on zero in the same cycle
-    // ------------------------------------------------------------------------
-    wire [3:0] release_value = reference[4*release_target +: 4] - 4'd1;
-    wire       release_frees = release_active & (release_value == 4'd0);
+    genvar h;
+    generate
+        for (h = 0; h < 16; h = h + 1) begin : g_last
+            assign group_last[h] = release_high[h] & |(release_low & count_one[16*h +: 16]);
+        end
+    endgenerate
+
+    wire release_frees = |group_last;
 
     // ------------------------------------------------------------------------
     // Grant: lowest free cell, found in groups of sixteen
@@ -93,10 +117,6 @@ module buffer_manager (
     // ------------------------------------------------------------------------
     // Per-cell state, one decoder for each transaction
     // ------------------------------------------------------------------------
-    wire [15:0] bind_high    = {15'd0, bind_active} << bind_target[7:4];
-    wire [15:0] bind_low     = 16'd1 << bind_target[3:0];
-    wire [15:0] release_high = {15'd0, release_active} << release_target[7:4];
-    wire [15:0] release_low  = 16'd1 << release_target[3:0];
     wire [15:0] grant_high   = {15'd0, grant_active} << grant_cell[7:4];
     wire [15:0] grant_low    = 16'd1 << grant_cell[3:0];
 
@@ -113,9 +133,9 @@ module buffer_manager (
                 if (!rst_n)
                     count <= 4'd0;
                 else if (bind_here)
-                    count <= bind_value;
+                    count <= bind_set;
                 else if (release_here)
-                    count <= release_value;
+                    count <= count - 4'd1;
             end
 
             always @(posedge clk or negedge rst_n) begin
@@ -123,25 +143,30 @@ module buffer_manager (
                     free <= 1'b1;
                 else if (grant_here)
                     free <= 1'b0;
-                else if (release_here & release_frees)
+                else if (release_here & count_one[c])
                     free <= 1'b1;
             end
 
-            assign reference[4*c +: 4] = count;
-            assign free_map[c]         = free;
+            assign count_one[c] = (count == 4'd1);
+            assign free_map[c]  = free;
         end
     endgenerate
 
     // ------------------------------------------------------------------------
     // Free count
     // ------------------------------------------------------------------------
+    // Both neighbours are formed ahead, so the late release test only
+    // steers the last multiplexer.
+    wire [8:0] free_count_up   = free_count + 9'd1;
+    wire [8:0] free_count_down = free_count - 9'd1;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             free_count <= 9'd256;
-        else if (release_frees & ~grant_active)
-            free_count <= free_count + 9'd1;
-        else if (grant_active & ~release_frees)
-            free_count <= free_count - 9'd1;
+        else if (release_frees)
+            free_count <= grant_active ? free_count : free_count_up;
+        else if (grant_active)
+            free_count <= free_count_down;
     end
 
 endmodule

@@ -7,6 +7,7 @@ module data_bank #(
     parameter BANK = 0
 ) (
     input          clk,
+    input          rst_n,
     input  [3:0]   slot,
     input  [7:0]   reader_enable,
     input  [7:0]   reader_upper,
@@ -30,6 +31,8 @@ module data_bank #(
         .WIDTH  (64),
         .OFFSET (2 * BANK)
     ) u_select (
+        .clk           (clk),
+        .rst_n         (rst_n),
         .slot          (slot),
         .reader_enable (reader_enable),
         .reader_upper  (reader_upper),

@@ -5,6 +5,7 @@
 
 module link_bank (
     input          clk,
+    input          rst_n,
     input  [3:0]   slot,
     input  [7:0]   reader_enable,
     input  [7:0]   reader_upper,
@@ -29,6 +30,8 @@ module link_bank (
         .WIDTH  (16),
         .OFFSET (13)
     ) u_select (
+        .clk           (clk),
+        .rst_n         (rst_n),
         .slot          (slot),
         .reader_enable (reader_enable),
         .reader_upper  (reader_upper),

@@ -211,6 +211,7 @@ module mcd #(
                 .BANK (b)
             ) u_bank (
                 .clk           (clk),
+                .rst_n         (core_rst_n),
                 .slot          (slot),
                 .reader_enable (read_enable),
                 .reader_upper  (read_upper),
@@ -227,6 +228,7 @@ module mcd #(
 
     link_bank u_link (
         .clk           (clk),
+        .rst_n         (core_rst_n),
         .slot          (slot),
         .reader_enable (read_enable),
         .reader_upper  (read_upper),

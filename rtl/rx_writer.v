@@ -116,10 +116,12 @@ module rx_writer #(
     reg [15:0] link_word0;
     reg [15:0] link_word1;
     reg        move_ready;
+    reg        index_last;
+    reg        index_before_last;
 
     wire [7:0] current_cell    = parity ? cell_tag1 : cell_tag0;
     wire       cell_start      = (word_index[3:0] == 4'd0);
-    wire       last_word       = head_eof | (word_index == LAST_INDEX);
+    wire       last_word       = head_eof | index_last;
 
     // ------------------------------------------------------------------------
     // Head word decode
@@ -304,9 +306,13 @@ module rx_writer #(
             cell_tag0  <= 8'd0;
             cell_tag1  <= 8'd0;
             head_cell  <= 8'd0;
+            index_last        <= 1'b0;
+            index_before_last <= 1'b0;
         end else begin
             mode       <= mode_next;
             word_index <= word_index_next;
+            index_last        <= (word_index_next == LAST_INDEX);
+            index_before_last <= (word_index_next == LAST_INDEX - 10'd1);
             head_cell  <= head_cell_next;
             parity     <= parity_next;
 
@@ -483,7 +489,9 @@ module rx_writer #(
         input       start;
         input       eof;
         input [1:0] state;
-        input [9:0] index;
+        input       index_admit;
+        input       index_cell;
+        input       index_end;
         input       cell_parity_in;
         input       stock_ready;
         input [15:0] pending;
@@ -502,9 +510,9 @@ module rx_writer #(
         begin
             in_admit_at  = ~start & (state == ADMIT);
             in_store_at  = ~start & (state == STORE);
-            admit_at     = in_admit_at & (index[2:0] == 3'd6);
-            starts_cell  = (index[3:0] == 4'd0);
-            ends_frame   = eof | (index == LAST_INDEX);
+            admit_at     = in_admit_at & index_admit;
+            starts_cell  = index_cell;
+            ends_frame   = eof | index_end;
             entries_free = stock_ready & ~|(cell_parity_in ? pending[7:0] : pending[15:8]);
             link_free    = ~links[cell_parity_in];
             end_parity   = (in_store_at & starts_cell) ? ~cell_parity_in : cell_parity_in;
@@ -527,11 +535,12 @@ module rx_writer #(
         input       start;
         input       eof;
         input [1:0] state;
-        input [9:0] index;
+        input       index_admit;
+        input       index_end;
         input       hit;
         begin
-            frame_complete = (~start & (state == ADMIT) & (index[2:0] == 3'd6) & hit & eof) |
-                             (~start & (state == STORE) & (eof | (index == LAST_INDEX)));
+            frame_complete = (~start & (state == ADMIT) & index_admit & hit & eof) |
+                             (~start & (state == STORE) & (eof | index_end));
         end
     endfunction
 
@@ -545,37 +554,49 @@ module rx_writer #(
     wire        bind_ready    = ~bind_valid_next | (slot_next[1:0] == LANE);
     wire        route_after   = (route_state_next == ROUTE_HAVE);
 
+    // Next word index tests, taken from the current index and the registered
+    // end tests, to keep the index increment off the offer path
+    wire index_step       = move & (in_admit | in_store) & ~drop & ~finish;
+    wire index_hold       = ~(move & start_frame) & ~index_step;
+    wire next_index_admit = index_step ? (word_index[2:0] == 3'd5) :
+                                         index_hold & (word_index[2:0] == 3'd6);
+    wire next_index_cell  = index_step ? (word_index[3:0] == 4'd15) :
+                                         index_hold & (word_index[3:0] == 4'd0);
+    wire next_index_end   = index_step ? index_before_last : index_hold & index_last;
+
     // Next head word, either already held or arriving from the pins. The pin
     // flags only steer the last multiplexers, because they arrive late.
     wire held_valid      = skid_valid ? (~move | port_valid) : (port_valid & ~move);
     wire held_start      = (skid_valid & ~move) ? skid_start : port_start;
     wire held_eof        = (skid_valid & ~move) ? skid_eof   : port_eof;
     wire head_from_pins  = accept_word & ~held_valid;
-    wire head_valid_next = held_valid | accept_word;
 
-    wire held_allowed = move_allowed(held_start, held_eof, mode_next, word_index_next,
-                                     parity_next, stock_after, pending_after, links_after,
+    wire held_allowed = move_allowed(held_start, held_eof, mode_next, next_index_admit, next_index_cell,
+                                     next_index_end, parity_next, stock_after, pending_after, links_after,
                                      bind_ready, route_after, route_hit_next);
-    wire last_allowed = move_allowed(~accept_open, 1'b1, mode_next, word_index_next,
-                                     parity_next, stock_after, pending_after, links_after,
+    wire last_allowed = move_allowed(~accept_open, 1'b1, mode_next, next_index_admit, next_index_cell,
+                                     next_index_end, parity_next, stock_after, pending_after, links_after,
                                      bind_ready, route_after, route_hit_next);
-    wire more_allowed = move_allowed(~accept_open, 1'b0, mode_next, word_index_next,
-                                     parity_next, stock_after, pending_after, links_after,
+    wire more_allowed = move_allowed(~accept_open, 1'b0, mode_next, next_index_admit, next_index_cell,
+                                     next_index_end, parity_next, stock_after, pending_after, links_after,
                                      bind_ready, route_after, route_hit_next);
-    wire held_complete = frame_complete(held_start, held_eof, mode_next, word_index_next,
-                                        route_hit_next);
-    wire last_complete = frame_complete(~accept_open, 1'b1, mode_next, word_index_next,
-                                        route_hit_next);
-    wire more_complete = frame_complete(~accept_open, 1'b0, mode_next, word_index_next,
-                                        route_hit_next);
+    wire held_complete = frame_complete(held_start, held_eof, mode_next, next_index_admit,
+                                        next_index_end, route_hit_next);
+    wire last_complete = frame_complete(~accept_open, 1'b1, mode_next, next_index_admit,
+                                        next_index_end, route_hit_next);
+    wire more_complete = frame_complete(~accept_open, 1'b0, mode_next, next_index_admit,
+                                        next_index_end, route_hit_next);
 
     wire pins_allowed  = rx_eof ? last_allowed  : more_allowed;
     wire pins_complete = rx_eof ? last_complete : more_complete;
 
     wire [7:0] owed_next       = offer & ~queue_room;
     wire       move_ready_next = ~|owed_next & (head_from_pins ? pins_allowed : held_allowed);
-    wire       finish_next     = head_valid_next & move_ready_next &
-                                 (head_from_pins ? pins_complete : held_complete);
+
+    // The valid pin only gates the finished case of a word from the pins
+    wire finish_held = held_valid & held_allowed & held_complete;
+    wire finish_pins = pins_allowed & pins_complete;
+    wire finish_next = ~|owed_next & (finish_held | (accept_word & ~held_valid & finish_pins));
 
     // ------------------------------------------------------------------------
     // Descriptor offer: head cell, length in words, cell count
@@ -610,7 +631,7 @@ module rx_writer #(
             rx_ready      <= ~(port_valid_next & skid_valid_next) & ~|owed_next;
             runt_event    <= move & (start_runt | early_end);
             noroute_event <= move & admit_drop;
-            trunc_event   <= move & in_store & (word_index == LAST_INDEX) & ~head_eof;
+            trunc_event   <= move & in_store & index_last & ~head_eof;
             stray_event   <= accept_stray;
         end
     end
