@@ -120,3 +120,22 @@ check-floorplan-bad: place
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_3_place.odb
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+# The function checks and the flow run side by side: mutants on six cores,
+# the flow on eight.
+.PHONY: ci ci-function ci-layout
+
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
+
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) signoff-early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
