@@ -20,10 +20,11 @@ STAGE     := flow/scripts/stage.sh
 SCRIPTS   := flow/scripts
 SDC       := flow/constraints/mcd.sdc
 SETTINGS  := flow/config.mk $(SCRIPTS)/open.tcl
+BACKEND   := $(SETTINGS) flow/backend.mk
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place groute cts route finish picture signoff-early ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place groute cts route finish picture picture-final signoff-early ci-flow check-floorplan check-floorplan-bad
 
 # ==============================================================================
 # Synthesis
@@ -67,11 +68,35 @@ groute: place
 	    $(OPENROAD) $(SCRIPTS)/global_route.tcl
 
 # ==============================================================================
-# Later stages
+# Clock tree and repair
 # ==============================================================================
-cts route finish:
-	@echo "$@: this stage has no script yet; the flow ends at placement and the trial global route" >&2
-	@exit 1
+cts: place
+	@$(STAGE) cts "$(FLOW)/3_3_place.odb $(SCRIPTS)/cts.tcl $(BACKEND) $(SDC)" "" "$(FLOW)/4_1_cts.odb" \
+	    $(OPENROAD) $(SCRIPTS)/cts.tcl
+	@$(STAGE) cts_repair "$(FLOW)/4_1_cts.odb $(SCRIPTS)/cts_repair.tcl $(BACKEND) $(SDC)" "" "$(FLOW)/4_2_repair.odb" \
+	    $(OPENROAD) $(SCRIPTS)/cts_repair.tcl
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+route: cts
+	@$(STAGE) route_global "$(FLOW)/4_2_repair.odb $(SCRIPTS)/route_global.tcl $(BACKEND) $(SDC)" "" "$(FLOW)/5_1_groute.odb" \
+	    $(OPENROAD) $(SCRIPTS)/route_global.tcl
+	@$(STAGE) route_detail "$(FLOW)/5_1_groute.odb $(SCRIPTS)/route_detail.tcl $(BACKEND)" "" "$(FLOW)/5_2_route.odb" \
+	    $(OPENROAD) $(SCRIPTS)/route_detail.tcl
+
+# ==============================================================================
+# Final views and GDS
+# ==============================================================================
+# The GDS is streamed by the ORFS step from a DEF in its results folder,
+# because the layer technology finds the LEFs relative to that folder.
+finish: route
+	@$(STAGE) finish "$(FLOW)/5_2_route.odb $(SCRIPTS)/finish.tcl $(BACKEND) $(SDC)" "" \
+	    "$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef" \
+	    $(OPENROAD) $(SCRIPTS)/finish.tcl
+	@$(STAGE) gds "$(FLOW)/6_final.def" "ADDITIONAL_GDS" "$(FLOW)/6_final.gds" \
+	    sh -c 'mkdir -p $(ORFS_OUT) && cp $(FLOW)/6_final.def $(ORFS_OUT)/6_final.def && \
+	        $(ORFS) do-gds && cp $(ORFS_OUT)/6_final.gds $(FLOW)/6_final.gds'
 
 # ==============================================================================
 # Picture
@@ -81,6 +106,11 @@ picture: place
 	    sh -c 'echo "read_db $(FLOW)/3_3_place.odb; write_def $(FLOW)/3_3_place.def" | openroad -no_init -exit && \
 	    klayout -zz -r $(SCRIPTS)/picture.py -rd layout=$(FLOW)/3_3_place.def \
 	        -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd png=$(FLOW)/mcd_place.png -rd size=900'
+
+picture-final: finish
+	@$(STAGE) picture_final "$(FLOW)/6_final.def $(SCRIPTS)/picture.py" "" "$(FLOW)/mcd_final.png" \
+	    klayout -zz -r $(SCRIPTS)/picture.py -rd layout=$(FLOW)/6_final.def \
+	        -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd png=$(FLOW)/mcd_final.png -rd size=900
 
 # ==============================================================================
 # Checks
@@ -120,6 +150,36 @@ check-floorplan-bad: place
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_3_place.odb
+
+# Netlist simulations and layout measurements
+include mk/netlist_checks.mk
+include mk/layout_checks.mk
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+# From a clean checkout to GDS, then the project's own checks and the whole
+# sign-off run. Every part runs, and the target fails if any part failed.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS   := check-floorplan check-floorplan-bad \
+                check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad \
+                check-layout-figures check-layout-figures-bad check-clock-slew check-clock-slew-bad \
+                check-topmetal2 check-topmetal2-bad
+
+.PHONY: signoff own-checks
+signoff: finish picture-final
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+
+own-checks: finish
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
 
 # ==============================================================================
 # Continuous integration

@@ -85,8 +85,9 @@ the testbench run or flow run that covers it.
        taller than the core
      - Serious
      - Owner selects beside the column, one bus in and one out, 60 um
-       channels
-     - Placement congestion map
+       channels, widened to 80 um when global routing overflowed at the
+       channel ends
+     - Placement congestion map, global-route overflow
    * - R9
      - The phase was freed while cells were still being read
      - Minor

@@ -706,18 +706,22 @@ because the banks above and below block Metal1 to Metal4. Its west end takes the
 wires, and its east end gives out the 64-bit read bus. The macro's data pins are
 spread along its south edge about 11.2 um apart, with the address and controls
 near the middle, so no cut across the channel carries more than the 75 wires at
-its west end, and the middle carries about 64. A 60 um channel has 142 Metal3
+its west end, and the middle carries about 64. An 80 um channel has 190 Metal3
 tracks at the 0.42 um pitch, where a 64-bit bus alone needs 64 tracks (27 um),
-and the worst cut uses 53% of them. The rest serves the capture register's
-local wiring and the router's derating. Metal5 over the channel carries grid
-straps and is not counted. The capture register of 64 scan
-flops (about 16.8 um wide each) needs two rows under the 784 um macro, three
-with room to place, 11.3 um of the channel.
+and the worst cut uses 39% of them. The rest serves the capture register's
+local wiring and the router's derating, which takes half of Metal3. Metal5 over
+the channel carries grid straps and is not counted. The capture register of 64
+scan flops (about 16.8 um wide each) needs two rows under the 784 um macro,
+three with room to place, 11.3 um of the channel.
 
-Every channel is at least 60 um, so the column is 8 x (118.78 + 60) = 1,430 um
-tall, which leaves about 390 um of the core's height (estimate) for the crossing
-bus stages at the north edge and the south region. The readers' cell indices (64
-wires) cross the column on Metal5 to the owner selects.
+The plan first had 60 um channels (53% of Metal3 at the worst cut). Global
+routing of that floorplan left 113 and 290 overflows in two placements, all
+within 50 um of the column's west and east edges between banks 1 and 5, where
+the buses leave the channels (runs groute-03 and groute-04). Every channel is
+therefore 80 um, so the column is 8 x (118.78 + 80) = 1,590 um tall, which
+leaves about 300 um of the core's height (estimate) for the south region below
+the column. The readers' cell indices (64 wires) cross the column on Metal5 to
+the owner selects.
 
 10.4 Crossing-bus corridor
 --------------------------
@@ -835,7 +839,7 @@ review of the changes) is met as follows.
    * - R8
      - Wiring of a bank channel
      - One write bus in at the west end, one read bus out at the east end,
-       60 um (section 10.3)
+       80 um after the first global routes (section 10.3)
    * - R9
      - Queue empties as a frame starts
      - The reader keeps its phase while bank reads are left

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# config.mk : mcd settings for ORFS and the own stages
+# config.mk : mcd flow settings by stage
 # ------------------------------------------------------------------------------
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -53,11 +53,12 @@ export TRACK_PITCH_Y    = 0.42
 # ==============================================================================
 # Macros
 # ==============================================================================
-export BANK_CHANNEL      = 60.0
+export BANK_CHANNEL      = 80.0
 export MACRO_HALO        = 10.0
 export COLUMN_TOP_GAP    = 40.0
 export COLUMN_WEST_UNITS = g_writer* u_route* g_bank*
 export COLUMN_EAST_UNITS = g_output* u_xbus*
+export FENCE_EAST_UNITS  = g_output*
 
 # ==============================================================================
 # Pins
@@ -101,3 +102,8 @@ export MAX_ROUTING_LAYER         = Metal5
 # ==============================================================================
 export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export GROUTE_ITERATIONS   = 10
+
+# ==============================================================================
+# Clock tree, repair and routing
+# ==============================================================================
+include $(PROJECT_ROOT)/flow/backend.mk

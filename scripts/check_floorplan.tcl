@@ -396,6 +396,7 @@ if {[lsearch $signal_layers $::env(MIN_ROUTING_LAYER)] < 0} {
     lappend problems "the lowest routing layer $::env(MIN_ROUTING_LAYER) is above $routing(top_layer)"
 }
 set above_supply 0
+set forbidden {}
 foreach layer [[[ord::get_db] getTech] getLayers] {
     if {$above_supply && [$layer getType] eq "ROUTING"} {
         lappend forbidden [$layer getName]
@@ -404,7 +405,6 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
         set above_supply 1
     }
 }
-set forbidden [expr {[info exists forbidden] ? $forbidden : {}}]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {

@@ -34,6 +34,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clock-tree slew, held at every pin of the tree at both corners
+set_max_transition 0.5 -clock_path [all_clocks]
+
 # ==============================================================================
 # Mode
 # ==============================================================================

@@ -119,9 +119,10 @@ set corridor_right $x
 # Register port, clocks, reset and test, south
 # ==============================================================================
 # The clock pins sit in the middle of the south edge, where the trees start.
-# Register-port pins run west from there. Scan pins follow the stitching:
-# chain c covers the c-th of equal strips of the core, entering at the west
-# end of the strip and leaving at its east end.
+# Register-port pins run west from there. Scan pins follow the stitching,
+# which gives chain c the c-th seventh of the core flops counted from the
+# west: its input sits a quarter into the c-th equal strip of the core and
+# its output three quarters into it.
 set south_pitch [expr {7 * $track_x}]
 set middle [expr {round($die_width / 2 / $track_x) * $track_x}]
 

@@ -64,11 +64,13 @@ foreach closure $closures {
 # ==============================================================================
 # Setup pass
 # ==============================================================================
-# A quick pass on the worst paths takes out the buffer chains that placement
-# leaves on high-fanout nets and rebuffers cells moved out of the channels,
+# Cells moved out of the channels drive longer wires, so design repair runs
+# again. A quick pass on the worst paths then takes out the buffer chains
+# that placement leaves on high-fanout nets,
 # so that the slack reported here shows the logic and the floorplan. Full
 # setup and hold repair follow the clock tree.
 estimate_parasitics -placement
+repair_design
 report_worst_slack -max -digits 3
 repair_timing -setup -skip_last_gasp -repair_tns $::env(PLACE_REPAIR_TNS)
 detailed_placement
@@ -86,6 +88,20 @@ set reports $flow_dir/reports
 file mkdir $reports
 
 report_design_area
+set cells 0
+set repeaters 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    incr cells
+    set lib_cell [lindex [get_lib_cells */[$master getName]] 0]
+    if {[$lib_cell is_buffer] || [$lib_cell is_inverter]} {
+        incr repeaters
+    }
+}
+puts "place: $cells standard cells, [expr {$cells - $repeaters}] without buffers and inverters"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3

@@ -146,11 +146,28 @@ proc serpentine {insts} {
     return $order
 }
 
-# A chain that would end on a first stage ends on the flop before it instead
+# A chain ends on a flop with a reset that is not a synchroniser's first
+# stage. Its scan output is then known once reset is asserted, and it never
+# leaves a synchroniser from the first stage. The nearest such flop before the
+# end moves to the end.
+proc has_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$reset getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [expr {![string match *tie* [[[$iterm getInst] getMaster] getName]]}]
+        }
+    }
+    return 0
+}
+
 proc safe_end {order} {
     set last [expr {[llength $order] - 1}]
     for {set index $last} {$index > 0} {incr index -1} {
-        if {![dict exists $::first_stage [lindex $order $index]]} {
+        set inst [lindex $order $index]
+        if {![dict exists $::first_stage $inst] && [has_reset $inst]} {
             break
         }
     }

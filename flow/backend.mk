@@ -1,0 +1,30 @@
+# ------------------------------------------------------------------------------
+# backend.mk : mcd flow settings from the clock tree on
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+# Clusters of six keep a free sink on every leaf for a spare register; the
+# specification allows seven. Liberty's fanout limit is eight.
+export CTS_CLUSTER_SIZE     = 6
+export CTS_LEAF_LIMIT       = 7
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 200
+export CTS_BUF_LIST         = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF         = sg13g2_buf_16
+
+# ==============================================================================
+# Repair after the tree and at global route
+# ==============================================================================
+export SETUP_SLACK_MARGIN      = 0.05
+export HOLD_SLACK_MARGIN       = 0.05
+export HOLD_MAX_BUFFER_PERCENT = 20
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+export GROUTE_ITERATIONS_FINAL   = 50
+export ANTENNA_RATIO_MARGIN      = 20
+export ROW_FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export DETAILED_ROUTE_ITERATIONS = 64

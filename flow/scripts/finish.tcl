@@ -1,0 +1,43 @@
+# ------------------------------------------------------------------------------
+# finish.tcl : final database, netlist, DEF, parasitics and reports
+# ------------------------------------------------------------------------------
+
+source flow/scripts/open.tcl
+set ::clock_tree_built 1
+open_stage 5_2_route
+
+global_connect
+set reports $flow_dir/reports
+file mkdir $reports
+
+# ==============================================================================
+# Views
+# ==============================================================================
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage 6_final
+write_def $flow_dir/6_final.def
+write_verilog -remove_cells $::env(ROW_FILL_CELLS) $flow_dir/6_final.v
+
+# ==============================================================================
+# Parasitics
+# ==============================================================================
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $flow_dir/6_final.spef
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+report_design_area
+foreach corner {slow fast} {
+    puts "finish: corner $corner"
+    report_worst_slack -max -corner $corner -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -min -corner $corner -digits 3
+    report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 3 > $reports/6_final_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 3 > $reports/6_final_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt

@@ -1,0 +1,90 @@
+# ------------------------------------------------------------------------------
+# route_global.tcl : global route, repair and antennas
+# ------------------------------------------------------------------------------
+
+source flow/scripts/open.tcl
+set ::clock_tree_built 1
+open_stage 4_2_repair
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set reports $flow_dir/reports
+file mkdir $reports
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+# The route is kept when overflow remains, so that the congestion can be
+# read, but the stage then fails: detailed routing starts only without it.
+proc overflow_count {report} {
+    set count 0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+
+proc route_increment {report} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+    if {[overflow_count $report]} {
+        save_stage 5_1_groute_failed
+        error "route_global: [overflow_count $report] congested cells after [file tail $report]"
+    }
+}
+
+global_route -congestion_iterations $::env(GROUTE_ITERATIONS_FINAL) -allow_congestion -verbose \
+    -congestion_report_file $reports/5_groute_congestion.rpt
+if {[overflow_count $reports/5_groute_congestion.rpt]} {
+    save_stage 5_1_groute_failed
+    error "route_global: [overflow_count $reports/5_groute_congestion.rpt] congested cells"
+}
+
+# ==============================================================================
+# Repair on the routed estimate
+# ==============================================================================
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+global_route -start_incremental
+repair_design
+detailed_placement
+route_increment $reports/5_groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+detailed_placement
+route_increment $reports/5_groute_congestion_timing.rpt
+
+# ==============================================================================
+# Antennas
+# ==============================================================================
+repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+check_antennas -report_file $reports/5_groute_antennas.rpt
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $reports/5_groute_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $reports/5_groute_hold.rpt
+
+save_stage 5_1_groute
