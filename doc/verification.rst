@@ -47,8 +47,9 @@ FREE_COUNT must read 248.
 2. Runs
 =======
 
-The twelve runs and what each checks are listed below. All twelve pass on the
-RTL in sign-off's bench check.
+The twelve runs and what each checks are listed below. Eleven pass on the RTL
+in sign-off's bench check, and ``stale_link`` fails in its last part (section
+6).
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +81,8 @@ RTL in sign-off's bench check.
    * - ``reset_port``
      - 7
      - Register-port reset alone in mid-traffic during a read, with no access
-       followed by an access at once, and swept over a write. No delivery may
-       be lost
+       followed by an access at once, and swept over a write and over a route
+       read. No delivery may be lost
    * - ``reset_both``
      - 11
      - Both resets together during a route write in mid-traffic, then swept
@@ -90,7 +91,9 @@ RTL in sign-off's bench check.
      - none
      - Four lanes ending 17-word frames in one cycle at all 16 alignments, and
        a 17-word frame followed directly by another on one lane. Lane order is
-       checked
+       checked. Then, on each lane w at all 16 alignments, a 17-word frame
+       followed directly by a seven-word frame to an idle output, while two
+       other lanes keep outputs 2w and 2w + 1 busy with 300-word frames
    * - ``tx_stall``
      - 13
      - tx_ready low for 1 to 4 cycles inside cells on every output, then one
@@ -122,23 +125,32 @@ RTL in sign-off's bench check.
 3. Figures
 ==========
 
-The two performance figures, measured by the runs above, are given below. Both
-equal their limits, with no margin.
+The performance figures measured by the runs above are given below. The first
+two equal their limits with no margin. The third exceeds its limit in the case
+of section 6.
 
-=============================  ==========  ============  =================
-Figure                         Measured    Limit         Run
-=============================  ==========  ============  =================
-Cycles per cell, slowest port  16          16            ``workload``
-First-word latency             12 cycles   12 cycles     ``latency``
-=============================  ==========  ============  =================
+===================================  ==========  ============  ================
+Figure                               Measured    Limit         Run
+===================================  ==========  ============  ================
+Cycles per cell, slowest port        16          16            ``workload``
+First-word latency                   12 cycles   12 cycles     ``latency``
+First-word latency, readers busy     19 cycles   12 cycles     ``stale_link``
+===================================  ==========  ============  ================
 
 
 4. Mutants
 ==========
 
-Sign-off's default draw of mutants on the RTL catches 26 of 30 overall (87%)
-and 17 of 20 in control logic (85%). The seven survivors change nothing that
-can be seen at the ports, for the reasons below.
+The figures of this section and the next come from ``signoff run
+signoff/mcd.toml --only lock,design,bench,mutants,coverage -j 4`` on the RTL of
+commit 3cb77b6. The busy-reader part of ``stale_link`` was left out of that run,
+because both checks need every run to pass.
+
+Sign-off's default draw of mutants catches 25 of 30 overall (83%, bar 26) and
+17 of 20 in control logic (85%, bar 14). The eight survivors are listed below.
+Seven change nothing that can be seen at the ports. The mutant at
+rtl/rx_writer.v:139 changes port timing, but only by removing a wait that the
+specification does not ask for.
 
 .. list-table::
    :header-rows: 1
@@ -146,36 +158,40 @@ can be seen at the ports, for the reasons below.
 
    * - Location
      - Mutation
-     - Reason it is not seen
+     - Reason it is not caught
+   * - rtl/tx_scheduler.v:296
+     - release_write[1] stuck at 0 for release_entry0
+     - Needs three cells in a reader's release list, which never holds more
+       than two
    * - rtl/pacer.v:30
      - A bit of the constant in the clamp ``spent_over ? limit : spent``
        inverted
      - spent_over is never true. The credit never exceeds the bucket, and a
        PACE write reloads the credit at the edge after its fields change
-   * - rtl/pacer.v:28
-     - spent[22] inverted
-     - A paced start needs at least one cell of credit, so spent is never
-       negative
    * - rtl/sync_cell.v:16
      - u_request_sync.stage2 without reset
      - stage1 clears at reset, and the first core edge inside the minimum
        reset copies that 0 into stage2. Everything that reads the request is
        held in reset meanwhile
-   * - rtl/rx_writer.v:461
+   * - rtl/pacer.v:28
+     - spent[22] inverted
+     - A paced start needs at least one cell of credit, so spent is never
+       negative
+   * - rtl/rx_writer.v:515
+     - next_index_end stuck at 1 in held_allowed
+     - A held word inside a frame also waits for the link entry of the cell
+       two back, which is always written by then (see below)
+   * - rtl/rx_writer.v:467
      - Last-cell case of link_word0 never taken
      - Changes only the link entry of a frame's last cell, which no reader
        reads
-   * - rtl/rx_writer.v:137
+   * - rtl/rx_writer.v:139
      - store_start stuck at 0 in complete_parity
-     - Changes only the link entry of a frame's last cell, which no reader
-       reads
+     - The link entry of a frame's last cell is not written, and no reader
+       reads it. The lane no longer waits for that entry's slot
    * - rtl/tx_scheduler.v:294
      - release_push stuck at 1 for release_entry3
      - Needs four cells in a reader's release list, which never holds more
-       than two
-   * - rtl/tx_scheduler.v:296
-     - release_write[1] stuck at 0 for release_entry0
-     - Needs three cells in a reader's release list, which never holds more
        than two
 
 A reader's release list never holds more than two cells because its cells end
@@ -183,13 +199,29 @@ at least 2 cycles apart, any three of them span at least 16 cycles, and its
 release slot comes every 8 cycles (*Multicast Distributor Specification*,
 section 5.1).
 
+The mutant at rtl/rx_writer.v:515 acts only on a word inside a frame, not its
+last, that waits in the input stage. Inside a frame only a cell start stalls,
+so that word is a stalled cell start or the word after it. Its move is decided
+at least 16 cycles after the link entry of the cell two back was set, at the
+start of the previous cell or at the end of the frame before. Readers 2w and
+2w + 1 hold one phase each, so writer w keeps two link-bank slots in every 16
+cycles and the entry is written before that decision. Two entries are pending
+at once only at the end of a frame. Both are then written within 16 cycles of
+the frame's last word, and a held word of the next frame is decided 17 or more
+cycles after it. The busy-reader part of ``stale_link`` drives this case on
+every lane, and with the mutant it reports the same misses as without it.
+
 
 5. Coverage
 ===========
 
-A trial coverage run over the twelve runs reaches 99.5% of lines (595 of 598)
-and 99.3% of branches (277 of 279). The two branches that are not reached are
-candidates for exclusion, for the reasons below.
+The twelve runs reach 99.5% of lines (625 of 628) and 99.3% of branches (287
+of 289), against bars of 90%. The port-reset sweep over a route read in
+``reset_port`` reaches the case in which the request falls while the register
+port waits for the route SRAM (rtl/reg_port.v:182). The two branches that are
+not reached cannot be reached in function mode, for the reasons below. With
+both as exclusions of the sign-off configuration, the check gives 622 of 622
+lines and 285 of 285 branches.
 
 .. list-table::
    :header-rows: 1
@@ -197,16 +229,41 @@ candidates for exclusion, for the reasons below.
 
    * - Branch
      - Reason
-   * - rtl/reset_sync.v, test_mode arm
-     - test_mode is 0 in operation. The bypass from the pin serves only scan
-       shift
-   * - rtl/rx_writer.v, else arm of ``if (stock_count == 2'd1)``
+   * - rtl/reset_sync.v:27, test_mode arm
+     - test_mode is held at 0 in function mode. The bypass from the pin
+       serves only scan shift
+   * - rtl/rx_writer.v:351, else arm of ``if (stock_count == 2'd1)``
      - A grant needs a stock below two and a pop needs at least one, so a pop
        and a grant in one cycle always meet a stock of one. The three lines of
        this arm are the lines not reached
 
 
-6. Not yet run
+6. Open failure
+===============
+
+With readers 2w and 2w + 1 busy on long frames, a seven-word frame that follows
+a 17-word frame directly on lane w reaches its idle output 17 to 19 cycles after
+its last word. The limit is 12 cycles (*Multicast Distributor Specification*,
+section 7.1). In ``stale_link``, 12 of the 64 pairs miss the bound, on all four
+lanes. Two of the lines from the run are shown below.
+
+::
+
+   ERROR cycle 13910: output 4: first word 18 cycles after the last word in, limit 12, frame 301 (lane 0, 7 words, rx cycles 13879 to 13886)
+   ERROR cycle 16153: output 7: first word 19 cycles after the last word in, limit 12, frame 347 (lane 1, 7 words, rx cycles 16120 to 16128)
+
+The last word of the 17-word frame starts a cell, so it leaves two link entries
+pending in the writer. The two readers take two of writer w's four link-bank
+phases, and the second entry waits up to 16 cycles for a slot. The seven-word
+frame is admitted at its seventh word, which is also its last, and the writer
+holds that word until the link entry of its cell parity is free. The
+specification's path lets the last word move at E1 unless its data entry is
+still pending, and names only the case of its section 12.2 as an exception. The
+RTL or the specification has to change. Until then ``stale_link`` fails, and
+the coverage and mutant checks stop on it.
+
+
+7. Not yet run
 ==============
 
 The following is not run yet:

@@ -1223,6 +1223,43 @@ module mcd_tb;
     finish_traffic(30000);
   endtask
 
+  // Register-port reset at every core cycle of a route read. The read after
+  // the reset must return the entry unchanged.
+  task automatic port_reset_read_sweep(input int entry);
+    logic [31:0] value;
+    logic [31:0] readback;
+    bit done;
+    bit read_done;
+    int span;
+
+    new_route(entry, random32());
+    reg_read(entry, value);
+    span = int'(ack_fall_edge - req_rise_edge);
+    $display("port reset sweep over %0d cycles of a route read", span);
+
+    for (int offset = 0; offset <= span + 2; offset++) begin
+      fork
+        reg_access(0, 10'(entry), '0, value, done);
+        begin
+          @(access_started);
+          repeat (offset)
+            @(posedge clk);
+          #0.9;
+          pulse_resets(0, 1, RESET_LENGTH);
+          reg_access(0, 10'(entry), '0, readback, read_done);
+        end
+      join
+      if (done && value !== model.board.route_read(entry))
+        fail($sformatf("ROUTE[%0d] read %08h before a port reset at cycle %0d, expected %08h",
+                       entry, value, offset, model.board.route_read(entry)));
+      if (!read_done)
+        fail($sformatf("read of ROUTE[%0d] after a port reset at cycle %0d was not acknowledged", entry, offset));
+      else if (readback !== model.board.route_read(entry))
+        fail($sformatf("ROUTE[%0d] read %08h after a port reset at cycle %0d, expected %08h",
+                       entry, readback, offset, model.board.route_read(entry)));
+    end
+  endtask
+
   task automatic run_reset_port();
     logic [31:0] value;
     bit done;
@@ -1250,8 +1287,9 @@ module mcd_tb;
     pulse_resets(0, 1, RESET_LENGTH);
     read_check(34);
 
-    // Register-port reset swept over a write, traffic running
+    // Register-port reset swept over a write and over a route read, traffic running
     reset_sweep(0, 1, 60);
+    port_reset_read_sweep(61);
 
     stop_traffic(80000);
     if (model.board.frames_lost != 0)
@@ -1306,6 +1344,23 @@ module mcd_tb;
   // Run: stale_link
   // ==========================================================================
 
+  bit keep_readers_busy;
+  int busy_lane;
+
+  // Long frames from two other lanes to outputs 2w and 2w + 1, so that the
+  // readers of writer w hold a phase each and read a link entry in every cell
+  task automatic busy_readers();
+    while (keep_readers_busy) begin
+      for (int k = 0; k < 2; k++) begin
+        int lane;
+        lane = (busy_lane + 1 + k) % 4;
+        if (stimulus.size(lane) < 400)
+          queue_frame(lane, destination(24 + 2 * busy_lane + k), 300);
+      end
+      step(16);
+    end
+  endtask
+
   task automatic run_stale_link();
     int second_length[3] = '{7, 17, 33};
 
@@ -1340,7 +1395,34 @@ module mcd_tb;
         queue_frame(0, destination(second_entry), second_length[variant]);
       end
 
-    wait_quiet(4000);
+    // The same pair on each lane w with readers 2w and 2w + 1 busy. The
+    // seven-word frame goes to an idle output, so the model holds it to the
+    // first-word bound.
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_quiet(8000);
+      busy_lane = lane;
+      keep_readers_busy = 1;
+      fork
+        busy_readers();
+      join_none
+      step(200);
+      for (int a = 0; a < 16; a++) begin
+        int port;
+        int count;
+        align(a);
+        port = (2 * lane + 4 + a % 2) % 8;
+        count = tx_sof_total[port];
+        queue_frame(lane, destination(24 + (2 * lane + 2 + a % 2) % 8), 17);
+        queue_frame(lane, destination(24 + port), 7);
+        for (int waited = 0; waited < 400 && tx_sof_total[port] == count; waited++)
+          step(1);
+        if (tx_sof_total[port] == count)
+          fail($sformatf("seven-word frame of lane %0d to output %0d never left", lane, port));
+        step(20);
+      end
+      keep_readers_busy = 0;
+    end
+    wait_quiet(8000);
   endtask
 
   // ==========================================================================
@@ -1788,6 +1870,8 @@ module mcd_tb;
     generators = 0;
     traffic_on = 0;
     keep_port_busy = 0;
+    keep_readers_busy = 0;
+    busy_lane = 0;
     port_busy = 0;
     reg_armed = 0;
     port_reset_edges = 0;
