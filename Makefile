@@ -192,7 +192,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-layout
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function
 
 ci-layout:
 	$(MAKE) ci-flow

@@ -46,6 +46,20 @@ stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 # ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "reset_sync"
+text   = ["test_mode ? rst_n : stage2"]
+reason = "test_mode is held at 0 in function mode, and the bypass from the pin serves only scan shift"
+
+[[coverage.exclude]]
+module = "rx_writer"
+text   = ["if (stock_count == 2'd1)"]
+reason = "a grant needs a stock below two and a pop needs at least one, so a pop and a grant in one cycle always meet a stock of one"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
