@@ -58,7 +58,6 @@ export MACRO_HALO        = 10.0
 export COLUMN_TOP_GAP    = 40.0
 export COLUMN_WEST_UNITS = g_writer* u_route* g_bank*
 export COLUMN_EAST_UNITS = g_output* u_xbus*
-export FENCE_EAST_UNITS  = g_output*
 
 # ==============================================================================
 # Pins
