@@ -216,10 +216,11 @@ RM_IHPSG13_1P_256x16_c2_bm_bist   1      link table              236.80 x 118.78
 
 A cell has an 8-bit index and is one address in all eight banks and in the link
 table. Bank k holds bytes 8k to 8k+7 of each cell. A link entry holds the
-successor cell in bits 7 to 0 and the byte count of the cell (1 to 64) in bits
-14 to 8. Readers take a frame's length from its descriptor, so they never read
-the link entry of a frame's last cell and never use the byte count. Both are
-written all the same. A route entry uses bits 31 to 0 of its word, and the
+successor cell in bits 7 to 0 and the byte count of the cell in bits 14 to 8.
+Readers take a frame's length from its descriptor, so they never read the link
+entry of a frame's last cell and never use the byte count. The last cell's
+entry is therefore not written, and every entry that is written holds a full
+cell's count of 64. A route entry uses bits 31 to 0 of its word, and the
 upper half is written 0. The wrappers tie the bit masks to ones, A_DLY to 1 and
 the BIST pins to 0. With A_WEN and A_REN both high the macro writes the word
 and returns it on A_DOUT in the same cycle (write-through), as the
@@ -322,8 +323,17 @@ first word. Bank 0's entry then has about 29 cycles, and bank 7's, filled last,
 starting from idle takes away is absorbed on banks 0 to 6. On bank 7 it can hold
 the lane for a few cycles in the input stage, without losing a word. With one
 entry per bank every entry would have 15 cycles, and a lost slot on any bank
-would hold up the lane (design review S2). Link entries are kept in the same way
-and written in the link bank's writer slots.
+would hold up the lane (design review S2).
+
+Link entries are kept in the same way, one per cell parity, and written in the
+link bank's writer slots. A cell-starting word inside a frame sets the entry of
+the cell that it ends, with the new cell as successor, and a frame's last cell
+gets none (section 4.1). Entries are thus set at cell starts at least 16 cycles
+apart, and each is written within 15 cycles (section 4.3), so at most one is
+pending. A cell start waits for the entry of its parity, which belongs to the
+cell two back and was set at least 17 cycles earlier, because a one-word last
+cell and a full head cell are the shortest pair between them. That entry is
+written by then whenever readers 2w and 2w + 1 hold at most one phase each.
 
 
 5. Buffer management and admission
@@ -501,7 +511,11 @@ its phase after its last bank read (S3).
 
 The last word moves into its entry at E1 unless that entry is still pending,
 which takes more than 31 cycles without a writer slot on one bank. Only the
-corner in section 12.2 does that.
+corner in section 12.2 does that. The last word never waits for the link bank,
+because a frame's last cell has no link entry, and a last word that starts a
+cell finds the link entry of its parity written (section 4.4). This also holds
+when readers 2w and 2w + 1 are busy and the frame before ended with a
+cell-starting word, which leaves one link entry pending for up to 15 cycles.
 
 7.2 Sustained throughput
 ------------------------

@@ -47,9 +47,8 @@ FREE_COUNT must read 248.
 2. Runs
 =======
 
-The twelve runs and what each checks are listed below. Eleven pass on the RTL
-in sign-off's bench check, and ``stale_link`` fails in its last part (section
-6).
+The twelve runs and what each checks are listed below. All twelve pass on the
+RTL in sign-off's bench check.
 
 .. list-table::
    :header-rows: 1
@@ -125,16 +124,15 @@ in sign-off's bench check, and ``stale_link`` fails in its last part (section
 3. Figures
 ==========
 
-The performance figures measured by the runs above are given below. The first
-two equal their limits with no margin. The third exceeds its limit in the case
-of section 6.
+The performance figures measured by the runs above are given below. All three
+equal their limits with no margin.
 
 ===================================  ==========  ============  ================
 Figure                               Measured    Limit         Run
 ===================================  ==========  ============  ================
 Cycles per cell, slowest port        16          16            ``workload``
 First-word latency                   12 cycles   12 cycles     ``latency``
-First-word latency, readers busy     19 cycles   12 cycles     ``stale_link``
+First-word latency, readers busy     12 cycles   12 cycles     ``stale_link``
 ===================================  ==========  ============  ================
 
 
@@ -142,15 +140,12 @@ First-word latency, readers busy     19 cycles   12 cycles     ``stale_link``
 ==========
 
 The figures of this section and the next come from ``signoff run
-signoff/mcd.toml --only lock,design,bench,mutants,coverage -j 4`` on the RTL of
-commit 3cb77b6. The busy-reader part of ``stale_link`` was left out of that run,
-because both checks need every run to pass.
+signoff/mcd.toml --only lock,design,bench,mutants,coverage -j 4`` on the RTL
+with the writer change of section 6, in which every run passes.
 
-Sign-off's default draw of mutants catches 25 of 30 overall (83%, bar 26) and
-17 of 20 in control logic (85%, bar 14). The eight survivors are listed below.
-Seven change nothing that can be seen at the ports. The mutant at
-rtl/rx_writer.v:139 changes port timing, but only by removing a wait that the
-specification does not ask for.
+Sign-off's default draw of mutants catches 26 of 30 overall (87%, bar 26) and
+19 of 20 in control logic (95%, bar 14). The five survivors are listed below.
+None of them changes anything that can be seen at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -177,18 +172,6 @@ specification does not ask for.
      - spent[22] inverted
      - A paced start needs at least one cell of credit, so spent is never
        negative
-   * - rtl/rx_writer.v:515
-     - next_index_end stuck at 1 in held_allowed
-     - A held word inside a frame also waits for the link entry of the cell
-       two back, which is always written by then (see below)
-   * - rtl/rx_writer.v:467
-     - Last-cell case of link_word0 never taken
-     - Changes only the link entry of a frame's last cell, which no reader
-       reads
-   * - rtl/rx_writer.v:139
-     - store_start stuck at 0 in complete_parity
-     - The link entry of a frame's last cell is not written, and no reader
-       reads it. The lane no longer waits for that entry's slot
    * - rtl/tx_scheduler.v:294
      - release_push stuck at 1 for release_entry3
      - Needs four cells in a reader's release list, which never holds more
@@ -199,29 +182,19 @@ at least 2 cycles apart, any three of them span at least 16 cycles, and its
 release slot comes every 8 cycles (*Multicast Distributor Specification*,
 section 5.1).
 
-The mutant at rtl/rx_writer.v:515 acts only on a word inside a frame, not its
-last, that waits in the input stage. Inside a frame only a cell start stalls,
-so that word is a stalled cell start or the word after it. Its move is decided
-at least 16 cycles after the link entry of the cell two back was set, at the
-start of the previous cell or at the end of the frame before. Readers 2w and
-2w + 1 hold one phase each, so writer w keeps two link-bank slots in every 16
-cycles and the entry is written before that decision. Two entries are pending
-at once only at the end of a frame. Both are then written within 16 cycles of
-the frame's last word, and a held word of the next frame is decided 17 or more
-cycles after it. The busy-reader part of ``stale_link`` drives this case on
-every lane, and with the mutant it reports the same misses as without it.
+The three survivors of the earlier draw in the writer's link-entry logic are
+gone with that logic. The draw now places two mutants on the remaining link
+entries (rtl/rx_writer.v:447 and :459), and both are caught.
 
 
 5. Coverage
 ===========
 
-The twelve runs reach 99.5% of lines (625 of 628) and 99.3% of branches (287
-of 289), against bars of 90%. The port-reset sweep over a route read in
+The twelve runs reach 99.5% of lines (613 of 616) and 99.3% of branches (279
+of 281), against bars of 90%. The port-reset sweep over a route read in
 ``reset_port`` reaches the case in which the request falls while the register
 port waits for the route SRAM (rtl/reg_port.v:182). The two branches that are
-not reached cannot be reached in function mode, for the reasons below. With
-both as exclusions of the sign-off configuration, the check gives 622 of 622
-lines and 285 of 285 branches.
+not reached cannot be reached in function mode, for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -232,35 +205,63 @@ lines and 285 of 285 branches.
    * - rtl/reset_sync.v:27, test_mode arm
      - test_mode is held at 0 in function mode. The bypass from the pin
        serves only scan shift
-   * - rtl/rx_writer.v:351, else arm of ``if (stock_count == 2'd1)``
+   * - rtl/rx_writer.v:350, else arm of ``if (stock_count == 2'd1)``
      - A grant needs a stock below two and a pop needs at least one, so a pop
        and a grant in one cycle always meet a stock of one. The three lines of
        this arm are the lines not reached
 
 
-6. Open failure
-===============
+6. Link entries with busy readers
+=================================
 
-With readers 2w and 2w + 1 busy on long frames, a seven-word frame that follows
-a 17-word frame directly on lane w reaches its idle output 17 to 19 cycles after
-its last word. The limit is 12 cycles (*Multicast Distributor Specification*,
-section 7.1). In ``stale_link``, 12 of the 64 pairs miss the bound, on all four
-lanes. Two of the lines from the run are shown below.
+With readers 2w and 2w + 1 busy on long frames, a seven-word frame that
+followed a 17-word frame directly on lane w reached its idle output 17 to 19
+cycles after its last word, where the limit is 12 cycles (*Multicast
+Distributor Specification*, section 7.1). In the busy-reader part of
+``stale_link``, 12 of the 64 pairs missed the bound, on all four lanes. Two of
+the lines from the run are shown below.
 
 ::
 
    ERROR cycle 13910: output 4: first word 18 cycles after the last word in, limit 12, frame 301 (lane 0, 7 words, rx cycles 13879 to 13886)
    ERROR cycle 16153: output 7: first word 19 cycles after the last word in, limit 12, frame 347 (lane 1, 7 words, rx cycles 16120 to 16128)
 
-The last word of the 17-word frame starts a cell, so it leaves two link entries
-pending in the writer. The two readers take two of writer w's four link-bank
-phases, and the second entry waits up to 16 cycles for a slot. The seven-word
-frame is admitted at its seventh word, which is also its last, and the writer
-holds that word until the link entry of its cell parity is free. The
-specification's path lets the last word move at E1 unless its data entry is
-still pending, and names only the case of its section 12.2 as an exception. The
-RTL or the specification has to change. Until then ``stale_link`` fails, and
-the coverage and mutant checks stop on it.
+The last word of the 17-word frame starts a cell. It set the link entry of the
+cell that it ended and, because it also ended the frame, the entry of its own
+one-word cell, so both link entries of the writer were pending. The busy readers
+held two of writer w's four phases, and the second entry waited up to 16 cycles
+for a link-bank slot. The seven-word frame is admitted at its seventh word,
+which is also its last. That word would set the link entry of the frame's only
+cell, so the writer held it until the entry of its cell parity was written. A
+trace of lane 0 shows the word held for ten cycles, until the second entry was
+written.
+
+No reader reads the link entry of a frame's last cell, so the writer no longer
+sets it. A link entry is now set only by a cell-starting word inside a frame,
+at most one is pending, and a frame's last word never waits for the link bank
+(*Multicast Distributor Specification*, sections 4.4 and 7.1). The entries that
+are still written hold the same words as before. The writer loses the
+last-cell entry, its byte count and the two link terms of its move decision,
+so the paths through the move decision to move_ready and the offer only get
+shorter.
+
+The cell counts below come from Yosys with the slow-corner Liberty and the
+SRAMs as black boxes, run with the same script on the writer before and after
+the change.
+
+========================================  ==========  ==========
+Figure                                    Before      After
+========================================  ==========  ==========
+Pairs over the bound in ``stale_link``    12 of 64    0 of 64
+First-word latency, readers busy          19 cycles   12 cycles
+Cells                                     53,844      53,212
+Flip-flops                                16,306      16,266
+========================================  ==========  ==========
+
+The latency after the change is the largest that the model recorded in the
+busy-reader part. The other eleven runs record the same largest first-word
+latency as before. The flow has not been run on the changed writer, so its
+placed timing is not checked yet.
 
 
 7. Not yet run

@@ -113,8 +113,8 @@ module rx_writer #(
     reg [1:0]  stock_count;
     reg [7:0]  link_tag0;
     reg [7:0]  link_tag1;
-    reg [15:0] link_word0;
-    reg [15:0] link_word1;
+    reg [7:0]  link_successor0;
+    reg [7:0]  link_successor1;
     reg        move_ready;
     reg        index_last;
     reg        index_before_last;
@@ -136,7 +136,6 @@ module rx_writer #(
     wire admit_drop   = admit_point & ~route_hit;
     wire store_start  = in_store & cell_start;
     wire complete     = (admit_ok & head_eof) | (in_store & last_word);
-    wire complete_parity = store_start ? ~parity : parity;
 
     // Frames stay in lane order, so nothing moves while a descriptor is owed.
     // The move decision is taken one cycle ahead into move_ready, which keeps
@@ -441,45 +440,36 @@ module rx_writer #(
     // ------------------------------------------------------------------------
     // Link entries
     // ------------------------------------------------------------------------
-    wire [7:0] complete_cell  = store_start ? stock0 : current_cell;
-    wire [4:0] cell_words     = {1'b0, word_index[3:0]} + 5'd1;
-    wire [15:0] full_link     = {1'b0, 7'd64, stock0};
-    wire [15:0] last_link     = {1'b0, cell_words, 2'b00, stock0};
-    wire       link_previous  = move & store_start;
-    wire [1:0] link_set;
-
-    assign link_set[0] = (link_previous & ~parity) | (finish & ~complete_parity);
-    assign link_set[1] = (link_previous & parity)  | (finish & complete_parity);
+    // Only a cell-starting word inside a frame sets an entry, for the cell it
+    // ends. The last cell of a frame gets none because no reader reads it, so
+    // a frame's last word never waits for a link slot.
+    wire       link_previous = move & store_start;
+    wire [1:0] link_set      = {link_previous & parity, link_previous & ~parity};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            link_pending <= 2'b00;
-            link_tag0    <= 8'd0;
-            link_tag1    <= 8'd0;
-            link_word0   <= 16'd0;
-            link_word1   <= 16'd0;
+            link_pending    <= 2'b00;
+            link_tag0       <= 8'd0;
+            link_tag1       <= 8'd0;
+            link_successor0 <= 8'd0;
+            link_successor1 <= 8'd0;
         end else begin
             link_pending <= (link_pending & ~link_written) | link_set;
 
-            if (link_previous & ~parity) begin
-                link_tag0  <= current_cell;
-                link_word0 <= full_link;
-            end else if (finish & ~complete_parity) begin
-                link_tag0  <= complete_cell;
-                link_word0 <= last_link;
+            if (link_set[0]) begin
+                link_tag0       <= current_cell;
+                link_successor0 <= stock0;
             end
 
-            if (link_previous & parity) begin
-                link_tag1  <= current_cell;
-                link_word1 <= full_link;
-            end else if (finish & complete_parity) begin
-                link_tag1  <= complete_cell;
-                link_word1 <= last_link;
+            if (link_set[1]) begin
+                link_tag1       <= current_cell;
+                link_successor1 <= stock0;
             end
         end
     end
 
-    assign link_data = {link_word1, link_word0};
+    // Every entry written is for a full cell
+    assign link_data = {1'b0, 7'd64, link_successor1, 1'b0, 7'd64, link_successor0};
     assign link_tag  = {link_tag1, link_tag0};
 
     // ------------------------------------------------------------------------
@@ -491,7 +481,6 @@ module rx_writer #(
         input [1:0] state;
         input       index_admit;
         input       index_cell;
-        input       index_end;
         input       cell_parity_in;
         input       stock_ready;
         input [15:0] pending;
@@ -503,29 +492,24 @@ module rx_writer #(
         reg in_store_at;
         reg admit_at;
         reg starts_cell;
-        reg ends_frame;
         reg entries_free;
         reg link_free;
-        reg end_parity;
         begin
             in_admit_at  = ~start & (state == ADMIT);
             in_store_at  = ~start & (state == STORE);
             admit_at     = in_admit_at & index_admit;
             starts_cell  = index_cell;
-            ends_frame   = eof | index_end;
             entries_free = stock_ready & ~|(cell_parity_in ? pending[7:0] : pending[15:8]);
             link_free    = ~links[cell_parity_in];
-            end_parity   = (in_store_at & starts_cell) ? ~cell_parity_in : cell_parity_in;
 
             if (start & eof)
                 move_allowed = 1'b1;
             else if (start)
                 move_allowed = entries_free;
             else if (admit_at)
-                move_allowed = have_route & (~hit | (bind_ready & (~eof | link_free)));
+                move_allowed = have_route & (~hit | bind_ready);
             else if (in_store_at)
-                move_allowed = (~starts_cell | (entries_free & link_free & bind_ready)) &
-                               (~ends_frame | ~links[end_parity]);
+                move_allowed = ~starts_cell | (entries_free & link_free & bind_ready);
             else
                 move_allowed = 1'b1;
         end
@@ -572,13 +556,13 @@ module rx_writer #(
     wire head_from_pins  = accept_word & ~held_valid;
 
     wire held_allowed = move_allowed(held_start, held_eof, mode_next, next_index_admit, next_index_cell,
-                                     next_index_end, parity_next, stock_after, pending_after, links_after,
+                                     parity_next, stock_after, pending_after, links_after,
                                      bind_ready, route_after, route_hit_next);
     wire last_allowed = move_allowed(~accept_open, 1'b1, mode_next, next_index_admit, next_index_cell,
-                                     next_index_end, parity_next, stock_after, pending_after, links_after,
+                                     parity_next, stock_after, pending_after, links_after,
                                      bind_ready, route_after, route_hit_next);
     wire more_allowed = move_allowed(~accept_open, 1'b0, mode_next, next_index_admit, next_index_cell,
-                                     next_index_end, parity_next, stock_after, pending_after, links_after,
+                                     parity_next, stock_after, pending_after, links_after,
                                      bind_ready, route_after, route_hit_next);
     wire held_complete = frame_complete(held_start, held_eof, mode_next, next_index_admit,
                                         next_index_end, route_hit_next);
