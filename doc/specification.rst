@@ -35,6 +35,10 @@ Revision 2    ``mcd-eco2``            revision 1 and a free-cell reserve
                                       (section 14)
 ============  ======================  ========================================
 
+The RTL of the base revision is frozen at commit ab83d63. A later change to it
+needs a reason from a report, a review or a failing test, and the revisions
+change it only as ECO patches.
+
 The ports, frame rules and registers are specified in *Multicast Distributor
 Ports and Registers*. The findings of the design review are kept in *Multicast
 Distributor Design Review*, the chip team's notes in *Multicast Distributor
@@ -769,12 +773,15 @@ limit, and the block is designed to its 2% share.
 10.6 Clock tree
 ---------------
 
-The clock tree is built from a root at the south edge. Each SRAM and its capture
-register are balanced together. Leaves are clusters of at most seven sinks, one
-below the Liberty fanout limit of eight. The ungated leaves beside the register
-file and each pacer have at most six, so that each ECO's flops find free sinks
-on the frozen tree (design review R7). The reg_clk tree serves only the
-register-port flops.
+The clock tree is built from a root at the south edge. The SRAM clock pins are
+kept off the net while the trees are built, and each SRAM then joins the
+nearest leaf with a free sink among those that clock its capture register, so
+that the two are clocked together. Leaves are clusters of at most six sinks,
+so every leaf, including the ungated ones beside the register file and each
+pacer, keeps a free sink for an ECO flop on the frozen tree (design review R7).
+The limit is seven, one below the Liberty fanout limit of eight. The clock-path
+slew is held to 0.5 ns at every pin of the tree. The reg_clk tree serves only
+the register-port flops.
 
 
 11. Scan and ECO readiness
