@@ -13,6 +13,7 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 200
 export CTS_BUF_LIST         = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
+export CTS_NDR              = root_only
 
 # ==============================================================================
 # Repair after the tree and at global route

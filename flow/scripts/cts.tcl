@@ -35,6 +35,9 @@ foreach inst [$block getInsts] {
 # ==============================================================================
 # Trees
 # ==============================================================================
+# Double-spaced wires on the upper half of the tree's levels left overflow at
+# the column's east edge, and the global router had to drop them there. Only
+# the root nets keep the rule.
 repair_clock_inverters
 clock_tree_synthesis \
     -sink_clustering_enable \
@@ -44,6 +47,7 @@ clock_tree_synthesis \
     -buf_list                     $::env(CTS_BUF_LIST) \
     -root_buf                     $::env(CTS_ROOT_BUF) \
     -balance_levels \
+    -apply_ndr                    $::env(CTS_NDR) \
     -repair_clock_nets
 
 # ==============================================================================
