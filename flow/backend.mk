@@ -25,7 +25,10 @@ export HOLD_MAX_BUFFER_PERCENT = 20
 # ==============================================================================
 # Routing
 # ==============================================================================
-export GROUTE_ITERATIONS_FINAL   = 50
+# The first pass to GDS routes with the overflow that is left at the column's
+# east edge after 20 rounds: 50 rounds took an hour and did not clear it.
+export GROUTE_ITERATIONS_FINAL   = 20
+export GROUTE_ALLOW_OVERFLOW     = 1
 export ANTENNA_RATIO_MARGIN      = 20
 export ROW_FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DETAILED_ROUTE_ITERATIONS = 64

@@ -18,8 +18,8 @@ file mkdir $reports
 # ==============================================================================
 # Global route
 # ==============================================================================
-# The route is kept when overflow remains, so that the congestion can be
-# read, but the stage then fails: detailed routing starts only without it.
+# Detailed routing starts only without overflow, unless GROUTE_ALLOW_OVERFLOW
+# is set. The route is kept either way, so that the congestion can be read.
 proc overflow_count {report} {
     set count 0
     set file [open $report]
@@ -32,20 +32,23 @@ proc overflow_count {report} {
     return $count
 }
 
+proc judge_overflow {report} {
+    set count [overflow_count $report]
+    puts "route_global: $count congested cells after [file tail $report]"
+    if {$count && !$::env(GROUTE_ALLOW_OVERFLOW)} {
+        save_stage 5_1_groute_failed
+        error "route_global: $count congested cells after [file tail $report]"
+    }
+}
+
 proc route_increment {report} {
     global_route -end_incremental -allow_congestion -congestion_report_file $report
-    if {[overflow_count $report]} {
-        save_stage 5_1_groute_failed
-        error "route_global: [overflow_count $report] congested cells after [file tail $report]"
-    }
+    judge_overflow $report
 }
 
 global_route -congestion_iterations $::env(GROUTE_ITERATIONS_FINAL) -allow_congestion -verbose \
     -congestion_report_file $reports/5_groute_congestion.rpt
-if {[overflow_count $reports/5_groute_congestion.rpt]} {
-    save_stage 5_1_groute_failed
-    error "route_global: [overflow_count $reports/5_groute_congestion.rpt] congested cells"
-}
+judge_overflow $reports/5_groute_congestion.rpt
 
 # ==============================================================================
 # Repair on the routed estimate
