@@ -161,6 +161,7 @@ include mk/layout_checks.mk
 # From a clean checkout to GDS, then the project's own checks and the whole
 # sign-off run. Every part runs, and the target fails if any part failed.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 OWN_CHECKS   := check-floorplan check-floorplan-bad \
                 check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad \
                 check-layout-figures check-layout-figures-bad check-clock-slew check-clock-slew-bad \
@@ -170,7 +171,7 @@ OWN_CHECKS   := check-floorplan check-floorplan-bad \
 signoff: finish picture-final
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 own-checks: finish

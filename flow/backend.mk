@@ -25,10 +25,12 @@ export HOLD_MAX_BUFFER_PERCENT = 20
 # ==============================================================================
 # Routing
 # ==============================================================================
-# The first pass to GDS routes with the overflow that is left at the column's
-# east edge after 20 rounds: 50 rounds took an hour and did not clear it.
-export GROUTE_ITERATIONS_FINAL   = 20
-export GROUTE_ALLOW_OVERFLOW     = 1
+# The placement trial's derating (ROUTING_ADJUSTMENTS) left overflow at the
+# column's east edge after 50 rounds. With Metal3 at 0.3 and Metal5 at 0.1 the
+# same tree routed without overflow in 8.5 minutes.
+export FINAL_ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.1
+export GROUTE_ITERATIONS_FINAL   = 50
+export GROUTE_ALLOW_OVERFLOW     = 0
 export ANTENNA_RATIO_MARGIN      = 20
 export ROW_FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DETAILED_ROUTE_ITERATIONS = 64

@@ -8,7 +8,7 @@ open_stage 4_2_repair
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+foreach {layer adjustment} $::env(FINAL_ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
