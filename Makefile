@@ -200,3 +200,4 @@ ci-layout:
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-topmetal2-bad

@@ -4,8 +4,10 @@ Multicast Distributor Run Table
 
 Every run that decided something is listed below, newest last. Timing is at
 the slow corner (1.08 V, 125 C) with 0.22 ns setup uncertainty and 5% derate,
-with ideal clocks before the clock tree. Hold is before the clock tree and is
-not yet repaired. Area is the placed standard-cell area.
+with ideal clocks before the clock tree and propagated clocks after it. Hold
+is the worst of both corners, repaired only from the clock tree on. Global
+route rows give the router's estimate before repair. Area is the design area
+that OpenROAD reports.
 
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 Run            RTL      Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC    Area (mm2)
@@ -14,6 +16,14 @@ size-01        a8a1f0e  synthesis    -0.95 *   -2121 *   n/a       n/a       n/a
 place-02       dbf2a07  placement    -0.527    -7.914    n/a       n/a       n/a    n/a
 groute-02      note 1   global route -0.239    -4.226    n/a       299       n/a    n/a
 place-03       3cb77b6  placement    -0.059    -0.410    -0.394    n/a       n/a    2.65 ***
+groute-03      note 2   global route -0.406    -32.09    n/a       813       n/a    n/a
+groute-04      note 2   global route -0.406    -32.10    n/a       290       n/a    2.65
+cts-01         note 2   clock tree   -0.204    -2.772    -0.785    n/a       n/a    3.03
+groute-05      4448c86  global route -0.377    -12.70    n/a       266       n/a    2.65
+cts-02         4448c86  clock tree   -0.426    -12.31    +0.042    n/a       n/a    2.99
+groute-06      4448c86  global route -4.402    -2108     n/a       16591     n/a    n/a
+cts-03         ab83d63  clock tree   -0.669    -6.263    +0.038    n/a       n/a    2.97
+groute-07      ab83d63  global route -1.487    n/a       -2.827    0         n/a    n/a
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -23,3 +33,10 @@ place-03       3cb77b6  placement    -0.059    -0.410    -0.394    n/a       n/a
 Note 1: the global route ran on an intermediate RTL between dbf2a07 and
 3cb77b6 (first attempt at the release loop), with the flow of commit 90c48a2.
 No detailed routing has been run. DRC is not measured before routing.
+
+Note 2: the RTL of commit 9a2f5fc with 60 um channels and the placement edits
+of commit 4448c86. groute-05 to cts-02 ran the RTL of 9a2f5fc with the flow of
+4448c86. cts-03 is the clean-checkout run of commit ab83d63 (synthesis to the
+clock tree). groute-07 routed the tree of cts-03 with the derating of commit
+7c8a4b4. Records: groute-07.rst (groute-03 to groute-07), cts-02.rst (cts-01
+and cts-02).

@@ -20,8 +20,13 @@ file mkdir $reports
 # ==============================================================================
 # Detailed routing starts only without overflow, unless GROUTE_ALLOW_OVERFLOW
 # is set. The route is kept either way, so that the congestion can be read.
+# The router writes a congestion report only when congestion is left, so a
+# report is removed before each route and a missing one counts as none.
 proc overflow_count {report} {
     set count 0
+    if {![file exists $report]} {
+        return 0
+    }
     set file [open $report]
     while {[gets $file line] >= 0} {
         if {[string match "violation type:*" $line]} {
@@ -42,10 +47,12 @@ proc judge_overflow {report} {
 }
 
 proc route_increment {report} {
+    file delete -force $report
     global_route -end_incremental -allow_congestion -congestion_report_file $report
     judge_overflow $report
 }
 
+file delete -force $reports/5_groute_congestion.rpt
 global_route -congestion_iterations $::env(GROUTE_ITERATIONS_FINAL) -allow_congestion -verbose \
     -congestion_report_file $reports/5_groute_congestion.rpt
 judge_overflow $reports/5_groute_congestion.rpt

@@ -1,5 +1,5 @@
 =========================================================
-groute-03 to groute-06: overflow at the bank channel ends
+groute-03 to groute-07: overflow at the bank channel ends
 =========================================================
 
 A trial global route (ten rounds of overflow removal) of the placed design
@@ -51,7 +51,22 @@ groute-03   + end blockages, Metal3 0.15    813       -0.406    -32.09
 groute-04   + end blockages                 290       -0.406    -32.10
 groute-05   80 um channels                  266       -0.377    -12.70
 groute-06   80 um channels, fences          16591     -4.402    -2108
+groute-07   80 um channels, tree, derating  0         -1.487    n/a
 ==========  ==============================  ========  ========  ========
 
-The floorplan of groute-05 went on to the clock tree and the full global
-route, whose 50 rounds of overflow removal are recorded in runs/full-01.rst.
+The floorplan of groute-05 went on to the clock tree. Three full global routes
+of such trees, with the trial's derating (Metal2 0.65, Metal3 0.5, Metal4 and
+Metal5 0.15), ran their 50 rounds of overflow removal, about a minute each on
+one thread, without clearing it, and the router began to drop the clock
+tree's non-default rule (GRT-0273). Those runs were stopped. The derating was
+made for the speed of detailed routing, not as a capacity limit, so
+groute-07 tried Metal2 0.5, Metal3 0.3, Metal4 0.15 and Metal5 0.1 on the
+tree of the clean run cts-03 (commit ab83d63)::
+
+  Metal3         1039588        481051           46.27%             0 /  0 /  0
+  Metal5         1330161        203400           15.29%             0 /  0 /  0
+  Total          4018038       1165672           29.01%             0 /  0 /  0
+  [INFO GRT-0303] Global routing runtime = 00:08:33
+
+The full global route now uses that derating (commit 7c8a4b4), and the clock
+tree keeps its non-default rule on the root nets only (commit ff11f4e).
