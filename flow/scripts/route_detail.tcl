@@ -23,11 +23,10 @@ global_connect
 # ==============================================================================
 # Detailed route
 # ==============================================================================
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
     -output_drc $reports/5_route_drc.rpt \
     -output_maze $flow_dir/logs/5_route_maze.log \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
     -drc_report_iter_step 10 \
     -verbose 1
