@@ -33,4 +33,7 @@ export GROUTE_ITERATIONS_FINAL   = 50
 export GROUTE_ALLOW_OVERFLOW     = 0
 export ANTENNA_RATIO_MARGIN      = 20
 export ROW_FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export DETAILED_ROUTE_ITERATIONS = 64
+# Detailed routing of the first pass stops after two rounds. It took 19, 15
+# and 14 minutes for the first three and left about 14,000 violations, mostly
+# Metal2 spacing and shorts, so 64 rounds would not end in a session.
+export DETAILED_ROUTE_ITERATIONS = 2
