@@ -95,7 +95,7 @@ finish: route
 	    "$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef" \
 	    $(OPENROAD) $(SCRIPTS)/finish.tcl
 	@$(STAGE) gds "$(FLOW)/6_final.def" "ADDITIONAL_GDS" "$(FLOW)/6_final.gds" \
-	    sh -c 'mkdir -p $(ORFS_OUT) && cp $(FLOW)/6_final.def $(ORFS_OUT)/6_final.def && \
+	    sh -c 'mkdir -p $(ORFS_OUT) $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/base && cp $(FLOW)/6_final.def $(ORFS_OUT)/6_final.def && \
 	        $(ORFS) do-gds && cp $(ORFS_OUT)/6_final.gds $(FLOW)/6_final.gds'
 
 # ==============================================================================
