@@ -4,6 +4,7 @@
 
 include = "signoff/mcd.limits.toml"
 design  = "design.json"
+patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"

@@ -30,11 +30,10 @@ write_spef $flow_dir/6_final.spef
 # Reports
 # ==============================================================================
 report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
 foreach corner {slow fast} {
-    puts "finish: corner $corner"
-    report_worst_slack -max -corner $corner -digits 3
-    report_tns -max -digits 3
-    report_worst_slack -min -corner $corner -digits 3
     report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 \
         -fields {slew cap fanout} -digits 3 > $reports/6_final_setup_$corner.rpt
     report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 \
