@@ -4,6 +4,11 @@
 
 include flow/config.mk
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+
+# The platform appends to DONT_USE_CELLS. A sub-make would find the list in
+# its environment and append it again, which changed the synthesis
+# fingerprint and rebuilt the design from synthesis.
+DONT_USE_CELLS :=
 include $(PLATFORM_DIR)/config.mk
 
 NUM_CORES ?= 8
