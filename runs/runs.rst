@@ -24,6 +24,7 @@ cts-02         4448c86  clock tree   -0.426    -12.31    +0.042    n/a       n/a
 groute-06      4448c86  global route -4.402    -2108     n/a       16591     n/a    n/a
 cts-03         ab83d63  clock tree   -0.669    -6.263    +0.038    n/a       n/a    2.97
 groute-07      ab83d63  global route -1.487    n/a       -2.827    0         n/a    n/a
+full-01        ab83d63  routed       -1.619 *4 -10.22    -0.464 *4 0         13997  3.00
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -32,7 +33,7 @@ groute-07      ab83d63  global route -1.487    n/a       -2.827    0         n/a
 
 Note 1: the global route ran on an intermediate RTL between dbf2a07 and
 3cb77b6 (first attempt at the release loop), with the flow of commit 90c48a2.
-No detailed routing has been run. DRC is not measured before routing.
+DRC is not measured before routing.
 
 Note 2: the RTL of commit 9a2f5fc with 60 um channels and the placement edits
 of commit 4448c86. groute-05 to cts-02 ran the RTL of 9a2f5fc with the flow of
@@ -40,3 +41,7 @@ of commit 4448c86. groute-05 to cts-02 ran the RTL of 9a2f5fc with the flow of
 clock tree). groute-07 routed the tree of cts-03 with the derating of commit
 7c8a4b4. Records: groute-07.rst (groute-03 to groute-07), cts-02.rst (cts-01
 and cts-02).
+
+\*4 full-01's WNS and hold are sign-off's (slow corner setup, fast corner
+hold, with its own extraction); TNS is the flow's. DRC is the detailed
+router's violation count after two rounds (runs/full-01.rst).
