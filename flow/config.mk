@@ -55,6 +55,11 @@ export TRACK_PITCH_Y    = 0.42
 # ==============================================================================
 export BANK_CHANNEL      = 80.0
 export MACRO_HALO        = 10.0
+# Rows are cut at each macro: ROW_CUT_X beside it, and every row within
+# ROW_CUT_Y of its top or bottom edge goes. A rail is 0.44 um wide on the row
+# edge and the Metal1 spacing is 0.18 um, so ROW_CUT_Y must exceed 0.40 um.
+export ROW_CUT_X         = 1.0
+export ROW_CUT_Y         = 0.5
 export COLUMN_TOP_GAP    = 40.0
 export COLUMN_WEST_UNITS = g_writer* u_route* g_bank*
 export COLUMN_EAST_UNITS = g_output* u_xbus*

@@ -129,6 +129,25 @@ set link_left  [expr {round(($column_left - $channel - $link_width) / $pitch_x) 
 place_at $link_inst $link_left [expr {$core_bottom + $channel}]
 
 # ==============================================================================
+# Rows
+# ==============================================================================
+# No row may run under a macro: its Metal1 rails would lie on the macro's own
+# Metal1. The cut leaves ROW_CUT_X beside each macro and removes any row that
+# comes within ROW_CUT_Y of its top or bottom edge, so that the nearest rail
+# keeps more than the Metal1 spacing from the macro's outline.
+cut_rows -halo_width_x $::env(ROW_CUT_X) -halo_width_y $::env(ROW_CUT_Y)
+foreach inst [concat $banks $route $link] {
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] > [$box xMin] && [$row_box xMin] < [$box xMax] &&
+            [$row_box yMax] > [$box yMin] && [$row_box yMin] < [$box yMax]} {
+            error "macros: row [$row getName] still runs under [$inst getName]"
+        }
+    }
+}
+
+# ==============================================================================
 # Keep-outs
 # ==============================================================================
 # Every macro gets a hard halo on its west, east and north sides. The space
@@ -195,26 +214,26 @@ proc capture_registers {macro} {
     return [lsort -real -index 0 $found]
 }
 
-set rows_by_bottom {}
-foreach row [$block getRows] {
-    dict set rows_by_bottom [[$row getBBox] yMin] $row
-}
-
 proc place_capture_row {macro} {
     set box [$macro getBBox]
     set pin_edge [$box yMin]
     set registers [capture_registers $macro]
 
-    # The rows wholly under the macro, nearest first
+    # The rows wholly under the macro, nearest first. Rows are cut at the
+    # macros, so a row counts only where it spans the macro's full width.
+    set under {}
+    foreach row [$::block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= $pin_edge && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+            lappend under [list [$row_box yMin] $row]
+        }
+    }
     set rows {}
-    foreach bottom [lsort -integer -decreasing [dict keys $::rows_by_bottom]] {
-        set row [dict get $::rows_by_bottom $bottom]
-        if {[[$row getBBox] yMax] <= $pin_edge} {
-            lappend rows $row
-        }
-        if {[llength $rows] == 4} {
-            break
-        }
+    foreach entry [lrange [lsort -integer -decreasing -index 0 $under] 0 3] {
+        lappend rows [lindex $entry 1]
+    }
+    if {[llength $rows] < 4} {
+        error "macros: only [llength $rows] full-width rows under [$macro getName]"
     }
 
     # Greedy fill: each register goes to the nearest row where it fits at
