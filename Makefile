@@ -164,7 +164,8 @@ include mk/layout_checks.mk
 # Sign-off
 # ==============================================================================
 # From a clean checkout to GDS, then the project's own checks and the whole
-# sign-off run. Every part runs, and the target fails if any part failed.
+# sign-off run side by side (the own checks' output follows sign-off's). Every
+# part runs, and the target fails if any part failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS   := check-floorplan check-floorplan-bad \
@@ -175,8 +176,10 @@ OWN_CHECKS   := check-floorplan check-floorplan-bad \
 .PHONY: signoff own-checks
 signoff: finish picture-final
 	@status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks > $(FLOW)/logs/own-checks.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || status=1; \
+	cat $(FLOW)/logs/own-checks.log; \
 	exit $$status
 
 own-checks: finish
