@@ -101,14 +101,20 @@ module scan_shift_tb;
     // ------------------------------------------------------------------------
     // Flop order
     // ------------------------------------------------------------------------
-    // After the last shift the flop at a position holds the bit shifted in
-    // that many cycles before the end
+    // After shift cycle order_cycle the flop at a position holds the bit
+    // shifted in that many cycles before. The order is read after each of the
+    // last ORDER_SNAPSHOTS cycles: one snapshot misses a swapped pair whenever
+    // the pair holds equal bits (half the time), eight miss it only when nine
+    // bits in a row of the pattern are equal.
+    localparam ORDER_SNAPSHOTS = 8;
+    integer order_cycle;
+
     task automatic order_bit(input integer chain, input integer position, input value);
         begin
-            if (value !== pattern[chain*SHIFTS + SHIFTS - 1 - position]) begin
+            if (value !== pattern[chain*SHIFTS + order_cycle - position]) begin
                 if (order_errors[chain] < 3) begin
-                    $display("chain %0d: flop %0d holds %b, expected %b", chain, position, value,
-                             pattern[chain*SHIFTS + SHIFTS - 1 - position]);
+                    $display("chain %0d: flop %0d holds %b, expected %b after cycle %0d", chain, position, value,
+                             pattern[chain*SHIFTS + order_cycle - position], order_cycle);
                 end
                 order_errors[chain] = order_errors[chain] + 1;
             end
@@ -188,7 +194,7 @@ module scan_shift_tb;
         // Both domains shift at the same time, reg_clk a quarter period late
         fork
             begin : core_shift
-                for (core_cycle = 0; core_cycle < SHIFTS; core_cycle = core_cycle + 1) begin
+                for (core_cycle = 0; core_cycle < SHIFTS - ORDER_SNAPSHOTS; core_cycle = core_cycle + 1) begin
                     exchange(CORE_DOMAIN, core_cycle);
                     #(HALF_PERIOD) clk = 1'b1;
                     #(HALF_PERIOD) clk = 1'b0;
@@ -196,16 +202,32 @@ module scan_shift_tb;
             end
             begin : register_shift
                 #(REGISTER_PHASE);
-                for (register_cycle = 0; register_cycle < SHIFTS; register_cycle = register_cycle + 1) begin
+                for (register_cycle = 0; register_cycle < SHIFTS - ORDER_SNAPSHOTS; register_cycle = register_cycle + 1) begin
                     exchange(REGISTER_DOMAIN, register_cycle);
                     #(HALF_PERIOD) reg_clk = 1'b1;
                     #(HALF_PERIOD) reg_clk = 1'b0;
                 end
             end
         join
-        #(HALF_PERIOD);
 
-        check_order;
+        // The last cycles one at a time in both domains, the order read after each
+        for (order_cycle = SHIFTS - ORDER_SNAPSHOTS; order_cycle < SHIFTS; order_cycle = order_cycle + 1) begin
+            fork
+                begin
+                    exchange(CORE_DOMAIN, order_cycle);
+                    #(HALF_PERIOD) clk = 1'b1;
+                    #(HALF_PERIOD) clk = 1'b0;
+                end
+                begin
+                    #(REGISTER_PHASE);
+                    exchange(REGISTER_DOMAIN, order_cycle);
+                    #(HALF_PERIOD) reg_clk = 1'b1;
+                    #(HALF_PERIOD) reg_clk = 1'b0;
+                end
+            join
+            #(HALF_PERIOD);
+            check_order;
+        end
 
         // Results
         failed = 0;
