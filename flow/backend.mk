@@ -28,10 +28,11 @@ export HOLD_MAX_BUFFER_PERCENT = 20
 # The placement trial's derating (ROUTING_ADJUSTMENTS) left overflow at the
 # column's east edge after 50 rounds. With Metal3 at 0.3 and Metal5 at 0.1 the
 # same tree routed without overflow in 8.5 minutes (Metal2 at 0.5). Detailed
-# routing then left 11,819 of its 13,997 violations on Metal2, where every
-# cell pin is reached, so Metal2 goes back to 0.65: on full-01's tree that
-# routed without overflow in 10.5 minutes, Metal2 at 48% of its capacity.
-export FINAL_ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.1
+# routing then left 11,819 of its 13,997 violations on Metal2. Metal2 at 0.65
+# routed full-01's tree without overflow in 10.5 minutes, but not the next
+# tree: after 50 rounds the router began to drop the tree's non-default rule
+# (GRT-0273), so Metal2 stays at 0.5.
+export FINAL_ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.1
 export GROUTE_ITERATIONS_FINAL   = 50
 export GROUTE_ALLOW_OVERFLOW     = 0
 export ANTENNA_RATIO_MARGIN      = 20
