@@ -41,3 +41,4 @@ export ROW_FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg1
 # and 14 minutes for the first three and left about 14,000 violations, mostly
 # Metal2 spacing and shorts, so 64 rounds would not end in a session.
 export DETAILED_ROUTE_ITERATIONS = 2
+export ANTENNA_DRT_ROUNDS        = 1

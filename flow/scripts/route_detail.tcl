@@ -24,12 +24,33 @@ global_connect
 # Detailed route
 # ==============================================================================
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route \
-    -output_drc $reports/5_route_drc.rpt \
-    -output_maze $flow_dir/logs/5_route_maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-    -drc_report_iter_step 10 \
-    -verbose 1
+proc route_details {} {
+    detailed_route \
+        -output_drc $::reports/5_route_drc.rpt \
+        -output_maze $::flow_dir/logs/5_route_maze.log \
+        -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+        -drc_report_iter_step 10 \
+        -verbose 1
+}
+route_details
+
+# ==============================================================================
+# Antennas after detailed routing
+# ==============================================================================
+# Detailed routes run longer than their global routes: run full-01 met the
+# ratio at global route and left 75 nets over it here. The fill cells leave
+# no room for diodes, so they come out for each round and go back after it.
+set round 0
+while {[check_antennas] && $round < $::env(ANTENNA_DRT_ROUNDS)} {
+    remove_fillers
+    repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    detailed_placement
+    check_placement -verbose
+    filler_placement $::env(ROW_FILL_CELLS)
+    global_connect
+    route_details
+    incr round
+}
 
 check_antennas -report_file $reports/5_route_antennas.rpt
 
