@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# cts.tcl : clock trees, with each SRAM beside its capture leaf
+# cts.tcl : clock trees, bank channels fed from their ends
 # ------------------------------------------------------------------------------
 
 source flow/scripts/open.tcl
@@ -33,6 +33,50 @@ foreach inst [$block getInsts] {
 }
 
 # ==============================================================================
+# Channel sinks
+# ==============================================================================
+# A bank channel can be entered only at its west or east end, because the
+# banks above and below block Metal1 to Metal4 and Metal5 runs east-west. The
+# tree builder fed the capture registers from buffers above the banks, and
+# those nets ran out to the column edge and back. The capture registers are
+# taken off the net here and get trees of their own from the channel ends.
+proc capture_registers {bank} {
+    set registers {}
+    foreach iterm [$bank getITerms] {
+        set net [$iterm getNet]
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[$load isInputSignal] && [[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
+                lappend registers $inst
+            }
+        }
+    }
+    return $registers
+}
+
+set channels {}
+set channel_sources {}
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_1P_256x64* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set registers [capture_registers $inst]
+    foreach register $registers {
+        set clock_pin [$register findITerm CLK]
+        dict set channel_sources [[$clock_pin getNet] getName] 1
+        $clock_pin disconnect
+    }
+    lappend channels [list $inst $registers]
+}
+if {[llength $channels] != 8 || [dict size $channel_sources] != 1} {
+    error "cts: expected 8 bank channels on one clock net, found [llength $channels] on [dict keys $channel_sources]"
+}
+set channel_source [$block findNet [lindex [dict keys $channel_sources] 0]]
+
+# ==============================================================================
 # Trees
 # ==============================================================================
 # Double-spaced wires on the upper half of the tree's levels left overflow at
@@ -51,13 +95,8 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # ==============================================================================
-# SRAMs on the register tree
+# Clock net helpers
 # ==============================================================================
-# Each SRAM clock pin joins the nearest leaf with a free sink among those
-# that clock its capture registers, so that the SRAM and its capture
-# registers are clocked together. A buffer of its own
-# beside the pin, fed from the leaf's input, came 0.36 ns late in a trial.
-# An SRAM whose outputs reach no register directly takes the nearest leaf.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -86,6 +125,177 @@ proc is_leaf {net} {
     return [expr {[sink_count $net] > 0}]
 }
 
+# Nets below a net through buffers, and through clock gates on request,
+# without entering the channel roots
+proc tree_nets {net {through_gates 0}} {
+    set found [list $net]
+    for {set index 0} {$index < [llength $found]} {incr index} {
+        foreach load [[lindex $found $index] getITerms] {
+            set inst [$load getInst]
+            if {![$load isInputSignal] || [string match clkbuf_channel_* [$inst getName]]} {
+                continue
+            }
+            set output NULL
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [$inst findITerm X]
+            } elseif {$through_gates && [[$load getMTerm] getName] eq "CLK"} {
+                set output [$inst findITerm GCLK]
+            }
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend found [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# ==============================================================================
+# Channel trees
+# ==============================================================================
+# Each channel is split at the bank's middle, and each half gets a root
+# buffer just outside its own end and a tree of its own below that. The
+# root is fed for now from the nearest register-tree net on its side, and
+# is moved to a net of the right arrival once the trees are placed.
+set channel_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set halo           [expr {round($::env(MACRO_HALO) * $dbu)}]
+set row_height     [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set column_left  ""
+set column_right ""
+foreach entry $channels {
+    set box [[lindex $entry 0] getBBox]
+    set column_left  [expr {$column_left eq "" ? [$box xMin] : min($column_left, [$box xMin])}]
+    set column_right [expr {$column_right eq "" ? [$box xMax] : max($column_right, [$box xMax])}]
+}
+
+# Register-tree nets wholly west or east of the column
+proc side_of {net} {
+    set side ""
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$x < $::column_left} {
+            set here west
+        } elseif {$x > $::column_right} {
+            set here east
+        } else {
+            return ""
+        }
+        if {$side ne "" && $side ne $here} {
+            return ""
+        }
+        set side $here
+    }
+    return $side
+}
+
+set tap_nets {}
+foreach net [lrange [tree_nets $channel_source] 1 end] {
+    set side [side_of $net]
+    if {$side ne ""} {
+        lappend tap_nets [list $net $side]
+    }
+}
+
+set channel_roots {}
+set root_places   {}
+foreach entry $channels {
+    lassign $entry bank registers
+    regexp {(\d+)} [$bank getName] -> index
+    set box    [$bank getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+
+    foreach side {west east} {
+        set half {}
+        foreach register $registers {
+            lassign [[$register findITerm CLK] getAvgXY] found x y
+            if {($x < $middle) == ($side eq "west")} {
+                lappend half $register
+            }
+        }
+        if {![llength $half]} {
+            continue
+        }
+        set lowest [$box yMin]
+        foreach register $half {
+            set lowest [expr {min($lowest, [[$register getBBox] yMin])}]
+        }
+        set root_y [expr {$lowest - $row_height}]
+
+        set root [odb::dbInst_create $block $channel_buffer clkbuf_channel_${index}_$side]
+        set net  [odb::dbNet_create $block clknet_channel_${index}_$side]
+        $net setSigType CLOCK
+        [$root findITerm X] connect $net
+        foreach register $half {
+            [$register findITerm CLK] connect $net
+        }
+        if {$side eq "west"} {
+            set root_x [expr {[$box xMin] - $halo}]
+        } else {
+            set root_x [expr {[$box xMax] + $halo - [$channel_buffer getWidth]}]
+        }
+        $root setLocation $root_x $root_y
+        $root setPlacementStatus PLACED
+        dict set root_places [$root getName] [list $root_x $root_y]
+
+        set nearest ""
+        foreach candidate $tap_nets {
+            lassign $candidate tap tap_side
+            lassign [[driver_of $tap] getAvgXY] found px py
+            set reach [expr {abs($px - $root_x) + abs($py - $root_y)}]
+            if {$tap_side eq $side && ($nearest eq "" || $reach < [lindex $nearest 0])} {
+                set nearest [list $reach $tap]
+            }
+        }
+        if {$nearest eq ""} {
+            error "cts: no register-tree net $side of the column for channel $index"
+        }
+        [$root findITerm A] connect [lindex $nearest 1]
+        lappend channel_roots $root
+        puts [format "cts: channel %d %-4s %2d registers, root at %.1f %.1f" $index $side [llength $half] \
+            [microns $root_x] [microns $root_y]]
+    }
+}
+
+set channel_nets {}
+foreach root $channel_roots {
+    lappend channel_nets [[[$root findITerm X] getNet] getName]
+}
+
+# The first run leaves its wire unit behind, and the characterisation then
+# fails (CTS-0065). A dummy load in a channel crashed the tree builder.
+reset_cts_config
+clock_tree_synthesis \
+    -clk_nets                     $channel_nets \
+    -dont_use_dummy_load \
+    -sink_clustering_enable \
+    -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers     $::env(CTS_BUF_DISTANCE) \
+    -buf_list                     $::env(CTS_BUF_LIST) \
+    -root_buf                     $::env(CTS_ROOT_BUF) \
+    -balance_levels \
+    -apply_ndr                    $::env(CTS_NDR) \
+    -repair_clock_nets
+
+# The tree builder moves a root buffer to the middle of its sinks, which
+# would pull the wire from the register tree into the channel. The roots go
+# back to their channel ends.
+foreach root $channel_roots {
+    $root setLocation {*}[dict get $root_places [$root getName]]
+}
+
+# ==============================================================================
+# SRAMs on the register tree
+# ==============================================================================
+# Each SRAM clock pin joins the nearest leaf with a free sink among those
+# that clock its capture registers, so that the SRAM and its capture
+# registers are clocked together. A buffer of its own
+# beside the pin, fed from the leaf's input, came 0.36 ns late in a trial.
+# An SRAM whose outputs reach no register directly takes the nearest leaf.
 proc capture_clock_nets {macro} {
     set nets {}
     foreach iterm [$macro getITerms] {
@@ -149,6 +359,150 @@ global_connect
 # ==============================================================================
 detailed_placement
 check_placement -verbose
+
+# ==============================================================================
+# Channel taps
+# ==============================================================================
+# The channel trees are shallower than the register tree. Each root is fed
+# from the register-tree net on its side whose arrival, plus the channel
+# tree's own delay, comes closest to the register sinks around that end.
+# Nets that cross the column are never used, so no wire into a channel
+# crosses a bank.
+set tap_reach    [expr {300 * $dbu}]
+set target_reach [expr {250 * $dbu}]
+
+proc arrival {iterm} {
+    return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc channel_sink_pins {root} {
+    set pins {}
+    foreach net [tree_nets [[$root findITerm X] getNet]] {
+        foreach load [$net getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load isInputSignal] && ([$master isSequential] || [$master isBlock])} {
+                lappend pins $load
+            }
+        }
+    }
+    return $pins
+}
+
+proc load_count {net root} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Register sinks of the register tree, with place and arrival
+set register_sinks {}
+foreach net [tree_nets $channel_source 1] {
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"} {
+            lassign [$load getAvgXY] found x y
+            lappend register_sinks [list $x $y [arrival $load]]
+        }
+    }
+}
+
+set channel_targets {}
+foreach root $channel_roots {
+    lassign [[$root findITerm A] getAvgXY] found rx ry
+    set side [expr {$rx < $column_left ? "west" : "east"}]
+    set around {}
+    foreach sink $register_sinks {
+        lassign $sink x y time
+        if {abs($x - $rx) + abs($y - $ry) <= $target_reach
+            && (($side eq "west" && $x < $column_left) || ($side eq "east" && $x > $column_right))} {
+            lappend around $time
+        }
+    }
+    if {[llength $around] < 10} {
+        error "cts: only [llength $around] register sinks around [$root getName]"
+    }
+    dict set channel_targets [$root getName] [median $around]
+}
+
+# The wire from the tap to the root is counted at the delay per micron that
+# the present tap shows. Each net feeds one root at most, because four roots
+# on one delay buffer's net slowed it by 0.1 ns.
+foreach pass {1 2 3} {
+    set taken {}
+    foreach root $channel_roots {
+        set input [$root findITerm A]
+        lassign [$input getAvgXY] found rx ry
+        set side [expr {$rx < $column_left ? "west" : "east"}]
+        set sinks {}
+        foreach pin [channel_sink_pins $root] {
+            lappend sinks [arrival $pin]
+        }
+        set delay  [expr {[mean $sinks] - [arrival $input]}]
+        set target [dict get $channel_targets [$root getName]]
+        set tap_driver [driver_of [$input getNet]]
+        lassign [$tap_driver getAvgXY] found px py
+        set wire [expr {([arrival $input] - [arrival $tap_driver]) / max(1.0, abs($px - $rx) + abs($py - $ry))}]
+
+        # Beyond tap_reach a net counts 0.1 ns worse for every further
+        # tap_reach, so that a far net is taken only where no near one fits
+        set best ""
+        foreach candidate $tap_nets {
+            lassign $candidate net net_side
+            set driver [driver_of $net]
+            lassign [$driver getAvgXY] found px py
+            set reach [expr {abs($px - $rx) + abs($py - $ry)}]
+            if {$net_side ne $side || $reach > 4 * $tap_reach || [dict exists $taken [$net getName]]
+                || [load_count $net $root] >= $::env(CTS_LEAF_LIMIT)} {
+                continue
+            }
+            set arrives [expr {[arrival $driver] + $wire * $reach + $delay}]
+            set miss [expr {abs($arrives - $target) + 0.1 * max(0.0, $reach - $tap_reach) / $tap_reach}]
+            if {$best eq "" || $miss < [lindex $best 0]} {
+                set best [list $miss $net]
+            }
+        }
+        if {$best eq ""} {
+            error "cts: no register-tree net within reach of [$root getName]"
+        }
+        $input disconnect
+        $input connect [lindex $best 1]
+        dict set taken [[lindex $best 1] getName] 1
+    }
+    estimate_parasitics -placement
+}
+
+foreach root $channel_roots {
+    set sinks {}
+    foreach pin [channel_sink_pins $root] {
+        lappend sinks [arrival $pin]
+    }
+    set input  [$root findITerm A]
+    set tap    [$input getNet]
+    set target [dict get $channel_targets [$root getName]]
+    lassign [[driver_of $tap] getAvgXY] found px py
+    lassign [$input getAvgXY] found rx ry
+    puts [format "cts: %-24s tap %-32s %5.1f um, tap %.3f, sinks %.3f to %.3f (mean %.3f), around %.3f, off %+.3f" \
+        [$root getName] [$tap getName] [microns [expr {abs($px - $rx) + abs($py - $ry)}]] \
+        [arrival [driver_of $tap]] [tcl::mathfunc::min {*}$sinks] [tcl::mathfunc::max {*}$sinks] \
+        [mean $sinks] $target [expr {[mean $sinks] - $target}]]
+}
 
 # ==============================================================================
 # Leaf report
