@@ -25,6 +25,8 @@ groute-06      4448c86  global route -4.402    -2108     n/a       16591     n/a
 cts-03         ab83d63  clock tree   -0.669    -6.263    +0.038    n/a       n/a    2.97
 groute-07      ab83d63  global route -1.487    n/a       -2.827    0         n/a    n/a
 full-01        ab83d63  routed       -1.619 *4 -10.22    -0.464 *4 0         13997  3.00
+full-02        ab83d63  routed       -2.640 *4 -12.70    -0.097 *4 0         14483  3.01
+cts-05         ab83d63  global route -0.591 *5 -10.46    +0.014    0         n/a    n/a
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -45,3 +47,9 @@ and cts-02).
 \*4 full-01's WNS and hold are sign-off's (slow corner setup, fast corner
 hold, with its own extraction); TNS is the flow's. DRC is the detailed
 router's violation count after two rounds (runs/full-01.rst).
+
+full-02 is the clean-checkout run of commit e63a00b (runs/full-02.rst). Its
+WNS and hold are sign-off's, hold at the worst corner (slow); TNS is the
+flow's; DRC is the router's count after three rounds. \*5 cts-05 is a
+clock-tree trial on full-02's placement, after repair at global route with
+Metal2 derated 0.65 (runs/cts-05.rst).

@@ -9,71 +9,79 @@ SG13G2 at 137 MHz (7.30 ns) with ten kit SRAMs.
 
 ![Routed layout](runs/mcd_final.png)
 
-The picture is the routed design of run `full-01` (RTL of commit ab83d63,
-flow of commit 504dbb7): the eight data banks in the centre column, the
+The picture is the routed design of run `full-02` (RTL of commit ab83d63,
+flow of commit e63a00b): the eight data banks in the centre column, the
 route SRAM in the north-west and the link SRAM in the south-west corner.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measurement
-and names the run that gave it. Nothing is signed off yet. Timing figures of
-full-01 come from the flow's own extraction; the sign-off run's figures are in
-runs/full-01.rst.
+and names the run that gave it. Nothing is signed off yet. Timing figures are
+sign-off's unless marked as the flow's.
 
 | Target                                   | Specification        | Measured                  | Run                  |
 |------------------------------------------|----------------------|---------------------------|----------------------|
-| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | WNS -0.450 ns, TNS -10.4 ns at global route | full-01 |
-| Hold, both corners                       | >= 0                 | -2.162 ns at global route (capture registers in the bank channels) | full-01 |
+| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | WNS -2.640 ns, 673 endpoints, TNS -341.8 ns | full-02 |
+| Hold, every corner                       | >= 0                 | -0.097 ns slow, -0.066 ns fast | full-02         |
 | Sustained cell interval, slowest port    | <= 16 cycles         | 16 cycles                 | bench (ab83d63)      |
 | First word out of an idle output         | <= 12 cycles         | 12 cycles                 | bench (ab83d63)      |
-| Outline                                  | 3:2, 45% start       | 2927.6 x 1951.7 um die, 45.0% start, 54% after repair | full-01 |
-| Cells                                    | about 32,000         | 79,872 after synthesis, 103,851 placed | full-01 |
+| Outline                                  | 3:2, 45% start       | 2927.6 x 1951.7 um die, 44.9% start, 53.6% routed | full-02 |
+| Cells                                    | about 32,000         | 79,872 after synthesis, 103,884 placed | full-02              |
 | Mutants caught (all, control)            | 26 of 30, 14 of 20   | 26 of 30, 19 of 20        | CI (ab83d63)         |
 | Coverage (lines, branches)               | 90%, 90%             | 99.5%, 99.3%; 100% with two exclusions | CI (ab83d63) |
-| Global-route overflow                    | none                 | none                      | full-01              |
-| Detailed-route violations                | none                 | 13,997 after two rounds  | full-01              |
-| Scan shift, four-state reset             | every chain, no unknown control output | 8 of 8 chains shift, no unknown output | full-01 netlist |
-| Whole sign-off run (both modes)          | SIGNOFF PASS         | not finished in the session; 23 checks passed, antenna, electrical, slack, clocks and routing failed before drc and lvs ended | full-01 |
-| Static IR drop                           | <= 3% a rail         | passed (ir check)         | full-01              |
-| Clock skew (own check)                   | <= 0.30 ns           | 2.166 ns slow, 1.644 ns fast | full-01           |
+| Global-route overflow                    | none                 | none                      | full-02              |
+| Detailed-route violations                | none                 | 14,483 after three rounds, 12,551 on Metal2 | full-02 |
+| Antenna ratio                            | <= 200               | 69 nets over              | full-02              |
+| Scan shift, four-state reset             | every chain, no unknown control output | 8 of 8 chains shift, no unknown output | full-02 |
+| Whole sign-off run (both modes)          | SIGNOFF PASS         | FAIL on stale and new pending rows; 21 checks passed; antenna, electrical, slack, clocks, routing and lvs failed; drc had not ended at landing | full-02 |
+| Static IR drop                           | <= 3% a rail         | passed (ir check)         | full-02              |
+| Clock skew (own check)                   | <= 0.30 ns           | 0.871 ns slow, 0.834 ns fast | full-02           |
+| Clock-tree slew (own check)              | <= 0.50 ns           | 1.557 ns at one gate-tree buffer, 4 problems a mode | full-02 |
 
 ## Status
 
 The RTL is frozen at commit ab83d63. A later change to it needs a reason from
-a report, a review or a failing test. The figures below come from that RTL and
-the flow of commit 504dbb7. Closed:
+a report, a review or a failing test. Closed:
 
 - all twelve bench runs pass, with both bench figures at their limits
   (16 cycles a cell, first word after 12 cycles);
 - mutants 26 of 30 and 19 of 20, coverage 99.5% of lines and 99.3% of
   branches before the two listed exclusions, all in CI;
-- the flow runs from a clean checkout through synthesis, floorplan, scan,
-  placement, clock tree, repair, global and detailed routing, fill and GDS;
-- global routing has no overflow with its own derating (run groute-07).
+- `make signoff` ran from a clean checkout to GDS, the project's own checks
+  and a whole sign-off run with `--record` (run full-02, runs/signoff.csv);
+- global routing has no overflow with its own derating;
+- the rows no longer run under the SRAMs (full-01's lvs found 267,813 faults
+  at their edges).
 
 Open, each with its row in signoff/pending where sign-off judges it:
 
-- Timing: sign-off reads setup -1.62 ns (353 endpoints) and hold -0.46 ns at
-  the fast corner. The capture registers in the bank channels get their clock
-  from buffers above the banks, and the routed nets reach the channels only
-  through their ends, so those leaves come up to 2 ns late (runs/full-01.rst).
-  A trial with a tree per channel (cts-04) was worse and is not committed.
-- Routing: detailed routing was stopped after two rounds with 13,997
-  violations, mostly Metal2 spacing and shorts; sign-off's routing check finds
-  3,853 shorts. 75 nets break the antenna rule.
-- Electrical: slew and capacitance on the capture registers' outputs, and two
-  gated-clock roots with 16 sinks against Liberty's 8.
-- The whole sign-off run of full-01 had not ended (drc and lvs) when the
-  session closed, so its verdict and runs/signoff.csv are not recorded. The
-  pending rows were written from the checks that had ended.
-- `make signoff` ran in one go from a clean checkout only through the clock
-  tree; the routed result came from the same placement in a second folder.
-- The own checks of clock skew and clock-tree slew fail, and the scan-shift
-  bad case was not caught on the final netlist (signoff/pending).
+- Timing: sign-off reads setup -2.640 ns (673 endpoints), worst inside the
+  writers' gated cell buffers, and hold -0.097 ns. Three clock faults are
+  known (runs/full-02.rst): the capture registers in the bank channels were
+  clocked across the banks, the clock gates sit on the tree builder's macro
+  tree and one of its nets crosses the bank column, and the registers behind
+  one writer gate spread over up to 1 mm. The channel trees of
+  runs/cts-05.rst, committed after full-02 and not yet run through detailed
+  routing, remove the first.
+- Routing: detailed routing stopped after three rounds with 14,483
+  violations, mostly Metal2; 69 nets break the antenna ratio. An antenna
+  round after detailed routing (commit e3a685c, after full-02) left 3 of
+  full-01's 75 on its routed database.
+- Electrical: capacitance and slew on the capture registers' read buses
+  (485 fF against 300 fF), and one gated-clock root with 16 sinks against
+  Liberty's 8.
+- Layout: lvs finds 2,022 shorts, from the unfinished detailed route, and
+  one wire touching bank 3's inner Metal2; the rows' 267,813 macro-edge faults
+  of full-01 are gone. The drc run (extra rules) had not ended at landing.
+- The recorded sign-off run ends FAIL, because the pending list of its commit
+  still held full-01's rows and none for drc, lvs and the new routing items.
+  signoff/pending is now written from full-02; a partial run with it ends
+  OPEN for antenna, electrical, slack and clocks.
+- The own checks of clock skew and clock-tree slew fail.
 - Size: 79,872 cells after synthesis against about 32,000 in the
   requirements (signoff/pending size_plan).
+- ECOs: not started.
 
-## Test command
 ## Test command
 
 ```
@@ -88,8 +96,9 @@ each with the run in which it must fail on a bad input. CI calls it from
 `.ci/run`.
 
 `make signoff` builds everything from a clean checkout to GDS, runs the
-project's own checks (`make own-checks`) and then `signoff run
-signoff/mcd.toml`. It takes about four hours on eight cores.
+project's own checks (`make own-checks`) and `signoff run signoff/mcd.toml`
+side by side. Run full-02 took about two hours to GDS on twelve threads, and
+sign-off about an hour more.
 
 ## Own checks
 
