@@ -108,7 +108,9 @@ clocks      OPEN    clock slew 540 ps at the typical corner (20 pins)
 routing     FAIL    4 of 15 items, 3,842 shorts
 lvs         FAIL    10 of 12 items: 1 macro-edge fault (267,813 in full-01),
                     2,022 shorts
-drc         open    the extra rules had not ended at landing (started 13:01)
+drc         open    one deck of the extra rules had not ended at landing;
+                    the decks that had ended marked 4,279 back-end shapes
+                    (M2.b 4,011, M4.b 118, M3.b 90) and 4 NW.b1
 ==========  ======  =====================================================
 
 Sign-off's setup path runs from skid_valid in writer 0 to the D pins of its
@@ -116,12 +118,13 @@ gated cell-buffer registers, a fan-out to every entry that the flow, with
 scan enable free, read at -1.098 ns. The hold misses are SRAM data-in pins
 (the route SRAM's from the register file, bank 7's from writer 1).
 
-The run's verdict is FAIL, for three reasons that the pending list of its
-commit could not carry: full-01's rows for two routing rules and the
+The run cannot end better than FAIL, since electrical, routing and lvs
+failed, for reasons that the pending list of its commit could not carry: full-01's rows for two routing rules and the
 typical-corner slew, which nothing fails under now, and the new items of
 drc, lvs and routing. signoff/pending has since been written from this run,
 and a partial run with it (`--only lock,design,antenna,electrical,slack,
-clocks`) ended with each of those checks OPEN. runs/signoff.csv is the run's own record.
+clocks`) ended with each of those checks OPEN. The run's own record
+(runs/signoff.csv) is written when its last check ends.
 
 The own checks ran beside sign-off: scan shift passed all eight chains, and
 its bad case now fails on chain 2 (length) and chain 5 (order), the swapped

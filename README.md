@@ -48,7 +48,9 @@ a report, a review or a failing test. Closed:
 - mutants 26 of 30 and 19 of 20, coverage 99.5% of lines and 99.3% of
   branches before the two listed exclusions, all in CI;
 - `make signoff` ran from a clean checkout to GDS, the project's own checks
-  and a whole sign-off run with `--record` (run full-02, runs/signoff.csv);
+  and the sign-off run with `--record` (run full-02); one drc deck had not
+  ended at landing, so the run's verdict and runs/signoff.csv are not in the
+  repository yet;
 - global routing has no overflow with its own derating;
 - the rows no longer run under the SRAMs (full-01's lvs found 267,813 faults
   at their edges).
@@ -72,7 +74,8 @@ Open, each with its row in signoff/pending where sign-off judges it:
   Liberty's 8.
 - Layout: lvs finds 2,022 shorts, from the unfinished detailed route, and
   one wire touching bank 3's inner Metal2; the rows' 267,813 macro-edge faults
-  of full-01 are gone. The drc run (extra rules) had not ended at landing.
+  of full-01 are gone. One drc deck had not ended at landing; the others
+  marked 4,279 back-end shapes (4,011 of them M2.b) and 4 NW.b1.
 - The recorded sign-off run ends FAIL, because the pending list of its commit
   still held full-01's rows and none for drc, lvs and the new routing items.
   signoff/pending is now written from full-02; a partial run with it ends
