@@ -14,13 +14,25 @@ export CTS_BUF_DISTANCE     = 200
 export CTS_BUF_LIST         = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
 export CTS_NDR              = root_only
+# Clock gates moved from the builder's gate tree onto the register tree by
+# arrival (flow/scripts/cts.tcl); off after trial cts-06.
+export CTS_GATE_TAPS        = 0
 
 # ==============================================================================
 # Repair after the tree and at global route
 # ==============================================================================
 export SETUP_SLACK_MARGIN      = 0.05
-export HOLD_SLACK_MARGIN       = 0.05
+# full-02 missed hold by up to 0.097 ns at SRAM data-in pins after repair
+# with a 0.05 ns margin, once the detailed route's parasitics replaced the
+# global route's estimate.
+export HOLD_SLACK_MARGIN       = 0.1
 export HOLD_MAX_BUFFER_PERCENT = 20
+# Repair at global route holds capacitance and slew this many percent under
+# the Liberty limits. In full-02 the read buses that repair_design had left
+# at the limit on the global route's estimate reached 485 fF against 300 and
+# 3.18 ns against 2.507 ns once detailed routing had lengthened them.
+export REPAIR_CAP_MARGIN       = 40
+export REPAIR_SLEW_MARGIN      = 30
 
 # ==============================================================================
 # Routing

@@ -352,6 +352,66 @@ foreach entry $macro_clocks {
     puts [format "cts: %-44s on leaf %s (%d sinks before, driver %.1f um away)" [$macro getName] \
         [$leaf_net getName] [lindex $best 0 0] [expr {[lindex $best 0 1] / double($dbu)}]]
 }
+
+# ==============================================================================
+# Wide leaves
+# ==============================================================================
+# The tree builder gave the gated clock of one transmit entry a single buffer
+# for its 16 sinks (run full-02, where the fanout limit is 8). A leaf over
+# CTS_LEAF_LIMIT sinks is split here into buffers of at most
+# CTS_CLUSTER_SIZE sinks each, ordered along the leaf's longer side.
+set wide {}
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match clkbuf* [[$driver getInst] getName]]
+        && [sink_count $net] > $::env(CTS_LEAF_LIMIT)} {
+        lappend wide $net
+    }
+}
+set split 0
+foreach net $wide {
+    set master [[[driver_of $net] getInst] getMaster]
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach load [$net getITerms] {
+        set load_master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && ([$load_master isSequential] || [$load_master isBlock])} {
+            lassign [$load getAvgXY] found x y
+            lappend pins [list $x $y $load]
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set pins   [lsort -real -index $axis $pins]
+    set groups [expr {int(ceil([llength $pins] / double($::env(CTS_CLUSTER_SIZE))))}]
+    set size   [expr {int(ceil([llength $pins] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $pins [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set buffer [odb::dbInst_create $block $master clkbuf_split_$split]
+        set leaf   [odb::dbNet_create $block clknet_split_$split]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        set cx 0.0
+        set cy 0.0
+        foreach member $members {
+            lassign $member x y pin
+            $pin disconnect
+            $pin connect $leaf
+            set cx [expr {$cx + $x}]
+            set cy [expr {$cy + $y}]
+        }
+        set cx [expr {round($cx / [llength $members] - [$master getWidth] / 2)}]
+        set cy [expr {round($cy / [llength $members])}]
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+    puts [format "cts: leaf %s with %d sinks split into %d buffers" [$net getName] [llength $pins] $groups]
+}
 global_connect
 
 # ==============================================================================
@@ -411,6 +471,273 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# ==============================================================================
+# Gate taps
+# ==============================================================================
+# The tree builder treats the clock gates as it does macros: it hangs them on
+# a tree of their own and clusters them in fours over up to 1,569 um, and one
+# of that tree's nets crossed the bank column on a single wire
+# (runs/full-02.rst). Each gate is moved here to the register-tree net whose
+# arrival, plus the gate's own subtree delay, brings its registers level with
+# the ungated registers around them, without crossing the column. The gate
+# tree is then taken out.
+# In trial cts-06 (runs/cts-06.rst) the taps left the gates' registers
+# between -0.83 and +0.76 ns of their neighbours and raised the placement
+# estimate of the setup skew from 1.28 to 1.86 ns, so the step stays off
+# (CTS_GATE_TAPS = 0) until the gated registers sit closer together.
+if {$::env(CTS_GATE_TAPS)} {
+    proc is_gate {inst} {
+        return [expr {[$inst findITerm GCLK] ne "NULL"}]
+    }
+
+    proc is_buffer {inst} {
+        return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+    }
+
+    # The net at the top of a net's buffer chain
+    proc top_net {net} {
+        while 1 {
+            set driver [driver_of $net]
+            if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+                return $net
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+
+    # Nets with a register below them through buffers, walked up from every
+    # register clock pin. The walk stops at a channel root, so that a channel's
+    # present tap does not count.
+    proc register_nets {} {
+        set marked {}
+        foreach inst [$::block getInsts] {
+            if {![[$inst getMaster] isSequential] || [is_gate $inst]} {
+                continue
+            }
+            set pin [$inst findITerm CLK]
+            if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+                continue
+            }
+            set net [$pin getNet]
+            while {![dict exists $marked [$net getName]]} {
+                dict set marked [$net getName] 1
+                set driver [driver_of $net]
+                if {$driver eq "" || ![is_buffer [$driver getInst]]
+                    || [string match clkbuf_channel_* [[$driver getInst] getName]]} {
+                    break
+                }
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+        return $marked
+    }
+
+    # Register and gate clock pins below a net, through buffers only
+    proc sink_pins {net} {
+        set pins {}
+        foreach found [tree_nets $net] {
+            foreach load [$found getITerms] {
+                set master [[$load getInst] getMaster]
+                if {[$load isInputSignal] && ([$master isSequential] || [$master isBlock])} {
+                    lappend pins $load
+                }
+            }
+        }
+        return $pins
+    }
+
+    proc gate_loads {net self} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $self && [is_gate [$iterm getInst]]} {
+                incr loads
+            }
+        }
+        return $loads
+    }
+
+    set gate_reach   [expr {300 * $dbu}]
+    set gate_around  [expr {250 * $dbu}]
+    set marked       [register_nets]
+
+    # Gates, their clock roots, and the old gate-tree nets
+    set gates     {}
+    set roots     {}
+    set dead_nets {}
+    foreach inst [$block getInsts] {
+        if {![is_gate $inst]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] eq "NULL"} {
+            error "cts: clock gate [$inst getName] has no clock"
+        }
+        set root [top_net [$clock_pin getNet]]
+        lappend gates [list $inst $root]
+        dict set roots [$root getName] $root
+    }
+    foreach root [dict values $roots] {
+        foreach net [lrange [tree_nets $root] 1 end] {
+            if {![dict exists $marked [$net getName]]} {
+                dict set dead_nets [$net getName] $net
+            }
+        }
+    }
+
+    # Candidate nets and ungated register sinks of each root
+    set gate_taps     {}
+    set gate_sinks    {}
+    foreach root [dict values $roots] {
+        set taps {}
+        foreach net [lrange [tree_nets $root] 1 end] {
+            if {[dict exists $marked [$net getName]]} {
+                lassign [[driver_of $net] getAvgXY] found px py
+                lappend taps [list $net $px $py [side_of $net]]
+            }
+        }
+        dict set gate_taps [$root getName] $taps
+        set sinks {}
+        foreach pin [sink_pins $root] {
+            if {![is_gate [$pin getInst]] && ![[[$pin getInst] getMaster] isBlock]} {
+                lassign [$pin getAvgXY] found x y
+                lappend sinks [list $x $y $pin]
+            }
+        }
+        dict set gate_sinks [$root getName] $sinks
+        puts [format "cts: gate taps on %s: %d candidate nets, %d ungated register sinks" \
+            [$root getName] [llength $taps] [llength $sinks]]
+    }
+
+    proc point_side {x} {
+        if {$x < $::column_left} {
+            return west
+        } elseif {$x > $::column_right} {
+            return east
+        }
+        return ""
+    }
+
+    foreach pass {1 2 3} {
+        # Arrivals of the ungated register sinks and of the candidate drivers
+        set sink_times {}
+        foreach root_name [dict keys $roots] {
+            set timed {}
+            foreach sink [dict get $gate_sinks $root_name] {
+                lassign $sink x y pin
+                lappend timed [list $x $y [arrival $pin]]
+            }
+            dict set sink_times $root_name $timed
+        }
+        set tap_times {}
+        foreach root_name [dict keys $roots] {
+            foreach tap [dict get $gate_taps $root_name] {
+                set net [lindex $tap 0]
+                dict set tap_times [$net getName] [arrival [driver_of $net]]
+            }
+        }
+
+        set misses {}
+        foreach entry $gates {
+            lassign $entry gate root
+            set input [$gate findITerm CLK]
+            set gated [[$gate findITerm GCLK] getNet]
+            if {$gated eq "NULL"} {
+                continue
+            }
+            set pins [sink_pins $gated]
+            if {![llength $pins]} {
+                continue
+            }
+            set times {}
+            set cx 0.0
+            set cy 0.0
+            foreach pin $pins {
+                lappend times [arrival $pin]
+                lassign [$pin getAvgXY] found x y
+                set cx [expr {$cx + $x}]
+                set cy [expr {$cy + $y}]
+            }
+            set cx [expr {$cx / [llength $pins]}]
+            set cy [expr {$cy / [llength $pins]}]
+            set delay [expr {[mean $times] - [arrival $input]}]
+
+            # Target: the ungated registers around the gated ones
+            set around {}
+            foreach radius [list $gate_around [expr {2 * $gate_around}] [expr {4 * $gate_around}]] {
+                set around {}
+                foreach sink [dict get $sink_times [$root getName]] {
+                    lassign $sink x y time
+                    if {abs($x - $cx) + abs($y - $cy) <= $radius} {
+                        lappend around $time
+                    }
+                }
+                if {[llength $around] >= 10} {
+                    break
+                }
+            }
+            if {[llength $around] < 10} {
+                set around {}
+                foreach sink [dict get $sink_times [$root getName]] {
+                    lappend around [lindex $sink 2]
+                }
+            }
+            set target [median $around]
+
+            lassign [$input getAvgXY] found gx gy
+            set side [point_side $gx]
+            set best ""
+            foreach tap [dict get $gate_taps [$root getName]] {
+                lassign $tap net px py net_side
+                set reach [expr {abs($px - $gx) + abs($py - $gy)}]
+                if {$reach > 4 * $gate_reach || ($side ne "" && $net_side ne $side)} {
+                    continue
+                }
+                # Wire at 0.1 ns per mm, plus 0.1 ns for every tap reach beyond the first
+                set arrives [expr {[dict get $tap_times [$net getName]] + 0.1 * $reach / (1000.0 * $::dbu) + $delay}]
+                set miss [expr {abs($arrives - $target) + 0.1 * max(0.0, $reach - $gate_reach) / $gate_reach}]
+                if {$best ne "" && $miss >= [lindex $best 0]} {
+                    continue
+                }
+                # A leaf keeps a free sink; a net above the leaves takes two gates at most
+                set limit [expr {[sink_count $net] > 0 ? $::env(CTS_CLUSTER_SIZE) : $::env(CTS_LEAF_LIMIT)}]
+                if {[load_count $net $gate] >= $limit || [gate_loads $net $gate] >= 2} {
+                    continue
+                }
+                set best [list $miss $net $arrives $target]
+            }
+            if {$best eq ""} {
+                error "cts: no register-tree net within reach of clock gate [$gate getName]"
+            }
+            if {[lindex $best 1] ne [$input getNet]} {
+                $input disconnect
+                $input connect [lindex $best 1]
+            }
+            lappend misses [expr {[lindex $best 2] - [lindex $best 3]}]
+            if {$pass == 3} {
+                lassign [[driver_of [lindex $best 1]] getAvgXY] found px py
+                puts [format "cts: gate %-56s tap %-36s %6.1f um, subtree %.3f, off %+.3f" [$gate getName] \
+                    [[lindex $best 1] getName] [microns [expr {abs($px - $gx) + abs($py - $gy)}]] $delay \
+                    [lindex $misses end]]
+            }
+        }
+        estimate_parasitics -placement
+        puts [format "cts: gate taps pass %d: %d gates, predicted offset %+.3f to %+.3f ns" $pass [llength $misses] \
+            [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
+    }
+
+    # The channel roots take register-tree nets only from here on
+    set tap_nets {}
+    foreach net [lrange [tree_nets $channel_source] 1 end] {
+        set side [side_of $net]
+        if {$side ne "" && [dict exists $marked [$net getName]]} {
+            lappend tap_nets [list $net $side]
+        }
+    }
+}
+
+# ==============================================================================
+# Channel taps, continued
+# ==============================================================================
 # Register sinks of the register tree, with place and arrival
 set register_sinks {}
 foreach net [tree_nets $channel_source 1] {
@@ -502,6 +829,54 @@ foreach root $channel_roots {
         [$root getName] [$tap getName] [microns [expr {abs($px - $rx) + abs($py - $ry)}]] \
         [arrival [driver_of $tap]] [tcl::mathfunc::min {*}$sinks] [tcl::mathfunc::max {*}$sinks] \
         [mean $sinks] $target [expr {[mean $sinks] - $target}]]
+}
+
+# ==============================================================================
+# Gate tree removal
+# ==============================================================================
+# With every gate and channel root on the register tree, the gate tree's
+# buffers and dummy loads drive nothing and are taken out, leaves first.
+if {$::env(CTS_GATE_TAPS)} {
+    set removed 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach name [dict keys $dead_nets] {
+            set net   [dict get $dead_nets $name]
+            set live  [llength [$net getBTerms]]
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[string match clkload* [[$iterm getInst] getName]]} {
+                    lappend loads [$iterm getInst]
+                } else {
+                    set live 1
+                }
+            }
+            if {$live} {
+                continue
+            }
+            foreach load $loads {
+                odb::dbInst_destroy $load
+                incr removed
+            }
+            set driver [driver_of $net]
+            if {$driver ne ""} {
+                odb::dbInst_destroy [$driver getInst]
+                incr removed
+            }
+            odb::dbNet_destroy $net
+            dict unset dead_nets $name
+            set changed 1
+        }
+    }
+    puts "cts: gate tree removed, $removed cells; [dict size $dead_nets] of its nets still drive something"
+    foreach name [dict keys $dead_nets] {
+        puts "cts: gate-tree net $name kept"
+    }
+    estimate_parasitics -placement
 }
 
 # ==============================================================================

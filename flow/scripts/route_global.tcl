@@ -66,7 +66,7 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::env(REPAIR_SLEW_MARGIN)
 detailed_placement
 route_increment $reports/5_groute_congestion_design.rpt
 
