@@ -472,6 +472,108 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # ==============================================================================
+# Column crossings
+# ==============================================================================
+# In full-02 the builder's gate tree drove a leaf west of the bank column from
+# a buffer east of it (clknet_4_9_0_clk): 0.87 pF and 2.3 ns of wire at the
+# fast corner, over the banks. A tree net whose load lies across the column
+# from its driver, within the column's height, hands that load to a tree net
+# on the load's own side whose arrival is closest to the crossing driver's.
+# Gated nets are left alone: their registers can only be fed by their gate.
+set column_bottom ""
+set column_top    ""
+foreach entry $channels {
+    set box [[lindex $entry 0] getBBox]
+    set column_bottom [expr {$column_bottom eq "" ? [$box yMin] : min($column_bottom, [$box yMin])}]
+    set column_top    [expr {$column_top eq "" ? [$box yMax] : max($column_top, [$box yMax])}]
+}
+
+proc point_side {x} {
+    if {$x < $::column_left} {
+        return west
+    } elseif {$x > $::column_right} {
+        return east
+    }
+    return ""
+}
+
+set tree [lrange [tree_nets $channel_source] 1 end]
+set crossings {}
+foreach net $tree {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set driver_side [point_side $dx]
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        lassign [$load getAvgXY] found lx ly
+        set load_side [point_side $lx]
+        if {$driver_side ne "" && $load_side ne "" && $driver_side ne $load_side
+            && max($dy, $ly) > $column_bottom && min($dy, $ly) < $column_top} {
+            lappend crossings [list $net $load $load_side]
+        }
+    }
+}
+
+set crossing_reach [expr {400 * $dbu}]
+foreach crossing $crossings {
+    lassign $crossing net load side
+    set inst [$load getInst]
+    set target [arrival [driver_of $net]]
+    lassign [$load getAvgXY] found lx ly
+    # Nets below the load cannot feed it
+    set below {}
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        foreach found [tree_nets [$output getNet] 1] {
+            dict set below [$found getName] 1
+        }
+    }
+    set best ""
+    foreach candidate $tree {
+        if {[dict exists $below [$candidate getName]] || [side_of $candidate] ne $side} {
+            continue
+        }
+        set candidate_driver [driver_of $candidate]
+        if {$candidate_driver eq ""} {
+            continue
+        }
+        lassign [$candidate_driver getAvgXY] found px py
+        set reach [expr {abs($px - $lx) + abs($py - $ly)}]
+        if {$reach > 4 * $crossing_reach} {
+            continue
+        }
+        set miss [expr {abs([arrival $candidate_driver] + 0.1 * $reach / (1000.0 * $dbu) - $target)
+                        + 0.1 * max(0.0, $reach - $crossing_reach) / $crossing_reach}]
+        if {$best ne "" && $miss >= [lindex $best 0]} {
+            continue
+        }
+        set limit [expr {[sink_count $candidate] > 0 ? $::env(CTS_CLUSTER_SIZE) : $::env(CTS_LEAF_LIMIT)}]
+        if {[load_count $candidate $inst] >= $limit} {
+            continue
+        }
+        set best [list $miss $candidate $reach]
+    }
+    if {$best eq ""} {
+        puts "cts: no net on the $side side for [$inst getName], left on [$net getName] across the column"
+        continue
+    }
+    $load disconnect
+    $load connect [lindex $best 1]
+    puts [format "cts: %-36s off %-28s across the column, onto %-32s %6.1f um away, miss %.3f ns" \
+        [$inst getName] [$net getName] [[lindex $best 1] getName] [microns [lindex $best 2]] [lindex $best 0]]
+}
+puts "cts: [llength $crossings] tree loads across the column"
+estimate_parasitics -placement
+
+# ==============================================================================
 # Gate taps
 # ==============================================================================
 # The tree builder treats the clock gates as it does macros: it hangs them on
@@ -606,15 +708,6 @@ if {$::env(CTS_GATE_TAPS)} {
         dict set gate_sinks [$root getName] $sinks
         puts [format "cts: gate taps on %s: %d candidate nets, %d ungated register sinks" \
             [$root getName] [llength $taps] [llength $sinks]]
-    }
-
-    proc point_side {x} {
-        if {$x < $::column_left} {
-            return west
-        } elseif {$x > $::column_right} {
-            return east
-        }
-        return ""
     }
 
     foreach pass {1 2 3} {
