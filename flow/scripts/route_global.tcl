@@ -65,6 +65,15 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
+# The capture registers in the bank channels are FIRM, and resizing one of
+# them stops repair_design (ODB-0359, seen with the margins below). They are
+# held as they are, so that repair buffers their read buses instead.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 global_route -start_incremental
 repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::env(REPAIR_SLEW_MARGIN)
 detailed_placement
