@@ -65,18 +65,29 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-# The capture registers in the bank channels are FIRM, and resizing one of
-# them stops repair_design (ODB-0359, seen with the margins below). They are
-# held as they are, so that repair buffers their read buses instead.
+# The capture registers in the bank channels are FIRM. Resizing one stopped
+# repair_design (ODB-0359), and holding them untouched stopped it too, since
+# a buffer could then not go before their scan inputs (RSZ-3006). They are
+# released for repair and legalisation and fixed again afterwards. Should
+# repair with the margins still fail, it runs again without them and the
+# log says so.
+set firm {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-        $inst setDoNotTouch 1
+        $inst setPlacementStatus PLACED
+        lappend firm $inst
     }
 }
 
 global_route -start_incremental
-repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::env(REPAIR_SLEW_MARGIN)
+if {[catch {repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::env(REPAIR_SLEW_MARGIN)} message]} {
+    puts "route_global: repair_design with margins stopped ($message); repaired again without them"
+    repair_design
+}
 detailed_placement
+foreach inst $firm {
+    $inst setPlacementStatus FIRM
+}
 route_increment $reports/5_groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
