@@ -68,7 +68,7 @@ report_worst_slack -min -digits 3
 # The capture registers in the bank channels are FIRM. Resizing one stopped
 # repair_design (ODB-0359), and holding them untouched stopped it too, since
 # a buffer could then not go before their scan inputs (RSZ-3006). They are
-# released for repair and legalisation and fixed again afterwards. Should
+# released for both repairs and legalisation and fixed again afterwards. Should
 # repair with the margins still fail, it runs again without them and the
 # log says so.
 set firm {}
@@ -85,9 +85,6 @@ if {[catch {repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::
     repair_design
 }
 detailed_placement
-foreach inst $firm {
-    $inst setPlacementStatus FIRM
-}
 route_increment $reports/5_groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -95,6 +92,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
+foreach inst $firm {
+    $inst setPlacementStatus FIRM
+}
 route_increment $reports/5_groute_congestion_timing.rpt
 
 # ==============================================================================
