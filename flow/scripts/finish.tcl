@@ -26,6 +26,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $flow_dir/6_final.spef
 
+# After extract_parasitics alone, full-03's reports read WNS +0.952 ns; the
+# same database with this SPEF read into both corners gives -0.226 ns at
+# sign-off's worst endpoint. The SPEF is read into both corners here.
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/6_final.spef
+}
+
 # ==============================================================================
 # Reports
 # ==============================================================================
