@@ -49,8 +49,10 @@ export GROUTE_ITERATIONS_FINAL   = 50
 export GROUTE_ALLOW_OVERFLOW     = 0
 export ANTENNA_RATIO_MARGIN      = 20
 export ROW_FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# Detailed routing of the first pass stops after two rounds. It took 19, 15
-# and 14 minutes for the first three and left about 14,000 violations, mostly
-# Metal2 spacing and shorts, so 64 rounds would not end in a session.
-export DETAILED_ROUTE_ITERATIONS = 2
+# Detailed routing runs rounds 0 to 19. Rounds 0 to 2 alone left about
+# 14,000 violations in full-02 and full-03; in trial drt-01, on full-03's
+# global route, round 3 left 684, round 4 73 and rounds 7 to 19 between 29
+# and 35, next to the supply vias at the pin edges of bank 4 and the link
+# SRAM (runs/drt-01.rst).
+export DETAILED_ROUTE_ITERATIONS = 20
 export ANTENNA_DRT_ROUNDS        = 1
