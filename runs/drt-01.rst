@@ -31,8 +31,14 @@ two (Metal3), 33 of them at y = 1183 um between x = 899 and 1654 um, spaced
 about 75 um apart (the pitch of the Metal5 stripes), and the other eight at
 y = 91 um between x = 634 and 784 um: supply (VSS, VDD) against signal nets
 and one macro obstruction, at the pin edges of bank 4 and of the link SRAM.
-They point at the supply vias that the grid drops beside those macros' pins;
-the grid is not changed yet.
+A probe of the trial's database shows the cause at x = 1125 um: the last
+row below bank 4 has its VSS rail at y = 1182.92 to 1183.36 um, 0.66 um
+below the bank's pin edge (y = 1184.02 um), and each TopMetal1 strap drops a
+3.0 um wide via stack (Via1 to Via5) onto that rail. The link SRAM's pin edge
+(y = 91.34 um) has a rail as close. Where the rail lies farther from a pin
+edge, as at the other banks, no violation is left. The grid is not changed
+yet: the fix is to keep these stacks off the rail beside a pin edge, or to
+cut one more row there.
 
 check_antennas after round 19 finds 82 nets (89 pins) over the ratio, so
 the antenna round after detailed routing stays; its own detailed route now
