@@ -35,10 +35,11 @@ A probe of the trial's database shows the cause at x = 1125 um: the last
 row below bank 4 has its VSS rail at y = 1182.92 to 1183.36 um, 0.66 um
 below the bank's pin edge (y = 1184.02 um), and each TopMetal1 strap drops a
 3.0 um wide via stack (Via1 to Via5) onto that rail. The link SRAM's pin edge
-(y = 91.34 um) has a rail as close. Where the rail lies farther from a pin
-edge, as at the other banks, no violation is left. The grid is not changed
-yet: the fix is to keep these stacks off the rail beside a pin edge, or to
-cut one more row there.
+(y = 91.34 um) has one 0.40 um below it. Every SRAM has its pins on its
+bottom edge; below the other eight the nearest rail is 1.32 to 3.78 um away,
+and no violation is left there. The floorplan kept every row whose rail
+lies more than ROW_CUT_Y = 0.5 um from a macro edge; commit 3d5a9e0 raises
+it to 1.5 um, which removes the row below bank 4 and below the link SRAM.
 
 check_antennas after round 19 finds 82 nets (89 pins) over the ratio, so
 the antenna round after detailed routing stays; its own detailed route now
