@@ -38,7 +38,7 @@ below the bank's pin edge (y = 1184.02 um), and each TopMetal1 strap drops a
 (y = 91.34 um) has one 0.40 um below it. Every SRAM has its pins on its
 bottom edge; below the other eight the nearest rail is 1.32 to 3.78 um away,
 and no violation is left there. The floorplan kept every row whose rail
-lies more than ROW_CUT_Y = 0.5 um from a macro edge; commit 3d5a9e0 raises
+lies more than ROW_CUT_Y = 0.5 um from a macro edge; commit 1211b2c raises
 it to 1.5 um, which removes the row below bank 4 and below the link SRAM.
 
 check_antennas after round 19 finds 82 nets (89 pins) over the ratio, so
