@@ -27,6 +27,8 @@ groute-07      ab83d63  global route -1.487    n/a       -2.827    0         n/a
 full-01        ab83d63  routed       -1.619 *4 -10.22    -0.464 *4 0         13997  3.00
 full-02        ab83d63  routed       -2.640 *4 -12.70    -0.097 *4 0         14483  3.01
 cts-05         ab83d63  global route -0.591 *5 -10.46    +0.014    0         n/a    n/a
+full-03        ab83d63  routed       -0.720 *6 -30.43    -0.086 *6 0         27924  3.01
+drt-01         ab83d63  routed       n/a       n/a       n/a       0         35     n/a
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -53,3 +55,10 @@ WNS and hold are sign-off's, hold at the worst corner (slow); TNS is the
 flow's; DRC is the router's count after three rounds. \*5 cts-05 is a
 clock-tree trial on full-02's placement, after repair at global route with
 Metal2 derated 0.65 (runs/cts-05.rst).
+
+\*6 full-03 is the clean-checkout run of the flow of commit 10089d4
+(runs/full-03.rst). WNS, TNS and hold are sign-off's, hold at the worst
+corner (slow); DRC is the router's count after the antenna round's routing
+(13,943 before it). Its whole sign-off run ended SIGNOFF OPEN.
+drt-01 is a trial of twenty detailed-routing rounds on full-03's global
+route, without the antenna round (runs/drt-01.rst).

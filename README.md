@@ -9,8 +9,8 @@ SG13G2 at 137 MHz (7.30 ns) with ten kit SRAMs.
 
 ![Routed layout](runs/mcd_final.png)
 
-The picture is the routed design of run `full-02` (RTL of commit ab83d63,
-flow of commit e63a00b): the eight data banks in the centre column, the
+The picture is the routed design of run `full-03` (RTL of commit ab83d63,
+flow of commit 10089d4): the eight data banks in the centre column, the
 route SRAM in the north-west and the link SRAM in the south-west corner.
 
 ## Targets and results
@@ -21,22 +21,22 @@ sign-off's unless marked as the flow's.
 
 | Target                                   | Specification        | Measured                  | Run                  |
 |------------------------------------------|----------------------|---------------------------|----------------------|
-| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | WNS -2.640 ns, 673 endpoints, TNS -341.8 ns | full-02 |
-| Hold, every corner                       | >= 0                 | -0.097 ns slow, -0.066 ns fast | full-02         |
+| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | WNS -0.720 ns, 166 endpoints, TNS -30.43 ns | full-03 |
+| Hold, every corner                       | >= 0                 | -0.086 ns slow, -0.071 ns fast | full-03         |
 | Sustained cell interval, slowest port    | <= 16 cycles         | 16 cycles                 | bench (ab83d63)      |
 | First word out of an idle output         | <= 12 cycles         | 12 cycles                 | bench (ab83d63)      |
-| Outline                                  | 3:2, 45% start       | 2927.6 x 1951.7 um die, 44.9% start, 53.6% routed | full-02 |
-| Cells                                    | about 32,000         | 79,872 after synthesis, 103,884 placed | full-02              |
+| Outline                                  | 3:2, 45% start       | 2927.6 x 1951.7 um die, 44.9% start, 53.7% routed | full-03 |
+| Cells                                    | about 32,000         | 79,872 after synthesis, 118,167 routed | full-03              |
 | Mutants caught (all, control)            | 26 of 30, 14 of 20   | 26 of 30, 19 of 20        | CI (ab83d63)         |
 | Coverage (lines, branches)               | 90%, 90%             | 99.5%, 99.3%; 100% with two exclusions | CI (ab83d63) |
-| Global-route overflow                    | none                 | none                      | full-02              |
-| Detailed-route violations                | none                 | 14,483 after three rounds, 12,551 on Metal2 | full-02 |
-| Antenna ratio                            | <= 200               | 69 nets over              | full-02              |
-| Scan shift, four-state reset             | every chain, no unknown control output | 8 of 8 chains shift, no unknown output | full-02 |
-| Whole sign-off run (both modes)          | SIGNOFF PASS         | FAIL on stale and new pending rows; 21 checks passed; antenna, electrical, slack, clocks, routing and lvs failed; drc had not ended at landing | full-02 |
-| Static IR drop                           | <= 3% a rail         | passed (ir check)         | full-02              |
-| Clock skew (own check)                   | <= 0.30 ns           | 0.871 ns slow, 0.834 ns fast | full-02           |
-| Clock-tree slew (own check)              | <= 0.50 ns           | 1.557 ns at one gate-tree buffer, 4 problems a mode | full-02 |
+| Global-route overflow                    | none                 | none                      | full-03              |
+| Detailed-route violations                | none                 | 27,924 after the antenna round (13,943 before it), three rounds each; 35 after twenty rounds in a trial | full-03, drt-01 |
+| Antenna ratio                            | <= 200               | 4 nets over               | full-03              |
+| Scan shift, four-state reset             | every chain, no unknown control output | 8 of 8 chains shift, no unknown output | full-03 |
+| Whole sign-off run (both modes)          | SIGNOFF PASS         | SIGNOFF OPEN: 22 checks passed; antenna, electrical, slack, clocks, routing, lvs and drc open, every item in signoff/pending | full-03 |
+| Static IR drop                           | <= 3% a rail         | passed (ir check)         | full-03              |
+| Clock skew (own check)                   | <= 0.30 ns           | 0.707 ns slow, 0.385 ns fast | full-03           |
+| Clock-tree slew (own check)              | <= 0.50 ns           | 0.377 ns worst, both modes | full-03             |
 
 ## Status
 
@@ -48,39 +48,39 @@ a report, a review or a failing test. Closed:
 - mutants 26 of 30 and 19 of 20, coverage 99.5% of lines and 99.3% of
   branches before the two listed exclusions, all in CI;
 - `make signoff` ran from a clean checkout to GDS, the project's own checks
-  and the sign-off run with `--record` (run full-02); one drc deck had not
-  ended at landing, so the run's verdict and runs/signoff.csv are not in the
-  repository yet;
+  and the whole sign-off run with `--record` (run full-03, flow of commit
+  10089d4): SIGNOFF OPEN, every failing item in signoff/pending with its
+  figure; runs/signoff.csv is that run's record, written by `signoff run
+  --record`;
 - global routing has no overflow with its own derating;
-- the rows no longer run under the SRAMs (full-01's lvs found 267,813 faults
-  at their edges).
+- the clock tree's column crossing of full-02 is gone (clock-tree slew
+  passes the own check), and the capture registers in the bank channels
+  have trees of their own.
 
 Open, each with its row in signoff/pending where sign-off judges it:
 
-- Timing: sign-off reads setup -2.640 ns (673 endpoints), worst inside the
-  writers' gated cell buffers, and hold -0.097 ns. Three clock faults are
-  known (runs/full-02.rst): the capture registers in the bank channels were
-  clocked across the banks, the clock gates sit on the tree builder's macro
-  tree and one of its nets crosses the bank column, and the registers behind
-  one writer gate spread over up to 1 mm. The channel trees of
-  runs/cts-05.rst, committed after full-02 and not yet run through detailed
-  routing, remove the first.
-- Routing: detailed routing stopped after three rounds with 14,483
-  violations, mostly Metal2; 69 nets break the antenna ratio. An antenna
-  round after detailed routing (commit e3a685c, after full-02) left 3 of
-  full-01's 75 on its routed database.
-- Electrical: capacitance and slew on the capture registers' read buses
-  (485 fF against 300 fF), and one gated-clock root with 16 sinks against
-  Liberty's 8.
-- Layout: lvs finds 2,022 shorts, from the unfinished detailed route, and
-  one wire touching bank 3's inner Metal2; the rows' 267,813 macro-edge faults
-  of full-01 are gone. One drc deck had not ended at landing; the others
-  marked 4,279 back-end shapes (4,011 of them M2.b) and 4 NW.b1.
-- The recorded sign-off run ends FAIL, because the pending list of its commit
-  still held full-01's rows and none for drc, lvs and the new routing items.
-  signoff/pending is now written from full-02; a partial run with it ends
-  OPEN for antenna, electrical, slack and clocks.
-- The own checks of clock skew and clock-tree slew fail.
+- Routing: full-03 stopped detailed routing after three rounds, and every
+  routing, lvs and drc miss of that run follows from it (3,762 shorts,
+  1,990 lvs shorts, 4,002 M2.b markers). Trial drt-01 took the same global
+  route through twenty rounds and ended at 35 violations, all beside the
+  pin edges of bank 4 and the link SRAM, where a row's rail lay 0.66 and
+  0.40 um from the edge. Commits e3265bc (twenty rounds) and 1211b2c (rows
+  cut within 1.5 um of an SRAM edge) take both findings into the flow;
+  no run of them has ended yet.
+- Timing: setup -0.720 ns at the writers' clock-gate enables (166
+  endpoints), since a gate is clocked about its subtree's delay before the
+  register that drives its enable; hold -0.086 ns at the route SRAM's
+  data-in pins.
+- Electrical: read-bus capacitance 437 fF against 300 fF, slew at the link
+  SRAM's data-in pins (0.894 ns against its 0.595 ns), and one gated-clock
+  root with 16 sinks against Liberty's 8.
+- Clocks: clock slew 287 ps at the typical corner against 150 ps on the
+  writers' high-half gated nets, whose registers spread over up to 1 mm.
+- Antenna: 4 nets after the round of repair after detailed routing; that
+  round's own routing doubled the router's violations (runs/full-03.rst).
+- drc: four NW.b1 markers at SRAM corners and three NW.d under the link
+  SRAM come from the rows beside the SRAMs, not from the route.
+- The own clock-skew check fails (0.707 ns against 0.30 ns).
 - Size: 79,872 cells after synthesis against about 32,000 in the
   requirements (signoff/pending size_plan).
 - ECOs: not started.
@@ -100,8 +100,8 @@ each with the run in which it must fail on a bad input. CI calls it from
 
 `make signoff` builds everything from a clean checkout to GDS, runs the
 project's own checks (`make own-checks`) and `signoff run signoff/mcd.toml`
-side by side. Run full-02 took about two hours to GDS on twelve threads, and
-sign-off about an hour more.
+side by side. Run full-03 took 62 minutes to GDS on twelve threads, and
+the whole sign-off run 69 minutes more, most of it one drc deck.
 
 ## Own checks
 
