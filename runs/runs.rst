@@ -29,6 +29,7 @@ full-02        ab83d63  routed       -2.640 *4 -12.70    -0.097 *4 0         144
 cts-05         ab83d63  global route -0.591 *5 -10.46    +0.014    0         n/a    n/a
 full-03        ab83d63  routed       -0.720 *6 -30.43    -0.086 *6 0         27924  3.01
 drt-01         ab83d63  routed       n/a       n/a       n/a       0         35     n/a
+full-04        ab83d63  routed       -0.876 *7 -38.94    -0.128 *7 0         0      2.99
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -62,3 +63,10 @@ corner (slow); DRC is the router's count after the antenna round's routing
 (13,943 before it). Its whole sign-off run ended SIGNOFF OPEN.
 drt-01 is a trial of twenty detailed-routing rounds on full-03's global
 route, without the antenna round (runs/drt-01.rst).
+
+\*7 full-04 is the clean-checkout run of commit 2e223c7 (runs/full-04.rst),
+with twenty detailed-routing rounds and rows cut 1.5 um clear of the SRAMs.
+WNS, TNS and hold are sign-off's, hold at the worst corner (typical); DRC is
+the router's count after the antenna round's routing. Sign-off found
+routing and lvs clean; its whole run ended FAIL on full-03's pending rows
+that nothing fails under now.

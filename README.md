@@ -9,8 +9,8 @@ SG13G2 at 137 MHz (7.30 ns) with ten kit SRAMs.
 
 ![Routed layout](runs/mcd_final.png)
 
-The picture is the routed design of run `full-03` (RTL of commit ab83d63,
-flow of commit 10089d4): the eight data banks in the centre column, the
+The picture is the routed design of run `full-04` (RTL of commit ab83d63,
+flow of commit 2e223c7): the eight data banks in the centre column, the
 route SRAM in the north-west and the link SRAM in the south-west corner.
 
 ## Targets and results
@@ -21,22 +21,23 @@ sign-off's unless marked as the flow's.
 
 | Target                                   | Specification        | Measured                  | Run                  |
 |------------------------------------------|----------------------|---------------------------|----------------------|
-| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | WNS -0.720 ns, 166 endpoints, TNS -30.43 ns | full-03 |
-| Hold, every corner                       | >= 0                 | -0.086 ns slow, -0.071 ns fast | full-03         |
+| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | WNS -0.876 ns, 205 endpoints, TNS -38.94 ns | full-04 |
+| Hold, every corner                       | >= 0                 | -0.123 ns slow, -0.128 ns typical, -0.116 ns fast | full-04 |
 | Sustained cell interval, slowest port    | <= 16 cycles         | 16 cycles                 | bench (ab83d63)      |
 | First word out of an idle output         | <= 12 cycles         | 12 cycles                 | bench (ab83d63)      |
-| Outline                                  | 3:2, 45% start       | 2927.6 x 1951.7 um die, 44.9% start, 53.7% routed | full-03 |
-| Cells                                    | about 32,000         | 79,872 after synthesis, 118,167 routed | full-03              |
+| Outline                                  | 3:2, 45% start       | 2927.6 x 1951.7 um die, 44.9% start, 53.3% routed | full-04 |
+| Cells                                    | about 32,000         | 79,872 after synthesis    | full-04              |
 | Mutants caught (all, control)            | 26 of 30, 14 of 20   | 26 of 30, 19 of 20        | CI (ab83d63)         |
 | Coverage (lines, branches)               | 90%, 90%             | 99.5%, 99.3%; 100% with two exclusions | CI (ab83d63) |
 | Global-route overflow                    | none                 | none                      | full-03              |
-| Detailed-route violations                | none                 | 27,924 after the antenna round (13,943 before it), three rounds each; 35 after twenty rounds in a trial | full-03, drt-01 |
-| Antenna ratio                            | <= 200               | 4 nets over               | full-03              |
-| Scan shift, four-state reset             | every chain, no unknown control output | 8 of 8 chains shift, no unknown output | full-03 |
-| Whole sign-off run (both modes)          | SIGNOFF PASS         | SIGNOFF OPEN: 22 checks passed; antenna, electrical, slack, clocks, routing, lvs and drc open, every item in signoff/pending | full-03 |
-| Static IR drop                           | <= 3% a rail         | passed (ir check)         | full-03              |
-| Clock skew (own check)                   | <= 0.30 ns           | 0.707 ns slow, 0.385 ns fast | full-03           |
-| Clock-tree slew (own check)              | <= 0.50 ns           | 0.377 ns worst, both modes | full-03             |
+| Detailed-route violations                | none                 | none; sign-off's routing and lvs checks clean | full-04 |
+| Antenna ratio                            | <= 200               | 3 nets over               | full-04              |
+| DRC (kit decks)                          | none                 | 5 NW.b1 markers at SRAM edges | full-04          |
+| Scan shift, four-state reset             | every chain, no unknown control output | 8 of 8 chains shift, no unknown output | full-04 |
+| Whole sign-off run (both modes)          | SIGNOFF PASS         | full-03: SIGNOFF OPEN, 22 checks passed, every failing item in its pending list. full-04: 22 passed, antenna, drc, slack and electrical open; FAIL on full-03's rows that nothing fails under now; the list is rewritten from it | full-03, full-04 |
+| Static IR drop                           | <= 3% a rail         | passed (ir check)         | full-04              |
+| Clock skew (own check)                   | <= 0.30 ns           | 0.455 ns slow, 0.242 ns fast | full-04           |
+| Clock-tree slew (own check)              | <= 0.50 ns           | 0.315 ns worst, both modes | full-04             |
 
 ## Status
 
@@ -55,32 +56,27 @@ a report, a review or a failing test. Closed:
 - global routing has no overflow with its own derating;
 - the clock tree's column crossing of full-02 is gone (clock-tree slew
   passes the own check), and the capture registers in the bank channels
-  have trees of their own.
+  have trees of their own;
+- detailed routing ends clean: twenty rounds (trial drt-01, commit
+  e3265bc) and rows cut 1.5 um clear of the SRAMs' pin edges (commit
+  1211b2c) gave run full-04 no routing violation, and sign-off's routing
+  and lvs checks pass on it.
 
-Open, each with its row in signoff/pending where sign-off judges it:
+Open, each with its row in signoff/pending where sign-off judges it. The
+list is written from full-04's whole run, which ended FAIL only on rows of
+full-03's list under which nothing fails now; a whole run with the new list
+has not been made, and it needs `--record`, since runs/signoff.csv holds
+full-03's figures.
 
-- Routing: full-03 stopped detailed routing after three rounds, and every
-  routing, lvs and drc miss of that run follows from it (3,762 shorts,
-  1,990 lvs shorts, 4,002 M2.b markers). Trial drt-01 took the same global
-  route through twenty rounds and ended at 35 violations, all beside the
-  pin edges of bank 4 and the link SRAM, where a row's rail lay 0.66 and
-  0.40 um from the edge. Commits e3265bc (twenty rounds) and 1211b2c (rows
-  cut within 1.5 um of an SRAM edge) take both findings into the flow;
-  no run of them has ended yet.
-- Timing: setup -0.720 ns at the writers' clock-gate enables (166
-  endpoints), since a gate is clocked about its subtree's delay before the
-  register that drives its enable; hold -0.086 ns at the route SRAM's
-  data-in pins.
-- Electrical: read-bus capacitance 437 fF against 300 fF, slew at the link
-  SRAM's data-in pins (0.894 ns against its 0.595 ns), and one gated-clock
-  root with 16 sinks against Liberty's 8.
-- Clocks: clock slew 287 ps at the typical corner against 150 ps on the
-  writers' high-half gated nets, whose registers spread over up to 1 mm.
-- Antenna: 4 nets after the round of repair after detailed routing; that
-  round's own routing doubled the router's violations (runs/full-03.rst).
-- drc: four NW.b1 markers at SRAM corners and three NW.d under the link
-  SRAM come from the rows beside the SRAMs, not from the route.
-- The own clock-skew check fails (0.707 ns against 0.30 ns).
+- Timing: setup -0.876 ns (205 endpoints) on the banks' data-in paths from
+  the schedulers, on which hold repair put delay cells; hold -0.128 ns
+  (typical corner) at the route SRAM's data-in pins from the register file.
+- Electrical: read-bus capacitance 362.6 fF against 300 fF (16 pins) and
+  slew at bank data-in pins (0.729 ns against the SRAM's 0.595 ns, 11
+  pins); no repair runs after detailed routing.
+- Antenna: 3 nets after the antenna round.
+- drc: five NW.b1 markers at SRAM edges, not from the route; not traced yet.
+- The own clock-skew check fails at the slow corner (0.455 ns against 0.30).
 - Size: 79,872 cells after synthesis against about 32,000 in the
   requirements (signoff/pending size_plan).
 - ECOs: not started.
@@ -100,8 +96,8 @@ each with the run in which it must fail on a bad input. CI calls it from
 
 `make signoff` builds everything from a clean checkout to GDS, runs the
 project's own checks (`make own-checks`) and `signoff run signoff/mcd.toml`
-side by side. Run full-03 took 62 minutes to GDS on twelve threads, and
-the whole sign-off run 69 minutes more, most of it one drc deck.
+side by side. Run full-04 took 67 minutes to GDS on twelve threads, and
+the whole sign-off run 73 minutes more, most of it one drc deck.
 
 ## Own checks
 
