@@ -44,8 +44,11 @@ export SYNTH_REPEATABLE_BUILD = 1
 # ==============================================================================
 # Floorplan
 # ==============================================================================
-export CORE_UTILIZATION = 45
-export DIE_ASPECT_RATIO = 1.5
+# The outline is frozen at the die that 45% starting utilization gave at RTL
+# freeze (run full-04): 2927.61 x 1951.74 um, 5,713,970 um2 against the
+# specification's 5,720,000 um2 at most. The core keeps CORE_MARGIN inside it.
+export DIE_WIDTH        = 2927.61
+export DIE_HEIGHT       = 1951.74
 export CORE_MARGIN      = 10.0
 export TRACK_PITCH_X    = 0.48
 export TRACK_PITCH_Y    = 0.42
@@ -100,7 +103,8 @@ export SCAN_OUT_BUFFER   = sg13g2_buf_2
 # Placement
 # ==============================================================================
 export PLACE_DENSITY             = 0.60
-export PLACED_UTILIZATION_GROWTH = 10
+# Cells and macros over the core after placement, at most
+export MAX_PLACED_UTILIZATION    = 55
 export PLACE_REPAIR_TNS          = 0
 export MIN_ROUTING_LAYER         = Metal2
 export MAX_ROUTING_LAYER         = Metal5

@@ -45,28 +45,50 @@ lassign [box_microns [$block getCoreArea]] core_left core_bottom core_right core
 # Limits the flow must meet
 set limits [open signoff/mcd.limits.toml]
 set section ""
+set goal_figure ""
 while {[gets $limits line] >= 0} {
+    if {[regexp {^\s*\[\[([\w.]+)\]\]} $line -> section]} {
+        set goal_figure ""
+        continue
+    }
     if {[regexp {^\s*\[(\w+)\]} $line -> section]} {
         continue
     }
     if {$section eq "routing" && [regexp {^\s*(\w+)\s*=\s*"([^"]+)"} $line -> key value]} {
         set routing($key) $value
     }
+    if {$section eq "goal" && [regexp {^\s*figure\s*=\s*"([^"]+)"} $line -> goal_figure]} {
+        continue
+    }
+    if {$section eq "goal" && [regexp {^\s*max\s*=\s*([0-9.eE+-]+)} $line -> value]} {
+        set goal_max($goal_figure) $value
+    }
 }
 close $limits
 if {![info exists routing(top_layer)] || ![info exists routing(top_supply_layer)]} {
     error "check_floorplan: signoff/mcd.limits.toml has no routing top_layer or top_supply_layer"
 }
+if {![info exists goal_max(die_area_um2)]} {
+    error "check_floorplan: signoff/mcd.limits.toml has no die_area_um2 goal"
+}
 
 # ==============================================================================
 # Outline and utilization
 # ==============================================================================
+# The die is frozen: it must be DIE_WIDTH x DIE_HEIGHT and within the
+# specification's die area.
 set problems {}
-set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
-if {abs($aspect - $::env(DIE_ASPECT_RATIO)) > 0.01 * $::env(DIE_ASPECT_RATIO)} {
-    lappend problems [format "die is %.3f wide for one high, not %s" $aspect $::env(DIE_ASPECT_RATIO)]
+set die_width  [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+if {abs($die_width - $::env(DIE_WIDTH)) > 0.01 || abs($die_height - $::env(DIE_HEIGHT)) > 0.01} {
+    lappend problems [format "die is %.2f x %.2f um, not %s x %s" $die_width $die_height $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
 }
-result "die aspect" $problems
+set die_area [expr {$die_width * $die_height}]
+if {$die_area > $goal_max(die_area_um2)} {
+    lappend problems [format "die area %.0f um2 exceeds %s um2" $die_area $goal_max(die_area_um2)]
+}
+puts [format "     die %.2f x %.2f um, %.0f um2 (at most %s)" $die_width $die_height $die_area $goal_max(die_area_um2)]
+result "die outline" $problems
 
 set cell_area 0.0
 set macros {}
@@ -79,13 +101,11 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $cell_area / (($core_right - $core_left) * ($core_top - $core_bottom))}]
-set low  $::env(CORE_UTILIZATION)
-set high [expr {$::env(CORE_UTILIZATION) + $::env(PLACED_UTILIZATION_GROWTH)}]
 set problems {}
-if {$utilization < $low - 1.0 || $utilization > $high} {
-    lappend problems [format "utilization %.1f%% lies outside %s%% to %s%%" $utilization $low $high]
+if {$utilization > $::env(MAX_PLACED_UTILIZATION)} {
+    lappend problems [format "utilization %.1f%% exceeds %s%%" $utilization $::env(MAX_PLACED_UTILIZATION)]
 }
-puts [format "     utilization %.1f%%" $utilization]
+puts [format "     utilization %.1f%% after placement" $utilization]
 result "utilization" $problems
 
 # ==============================================================================

@@ -65,7 +65,7 @@ puts [format "     %-34s %12.1f um2" "core" $core_area]
 puts [format "     %-34s %12.1f um2  (%d cells)" "standard cells" $cell_area $cell_count]
 puts [format "     %-34s %12.1f um2" "macros" $macro_area]
 puts [format "     %-34s %12.1f %%" "utilization" $utilization]
-puts [format "     %-34s %12.1f %%" "at the floorplan (CORE_UTILIZATION)" $::env(CORE_UTILIZATION)]
+puts [format "     %-34s %12.1f um2" "die" [expr {[[$block getDieArea] dx] * double([[$block getDieArea] dy]) / ($dbu * $dbu)}]]
 
 # ==============================================================================
 # Timing session

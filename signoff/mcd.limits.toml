@@ -118,3 +118,8 @@ max = 16.0
 [[goal]]
 figure = "bench_first_word_cycles"
 max = 12
+
+# Outline frozen at RTL freeze: the 3:2 die that 45% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 5720000

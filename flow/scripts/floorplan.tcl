@@ -29,8 +29,11 @@ set_dft_config -max_chains [expr {$::env(SCAN_CHAINS_CORE) + $::env(SCAN_CHAINS_
 scan_replace
 
 # ==============================================================================
-# Core size
+# Outline
 # ==============================================================================
+# The die is frozen at DIE_WIDTH x DIE_HEIGHT. The core keeps CORE_MARGIN
+# inside it on every side, rounded up to the track grid so that tracks and
+# sites line up with the die origin, and holds whole rows and sites.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -44,28 +47,21 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 
-# The die is DIE_ASPECT_RATIO wide for one high. The core keeps CORE_MARGIN
-# inside it on every side, rounded up to the track grid so that tracks and
-# sites line up with the die origin.
 set site_width  $::env(TRACK_PITCH_X)
 set row_height  3.78
-set aspect      $::env(DIE_ASPECT_RATIO)
+set die_width   $::env(DIE_WIDTH)
+set die_height  $::env(DIE_HEIGHT)
 set margin_x    [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y    [expr {ceil($::env(CORE_MARGIN) / $::env(TRACK_PITCH_Y)) * $::env(TRACK_PITCH_Y)}]
+set rows        [expr {int(floor(($die_height - 2 * $margin_y) / $row_height + 1e-6))}]
+set sites       [expr {int(floor(($die_width - 2 * $margin_x) / $site_width + 1e-6))}]
+set core_height [expr {$rows * $row_height}]
+set core_width  [expr {$sites * $site_width}]
 
-set height_guess [expr {(($aspect + 1) * $margin_y + sqrt(pow(($aspect - 1) * $margin_y, 2) + $aspect * $core_target)) / $aspect}]
-set rows         [expr {int(ceil(($height_guess - 2 * $margin_y) / $row_height))}]
-set core_height  [expr {$rows * $row_height}]
-set die_height   [expr {$core_height + 2 * $margin_y}]
-set die_width    [expr {round($aspect * $die_height * 100) / 100.0}]
-set sites        [expr {int(floor(($die_width - 2 * $margin_x) / $site_width))}]
-set core_width   [expr {$sites * $site_width}]
-
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, target core %.0f um2" $cell_area $macro_area $core_target]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
-    $die_width $die_height $core_width $core_height \
+puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um, starting utilization %.1f%%" \
+    $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
