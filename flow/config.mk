@@ -27,7 +27,14 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p0
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
-export CORNERS              = slow fast
+export CORNERS              = slow typ fast
+
+# Sign-off extracts the slow corner at max RC and the fast corner at min RC,
+# with capacitance scaled by 1.12 and 0.88 in its SPEF (run full-04, C_UNIT).
+# The flow scales its estimates and its final SPEF by corner alike.
+export RC_SCALE_SLOW        = 1.12
+export RC_SCALE_TYP         = 1.00
+export RC_SCALE_FAST        = 0.88
 
 # Synthesis maps against the slow corner, where every path is judged
 export LIB_FILES = $(SLOW_LIB_FILES)

@@ -80,7 +80,7 @@ foreach clock [sta::all_clocks] {
 result "clock-path slew limit and propagated clocks" $problems
 
 # Parasitics
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_rc
 set corners $::env(CORNERS)
 set corner_files [lmap corner $corners {format "%s_%s.spef" [file rootname $spef] $corner}]
 set corner_files_found 0

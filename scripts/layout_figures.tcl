@@ -74,7 +74,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 
 # Parasitics
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_rc
 set corners $::env(CORNERS)
 set corner_files [lmap corner $corners {format "%s_%s.spef" [file rootname $spef] $corner}]
 set corner_files_found 0

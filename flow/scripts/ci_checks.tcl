@@ -14,7 +14,7 @@ if {$mode eq "flow"} {
 } else {
     read_sdc [file join [file dirname $::env(SDC_FILE)] mcd_$mode.sdc]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_rc
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

@@ -26,11 +26,18 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $flow_dir/6_final.spef
 
-# After extract_parasitics alone, full-03's reports read WNS +0.952 ns; the
-# same database with this SPEF read into both corners gives -0.226 ns at
-# sign-off's worst endpoint. The SPEF is read into both corners here.
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/6_final.spef
+# Each corner gets its own copy, with the capacitance unit scaled as sign-off
+# scales it, and the reports read each copy into its corner.
+set nominal [open $flow_dir/6_final.spef]
+set header [read $nominal 4096]
+close $nominal
+if {![regexp -line {^\*C_UNIT 1 PF$} $header]} {
+    error "finish: 6_final.spef has no nominal capacitance unit"
+}
+foreach corner $::env(CORNERS) {
+    set scale $::env(RC_SCALE_[string toupper $corner])
+    exec sed "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $flow_dir/6_final.spef > $flow_dir/6_final_$corner.spef
+    read_spef -corner $corner $flow_dir/6_final_$corner.spef
 }
 
 # ==============================================================================
@@ -40,7 +47,7 @@ report_design_area
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
     report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 \
         -fields {slew cap fanout} -digits 3 > $reports/6_final_setup_$corner.rpt
     report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 \

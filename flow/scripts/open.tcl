@@ -11,12 +11,34 @@ foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $lib
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
 }
-foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
+
+# Wire parasitics by corner
+# Sign-off extracts the slow corner with 12% more capacitance than nominal and
+# the fast corner with 12% less. The platform's estimates are scaled alike for
+# each corner, so that repair sees the loads that sign-off times.
+proc set_corner_rc {} {
+    set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set lines [split [read $file] \n]
+    close $file
+    foreach corner $::env(CORNERS) {
+        set scale $::env(RC_SCALE_[string toupper $corner])
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
+                continue
+            }
+            set at [lsearch -exact $arguments -capacitance]
+            if {$at >= 0} {
+                lset arguments [expr {$at + 1}] [expr {[lindex $arguments [expr {$at + 1}]] * $scale}]
+            }
+            $command {*}$arguments -corner $corner
+        }
+    }
 }
 
 # Stage helpers
@@ -26,7 +48,7 @@ proc open_stage {name {timing 1}} {
     read_db $::flow_dir/$name.odb
     if {$timing} {
         read_sdc $::env(SDC_FILE)
-        source $::env(PLATFORM_DIR)/setRC.tcl
+        set_corner_rc
     }
 }
 
