@@ -113,6 +113,9 @@ export PLACE_DENSITY             = 0.60
 # Cells and macros over the core after placement, at most
 export MAX_PLACED_UTILIZATION    = 55
 export PLACE_REPAIR_TNS          = 0
+# Tied pins in one square share a tie cell, up to the Liberty fanout limit
+export TIE_SHARE_SQUARE          = 20
+export TIE_SHARE_FANOUT          = 8
 export MIN_ROUTING_LAYER         = Metal2
 export MAX_ROUTING_LAYER         = Metal5
 

@@ -7,6 +7,75 @@ open_stage 3_2_scan
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ==============================================================================
+# Tie cells
+# ==============================================================================
+# Every flop of the kit has a reset pin, so each flop without a reset ties
+# RESET_B high, and the floorplan gave every tied pin a tie cell of its own.
+# After global placement the ties are shared: the pins in one square of
+# TIE_SHARE_SQUARE um take their level from one cell, at most TIE_SHARE_FANOUT
+# pins each, placed at the middle of its pins.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set square [expr {round($::env(TIE_SHARE_SQUARE) * $dbu)}]
+set tie_cells [list [lindex $::env(TIELO_CELL_AND_PORT) 0] [lindex $::env(TIEHI_CELL_AND_PORT) 0]]
+set ties_before 0
+set ties_after  0
+foreach tie_cell $tie_cells {
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tie_cell} {
+            continue
+        }
+        incr ties_before
+        lassign [$inst getLocation] x y
+        dict lappend groups "[expr {$x / $square}] [expr {$y / $square}]" $inst
+    }
+    dict for {key members} $groups {
+        set pins {}
+        foreach inst $members {
+            set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend pins $load
+                }
+            }
+        }
+        for {set first 0} {$first < [llength $pins]} {incr first $::env(TIE_SHARE_FANOUT)} {
+            set share  [lrange $pins $first [expr {$first + $::env(TIE_SHARE_FANOUT) - 1}]]
+            set keeper [lindex $members [expr {$first / $::env(TIE_SHARE_FANOUT)}]]
+            set output [lindex [lmap iterm [$keeper getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+            set net    [$output getNet]
+            set sum_x 0
+            set sum_y 0
+            foreach pin $share {
+                if {[$pin getNet] ne $net} {
+                    $pin disconnect
+                    $pin connect $net
+                }
+                lassign [$pin getAvgXY] found px py
+                incr sum_x $px
+                incr sum_y $py
+            }
+            $keeper setLocation [expr {$sum_x / [llength $share]}] [expr {$sum_y / [llength $share]}]
+            incr ties_after
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $tie_cells} {
+        continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+puts "place: $ties_before tie cells shared as $ties_after"
 estimate_parasitics -placement
 
 # ==============================================================================
@@ -28,8 +97,6 @@ optimize_mirroring
 # capture row, the ties of the macro pins and repeaters. The channels are
 # closed by hard blockages for one more pass, with those cells held, so that
 # only the rest moves out.
-set block [ord::get_db_block]
-set tie_cells [list [lindex $::env(TIELO_CELL_AND_PORT) 0] [lindex $::env(TIEHI_CELL_AND_PORT) 0]]
 set closures {}
 set held {}
 foreach blockage [$block getBlockages] {
