@@ -66,14 +66,14 @@ export TRACK_PITCH_Y    = 0.42
 export BANK_CHANNEL      = 80.0
 export MACRO_HALO        = 10.0
 # Rows are cut at each macro: ROW_CUT_X beside it, and every row within
-# ROW_CUT_Y of its top or bottom edge goes. A rail is 0.44 um wide on the row
-# edge and the Metal1 spacing is 0.18 um, so ROW_CUT_Y must exceed 0.40 um.
-# The SRAMs' pins are on their bottom edge, and a rail 0.66 um below bank 4's
-# and 0.40 um below the link SRAM's, with the grid's via stacks on it, left
-# the only detailed-routing violations of trial drt-01; rails 1.32 um away or
-# more left none. Hence 1.5 um.
-export ROW_CUT_X         = 1.0
-export ROW_CUT_Y         = 1.5
+# ROW_CUT_Y of its top or bottom edge goes. Sign-off reads an SRAM's NWell
+# band along its pin edge as a well of its own net, so NW.b1 (1.8 um) applies
+# between it and the row cells' NWell: 1.8 + 0.39 + 0.225 = 2.415 um from an
+# N row's top to the edge, and 1.8 + 0.24 = 2.04 um from a row end to the
+# side (runs/nwell-01.rst). Rails of 1.32 um or more from the pin edge also
+# left detailed routing clean in trial drt-01.
+export ROW_CUT_X         = 2.4
+export ROW_CUT_Y         = 2.5
 export COLUMN_TOP_GAP    = 40.0
 export COLUMN_WEST_UNITS = g_writer* u_route* g_bank*
 export COLUMN_EAST_UNITS = g_output* u_xbus*

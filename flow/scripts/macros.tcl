@@ -134,7 +134,8 @@ place_at $link_inst $link_left [expr {$core_bottom + $channel}]
 # No row may run under a macro: its Metal1 rails would lie on the macro's own
 # Metal1. The cut leaves ROW_CUT_X beside each macro and removes any row that
 # comes within ROW_CUT_Y of its top or bottom edge, so that the nearest rail
-# keeps more than the Metal1 spacing from the macro's outline.
+# keeps the Metal1 spacing and the row cells' NWell keeps the NW.b1 space
+# from the SRAM's own NWell band.
 cut_rows -halo_width_x $::env(ROW_CUT_X) -halo_width_y $::env(ROW_CUT_Y)
 foreach inst [concat $banks $route $link] {
     set box [$inst getBBox]
