@@ -665,8 +665,8 @@ synthesis and placement.
 
 QUEUE_DEPTH was chosen from a size study on the first RTL, in which each entry
 of depth adds 8 x 24 flip-flops to the queues. The counts below are from Yosys
-with the typical-corner Liberty and the SRAMs as black boxes. Like the trial
-count below, they include the ten macros and a few hundred hierarchy markers.
+with the typical-corner Liberty and the SRAMs as black boxes, and include the
+ten macros and a few hundred hierarchy markers.
 
 ===========  ==========
 QUEUE_DEPTH  Cells
@@ -676,14 +676,112 @@ QUEUE_DEPTH  Cells
 32           68,044
 ===========  ==========
 
-Depth 8 comes nearest the customer requirements' figure of about 32,000 cells
-and is used. Throughput does not depend on it (section 7.2). After the timing
-pass the trial count at depth 8 is 53,784 cells, with about 16,230 flip-flops
-and 313 clock gates. The block is therefore about two thirds larger than the
-customer requirements' figure, and no setting of QUEUE_DEPTH closes that gap.
-Most of the excess comes from two fixes of the second design review: the
-transmit buffers of 8 x 10 entries of 64 bits (design review S4) and the
-two-entry writer cell buffers (design review S2).
+Depth 8 is used. It is the smallest depth that the queue allows (a multiple of
+four from 8 to 32), and throughput does not depend on it (section 7.2).
+
+The planned size is derived from a count of the synthesized cells by class,
+made by scripts/size_classes.py on the synthesis of run full-04 (RTL of the
+freeze). Its 79,872 standard cells are sign-off's size figure, and 74,907 of
+them remain with buffers and ties aside. The rules use the parameters of the
+RTL, which are four receive lanes (L), eight outputs (O), eight data banks of
+64-bit words with two cell-buffer entries per bank and lane, TX_ENTRIES = 10
+transmit entries of 67 bits (T), QUEUE_DEPTH = 8 descriptors of 24 bits (Q) and
+256 cells (N). The logic of a select is given by the number of source bits that
+it reads (data, tags and addresses) times the cells per source bit of the count,
+so that it scales with the parameters. The classes are listed below with their
+rules and the counted figures.
+
+======================================  ======================================  ========
+Class                                   Rule                                    Counted
+======================================  ======================================  ========
+Cell-buffer flip-flops                  L x 8 x 2 x 64                          4,096
+Transmit-entry flip-flops               O x T x 67                              5,360
+Descriptor-queue flip-flops             O x Q x 24                              1,536
+Reference counts and free map           N x 5 + 77                              1,357
+Capture and crossing-bus registers      8 x 64 + 8 + 2 x 144                    808
+Other flip-flops                        L x 267 + O x 210 + 1,010               3,758
+Clock gates                             L x 34 + O x (Q + T + 1) + 25           313
+Bank selects, logic                     2.07 x (8 x 720 + 336)                  12,592
+Transmit buffers, logic                 1.57 x O x (67 x (T + 1) + 64)          10,080
+Descriptor queues, logic                1.47 x O x 24 x (Q + 22)                8,448
+Schedulers, logic                       1.50 x O x (8 x 64 + 56)                6,795
+Buffer manager, logic                   28.5 x N                                7,296
+Logic of the other units                as counted                              7,126
+Inverters                               10% of the logic                        5,342
+Buffers                                 9% of the logic                         4,904
+Tie cells                               one in each module that needs one       61
+Total                                                                           79,872
+======================================  ======================================  ========
+
+Every flip-flop and clock-gate rule gives the counted figure exactly, and the
+logic rules give it within 0.3% with the coefficients as rounded. The free map
+and reference counts have 77 flip-flops beside them (one-hot release and bind
+registers, bind count and free count). The other flip-flops are the control
+registers of each writer (267) and of each output's scheduler, queue, transmit
+buffer and pacer (210), and 1,010 in the register port, route table, bank
+selects, slot counter and reset synchronisers. The source bits of the selects
+are as follows:
+
+- A bank select reads 8 x 64 data bits, 8 x 8 bits each of tags, tag compares
+  and reader addresses, and a 16-bit address select (720). The link bank's
+  select reads 16-bit entries (336).
+- A transmit buffer reads its T entries and the arriving word, and selects the
+  half word for the port register.
+- A queue has four column buses of four lanes, reads its Q entries and the four
+  arriving descriptors at the front, and selects between them.
+- A scheduler holds the read crossbar leg (8 x 64), the release list and the
+  cell select (56).
+
+The other units are the writers, pacers, register port, route table, slot
+counter and reset synchronisers.
+
+The size after the back end is taken from the growth that full-04 shows through
+its stages. The same script counted each stage's database, as listed below.
+
+=============  ========  ========================================================
+Stage          Cells     Change
+=============  ========  ========================================================
+Synthesis      79,872
+Floorplan      89,099    14,131 tie cells added, 4,904 synthesis buffers removed
+Placement      103,842   13,926 repair and 825 port buffers added, 8 ties removed
+Clock tree     109,678   5,836 clock-tree buffers and dummy loads
+Tree repair    115,207   5,451 hold delay cells and 78 buffers
+Global route   116,779   961 hold delay cells, 249 buffers, 362 antenna diodes
+Final          116,886   107 antenna diodes
+=============  ========  ========================================================
+
+Scan replacement swaps all 16,915 flip-flops for scan flip-flops one for one and
+adds no cell. The floorplan gives each tied pin a tie cell of its own. Every
+flip-flop of the kit has a reset pin, so the 14,192 tied pins are the following:
+
+- the reset pins of the 12,162 flip-flops without a reset;
+- 1,951 constant SRAM pins (BIST, bit mask, A_DLY and the unused route data
+  bits);
+- 79 other constants, eight of them the scan outputs, whose ties go when the
+  chains are stitched.
+
+A tie cell shared among nearby pins comes off the final count, while the tied
+pins stay. Of the 6,412 hold delay cells, 3,902 sit in the bank selects on the short paths
+from the cell-buffer flip-flops to the SRAM data inputs, about one for each
+cell-buffer flip-flop. They depend on the SRAM clocking and are the least
+certain figure of the table.
+
+The corrected plan is therefore 80,000 standard cells after synthesis, 75,000 of
+them with buffers and ties aside, and 117,000 after the back end with one tie
+cell on each tied pin, of which 14,184 are tie cells.
+
+The customer requirements' figure of about 32,000 cells is an estimate, and the
+plan is 2.5 times it. The design keeps its cell buffers, transmit entries,
+descriptor queues and reference counts in flip-flops. These 12,349 flip-flops,
+their 272 clock gates and the logic that writes and reads them in the bank
+selects, transmit buffers, descriptor queues and buffer manager (38,416 cells)
+make up 51,037 of the 79,872 cells. The other 28,835 cells are close to the
+requirements' figure. No setting of QUEUE_DEPTH closes the gap, because depth 8
+is the smallest and each further four entries add about 1,900 cells of
+flip-flops, gates and logic by the rules above (1,530 to 1,730 in the size
+study). The plan corrects the estimate only. The function is unchanged,
+including the two-entry cell buffers (design review S2) and the ten transmit
+entries of each output (design review S4).
 
 10.2 Regions
 ------------
