@@ -582,7 +582,8 @@ Left for the wire to the capture flop and clock skew     1.24
 
 The capture register is therefore placed at the macro's pins with no logic in
 between, and the read crossbar and the transmit buffer follow in the next cycle.
-Each SRAM and its capture register hang on the same clock leaves (section 10.6).
+Each SRAM is clocked ahead of its capture registers (section 9.3), which adds
+that advance to the margin above.
 The route macro's clock-to-output is within 0.01 ns of the data banks', and the
 link macro's is 0.16 ns shorter.
 
@@ -592,7 +593,7 @@ link macro's is 0.16 ns shorter.
 Address, write data and controls are driven from the owning port's registers
 through the owner select in one cycle, with no register between the select and
 the pins. A_ADDR and A_DIN have a negative setup at the slow corner (-0.59 to
--0.94 ns at small slews), and A_MEN and A_WEN need 0.31 to 0.46 ns. The longest
+-0.94 ns at small slews), and A_MEN and A_WEN need 0.31 to 0.97 ns. The longest
 of these paths runs from a northern scheduler to the address pins of bank 0 at
 the south end of the column, about 3 mm of wire (estimate from the outline in
 section 10.1). Its placed timing is the run that covers design review R1.
@@ -609,10 +610,43 @@ A_MEN, A_WEN   0.38 ns         0.18 ns
 A_REN          0.42 ns         0.19 ns
 =============  ==============  ==============
 
-Short paths to these pins get delay cells, and hold is signed off at both
-corners (design review R13).
+A register that launches into these pins on the same clock edge as the SRAM
+misses this hold by about 0.4 ns at the slow corner, so the SRAM clock is
+advanced instead (section 9.3), and hold is signed off at every corner (design
+review R13).
 
-9.3 Ports
+9.3 SRAM clock advance
+----------------------
+
+Every SRAM clock pin is driven by a buffer of its own, fed from the register
+tree at a point that clocks it SRAM_CLOCK_ADVANCE ahead of the median
+register within 250 um. The advance must cover the data-in hold of the SRAM
+for the shortest path from a launching register, and it is taken from the
+setup of every path into the SRAM. The read path gains it. The bounds below
+were measured on the routed netlist of run full-04 with the SRAM clock pins
+moved onto such taps (estimate, since the moved clock nets carry no wire),
+and are given as advance at the slow corner. The clock buffers' delay at the
+fast corner is 0.46 of that at the slow corner, and 0.65 at the typical one.
+
+==================================================  =================  ================
+Bound (advance at the slow corner, ns)              Data banks         Route, link
+==================================================  =================  ================
+Hold of A_DIN and A_ADDR, fast corner binding       at least 0.42-0.50 at least 0.45
+Setup of A_MEN and A_WEN (up to 0.97 ns), slow      at most 0.31-0.58  more than 1
+Setup of A_DIN, slow, without delay cells           at most 0.31-1.0   more than 1
+Read path to the capture registers, slow            no bound           no bound
+==================================================  =================  ================
+
+The hold bound comes from the writers' gated cell-buffer registers, which are
+clocked 0.03 to 0.21 ns ahead of the reference, and from the register file
+into the route table. The setup bounds of banks 6 and 7 (0.31 and 0.34 ns)
+come from the owner select's enable paths from the schedulers across the
+column, which repair after routing shortens. SRAM_CLOCK_ADVANCE is 0.45 ns.
+The taps of the tree lie 0.12 to 0.14 ns apart, so an SRAM lands within about
+0.2 ns of the planned advance, and delay cells remain where a launching
+register is clocked far enough ahead of the reference.
+
+9.4 Ports
 ---------
 
 Every port is registered directly behind its pin, rx_ready and tx_valid
@@ -872,9 +906,13 @@ limit, and the block is designed to its 2% share.
 ---------------
 
 The clock tree is built from a root at the south edge. The SRAM clock pins are
-kept off the net while the trees are built, and each SRAM then joins the
-nearest leaf with a free sink among those that clock its capture register, so
-that the two are clocked together. Leaves are clusters of at most six sinks,
+kept off the net while the trees are built. Each SRAM then gets a clock buffer
+of its own, a data bank's at the end of its channel beside the channel root
+and the other SRAMs' below their clock pins. The buffer is fed from the
+register-tree net whose arrival, with the buffer and its wire, falls
+SRAM_CLOCK_ADVANCE (0.45 ns at the slow corner) ahead of the median arrival of
+the registers within 250 um, in the same way as the channel roots are fed
+with no advance (section 9.3). Leaves are clusters of at most six sinks,
 so every leaf, including the ungated ones beside the register file and each
 pacer, keeps a free sink for an ECO flop on the frozen tree (design review R7).
 The limit is seven, one below the Liberty fanout limit of eight. The clock-path
@@ -905,7 +943,8 @@ low, and the chains are inserted after synthesis.
 Each ECO adds at most 150 gates and a few flops and moves under 1% of the placed
 cells. New cells go into free area beside the changed logic. New flops use a
 load-enable multiplexer instead of a clock gate, join an ungated leaf with a
-free sink (section 10.6) and join the nearest scan chain. The clock tree stays
+free sink (section 10.6) and join the nearest scan chain. The SRAMs' own clock
+nets are no such leaves, because they are clocked ahead (section 9.3). The clock tree stays
 frozen. Each revision is proved equivalent to its changed RTL and signed off
 again.
 

@@ -14,9 +14,14 @@ export CTS_BUF_DISTANCE     = 200
 export CTS_BUF_LIST         = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
 export CTS_NDR              = root_only
-# Clock gates moved from the builder's gate tree onto the register tree by
-# arrival (flow/scripts/cts.tcl); off after trial cts-06.
-export CTS_GATE_TAPS        = 0
+# Each SRAM is clocked this far (ns, slow corner) ahead of the registers
+# around it, through a buffer of its own (specification section 9.3).
+export SRAM_CLOCK_ADVANCE   = 0.45
+export SRAM_CLOCK_BUFFER    = sg13g2_buf_8
+# A clock gate whose registers arrive this much (ns, slow corner) ahead of
+# the median register is delayed by a buffer in front of its clock pin.
+export CTS_GATE_BALANCE     = 0.10
+export CTS_GATE_DELAY_BUFFER = sg13g2_buf_2
 
 # ==============================================================================
 # Repair after the tree and at global route

@@ -182,7 +182,7 @@ if {![dict size $sinks]} {
 # Insertion delay and skew
 # ==============================================================================
 puts ""
-puts "clock insertion delay and skew, ns, late arrival at register and SRAM clock pins"
+puts "clock insertion delay and skew, ns, late arrival at register clock pins"
 puts [format "     %-10s %-6s %7s %8s %8s %8s %8s" clock corner sinks min mean max skew]
 set problems {}
 foreach clock [lsort [dict keys $sinks]] {
@@ -191,7 +191,13 @@ foreach clock [lsort [dict keys $sinks]] {
             lappend problems "$clock has no arrival at the $corner corner"
             continue
         }
-        set times [dict values [dict get $sinks $clock $corner]]
+        # SRAMs are clocked ahead on purpose and are judged below
+        set times {}
+        dict for {pin time} [dict get $sinks $clock $corner] {
+            if {[get_cells -of_objects $pin] ni $srams} {
+                lappend times $time
+            }
+        }
         set earliest [tcl::mathfunc::min {*}$times]
         set latest   [tcl::mathfunc::max {*}$times]
         set mean     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -228,9 +234,14 @@ proc captures {pin depth} {
 }
 
 puts ""
+# At the slow corner the mean over its capture registers must lie within
+# advance_tolerance of the planned SRAM_CLOCK_ADVANCE. The taps of the tree
+# lie 0.12 to 0.14 ns apart, with wire on top.
+set advance_tolerance 0.20
 puts "capture register arrival less SRAM arrival, ns"
-puts [format "     %-46s %-6s %9s %8s %8s" SRAM corner registers min max]
+puts [format "     %-46s %-6s %9s %8s %8s %8s" SRAM corner registers min mean max]
 set problems {}
+set advance_problems {}
 set differences {}
 foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $srams] {
     set sram_pin [dict get $clock_pin_of $sram]
@@ -262,8 +273,13 @@ foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
                 continue
             }
             lappend differences {*}$offsets
-            puts [format "     %-46s %-6s %9d %8.3f %8.3f" [get_full_name $sram] $corner [llength $offsets] \
-                [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+            set mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+            puts [format "     %-46s %-6s %9d %8.3f %8.3f %8.3f" [get_full_name $sram] $corner [llength $offsets] \
+                [tcl::mathfunc::min {*}$offsets] $mean [tcl::mathfunc::max {*}$offsets]]
+            if {$corner eq "slow" && abs($mean - $::env(SRAM_CLOCK_ADVANCE)) > $advance_tolerance} {
+                lappend advance_problems [format "%s: advance %.3f ns at the slow corner, planned %s" \
+                    [get_full_name $sram] $mean $::env(SRAM_CLOCK_ADVANCE)]
+            }
         }
     }
 }
@@ -271,10 +287,11 @@ if {![llength $srams]} {
     lappend problems "the layout has no SRAM clock pin"
 }
 if {[llength $differences]} {
-    puts [format "     %-46s %-6s %9d %8.3f %8.3f" "all SRAMs" "both" [llength $differences] \
-        [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+    puts [format "     %-46s %-6s %9d %8.3f %8s %8.3f" "all SRAMs" "all" [llength $differences] \
+        [tcl::mathfunc::min {*}$differences] "" [tcl::mathfunc::max {*}$differences]]
 }
 result "SRAM capture registers found" $problems
+result "SRAM clock advance within $advance_tolerance ns of $::env(SRAM_CLOCK_ADVANCE) ns" $advance_problems
 
 # ==============================================================================
 # Verdict

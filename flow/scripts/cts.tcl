@@ -117,7 +117,11 @@ proc sink_count {net} {
     return $sinks
 }
 
+# An SRAM's own clock net is no register leaf, since it is clocked ahead
 proc is_leaf {net} {
+    if {[string match clknet_sram_* [$net getName]]} {
+        return 0
+    }
     set driver [driver_of $net]
     if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
         return 0
@@ -289,68 +293,61 @@ foreach root $channel_roots {
 }
 
 # ==============================================================================
-# SRAMs on the register tree
+# SRAM clocks
 # ==============================================================================
-# Each SRAM clock pin joins the nearest leaf with a free sink among those
-# that clock its capture registers, so that the SRAM and its capture
-# registers are clocked together. A buffer of its own
-# beside the pin, fed from the leaf's input, came 0.36 ns late in a trial.
-# An SRAM whose outputs reach no register directly takes the nearest leaf.
-proc capture_clock_nets {macro} {
-    set nets {}
-    foreach iterm [$macro getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} {
-            continue
-        }
-        foreach load [$net getITerms] {
-            set inst [$load getInst]
-            if {[[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
-                set clock_net [[$inst findITerm CLK] getNet]
-                if {$clock_net ne "NULL" && [is_leaf $clock_net]} {
-                    dict set nets [$clock_net getName] $clock_net
-                }
-            }
-        }
-    }
-    return [dict values $nets]
-}
-
-set leaf_nets {}
-foreach net [$block getNets] {
-    if {[is_leaf $net]} {
-        lappend leaf_nets $net
-    }
-}
-
+# An SRAM takes its data in late and gives it out late: at the slow corner
+# A_DIN must hold for up to 1.05 ns after the edge, and A_DOUT follows 5.2 ns
+# after it. Each SRAM is clocked SRAM_CLOCK_ADVANCE ahead of the registers
+# around it, through a buffer of its own that the channel taps below feed from
+# the register-tree net of the right arrival. A bank's buffer stands beside
+# the root at its channel's end, on the side of the clock pin, and the other
+# SRAMs' buffers stand below their clock pins.
+set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set sram_roots {}
 foreach entry $macro_clocks {
     lassign $entry macro root_net
     set clock_pin [$macro findITerm A_CLK]
     lassign [$clock_pin getAvgXY] found x y
+    set box [$macro getBBox]
+    set name [regsub -all {[^A-Za-z0-9]+} [$macro getName] _]
 
-    set candidates [capture_clock_nets $macro]
-    if {![llength $candidates]} {
-        set candidates $leaf_nets
-    }
-    set best ""
-    foreach net $candidates {
-        set sinks [sink_count $net]
-        if {$sinks >= $::env(CTS_LEAF_LIMIT)} {
-            continue
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
+    set net    [odb::dbNet_create $block clknet_sram_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $clock_pin connect $net
+
+    if {[regexp {^g_bank\[(\d+)\]} [string map {\\ {}} [$macro getName]] -> index]} {
+        set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+        set side [expr {$x < $middle ? "west" : "east"}]
+        set root [$block findInst clkbuf_channel_${index}_$side]
+        if {$root eq "NULL"} {
+            error "cts: no $side root in channel $index for [$macro getName]"
         }
-        lassign [[driver_of $net] getAvgXY] found px py
-        set key [list $sinks [expr {abs($px - $x) + abs($py - $y)}]]
-        if {$best eq "" || [lindex $key 1] < [lindex $best 0 1]} {
-            set best [list $key $net]
+        lassign [dict get $root_places [$root getName]] buffer_x buffer_y
+        set buffer_y [expr {$buffer_y - $row_height}]
+        set tap [[$root findITerm A] getNet]
+    } else {
+        set buffer_x [expr {$x - [$sram_buffer getWidth] / 2}]
+        set buffer_y [expr {[$box yMin] - $halo - $row_height}]
+        set tap ""
+        foreach candidate $tap_nets {
+            lassign $candidate candidate_net candidate_side
+            lassign [[driver_of $candidate_net] getAvgXY] found px py
+            set reach [expr {abs($px - $buffer_x) + abs($py - $buffer_y)}]
+            if {$tap eq "" || $reach < [lindex $tap 0]} {
+                set tap [list $reach $candidate_net]
+            }
         }
+        set tap [lindex $tap 1]
     }
-    if {$best eq ""} {
-        error "cts: no leaf with a free sink found for [$macro getName]"
-    }
-    set leaf_net [lindex $best 1]
-    $clock_pin connect $leaf_net
-    puts [format "cts: %-44s on leaf %s (%d sinks before, driver %.1f um away)" [$macro getName] \
-        [$leaf_net getName] [lindex $best 0 0] [expr {[lindex $best 0 1] / double($dbu)}]]
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    dict set root_places [$buffer getName] [list $buffer_x $buffer_y]
+    [$buffer findITerm A] connect $tap
+    lappend sram_roots $buffer
+    puts [format "cts: %-44s buffer at %.1f %.1f, fed from %s" [$macro getName] \
+        [microns $buffer_x] [microns $buffer_y] [$tap getName]]
 }
 
 # ==============================================================================
@@ -574,261 +571,6 @@ puts "cts: [llength $crossings] tree loads across the column"
 estimate_parasitics -placement
 
 # ==============================================================================
-# Gate taps
-# ==============================================================================
-# The tree builder treats the clock gates as it does macros: it hangs them on
-# a tree of their own and clusters them in fours over up to 1,569 um, and one
-# of that tree's nets crossed the bank column on a single wire
-# (runs/full-02.rst). Each gate is moved here to the register-tree net whose
-# arrival, plus the gate's own subtree delay, brings its registers level with
-# the ungated registers around them, without crossing the column. The gate
-# tree is then taken out.
-# In trial cts-06 (runs/cts-06.rst) the taps left the gates' registers
-# between -0.83 and +0.76 ns of their neighbours and raised the placement
-# estimate of the setup skew from 1.28 to 1.86 ns, so the step stays off
-# (CTS_GATE_TAPS = 0) until the gated registers sit closer together.
-if {$::env(CTS_GATE_TAPS)} {
-    proc is_gate {inst} {
-        return [expr {[$inst findITerm GCLK] ne "NULL"}]
-    }
-
-    proc is_buffer {inst} {
-        return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-    }
-
-    # The net at the top of a net's buffer chain
-    proc top_net {net} {
-        while 1 {
-            set driver [driver_of $net]
-            if {$driver eq "" || ![is_buffer [$driver getInst]]} {
-                return $net
-            }
-            set net [[[$driver getInst] findITerm A] getNet]
-        }
-    }
-
-    # Nets with a register below them through buffers, walked up from every
-    # register clock pin. The walk stops at a channel root, so that a channel's
-    # present tap does not count.
-    proc register_nets {} {
-        set marked {}
-        foreach inst [$::block getInsts] {
-            if {![[$inst getMaster] isSequential] || [is_gate $inst]} {
-                continue
-            }
-            set pin [$inst findITerm CLK]
-            if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-                continue
-            }
-            set net [$pin getNet]
-            while {![dict exists $marked [$net getName]]} {
-                dict set marked [$net getName] 1
-                set driver [driver_of $net]
-                if {$driver eq "" || ![is_buffer [$driver getInst]]
-                    || [string match clkbuf_channel_* [[$driver getInst] getName]]} {
-                    break
-                }
-                set net [[[$driver getInst] findITerm A] getNet]
-            }
-        }
-        return $marked
-    }
-
-    # Register and gate clock pins below a net, through buffers only
-    proc sink_pins {net} {
-        set pins {}
-        foreach found [tree_nets $net] {
-            foreach load [$found getITerms] {
-                set master [[$load getInst] getMaster]
-                if {[$load isInputSignal] && ([$master isSequential] || [$master isBlock])} {
-                    lappend pins $load
-                }
-            }
-        }
-        return $pins
-    }
-
-    proc gate_loads {net self} {
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getInst] ne $self && [is_gate [$iterm getInst]]} {
-                incr loads
-            }
-        }
-        return $loads
-    }
-
-    set gate_reach   [expr {300 * $dbu}]
-    set gate_around  [expr {250 * $dbu}]
-    set marked       [register_nets]
-
-    # Gates, their clock roots, and the old gate-tree nets
-    set gates     {}
-    set roots     {}
-    set dead_nets {}
-    foreach inst [$block getInsts] {
-        if {![is_gate $inst]} {
-            continue
-        }
-        set clock_pin [$inst findITerm CLK]
-        if {[$clock_pin getNet] eq "NULL"} {
-            error "cts: clock gate [$inst getName] has no clock"
-        }
-        set root [top_net [$clock_pin getNet]]
-        lappend gates [list $inst $root]
-        dict set roots [$root getName] $root
-    }
-    foreach root [dict values $roots] {
-        foreach net [lrange [tree_nets $root] 1 end] {
-            if {![dict exists $marked [$net getName]]} {
-                dict set dead_nets [$net getName] $net
-            }
-        }
-    }
-
-    # Candidate nets and ungated register sinks of each root
-    set gate_taps     {}
-    set gate_sinks    {}
-    foreach root [dict values $roots] {
-        set taps {}
-        foreach net [lrange [tree_nets $root] 1 end] {
-            if {[dict exists $marked [$net getName]]} {
-                lassign [[driver_of $net] getAvgXY] found px py
-                lappend taps [list $net $px $py [side_of $net]]
-            }
-        }
-        dict set gate_taps [$root getName] $taps
-        set sinks {}
-        foreach pin [sink_pins $root] {
-            if {![is_gate [$pin getInst]] && ![[[$pin getInst] getMaster] isBlock]} {
-                lassign [$pin getAvgXY] found x y
-                lappend sinks [list $x $y $pin]
-            }
-        }
-        dict set gate_sinks [$root getName] $sinks
-        puts [format "cts: gate taps on %s: %d candidate nets, %d ungated register sinks" \
-            [$root getName] [llength $taps] [llength $sinks]]
-    }
-
-    foreach pass {1 2 3} {
-        # Arrivals of the ungated register sinks and of the candidate drivers
-        set sink_times {}
-        foreach root_name [dict keys $roots] {
-            set timed {}
-            foreach sink [dict get $gate_sinks $root_name] {
-                lassign $sink x y pin
-                lappend timed [list $x $y [arrival $pin]]
-            }
-            dict set sink_times $root_name $timed
-        }
-        set tap_times {}
-        foreach root_name [dict keys $roots] {
-            foreach tap [dict get $gate_taps $root_name] {
-                set net [lindex $tap 0]
-                dict set tap_times [$net getName] [arrival [driver_of $net]]
-            }
-        }
-
-        set misses {}
-        foreach entry $gates {
-            lassign $entry gate root
-            set input [$gate findITerm CLK]
-            set gated [[$gate findITerm GCLK] getNet]
-            if {$gated eq "NULL"} {
-                continue
-            }
-            set pins [sink_pins $gated]
-            if {![llength $pins]} {
-                continue
-            }
-            set times {}
-            set cx 0.0
-            set cy 0.0
-            foreach pin $pins {
-                lappend times [arrival $pin]
-                lassign [$pin getAvgXY] found x y
-                set cx [expr {$cx + $x}]
-                set cy [expr {$cy + $y}]
-            }
-            set cx [expr {$cx / [llength $pins]}]
-            set cy [expr {$cy / [llength $pins]}]
-            set delay [expr {[mean $times] - [arrival $input]}]
-
-            # Target: the ungated registers around the gated ones
-            set around {}
-            foreach radius [list $gate_around [expr {2 * $gate_around}] [expr {4 * $gate_around}]] {
-                set around {}
-                foreach sink [dict get $sink_times [$root getName]] {
-                    lassign $sink x y time
-                    if {abs($x - $cx) + abs($y - $cy) <= $radius} {
-                        lappend around $time
-                    }
-                }
-                if {[llength $around] >= 10} {
-                    break
-                }
-            }
-            if {[llength $around] < 10} {
-                set around {}
-                foreach sink [dict get $sink_times [$root getName]] {
-                    lappend around [lindex $sink 2]
-                }
-            }
-            set target [median $around]
-
-            lassign [$input getAvgXY] found gx gy
-            set side [point_side $gx]
-            set best ""
-            foreach tap [dict get $gate_taps [$root getName]] {
-                lassign $tap net px py net_side
-                set reach [expr {abs($px - $gx) + abs($py - $gy)}]
-                if {$reach > 4 * $gate_reach || ($side ne "" && $net_side ne $side)} {
-                    continue
-                }
-                # Wire at 0.1 ns per mm, plus 0.1 ns for every tap reach beyond the first
-                set arrives [expr {[dict get $tap_times [$net getName]] + 0.1 * $reach / (1000.0 * $::dbu) + $delay}]
-                set miss [expr {abs($arrives - $target) + 0.1 * max(0.0, $reach - $gate_reach) / $gate_reach}]
-                if {$best ne "" && $miss >= [lindex $best 0]} {
-                    continue
-                }
-                # A leaf keeps a free sink; a net above the leaves takes two gates at most
-                set limit [expr {[sink_count $net] > 0 ? $::env(CTS_CLUSTER_SIZE) : $::env(CTS_LEAF_LIMIT)}]
-                if {[load_count $net $gate] >= $limit || [gate_loads $net $gate] >= 2} {
-                    continue
-                }
-                set best [list $miss $net $arrives $target]
-            }
-            if {$best eq ""} {
-                error "cts: no register-tree net within reach of clock gate [$gate getName]"
-            }
-            if {[lindex $best 1] ne [$input getNet]} {
-                $input disconnect
-                $input connect [lindex $best 1]
-            }
-            lappend misses [expr {[lindex $best 2] - [lindex $best 3]}]
-            if {$pass == 3} {
-                lassign [[driver_of [lindex $best 1]] getAvgXY] found px py
-                puts [format "cts: gate %-56s tap %-36s %6.1f um, subtree %.3f, off %+.3f" [$gate getName] \
-                    [[lindex $best 1] getName] [microns [expr {abs($px - $gx) + abs($py - $gy)}]] $delay \
-                    [lindex $misses end]]
-            }
-        }
-        estimate_parasitics -placement
-        puts [format "cts: gate taps pass %d: %d gates, predicted offset %+.3f to %+.3f ns" $pass [llength $misses] \
-            [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
-    }
-
-    # The channel roots take register-tree nets only from here on
-    set tap_nets {}
-    foreach net [lrange [tree_nets $channel_source] 1 end] {
-        set side [side_of $net]
-        if {$side ne "" && [dict exists $marked [$net getName]]} {
-            lappend tap_nets [list $net $side]
-        }
-    }
-}
-
-# ==============================================================================
 # Channel taps, continued
 # ==============================================================================
 # Register sinks of the register tree, with place and arrival
@@ -843,8 +585,9 @@ foreach net [tree_nets $channel_source 1] {
     }
 }
 
+set tap_roots [concat $channel_roots $sram_roots]
 set channel_targets {}
-foreach root $channel_roots {
+foreach root $tap_roots {
     lassign [[$root findITerm A] getAvgXY] found rx ry
     set side [expr {$rx < $column_left ? "west" : "east"}]
     set around {}
@@ -858,7 +601,11 @@ foreach root $channel_roots {
     if {[llength $around] < 10} {
         error "cts: only [llength $around] register sinks around [$root getName]"
     }
-    dict set channel_targets [$root getName] [median $around]
+    set target [median $around]
+    if {[lsearch -exact $sram_roots $root] >= 0} {
+        set target [expr {$target - $::env(SRAM_CLOCK_ADVANCE)}]
+    }
+    dict set channel_targets [$root getName] $target
 }
 
 # The wire from the tap to the root is counted at the delay per micron that
@@ -866,7 +613,7 @@ foreach root $channel_roots {
 # on one delay buffer's net slowed it by 0.1 ns.
 foreach pass {1 2 3} {
     set taken {}
-    foreach root $channel_roots {
+    foreach root $tap_roots {
         set input [$root findITerm A]
         lassign [$input getAvgXY] found rx ry
         set side [expr {$rx < $column_left ? "west" : "east"}]
@@ -908,7 +655,7 @@ foreach pass {1 2 3} {
     estimate_parasitics -placement
 }
 
-foreach root $channel_roots {
+foreach root $tap_roots {
     set sinks {}
     foreach pin [channel_sink_pins $root] {
         lappend sinks [arrival $pin]
@@ -925,52 +672,96 @@ foreach root $channel_roots {
 }
 
 # ==============================================================================
-# Gate tree removal
+# Gated branches
 # ==============================================================================
-# With every gate and channel root on the register tree, the gate tree's
-# buffers and dummy loads drive nothing and are taken out, leaves first.
-if {$::env(CTS_GATE_TAPS)} {
-    set removed 0
-    set changed 1
-    while {$changed} {
-        set changed 0
-        foreach name [dict keys $dead_nets] {
-            set net   [dict get $dead_nets $name]
-            set live  [llength [$net getBTerms]]
-            set loads {}
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                if {[string match clkload* [[$iterm getInst] getName]]} {
-                    lappend loads [$iterm getInst]
-                } else {
-                    set live 1
-                }
+# The tree builder hangs the clock gates on a tree of their own, and in
+# full-04 the registers behind a writer's gates arrived up to 0.47 ns ahead of
+# the latest registers. A gate whose registers arrive more than
+# CTS_GATE_BALANCE ns ahead of the median register gets a buffer in front of
+# its clock pin, one per pass, which also gives its enable that much more time.
+# A gate whose registers arrive that much after the median moves its clock pin
+# one buffer up the tree, where the net has a free load.
+proc gated_sinks {gate} {
+    set pins {}
+    foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]
+                    && [[$load getInst] findITerm GCLK] eq "NULL"} {
+                lappend pins $load
             }
-            if {$live} {
-                continue
-            }
-            foreach load $loads {
-                odb::dbInst_destroy $load
-                incr removed
-            }
-            set driver [driver_of $net]
-            if {$driver ne ""} {
-                odb::dbInst_destroy [$driver getInst]
-                incr removed
-            }
-            odb::dbNet_destroy $net
-            dict unset dead_nets $name
-            set changed 1
         }
     }
-    puts "cts: gate tree removed, $removed cells; [dict size $dead_nets] of its nets still drive something"
-    foreach name [dict keys $dead_nets] {
-        puts "cts: gate-tree net $name kept"
+    return $pins
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend gates $inst
+    }
+}
+set gate_delays 0
+set gate_moves  0
+foreach pass {1 2 3} {
+    set times {}
+    foreach net [tree_nets $channel_source 1] {
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[$load isInputSignal] && [[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"} {
+                lappend times [arrival $load]
+            }
+        }
+    }
+    set reference [median $times]
+    set early {}
+    set late  {}
+    foreach gate $gates {
+        set sinks [gated_sinks $gate]
+        if {![llength $sinks]} {
+            continue
+        }
+        set mean [mean [lmap pin $sinks {arrival $pin}]]
+        if {$mean < $reference - $::env(CTS_GATE_BALANCE)} {
+            lappend early $gate
+        } elseif {$mean > $reference + $::env(CTS_GATE_BALANCE)} {
+            lappend late $gate
+        }
+    }
+    puts [format "cts: pass %d, median register arrival %.3f ns, %d of %d gates early, %d late" \
+        $pass $reference [llength $early] [llength $gates] [llength $late]]
+    if {![llength $early] && ![llength $late]} {
+        break
+    }
+    foreach gate $late {
+        set clock_pin [$gate findITerm CLK]
+        set driver [driver_of [$clock_pin getNet]]
+        if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+            continue
+        }
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {$parent eq "NULL" || [load_count $parent ""] >= $::env(CTS_LEAF_LIMIT)} {
+            continue
+        }
+        $clock_pin disconnect
+        $clock_pin connect $parent
+        incr gate_moves
+    }
+    estimate_parasitics -placement
+    foreach gate $early {
+        incr gate_delays
+        set clock_pin [$gate findITerm CLK]
+        lassign [$clock_pin getAvgXY] found x y
+        insert_buffer -buffer_cell $::env(CTS_GATE_DELAY_BUFFER) \
+            -load_pins [get_pins [$clock_pin getName]] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name clkdelay_$gate_delays -net_name clknet_delay_$gate_delays
     }
     estimate_parasitics -placement
 }
+puts "cts: $gate_delays gate delay buffers, $gate_moves gate clock pins moved up"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
 
 # ==============================================================================
 # Leaf report
