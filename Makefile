@@ -89,6 +89,8 @@ route: cts
 	    $(OPENROAD) $(SCRIPTS)/route_global.tcl
 	@$(STAGE) route_detail "$(FLOW)/5_1_groute.odb $(SCRIPTS)/route_detail.tcl $(BACKEND)" "" "$(FLOW)/5_2_route.odb" \
 	    $(OPENROAD) $(SCRIPTS)/route_detail.tcl
+	@$(STAGE) route_repair "$(FLOW)/5_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/route_repair.tcl $(BACKEND) $(SDC)" "" "$(FLOW)/5_3_repair.odb" \
+	    sh -c 'EXTRACT_STAGE=5_2_route $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/route_repair.tcl'
 
 # ==============================================================================
 # Final views and GDS
@@ -96,7 +98,7 @@ route: cts
 # The GDS is streamed by the ORFS step from a DEF in its results folder,
 # because the layer technology finds the LEFs relative to that folder.
 finish: route
-	@$(STAGE) finish "$(FLOW)/5_2_route.odb $(SCRIPTS)/finish.tcl $(BACKEND) $(SDC)" "" \
+	@$(STAGE) finish "$(FLOW)/5_3_repair.odb $(SCRIPTS)/finish.tcl $(BACKEND) $(SDC)" "" \
 	    "$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef" \
 	    $(OPENROAD) $(SCRIPTS)/finish.tcl
 	@$(STAGE) gds "$(FLOW)/6_final.def" "ADDITIONAL_GDS" "$(FLOW)/6_final.gds" \

@@ -60,4 +60,10 @@ export ROW_FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg1
 # and 35, next to the supply vias at the pin edges of bank 4 and the link
 # SRAM (runs/drt-01.rst).
 export DETAILED_ROUTE_ITERATIONS = 20
-export ANTENNA_DRT_ROUNDS        = 1
+# ==============================================================================
+# Repair after detailed routing
+# ==============================================================================
+# Parasitics are extracted from the detailed route. A hold margin of 0.03 ns
+# is what survives extraction of the rerouted nets.
+export ROUTE_REPAIR_HOLD_MARGIN = 0.03
+export ANTENNA_DRT_ROUNDS       = 2

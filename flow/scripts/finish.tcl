@@ -4,7 +4,7 @@
 
 source flow/scripts/open.tcl
 set ::clock_tree_built 1
-open_stage 5_2_route
+open_stage 5_3_repair
 
 global_connect
 set reports $flow_dir/reports

@@ -34,24 +34,7 @@ proc route_details {} {
 }
 route_details
 
-# ==============================================================================
-# Antennas after detailed routing
-# ==============================================================================
-# Detailed routes run longer than their global routes: run full-01 met the
-# ratio at global route and left 75 nets over it here. The fill cells leave
-# no room for diodes, so they come out for each round and go back after it.
-set round 0
-while {[check_antennas] && $round < $::env(ANTENNA_DRT_ROUNDS)} {
-    remove_fillers
-    repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-    detailed_placement
-    check_placement -verbose
-    filler_placement $::env(ROW_FILL_CELLS)
-    global_connect
-    route_details
-    incr round
-}
-
+# Antennas are repaired after this route, on its extracted parasitics
 check_antennas -report_file $reports/5_route_antennas.rpt
 
 save_stage 5_2_route
