@@ -29,8 +29,10 @@ export CTS_GATE_DELAY_BUFFER = sg13g2_buf_2
 export SETUP_SLACK_MARGIN      = 0.05
 # full-02 missed hold by up to 0.097 ns at SRAM data-in pins after repair
 # with a 0.05 ns margin, once the detailed route's parasitics replaced the
-# global route's estimate.
-export HOLD_SLACK_MARGIN       = 0.1
+# global route's estimate. The repair after detailed routing now mends such
+# misses on extracted parasitics, so the margin before it stays at 0.05 ns,
+# which puts fewer delay cells on pins that long paths share.
+export HOLD_SLACK_MARGIN       = 0.05
 export HOLD_MAX_BUFFER_PERCENT = 20
 # Repair at global route holds capacitance and slew this many percent under
 # the Liberty limits. In full-02 the read buses that repair_design had left

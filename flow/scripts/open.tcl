@@ -55,3 +55,36 @@ proc open_stage {name {timing 1}} {
 proc save_stage {name} {
     write_db $::flow_dir/$name.odb
 }
+
+# Rebuffer chains
+# repair_timing can string a dozen rebuffer cells in series on one side path
+# and then fail on it: 15 buf_1 in 20 um added 1.9 ns to the worst path after
+# the tree in run full-05. Every rebuffer cell whose only load is another
+# rebuffer cell is removed, by name, since remove_buffers without a name
+# strips every buffer, the clock tree's too.
+proc remove_rebuffer_chains {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *rebuffer* [$inst getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend loads [$load getInst]
+                    }
+                }
+            }
+        }
+        if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    puts "rebuffer chains: [llength $names] cells removed"
+    return [llength $names]
+}

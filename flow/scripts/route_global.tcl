@@ -79,7 +79,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 if {[catch {repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::env(REPAIR_SLEW_MARGIN)} message]} {
     puts "route_global: repair_design with margins stopped ($message); repaired again without them"
     repair_design
@@ -88,8 +88,11 @@ detailed_placement
 route_increment $reports/5_groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
+if {[remove_rebuffer_chains]} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffering
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
 foreach inst $firm {
