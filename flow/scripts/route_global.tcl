@@ -90,9 +90,6 @@ route_increment $reports/5_groute_congestion_design.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
-if {[remove_rebuffer_chains]} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp -skip_buffering
-}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
 foreach inst $firm {
