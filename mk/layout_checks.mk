@@ -33,8 +33,9 @@ check-layout-figures:
 	    if [ $$status -ne 0 ]; then echo "check-layout-figures: failed, see $(LAYOUT_CHECKS)/layout_figures.log"; exit 1; fi
 
 # Two bad cases. Without parasitics the check must stop. With three delay cells
-# in front of one SRAM capture register's clock pin, it must run to its end and
-# fail on skew. The changed layout has no SPEF of its own, so it is estimated.
+# in front of one SRAM capture register's clock pin, and an SRAM advance of
+# 2 ns planned, it must run to its end and fail on skew and on the advance. The
+# changed layout has no SPEF of its own, so it is estimated.
 check-layout-figures-bad:
 	@mkdir -p $(LAYOUT_CHECKS)/bad
 	@if PARASITICS=spef FINAL_SPEF=$(LAYOUT_CHECKS)/bad/none.spef $(OPENROAD) scripts/layout_figures.tcl \
@@ -46,12 +47,13 @@ check-layout-figures-bad:
 	@echo "check-layout-figures-bad: stopped without parasitics as expected"
 	CHECK_BAD_ODB=$(LAYOUT_CHECKS)/bad/skew_bad.odb $(OPENROAD) tests/cases/layout_skew_bad.tcl \
 	    > $(LAYOUT_CHECKS)/bad/skew_bad_make.log 2>&1 || { tail $(LAYOUT_CHECKS)/bad/skew_bad_make.log; exit 1; }
-	@if FINAL_ODB=$(LAYOUT_CHECKS)/bad/skew_bad.odb PARASITICS=estimate $(OPENROAD) scripts/layout_figures.tcl \
+	@if FINAL_ODB=$(LAYOUT_CHECKS)/bad/skew_bad.odb PARASITICS=estimate SRAM_CLOCK_ADVANCE=2.0 $(OPENROAD) scripts/layout_figures.tcl \
 	        > $(LAYOUT_CHECKS)/bad/figures_skew.log 2>&1; then \
 	    echo "check-layout-figures-bad: the check passed a skewed tree"; exit 1; \
 	fi
 	@sed -n '/^clock insertion/,$$p' $(LAYOUT_CHECKS)/bad/figures_skew.log
 	@grep -q "^FAIL clock skew" $(LAYOUT_CHECKS)/bad/figures_skew.log && \
+	 grep -q "^FAIL SRAM clock advance" $(LAYOUT_CHECKS)/bad/figures_skew.log && \
 	 grep -q "passed, [0-9]* failed" $(LAYOUT_CHECKS)/bad/figures_skew.log || \
 	 { tail $(LAYOUT_CHECKS)/bad/figures_skew.log; echo "check-layout-figures-bad: the check did not fail as expected"; exit 1; }
 	@echo "check-layout-figures-bad: failed as expected"
