@@ -161,6 +161,7 @@ signoff-early: place
 # Netlist simulations and layout measurements
 include mk/netlist_checks.mk
 include mk/layout_checks.mk
+include mk/eco.mk
 
 # ==============================================================================
 # Sign-off

@@ -320,10 +320,16 @@ depends on the revision.
 =============  ===============================================  ===============
 Revision       Start allowed when                               Debit
 =============  ===============================================  ===============
-Base           C >= 65536, at each cell                         1 cell
-1 and 2        C >= 65536 x min(cells, max(DEPTH, 1)), at the   the frame's
-               head cell only                                   cells
+Base           C >= 65536, at each cell                         1 cell, at each
+                                                                cell
+1 and 2        C >= 65536 x min(cells, max(DEPTH, 1)), at the   1 cell, at each
+               head cell only                                   cell
 =============  ===============================================  ===============
+
+In revisions 1 and 2 the allowance is formed a cycle ahead of the start from
+the frame that the reader holds, so a frame that reaches an idle reader in its
+bank-0 slot or the cycle before starts there only on a full bucket, and
+otherwise 16 cycles later.
 
 RATE = 0x1000 is line rate, one cell per 16 cycles. One unit of RATE is 64 x
 137e6 / 65536 = 133.8 kbyte/s at 137 MHz.

@@ -1053,17 +1053,22 @@ every 8, at two outputs at once. The case is listed and not fixed.
 ==================================
 
 Revision 1 changes only the start condition of the pacer. A paced output starts
-a frame (its head cell's bank-0 read) only with credit of at least the smaller
-of the frame's cell count and the bucket depth, and the start debits the frame's
-whole cell count. The later cells of the frame start without a credit check, so
-a paced frame no longer pauses between cells. The credit may go negative, down
-to 33 cells below zero, and is repaid at RATE before the next frame starts.
-Starting on the depth rather than the cell count keeps a frame larger than the
-bucket from waiting for ever (design review R6). The descriptor already carries
-the cell count, and the credit counter is signed from the base revision on, so
-the change is a compare and a debit. Unpaced outputs, the latency of section 7.1
-and the register map do not change. The change awaits the display vendor's
-approval of its receive FIFO depth.
+a frame (its head cell's bank-0 read) only when its credit covers the frame's
+cell count or the bucket is full. Since the credit is clamped at the bucket
+depth, this is a credit of at least the smaller of the cell count and the
+depth, and a frame larger than the bucket still starts (design review R6).
+Every cell still debits one cell of credit as it starts, but only the head cell
+checks the credit, so a paced frame no longer pauses between cells. The credit
+may go negative, down to 33 cells below zero, and is repaid at RATE before the
+next frame starts. The descriptor already carries the cell count, and the
+credit counter is signed from the base revision on, so the change is one
+compare for each output, which keeps the revision within an ECO's size. The
+allowance is registered a cycle ahead of the start, as in the base revision,
+so a frame that reaches an idle reader in its bank-0 slot or the cycle before
+starts there only on a full bucket, and otherwise one round (16 cycles) later.
+Unpaced outputs, the latency of section 7.1 and the register map do not
+change. The change awaits the display vendor's approval of its receive FIFO
+depth.
 
 
 14. Revision 2: free-cell reserve

@@ -269,7 +269,335 @@ placed timing is not checked yet.
 
 The following is not run yet:
 
-- Gate-level simulation of the netlist.
-- Scan shift simulation through every chain.
 - Wrap of the 16-bit status counters, which no run drives to 65,536 events.
-- The runs on revisions 1 and 2, whose RTL changes are not yet written.
+- Gate-level simulation and equivalence of the two revisions' netlists, which
+  wait for their layouts.
+
+Gate-level simulation of the base netlists is sign-off's gatesim check, and
+the scan shift through every chain is the project's check-scan-shift.
+
+
+8. Revisions 1 and 2
+====================
+
+8.1 Benches
+-----------
+
+Each revision is verified by the base testbench and model with the changes in
+``eco/eco1-bench.patch`` and ``eco/eco2-bench.patch``, applied after the
+revision's RTL patch by ``make eco1-source`` and ``make eco2-source``. The
+revision 2 bench contains the revision 1 changes. Both benches keep the twelve
+runs of section 2 under the same names and seeds, and the new cases are added
+to existing runs, so every base case still runs on each revision.
+
+The model changes as follows in revision 1 (*Multicast Distributor
+Specification*, section 13, and *Multicast Distributor Ports and Registers*,
+section 5).
+
+- tx_valid may fall inside a frame only after tx_ready was low. A paced frame
+  that pauses at a cell boundary fails in every run.
+- The model follows the token bucket of each paced output in port time. Every
+  cell debits one cell of credit at its first word, the head cell included,
+  and the credit is clamped at max(DEPTH, 1) in every cycle.
+- Only the head cell is checked. It must find at least 65536 x min(cells,
+  max(DEPTH, 1)) of credit. The frame must also start within 19 cycles of the
+  later of two events, its credit being there and the frame being ready (12
+  cycles after its last word, or one cycle after the previous frame left). The
+  19 cycles are one round of the held phase and the three cycles from a bank-0
+  read to its word at the port (section 7.1 of the specification).
+- The credit is kept as an upper and a lower bound. Both are exact while
+  tx_ready stays high. An output that sees tx_ready low is no longer followed
+  until a PACE write, and the write restores it only if tx_valid has been low
+  since, because a reader that ran ahead during a stall stays ahead until its
+  transmit buffer empties. A PACE write opens both bounds from the request
+  until 6 cycles after the acknowledge, because the bench cannot see the cycle
+  in which the credit is reloaded. Cells that start meanwhile count against
+  the lower bound only.
+- ``check_pacer`` holds the frames that start within n cycles to max(DEPTH, 1)
+  + 33 + n x RATE / 65536 cells (*Multicast Distributor Ports and Registers*,
+  section 5).
+
+A debit of one cell at each cell and a debit of the whole frame at its head
+give the same credit at every frame start, as long as a frame's cells start 16
+cycles apart and the credit is not reloaded inside the frame. Either the
+credit falls through the frame and is never clamped, or it rises and is
+clamped at the same value at the frame's end. Only a PACE write or a stall
+inside a frame tells the two rules apart, so the revision 1 cases include
+both.
+
+The per-cell bucket was checked on the base RTL with the base rule in place of
+the head-cell rule (one cell of credit at every cell). In ``registers_pacing``
+it passed 812 cell starts, and it failed once every start was asked for one
+cycle more of credit.
+
+The revision 1 bench also checks that reg_ack and reg_rdata are low at every
+reg_clk edge after the first one at which rst_n is low (*Multicast Distributor
+Ports and Registers*, section 7). The base bench only checks that reg_ack does
+not rise late in a core reset, so an acknowledge that stays high into the
+reset went unseen.
+
+The model changes as follows in revision 2 (*Multicast Distributor
+Specification*, section 14).
+
+- The free count at a frame's admission is bounded from the frames that hold
+  cells. The bounds cover the cycles from one before the seventh word to four
+  after it. A head cell counts from its admission and any later cell from its
+  first word, and a cell is surely counted 8 cycles later. A cell may already
+  be released once every destination port is within 24 words of the cell's
+  last word, because a reader runs at most 22 words ahead of its port. A cell
+  is surely released 24 cycles after its last word left every destination.
+- A frame without PRIORITY is dropped when the upper bound is below RESERVE and
+  admitted when the lower bound is at least RESERVE. In between, either outcome
+  is allowed, as for a frame that meets a route write. While a RESERVE write is
+  outstanding, either value is allowed. A frame dropped under the reserve
+  reaches no output and no counter.
+- A FREE_COUNT read taken while nothing moves fixes the cells held so far, and
+  the bench then counts only later frames. This makes the free count exact in
+  the cases at the reserve.
+
+The free-count bounds were checked on the base RTL with RESERVE at 0. In
+traffic at 85% tx_ready, 300 FREE_COUNT reads all fell within the bounds that
+the model held over each read's access.
+
+8.2 Cases
+---------
+
+The new cases and the runs that cover them are listed below. Each is written
+from the specification. Every new check fails on the base RTL or on the RTL of
+revision 1 before its amendment, except the reg_ack check and the idle-output
+case, which fail on the inputs named in section 8.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 16 48
+
+   * - Case
+     - Revision
+     - Run
+     - Check
+   * - No pause inside a paced frame
+     - 1, 2
+     - every run
+     - tx_valid falls inside a frame only after tx_ready was low
+   * - Head cell against the bucket
+     - 1, 2
+     - every run
+     - Each head cell that the model follows finds min(cells, max(DEPTH, 1))
+       cells of credit after the per-cell debits before it, and starts within
+       19 cycles of its credit and its frame
+   * - Frame of more cells than the bucket (R6)
+     - 1, 2
+     - ``registers_pacing``
+     - Two 535-word frames at DEPTH 0 and RATE 0x0400 start 2,176 to 2,192
+       cycles apart. The credit never reaches the clamp between them, so the
+       34 cells are repaid at RATE from a full bucket. Frames of 13 cells
+       start at DEPTH 4
+   * - Back-to-back frames at several rates
+     - 1, 2
+     - ``registers_pacing``
+     - Six outputs at RATE 0x0155 to 0x1000 and DEPTH 0 to 63, with frames
+       of 3 to 34 cells. Every start is checked against the bucket
+   * - Rate written while a frame waits for credit
+     - 1, 2
+     - ``registers_pacing``
+     - The waiting frame does not start before the write and starts within 25
+       cycles of the acknowledge. The next frames start 512 to 528 cycles apart
+       at the new rate
+   * - PACE written inside a frame
+     - 1, 2
+     - ``registers_pacing``
+     - A 535-word frame at DEPTH 2 and RATE 0x0400 meets a PACE write at word
+       160. The cells that reach the port more than 6 cycles after the
+       acknowledge are debited from the reloaded credit, so the next frame
+       starts no earlier than the request plus their repayment
+   * - Stall inside a frame
+     - 1, 2
+     - ``registers_pacing``
+     - A 535-word frame at DEPTH 2 and RATE 0x0800 is stalled for 600 cycles
+       at word 160, which clamps the credit. The cells beyond the 22 words
+       that the reader may have run ahead are debited after the stall, so the
+       next frame starts no earlier than the stall's end plus their repayment
+   * - Small frame at an idle output
+     - 1, 2
+     - ``registers_pacing``
+     - At DEPTH 8 and RATE 0x0100, a 2-cell frame arrives at an idle output
+       with about 3 cells of credit and must start within 31 cycles of its
+       last word, without waiting for a full bucket
+   * - Bound at the port
+     - 1, 2
+     - ``registers_pacing``
+     - Every paced output of the pacing cases, against the bound of
+       *Multicast Distributor Ports and Registers*, section 5
+   * - reg_ack low in a core reset
+     - 1, 2
+     - ``reset_core``, ``reset_both``
+     - reg_ack and reg_rdata are low from the second reg_clk edge of a core
+       reset on, including resets that meet a high acknowledge
+   * - RESERVE in the earlier revisions
+     - base, 1
+     - ``registers_pacing``
+     - RESERVE reads 0 after a write. In revision 1, frames without PRIORITY
+       pass with 0x1FF written
+   * - RESERVE read and write
+     - 2
+     - ``registers_pacing``, ``reset_core``
+     - Reads back bits [8:0] of the value written, and reads 0 after a core
+       reset. Priority frames pass the pacing cases under a reserve of 0x1FF
+   * - Crossing between frames
+     - 2
+     - ``drops``
+     - Five 535-word frames to a stalled output under a reserve of 150. Three
+       are admitted and two dropped, and FREE_COUNT must match the model
+   * - At the reserve
+     - 2
+     - ``drops``
+     - With FREE_COUNT at F and nothing moving, a frame is admitted at RESERVE
+       = F. At F + 1, frames without PRIORITY are dropped (single, multicast
+       and over-length) with rx_ready held high. Single and multicast priority
+       frames are admitted, and FREE_COUNT reads F again
+   * - Crossing inside a frame (R11)
+     - 2
+     - ``drops``
+     - Two frames are admitted 20 cells above the reserve and finish whole
+       below it. A later frame without PRIORITY is dropped, and a priority
+       frame is admitted
+   * - Free count back above the reserve
+     - 2
+     - ``drops``
+     - Once the outputs drain, FREE_COUNT reads 248 and a frame without
+       PRIORITY is admitted
+   * - Reserve written in traffic
+     - 2
+     - ``drops``
+     - RESERVE is set to 180, 511, 230, 0, 249, 120 and 0 during random
+       traffic over routes with and without PRIORITY. At least one frame must
+       be dropped, the counters must match and FREE_COUNT must end at 248
+
+Apart from the traffic part, each case in ``drops`` also requires the model to
+have decided every frame one way, with none left to either outcome, so that the
+case cannot pass without being tested. The pacing cases fail when fewer than
+20 head cells could be checked against the bucket.
+
+8.3 Results
+-----------
+
+The runs were made with ``signoff run signoff/mcd_eco1.toml --only
+design,bench,mutants,coverage -j 2`` and the same command on
+``signoff/mcd_eco2.toml``, on the sources from ``make eco1-source`` and
+``make eco2-source`` with the amended revision 1. Every run passes on both
+revisions. The figures are given below.
+
+======================================  ===========  ===========  ===========
+Figure                                  Base         Revision 1   Revision 2
+======================================  ===========  ===========  ===========
+Cycles per cell, slowest port           16           16           16
+First-word latency                      12 cycles    12 cycles    12 cycles
+Mutants caught, all (bar 26 of 30)      26 of 30     27 of 30     27 of 30
+Mutants caught, control (bar 14 of 20)  19 of 20     19 of 20     19 of 20
+Lines covered                           613 of 616   610 of 610   622 of 622
+Branches covered                        279 of 281   277 of 277   286 of 286
+Bench time, twelve runs                 5.5 s        4.9 s        5.4 s
+======================================  ===========  ===========  ===========
+
+The base column repeats sections 3 to 5, except for its bench time, which
+comes from run full-04. The bench figures come from ``workload`` and
+``latency``. Lines and branches exclude the two points of section 5 in both
+revisions.
+
+The pacing cases of ``registers_pacing`` gave the results below.
+
+==============================================  ============  ============
+Result                                          Revision 1    Revision 2
+==============================================  ============  ============
+Head cells checked against the bucket           53            54
+Cells debited by the model                      820           821
+Latest start after its credit (limit 19)        15 cycles     15 cycles
+PACE inside a frame, start after repayment      78 cycles     80 cycles
+Stall inside a frame, start after repayment     25 cycles     25 cycles
+Small frame at an idle output (limit 31)        9 cycles      9 cycles
+==============================================  ============  ============
+
+In ``drops`` of revision 2, the model decided 7 admissions and 6 drops in the
+cases at the reserve, and 33 admissions and 5 drops in the traffic part.
+
+Line numbers below are those of the patched sources. Sign-off's default draw
+leaves the same four survivors in both revisions. Three are the base
+revision's survivors of section 4 (rtl/tx_scheduler.v:294 and :296 and
+rtl/sync_cell.v:16). The fourth, rtl/pacer.v:34, inverts a bit of the constant
+in ``spent_over ? limit : spent`` and is the base revision's survivor at
+rtl/pacer.v:30. A start always debits a cell from a credit no higher than the
+bucket, so spent_over is never true. The draw also inverts spent[22]
+(rtl/pacer.v:32), the base revision's survivor at rtl/pacer.v:28, and
+``registers_pacing`` now catches it, because a frame larger than its credit
+takes the credit below zero.
+
+The reg_ack check was seen to fail in ``reset_core`` on a mutant that keeps
+the acknowledge register out of the core reset (rtl/reg_port.v:73). Sign-off
+placed it with ``--seed 2`` on the revision 2 sources before the amendment of
+revision 1. That draw was not repeated on the amended sources. Neither draw
+places a mutant on the reserve logic of revision 2, which is covered by the
+failures on the base RTL in section 8.4.
+
+8.4 Checks seen to fail
+-----------------------
+
+Both revision benches were built with Verilator 5.046 against the base RTL and
+against the RTL of revision 1 before its amendment, which debits a frame's
+whole cell count at its head cell. The runs that fail are listed below, and
+the other runs pass.
+
+=====================================  ==============================================
+RTL                                    Failing runs
+=====================================  ==============================================
+Base, revision 1 bench                 ``random``, ``registers_pacing``
+Base, revision 2 bench                 ``random``, ``registers_pacing``,
+                                       ``reset_core``, ``drops``
+Whole-frame debit, revision 1 bench    ``registers_pacing`` (3 errors)
+Whole-frame debit, revision 2 bench    ``registers_pacing`` (3 errors)
+=====================================  ==============================================
+
+On the base RTL, paced frames pause at cell boundaries and head cells start on
+one cell of credit. Some of the lines are shown below.
+
+::
+
+   ERROR cycle 11649: output 5 word 160: tx_valid fell for 16 cycles inside a paced frame with no stall to explain it
+   ERROR cycle 9503: output 2: frame 286 (lane 0, 256 words, rx cycles 9159 to 9414) started on at most 1.125 cells of credit, it needs 4
+   ERROR cycle 23602: register 049 read 00000000, expected 000000c3
+   ERROR cycle 14713: FREE_COUNT read 79, the frames held leave 146 to 147
+   ERROR cycle 15020: output 0: frame starting 55514a31, no frame is due here
+
+The first line is from ``random`` and the second from ``registers_pacing``.
+The register line is from ``reset_core``. The last two are from ``drops``,
+where the base RTL admitted the five frames that should have met the reserve
+of 150, along with the frames that it should have dropped.
+
+With the whole-frame debit, only the PACE write and the stall inside a frame
+fail, as section 8.1 leads to expect. The lines from revision 1 follow.
+
+::
+
+   ERROR cycle 20379: output 7: frame started at cycle 20379 after a PACE write inside the frame before, its predecessor's last 22 cells are repaid at 21405
+   ERROR cycle 20380: output 7: frame 331 (lane 0, 100 words, rx cycles 19827 to 19926) started on at most -14.500 cells of credit, it needs 2
+   ERROR cycle 22251: output 7: frame started at cycle 22251 after a 600-cycle stall inside the frame before, its predecessor's last 22 cells are repaid at 22578
+
+The idle-output case passes on every RTL above, since none of them waits for
+a full bucket. It was seen to fail on the amended revision 1 with the 2-cell
+frame made 200 words long, a frame that must wait for a full bucket.
+
+::
+
+   ERROR cycle 25803: output 7: a 2-cell frame with credit for it started 1191 cycles after its last word in, limit 31
+
+8.5 Not run
+-----------
+
+The following is not run yet on the revisions:
+
+- Gate-level simulation of either revision's netlist.
+- A mutant on the reserve compare or the PRIORITY bit of revision 2, which
+  neither draw placed.
+- Sign-off's draw with ``--seed 2`` on the amended sources.
+- A head-cell check on an output that saw tx_ready low since its last PACE
+  write. Such starts are checked only against the bound at the port and, in
+  the stall case, against the repayment after the stall.
