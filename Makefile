@@ -162,6 +162,7 @@ signoff-early: place
 include mk/netlist_checks.mk
 include mk/layout_checks.mk
 include mk/eco.mk
+include mk/eco_flow.mk
 
 # ==============================================================================
 # Sign-off

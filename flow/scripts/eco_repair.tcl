@@ -1,0 +1,194 @@
+# ------------------------------------------------------------------------------
+# eco_repair.tcl : repair of the patch on extracted parasitics
+# ------------------------------------------------------------------------------
+
+source flow/scripts/open.tcl
+set ::clock_tree_built 1
+open_stage 6_2_route
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(FINAL_ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $flow_dir/6_2_route_$corner.spef
+}
+
+set block   [ord::get_db_block]
+set reports $flow_dir/reports
+file mkdir $reports
+
+proc report_stage {label} {
+    puts "eco_repair: $label"
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/6_3_electrical_$label.rpt
+}
+
+# ==============================================================================
+# Scope of the repair
+# ==============================================================================
+# Diodes go in first, on any net that breaks the antenna rule. Timing
+# repair may then change only the nets that the patch changed and the cells
+# on them. As after the flow's own route, repair_design is left out, since it
+# buffers routed nets beside their drivers without seeing their wire. Every other cell and net, the clock tree among them, is marked
+# dont-touch for the repair, so that the start's placement and its timing
+# outside the patch stay as they were. Pin swaps, cloning and buffer
+# removal stay off, since they rewire the open cells' other nets (ODB-0372).
+set scope_nets {}
+set scope_cells {}
+set nets_file [open $flow_dir/6_1_nets.txt]
+while {[gets $nets_file name] >= 0} {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND} || [string match clknet* $name]} {
+        continue
+    }
+    dict set scope_nets $name 1
+    foreach iterm [$net getITerms] {
+        dict set scope_cells [[$iterm getInst] getName] 1
+    }
+}
+close $nets_file
+
+report_stage before
+
+# Cells as routed: master and place
+proc snapshot {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $cells
+}
+
+# Only new and resized cells are legalised, into the room that the fill
+# cells leave. The nets of every new, resized or moved cell lose their wires
+# and are routed again.
+proc legalise_and_free {cells} {
+    set changed {}
+    set held {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        set status [$inst getPlacementStatus]
+        if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {$status eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [lrange [dict get $cells $name] 1 2] ne [$inst getLocation]} {
+            lappend changed $inst
+        }
+    }
+    set freed {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $freed [$net getName]]} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            dict set freed [$net getName] 1
+        }
+    }
+    puts "eco_repair: [llength $changed] cells changed, [dict size $freed] nets to route again"
+}
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+remove_fillers
+set cells [snapshot]
+global_route -start_incremental -allow_congestion
+
+# repair_antennas stopped with a segmentation fault in setDiodeLoc on the
+# first ECO database (run eco1-01), so it can be left out with
+# ECO_REPAIR_ANTENNAS = 0 and the violations are then reported only.
+set repair_antennas [expr {![info exists ::env(ECO_REPAIR_ANTENNAS)] || $::env(ECO_REPAIR_ANTENNAS)}]
+if {$repair_antennas} {
+    repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+}
+set held_cells {}
+set held_nets {}
+foreach inst [$block getInsts] {
+    if {![dict exists $scope_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $scope_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "eco_repair: [dict size $scope_cells] cells and [dict size $scope_nets] nets open to repair"
+
+# Setup repair on the patch's long nets stopped with RSZ-0074 in run
+# eco1-01, where the resizer rebuilt a net from its global route. A repair
+# that stops is reported, and the changes it made so far stand.
+if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} message]} {
+    puts "eco_repair: setup repair stopped ($message)"
+}
+if {[catch {repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) \
+        -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)} message]} {
+    puts "eco_repair: hold repair stopped ($message)"
+}
+report_stage repaired
+legalise_and_free $cells
+global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
+
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
+# ==============================================================================
+# Reroute
+# ==============================================================================
+proc route_details {} {
+    detailed_route \
+        -output_drc $::reports/6_3_route_drc.rpt \
+        -output_maze $::flow_dir/logs/6_3_route_maze.log \
+        -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+        -drc_report_iter_step 10 \
+        -verbose 1
+}
+
+filler_placement $::env(ROW_FILL_CELLS)
+global_connect
+route_details
+
+# A further round for nets that the new routes left over the antenna ratio
+set round 0
+while {$repair_antennas && [check_antennas] && $round < $::env(ANTENNA_DRT_ROUNDS)} {
+    remove_fillers
+    set cells [snapshot]
+    global_route -start_incremental -allow_congestion
+    repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    legalise_and_free $cells
+    global_route -end_incremental
+    filler_placement $::env(ROW_FILL_CELLS)
+    global_connect
+    route_details
+    incr round
+}
+check_placement -verbose
+check_antennas -report_file $reports/6_3_antennas.rpt
+
+save_stage 5_3_repair
