@@ -12,7 +12,9 @@ customer requirements and the plan. They worked concrete cases through it step
 by step, recomputed its budgets, and reported only faults that they could show,
 each with its failing case. The plan was then fixed. Its findings are R1 to R13.
 A second review of the same kind, on the plan with those fixes, found S1 to S4,
-and the plan was fixed again.
+and the plan was fixed again. A review of the routed design of run full-04
+found C1 to C11 (section 3), and a review of the same kind as the first, of
+the changed clock plan only, found C2-1 to C2-5.
 
 
 2. Findings
@@ -147,3 +149,127 @@ The fix of S3 leaves one known corner, in which two readers that alternate
 phases on precisely timed seven-word frames slow one lane. It loses no data and
 is not fixed. *Multicast Distributor Specification*, section 12.2, describes
 it.
+
+
+3. Closure findings
+===================
+
+The routed design of run full-04 (layout picture, worst paths, pending list
+and flow scripts) was reviewed, and each finding was answered with a run. The
+clock plan that C2 changed was reviewed again by a reviewer with the
+customer requirements and the changed sections only, who worked the cases
+through full-04's netlist at every corner (C2-1 to C2-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The finish stage read -0.498 ns and sign-off -0.876 ns on one database
+     - Serious
+     - The flow times slow, typical and fast corners with sign-off's
+       capacitance scale (1.12 and 0.88) in its estimates and SPEF
+     - runs/sta-01.rst
+   * - C2
+     - SRAM data-in hold of 1.05 ns at the slow corner put 3,902 delay cells
+       in the bank selects and 1.28 ns of them on the worst setup path
+     - Serious
+     - Each SRAM is clocked 0.45 ns ahead of the registers around it by a
+       buffer of its own (specification, section 9.3)
+     - runs/cts-07.rst, runs/full-06.rst
+   * - C2-1
+     - With a 0.70 ns advance, A_MEN setup of bank 0 fails by 0.451 ns and
+       bank 6 A_DIN by 0.006 ns, since the budget left out the clock-path
+       derate and the routed slews
+     - Serious
+     - Advance cut to 0.45 ns, between the hold bound (0.42 to 0.50 ns) and
+       the control pins' setup bound; bounds measured, not estimated
+     - runs/cts-07.rst, runs/full-06.rst
+   * - C2-2
+     - Clock buffers at the fast corner are 0.46 of their slow delay, not
+       one half
+     - Minor
+     - Ratios 0.46 and 0.65 stated in section 9.3
+     - Specification, section 9.3
+   * - C2-3
+     - Tap steps of 0.12 to 0.14 ns leave an SRAM up to 0.2 ns off its plan
+     - Minor
+     - Tolerance of 0.2 ns stated and checked by check-layout-figures
+     - runs/cts-07.rst, runs/full-06.rst
+   * - C2-4
+     - An SRAM's own clock net passes as a leaf with a free sink, where an
+       ECO flop would be clocked 0.45 ns early
+     - Minor
+     - SRAM clock nets are no leaves in the tree script, and section 11
+       excludes them for ECO flops
+     - flow/scripts/cts.tcl
+   * - C2-5
+     - Section 9.2 gave A_MEN and A_WEN setup as 0.31 to 0.46 ns, the Liberty
+       reaches 0.97 ns
+     - Minor
+     - Text corrected
+     - Specification, section 9.2
+   * - C3
+     - Worst setup path (-0.876 ns) from a scheduler's read_upper to bank 6
+       A_DIN[46]: 0.51 ns clock to output, 2.77 ns of gates, 3.15 ns of
+       weak repeaters on the select nets, 1.28 ns of hold delay cells and
+       0.27 ns of wire
+     - Serious
+     - Hold cells removed by C2, repeaters sized by repair after routing
+       (C4); no RTL change. Sign-off setup +0.013 ns in full-06
+     - runs/full-06.rst
+   * - C4
+     - Capacitance (362.6 fF against 300) and slew (0.729 ns against 0.595)
+       after routing, with no repair after detailed routing
+     - Serious
+     - Stage route_repair: extraction, repair_design, repair_timing for
+       setup and hold, antennas, incremental global and detailed route
+     - runs/rrp-01.rst, runs/full-06.rst
+   * - C5
+     - Hold -0.128 ns at the route table's A_DIN from the register file
+     - Minor
+     - Closed by C2 and C4
+     - runs/rrp-01.rst, runs/full-06.rst
+   * - C6
+     - Three antenna nets after one round, and each round started detailed
+       routing again from round 0
+     - Minor
+     - Antenna repair moved into route_repair, in the same incremental
+       reroute as the timing repair, with further rounds if needed
+     - runs/full-06.rst
+   * - C7
+     - Five NW.b1 markers at SRAM pin edges
+     - Serious
+     - Rows cut 2.4 um beside and 2.5 um below each SRAM
+     - runs/nwell-01.rst, runs/full-06.rst
+   * - C8
+     - Clock skew 0.455 ns at the slow corner against 0.30 ns, in the
+       writers' gated branches
+     - Serious
+     - A clock gate whose registers arrive over 0.1 ns ahead of the median
+       register gets a buffer in front of its clock pin, and a late one
+       moves up the tree. Open: the spread lies in the register tree itself
+       (0.546 ns by estimate), after three attempts
+     - runs/cts-07.rst, runs/full-06.rst
+   * - C9
+     - 12,775 tie cells at global route, one for each tied pin
+     - Minor
+     - Tied pins in one 20 um square share a tie cell, up to eight pins
+       (5,627 tie cells where there were 14,184)
+     - runs/full-05.rst, runs/full-06.rst
+   * - C10
+     - About 250 lines of the clock script never ran
+     - Minor
+     - Removed (runs/cts-06.rst keeps the trial)
+     - flow/scripts/cts.tcl
+   * - C11
+     - The planned size rested on an early estimate
+     - Minor
+     - Size derived by class from the RTL's parameters (specification,
+       section 10.1)
+     - runs/size-02.rst

@@ -794,15 +794,25 @@ flip-flop of the kit has a reset pin, so the 14,192 tied pins are the following:
 - 79 other constants, eight of them the scan outputs, whose ties go when the
   chains are stitched.
 
-A tie cell shared among nearby pins comes off the final count, while the tied
-pins stay. Of the 6,412 hold delay cells, 3,902 sit in the bank selects on the short paths
-from the cell-buffer flip-flops to the SRAM data inputs, about one for each
-cell-buffer flip-flop. They depend on the SRAM clocking and are the least
-certain figure of the table.
+The flow of run full-06 shares a tie cell among the tied pins of a 20 um
+square, at most eight pins each, and clocks the SRAMs ahead of their launching
+registers (section 9.3), which removes most of the hold delay cells that
+full-04 put in the bank selects. The same script counted its final database
+as follows.
 
-The corrected plan is therefore 80,000 standard cells after synthesis, 75,000 of
-them with buffers and ties aside, and 117,000 after the back end with one tie
-cell on each tied pin, of which 14,184 are tie cells.
+==================  ========  ========
+Class               full-04   full-06
+==================  ========  ========
+Tie cells           14,184    5,627
+Hold delay cells    6,412     2,555
+Repair buffers      14,253    14,961
+Clock tree          5,836     5,856
+Antenna diodes      469       462
+Standard cells      116,886   105,194
+==================  ========  ========
+
+The corrected plan is therefore 80,000 standard cells after synthesis, 75,000
+of them with buffers and ties aside, and about 105,000 after the back end.
 
 The customer requirements' figure of about 32,000 cells is an estimate, and the
 plan is 2.5 times it. The design keeps its cell buffers, transmit entries,

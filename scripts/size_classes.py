@@ -526,6 +526,8 @@ def read_database(path):
                 if len(fields) != 3:
                     raise SizeError(f"dump line {number} unparsed: {line.strip()!r}")
                 master, name, tied = fields
+                # Gates that timing repair clones carry a prefix before the path
+                name = re.sub(r"^clone_\d+_", "", name)
                 parts = split_path(name)
                 cells.append((tuple(parts[:-1]), parts[-1], master))
                 if tied != "-":
