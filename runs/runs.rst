@@ -30,6 +30,14 @@ cts-05         ab83d63  global route -0.591 *5 -10.46    +0.014    0         n/a
 full-03        ab83d63  routed       -0.720 *6 -30.43    -0.086 *6 0         27924  3.01
 drt-01         ab83d63  routed       n/a       n/a       n/a       0         35     n/a
 full-04        ab83d63  routed       -0.876 *7 -38.94    -0.128 *7 0         0      2.99
+sta-01         ab83d63  routed       -0.876 *8 -38.94    n/a       n/a       n/a    n/a
+nwell-01       ab83d63  routed       n/a       n/a       n/a       n/a       5 *8   n/a
+rrp-01         ab83d63  routed       -1.798 *8 -135.3    +0.032    n/a       0      n/a
+full-05        ab83d63  tree repair  -1.058 *9 -8.960    +0.095    n/a       n/a    n/a
+cts-07         ab83d63  clock tree   -2.171    -112.9    -0.212    n/a       n/a    n/a
+full-06        ab83d63  routed       +0.013 *10 0.000    +0.020    0         0      2.87
+cts-08         ab83d63  clock tree   -2.170    n/a       -0.218    n/a       n/a    n/a
+eco1-01        note 11  routed       -8.065    -1780     -0.086    n/a       0      n/a
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -70,3 +78,25 @@ WNS, TNS and hold are sign-off's, hold at the worst corner (typical); DRC is
 the router's count after the antenna round's routing. Sign-off found
 routing and lvs clean; its whole run ended FAIL on full-03's pending rows
 that nothing fails under now.
+
+\*8 Probes of full-04's database. sta-01 timed it with the flow's SPEF at
+sign-off's capacitance scale (runs/sta-01.rst). nwell-01 traced the five
+NW.b1 markers of its sign-off run (runs/nwell-01.rst). rrp-01 ran the first
+version of the repair after detailed routing on its route; its figures are
+from a fresh extraction of the result (runs/rrp-01.rst).
+
+\*9 full-05 ran the flow of commits dabef83 to 35db6b5 and stopped at global
+route (GRT-0232 inside repair); its figures are the flow's after tree repair,
+with sign-off's capacitance scale (runs/full-05.rst). cts-07 gives the tree
+before repair on full-05's placement (runs/cts-07.rst).
+
+\*10 full-06 ran the flow of commit f390839 in the project's build folder,
+reusing full-05's stages up to tree repair (runs/full-06.rst). WNS, TNS and
+hold are sign-off's, hold at the worst corner (fast); DRC is the router's
+count, and sign-off's drc and lvs checks passed. Its whole sign-off run with
+--record ended SIGNOFF OPEN (clocks). cts-08 tried the split of gated leaves
+at the column on its placement (runs/cts-08.rst).
+
+Note 11: eco1-01 ran the first revision-1 RTL patch through the ECO stage on
+full-04's routed database; its figures are the flow's (runs/eco1-01.rst).
+
