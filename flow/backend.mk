@@ -22,6 +22,8 @@ export SRAM_CLOCK_BUFFER    = sg13g2_buf_8
 # the median register is delayed by a buffer in front of its clock pin.
 export CTS_GATE_BALANCE     = 0.10
 export CTS_GATE_DELAY_BUFFER = sg13g2_buf_2
+# Buffer for the registers of a leaf that lie across the column
+export CTS_SPLIT_BUFFER     = sg13g2_buf_8
 
 # ==============================================================================
 # Repair after the tree and at global route

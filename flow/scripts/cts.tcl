@@ -568,6 +568,59 @@ foreach crossing $crossings {
         [$inst getName] [$net getName] [[lindex $best 1] getName] [microns [lindex $best 2]] [lindex $best 0]]
 }
 puts "cts: [llength $crossings] tree loads across the column"
+
+# A gated leaf can hold registers on both sides of the column, and in
+# full-06 one such leaf ran 890 um over bank 6 to a single west register,
+# with 185 ps of slew at the typical corner. The registers on the side of
+# fewer get a buffer of their own beside them, fed from the leaf buffer's
+# input, so that only one buffer input crosses.
+set split_buffer [[ord::get_db] findMaster $::env(CTS_SPLIT_BUFFER)]
+set splits 0
+foreach net [$block getNets] {
+    if {![is_leaf $net]} {
+        continue
+    }
+    set sides {west {} east {}}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || ![[[$load getInst] getMaster] isSequential]} {
+            continue
+        }
+        lassign [$load getAvgXY] found x y
+        set side [point_side $x]
+        if {$side ne "" && $y >= $column_bottom && $y <= $column_top} {
+            dict lappend sides $side $load
+        }
+    }
+    if {![llength [dict get $sides west]] || ![llength [dict get $sides east]]} {
+        continue
+    }
+    set minority [expr {[llength [dict get $sides west]] <= [llength [dict get $sides east]] ? "west" : "east"}]
+    set driver [driver_of $net]
+    set input  [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+    }
+    incr splits
+    set buffer [odb::dbInst_create $block $split_buffer clkbuf_split_$splits]
+    set branch [odb::dbNet_create $block clknet_split_$splits]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach load [dict get $sides $minority] {
+        lassign [$load getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        $load disconnect
+        $load connect $branch
+    }
+    set count [llength [dict get $sides $minority]]
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$net getName] split, $count $minority registers on [$branch getName]"
+}
+puts "cts: $splits leaves split at the column"
 estimate_parasitics -placement
 
 # ==============================================================================
