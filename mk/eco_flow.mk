@@ -28,9 +28,9 @@ ECO_RESULTS  = $(abspath $(1))/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 # final views from the repair's.
 define eco_flow
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(abspath $(2))/design.json FLOW=$(call ECO_RELATIVE,$(3))
-	@FLOW_DIR=$(3) ECO_TAG=$(1) ECO_START_ODB=$(4) ECO_START_SYNTH=$(5) ECO_SYNTH=$(3)/1_synth.v \
-	    $(STAGE) eco_patch "$(4) $(5) $(3)/1_synth.v $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_patch.py $(BACKEND) $(SDC)" "" \
-	    "$(3)/6_1_patch.odb" \
+	@FLOW_DIR=$(3) ECO_TAG=$(1) ECO_START_ODB=$(4) ECO_START_SYNTH=$(5) ECO_START_CHAINS=$(dir $(4))3_2_scan_chains.txt ECO_SYNTH=$(3)/1_synth.v \
+	    $(STAGE) eco_patch "$(4) $(5) $(dir $(4))3_2_scan_chains.txt $(3)/1_synth.v $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_patch.py $(BACKEND) $(SDC)" "" \
+	    "$(3)/6_1_patch.odb $(3)/3_2_scan_chains.txt" \
 	    $(OPENROAD) $(SCRIPTS)/eco.tcl
 	@FLOW_DIR=$(3) $(STAGE) eco_route "$(3)/6_1_patch.odb $(SCRIPTS)/eco_route.tcl $(BACKEND)" "" "$(3)/6_2_route.odb" \
 	    $(OPENROAD) $(SCRIPTS)/eco_route.tcl

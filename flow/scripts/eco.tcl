@@ -5,7 +5,7 @@
 source flow/scripts/open.tcl
 set ::clock_tree_built 1
 
-foreach variable {ECO_START_ODB ECO_START_SYNTH ECO_SYNTH ECO_TAG} {
+foreach variable {ECO_START_ODB ECO_START_SYNTH ECO_START_CHAINS ECO_SYNTH ECO_TAG} {
     if {![info exists ::env($variable)] || ![file isfile $::env($variable)] && $variable ne "ECO_TAG"} {
         error "eco: $variable names no file"
     }
@@ -291,6 +291,8 @@ global_route -start_incremental -allow_congestion
 
 set new_cells {}
 set removed 0
+set scan_removed {}
+set scan_inserted {}
 foreach line $lines {
     if {[lindex $line 0] ne "remove"} {
         continue
@@ -304,6 +306,7 @@ foreach line $lines {
             $iterm disconnect
         }
     }
+    lappend scan_removed [$inst getName]
     odb::dbInst_destroy $inst
     incr removed
 }
@@ -487,6 +490,7 @@ dict for {name port} $clock_ports {
     attach [$inst findITerm $::env(SCAN_DATA_PIN)] [$neighbour_successor getNet]
     attach $neighbour_successor [[$inst findITerm Q] getNet]
     attach [$inst findITerm $::env(SCAN_ENABLE_PIN)] [[$neighbour findITerm $::env(SCAN_ENABLE_PIN)] getNet]
+    lappend scan_inserted [$neighbour getName] $name
     puts "eco: $name on leaf [$net getName] ([expr {$count + 1}] sinks), scan after [$neighbour getName]"
 }
 
@@ -704,6 +708,59 @@ global_route -end_incremental -congestion_report_file $reports/6_1_congestion.rp
 filler_placement $::env(ROW_FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# ==============================================================================
+# Scan chain list
+# ==============================================================================
+# The start's chain list with the removed flops taken out and each new flop
+# after the flop that now drives its scan input. The scan shift check
+# simulates the final netlist against it.
+set chains_in [open $::env(ECO_START_CHAINS)]
+set chains {}
+while {[gets $chains_in line] >= 0} {
+    if {[regexp {^chain } $line]} {
+        lappend chains [list $line {}]
+    } elseif {[string trim $line] ne ""} {
+        lset chains end 1 [concat [lindex $chains end 1] [list [string trim $line]]]
+    }
+}
+close $chains_in
+set edited {}
+foreach chain $chains {
+    lassign $chain header flops
+    set kept {}
+    foreach flop $flops {
+        if {$flop ni $scan_removed} {
+            lappend kept $flop
+        }
+    }
+    lappend edited [list $header $kept]
+}
+foreach {neighbour name} $scan_inserted {
+    set placed 0
+    for {set index 0} {$index < [llength $edited] && !$placed} {incr index} {
+        lassign [lindex $edited $index] header flops
+        set position [lsearch -exact $flops $neighbour]
+        if {$position >= 0} {
+            lset edited $index 1 [linsert $flops [expr {$position + 1}] $name]
+            set placed 1
+        }
+    }
+    if {!$placed} {
+        error "eco: $neighbour is in no scan chain of the start"
+    }
+}
+set chains_out [open $flow_dir/3_2_scan_chains.txt w]
+foreach chain $edited {
+    lassign $chain header flops
+    regsub {flops [0-9]+$} $header "flops [llength $flops]" header
+    puts $chains_out $header
+    foreach flop $flops {
+        puts $chains_out "  $flop"
+    }
+}
+close $chains_out
+puts "eco: scan chains written, [llength $scan_removed] flops out, [expr {[llength $scan_inserted] / 2}] in"
 
 set changed_file [open $flow_dir/6_1_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
