@@ -167,32 +167,65 @@ include mk/eco_flow.mk
 # ==============================================================================
 # Sign-off
 # ==============================================================================
-# From a clean checkout to GDS, then the project's own checks and the whole
-# sign-off run side by side (the own checks' output follows sign-off's). Every
-# part runs, and the target fails if any part failed.
+# From a clean checkout to GDS for the base and both ECO revisions, then for
+# each revision the project's own checks and the whole sign-off run side by
+# side (the own checks' output follows sign-off's). The base is signed off
+# while revision 1 is built from it, and so on. Every part runs, and the
+# target fails if any part failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS   := check-floorplan check-floorplan-bad \
                 check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad \
                 check-layout-figures check-layout-figures-bad check-clock-slew check-clock-slew-bad \
-                check-topmetal2 check-topmetal2-bad
+                check-topmetal2 check-topmetal2-bad eco-compare-bad
 
-.PHONY: signoff own-checks
-signoff: finish picture-final
+# The checks of a revision's final layout and netlist, with its own folders
+REVISION_CHECKS := check-scan-shift check-four-state check-layout-figures check-clock-slew check-topmetal2
+
+.PHONY: signoff signoff-base signoff-eco1 signoff-eco2 own-checks own-checks-eco1 own-checks-eco2
+
+signoff:
+	@$(MAKE) --no-print-directory -k -j3 signoff-base signoff-eco1 signoff-eco2
+
+# Arguments: configuration, flow folder, own-checks target
+define revision_signoff
 	@status=0; \
-	$(MAKE) --no-print-directory own-checks > $(FLOW)/logs/own-checks.log 2>&1 & own=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	mkdir -p $(2)/logs; \
+	$(MAKE) --no-print-directory $(3) > $(2)/logs/own-checks.log 2>&1 & own=$$!; \
+	signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$own || status=1; \
-	cat $(FLOW)/logs/own-checks.log; \
+	cat $(2)/logs/own-checks.log; \
 	exit $$status
+endef
 
-own-checks: finish
+signoff-base: finish picture-final
+	$(call revision_signoff,$(SIGNOFF_CONFIG),$(FLOW),own-checks)
+
+signoff-eco1: eco1
+	$(call revision_signoff,signoff/mcd_eco1.toml,$(ECO1_FLOW),own-checks-eco1)
+
+signoff-eco2: eco2
+	$(call revision_signoff,signoff/mcd_eco2.toml,$(ECO2_FLOW),own-checks-eco2)
+
+# Arguments: check list, and for a revision its flow folder and compare target
+define own_checks
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for check in $(1); do \
+	    $(MAKE) --no-print-directory $$check $(if $(2),FLOW=$(2) LAYOUT_CHECKS=$(2)/checks-layout \
+	        NETLIST_CHECKS=$(2)/checks-netlist) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
+endef
+
+own-checks: finish
+	$(call own_checks,$(OWN_CHECKS))
+
+own-checks-eco1:
+	$(call own_checks,$(REVISION_CHECKS) eco1-compare,$(ECO1_FLOW))
+
+own-checks-eco2:
+	$(call own_checks,$(REVISION_CHECKS) eco2-compare,$(ECO2_FLOW))
 
 # ==============================================================================
 # Continuous integration

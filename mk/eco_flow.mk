@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 ECO_BASE_ODB   ?= build/flow/6_final.odb
+ECO_BASE_STAGE ?= $(if $(filter build/flow/6_final.odb,$(ECO_BASE_ODB)),finish)
 ECO_BASE_SYNTH ?= $(dir $(ECO_BASE_ODB))1_synth.v
 ECO1_SOURCE    ?= build/eco1/src
 ECO2_SOURCE    ?= build/eco2/src
@@ -47,8 +48,8 @@ define eco_flow
 	        $(call ECO_ORFS,$(3)) do-gds && cp $(call ECO_RESULTS,$(3))/6_final.gds $(3)/6_final.gds'
 endef
 
-# The base database is taken as it is and never rebuilt from here
-eco1: eco1-source $(ECO_BASE_ODB)
+# The base is built by its own stages, unless another start database is given
+eco1: eco1-source $(ECO_BASE_STAGE) $(ECO_BASE_ODB)
 	$(call eco_flow,eco1,$(ECO1_SOURCE),$(ECO1_FLOW),$(ECO_BASE_ODB),$(ECO_BASE_SYNTH))
 
 eco2: eco1 eco2-source
@@ -65,10 +66,10 @@ define eco_compare
 	    exit $$status
 endef
 
-eco1-compare: eco1
+eco1-compare:
 	$(call eco_compare,$(ECO_BASE_ODB),$(ECO1_FLOW))
 
-eco2-compare: eco2
+eco2-compare:
 	$(call eco_compare,$(ECO1_FLOW)/6_final.odb,$(ECO2_FLOW))
 
 # Two bad cases. A missing database must stop the check. With a leaf clock
