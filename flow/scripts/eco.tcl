@@ -556,33 +556,11 @@ set new_cells $kept
 # ==============================================================================
 # Placement
 # ==============================================================================
-# New cells start at the centre of the placed cells they connect to, and
-# new flops at the centre of their leaf.
-proc neighbours_centre {inst} {
-    set x 0
-    set y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [is_clock_net $net] || [load_count $net] > 16} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            set cell [$other getInst]
-            if {$cell ne $inst && [$cell getPlacementStatus] ne "NONE"} {
-                lassign [centre $cell] cell_x cell_y
-                set x [expr {$x + $cell_x}]
-                set y [expr {$y + $cell_y}]
-                incr count
-            }
-        }
-    }
-    if {$count == 0} {
-        return ""
-    }
-    return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
-
+# New cells start at the register that their cone feeds, and new flops at
+# the centre of their leaf. Inputs from far away then arrive as single nets
+# that repair can buffer. Placed at the centre of their connections, revision
+# 1's compare was strung out over the 1 mm between a scheduler and its pacer,
+# in gates of the smallest size (run eco1-02).
 dict for {name inst} $new_cells {
     if {[dict exists $flop_locations $name]} {
         set location [dict get $flop_locations $name]
@@ -593,17 +571,6 @@ dict for {name inst} $new_cells {
     }
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
-}
-for {set pass 0} {$pass < 4} {incr pass} {
-    dict for {name inst} $new_cells {
-        if {[dict exists $flop_locations $name] || [string match ${tag}_tie_* $name]} {
-            continue
-        }
-        set location [neighbours_centre $inst]
-        if {$location ne ""} {
-            $inst setLocation {*}$location
-        }
-    }
 }
 
 # ==============================================================================
