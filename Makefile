@@ -163,6 +163,7 @@ include mk/netlist_checks.mk
 include mk/layout_checks.mk
 include mk/eco.mk
 include mk/eco_flow.mk
+include mk/handoff.mk
 
 # ==============================================================================
 # Sign-off

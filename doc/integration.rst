@@ -15,12 +15,17 @@ supply pins, so that one floorplan slot serves all of them. Their function is
 given in *Multicast Distributor Specification*, and their ports and registers in
 *Multicast Distributor Ports and Registers*.
 
+The figures in these notes were measured on the routed database of run
+full-06 (flow of commit f390839) unless a section says otherwise. That run is
+not signed off yet (section 10).
+
 
 2. Pins
 =======
 
 The pins are grouped by side as follows. Pins on the west and east edges are
-on Metal3, and pins on the north and south edges on Metal4.
+on Metal3, and pins on the north and south edges on Metal4. The counts are
+those of the full-06 database and of its LEF view.
 
 =======  =====  ==============================================================
 Side     Pins   Content and order
@@ -49,13 +54,22 @@ runs from an input to an output.
 The block has one supply, VDD and VSS, including the SRAMs' array supply. Its
 supply pins are TopMetal1 straps running north to south over the whole core,
 VDD and VSS alternating. The block's grid joins them to Metal5 straps, to the
-SRAMs' Metal4 supply pins and to the Metal1 rails.
+SRAMs' Metal4 supply pins and to the Metal1 rails. The straps of the full-06
+database are listed below, with x measured from the block's west edge to the
+centre of a strap.
+
+=====  ======  ===========  =======  =======  ======================
+Net    Straps  First x      Pitch    Width    Extent in y
+=====  ======  ===========  =======  =======  ======================
+VDD    39      28.98 um     75.6 um  3.0 um   11.12 to 1939.36 um
+VSS    38      66.78 um     75.6 um  3.0 um   10.71 to 1939.36 um
+=====  ======  ===========  =======  =======  ======================
 
 The customer requirements allow a static drop of 3% per rail, shared between
 the block and the chip. *Multicast Distributor Specification*, section 10.5,
 gives the block 2% from its feed points down to the cells, which leaves the
-chip 1% from its pads down to those feed points. The block's IR figure rests on
-the following assumed chip grid:
+chip 1% (12 mV) from its pads down to those feed points. The block's IR figure
+rests on the following assumed chip grid:
 
 - TopMetal2 straps of the chip run east to west over the block, 10 um wide, VDD
   and VSS alternating.
@@ -64,32 +78,77 @@ the following assumed chip grid:
 - A feed point lies at each crossing of a chip strap with a block TopMetal1
   strap of the same net, joined by a TopMetal2 to TopMetal1 via array.
 
-A coarser chip grid, or fewer vias at the crossings, adds to the block's drop.
+This gives 507 VDD feed points (13 on each strap, y = 75 to 1875 um) and 456
+VSS feed points (12 on each strap, y = 150 to 1800 um), which the sign-off
+configuration of each revision lists as the sources of its IR analysis. A
+coarser chip grid, or fewer vias at the crossings, adds to the block's drop.
 The straps above are 65 um apart, well clear of the kit's TopMetal2 spacing
 rule for wide lines that run side by side (TM2.bR, 5 um).
+
+Sign-off's static analysis of run full-06 gave the worst drops below, at a
+total power of 136.4 mW. That power was computed at the typical corner from
+the activity of the bench's workload run without cell delays, so the drops are
+estimates.
+
+=====  ==========  ==============  ===============
+Net    Worst drop  Share of 1.2 V  Block's share
+=====  ==========  ==============  ===============
+VDD    1.24 mV     0.10%           2%
+VSS    1.36 mV     0.11%           2%
+=====  ==========  ==============  ===============
 
 
 4. Clocks and resets
 ====================
 
-The boundary has two clocks and two resets, as listed below.
+The boundary has two clocks, as listed below. The block generates no clock and
+drives no clock out.
 
-===========  =========================================  =====================
-Pin          Function                                   Note
-===========  =========================================  =====================
-clk          core_clk, 7.30 ns in operation, 40 ns in   root of the core tree
-             shift
-reg_clk      reg_clk, 40 ns, asynchronous to clk        register port only
-rst_n        Core reset, active low                     asynchronous assert
-reg_rst_n    Register-port reset, active low            asynchronous assert
-===========  =========================================  =====================
+=======  ========  =========  =========  ====================================
+Pin      Clock     func       shift      Note
+=======  ========  =========  =========  ====================================
+clk      core_clk  7.30 ns    40 ns      root of the core tree
+reg_clk  reg_clk   40 ns      40 ns      register port only, asynchronous
+                                         to clk
+=======  ========  =========  =========  ====================================
 
-The block generates no clock and drives no clock out. Each reset is released
-inside the block through a synchroniser in its own domain, and rst_n through a
-second one in the reg_clk domain, so the chip can drive the pins from any clock
-or none. A reset must be held low for the minimum length given in *Multicast
-Distributor Specification*, section 2.3, with both clocks running. In test_mode
-the reset pins drive the block's resets directly.
+The clock insertion delay was measured on the full-06 database with the SPEF
+of each corner, in a session with that corner alone. It runs from an ideal
+edge at the clock pin to the clock pins of the registers and SRAMs, without
+derates, as the Liberty views carry it. Min is the earliest arrival and max
+the latest, in ns.
+
+========  =========  ======  ========  ========  ========  ========
+Clock     Sinks      Pins    Slow min  Slow max  Fast min  Fast max
+========  =========  ======  ========  ========  ========  ========
+core_clk  registers  16,832  2.158     2.612     0.986     1.175
+core_clk  SRAMs      10      1.855     2.002     0.843     0.904
+reg_clk   registers  83      0.385     0.398     0.172     0.189
+========  =========  ======  ========  ========  ========  ========
+
+The SRAMs are clocked ahead of the registers around them on purpose
+(*Multicast Distributor Specification*, section 9.3). The Liberty views give
+the range of each clock as its min_clock_tree_path and max_clock_tree_path. A
+slower edge at the pin than the ideal one adds to the delay of the first
+buffer.
+
+The resets are listed below. Each is asserted asynchronously and released
+inside the block through a two-flop synchroniser in its own domain, and rst_n
+through a second one in the reg_clk domain, so the chip can drive the pins
+from any clock or none.
+
+=========  ===========  ========================================  ==========
+Pin        Active       Domain                                    Least low
+=========  ===========  ========================================  ==========
+rst_n      low          core (clk), and the acknowledge side of   160 ns
+                        the register port (reg_clk)
+reg_rst_n  low          register port (reg_clk)                   160 ns
+=========  ===========  ========================================  ==========
+
+A reset must be held low for four reg_clk periods (160 ns), with both clocks
+running, alone or together with the other reset (*Multicast Distributor
+Specification*, section 2.3). In test_mode the reset pins drive the block's
+resets directly.
 
 A core reset stops the transmit lanes at once, and a frame can end without
 tx_eof. The transmit MACs must discard such a frame. Frame data that the
@@ -101,8 +160,12 @@ reset also holds reg_ack low until it has been released in the reg_clk domain.
 ===============
 
 The port budgets below are the specification's. They are given at the block's
-pins, relative to the clock at the block's clock pin, with a sg13g2_buf_4
-driving each input and 20 fF on each output.
+pins with a sg13g2_buf_4 driving each input and 20 fF on each output, and they
+count from the mean clock arrival at the block's registers. Sign-off measured
+that mean for core_clk at 2.687 ns at the slow corner and 1.164 ns at the fast
+one in run full-06, with the constraints' driver at clk and their derates. The
+hand-off SDC names the register nearest the mean as the reference pin of each
+budget.
 
 =====================  =====  ==========  ==============  ===============
 Ports                  Side   Clock       Input delay     Output delay
@@ -112,11 +175,52 @@ tx_* (tx_ready in)     east   clk         2.6 ns          2.9 ns
 xbus_in                north  clk         3.6 ns
 xbus_out               south  clk                         3.3 ns
 reg_*                  south  reg_clk     16 ns (40%)     16 ns (40%)
+scan_in, scan_out 0-6  south  clk         25% of period   25% of period
+scan_in, scan_out 7    south  reg_clk     10 ns           10 ns
 =====================  =====  ==========  ==============  ===============
 
-The minimum input and output delay is 0 ns for hold on all ports. The block's
-clock insertion delay is in its Liberty views, and the chip tree must balance
-the launching and capturing registers against it.
+A quarter of the core period is 1.825 ns in function mode and 10 ns in shift.
+The minimum input and output delay is 0 ns for hold on all ports. rst_n and
+reg_rst_n are bounded at 7.3 ns from the pin to every register they reach,
+with no hold check. scan_en and test_mode are static in each mode.
+
+The Liberty views turn these constraints into times at the pins. The worst
+figures of run full-06 are given below in ns, counted from the edge at the
+block's clock pin, so they contain the insertion delay of section 4. Setup and
+hold are the largest over the pins of a group.
+
+==================================  =======  ==========  =========  ==========  =========
+Inputs                              Clock    Setup slow  Hold slow  Setup fast  Hold fast
+==================================  =======  ==========  =========  ==========  =========
+rx_data, rx_valid, rx_sof, rx_eof   clk      1.296       1.682      0.246       0.814
+tx_ready                            clk      1.097       1.509      0.299       0.763
+xbus_in                             clk      -0.488      1.512      -0.363      0.742
+reg_req, reg_we, reg_addr,          reg_clk  0.146       0.082      0.020       0.057
+reg_wdata
+scan_in[6:0]                        clk      -0.954      1.585      -0.541      0.782
+scan_in[7]                          reg_clk  0.394       -0.243     0.093       -0.040
+==================================  =======  ==========  =========  ==========  =========
+
+The clock-to-output times at 20 fF are given below as a range over the pins
+of each group.
+
+==================================  =======  ===============  ===============
+Outputs                             Clock    Slow             Fast
+==================================  =======  ===============  ===============
+rx_ready                            clk      2.953 to 3.517   1.302 to 1.485
+tx_data, tx_valid, tx_sof, tx_eof   clk      2.859 to 3.650   1.268 to 1.594
+xbus_out                            clk      2.819 to 3.424   1.256 to 1.450
+reg_ack, reg_rdata                  reg_clk  0.932 to 1.417   0.392 to 0.556
+scan_out[6:0]                       clk      3.116 to 3.817   1.369 to 1.633
+scan_out[7]                         reg_clk  1.224 to 1.257   0.508 to 0.518
+==================================  =======  ===============  ===============
+
+The chip's tree must balance the block by its insertion delay. The largest
+hold at the pins (1.682 ns slow, 0.814 ns fast) is then shorter than the
+block's earliest register insertion at the same corner (section 4), so it is
+met by data that changes after the chip's own clock edge. The Liberty views
+carry no derate. The block was signed off with 5% early and late on cells and
+nets, and the chip applies its own.
 
 
 6. Scan
@@ -150,26 +254,149 @@ core clock. The chip must count the two cycles in the latency from the video
 capture DMA to the memory controller.
 
 
-8. Hand-off views
+8. Revisions
+============
+
+No revision changes a port, a pin or the scan chains' ports. Each revision is
+an ECO on the routed database of the one before, with the clock tree frozen,
+and changes the behaviour and the registers as follows.
+
+==========  ==========  ================================  ===========================
+Revision    Sign-off    Ports                             Registers
+==========  ==========  ================================  ===========================
+Base        mcd         as in *Multicast Distributor      RESERVE reads 0 and
+                        Ports and Registers*              ignores writes
+1           mcd-eco1    A paced output starts a frame     No change
+                        only on credit of at least the
+                        smaller of its cell count and
+                        DEPTH, or on a full bucket, and
+                        no longer pauses between its
+                        cells
+2           mcd-eco2    As revision 1. A frame whose      RESERVE (0x049, bits 8
+                        route has PRIORITY 0 is dropped   to 0) becomes read-write
+                        whole, and not counted, while     and is cleared by a core
+                        FREE_COUNT is below RESERVE       reset. The PRIORITY bit
+                                                          of ROUTE[i] takes effect
+==========  ==========  ================================  ===========================
+
+In revision 1 the credit can fall to 33 cells below zero, so over any n
+cycles the frames that start at an output hold at most max(DEPTH, 1) + 33 +
+n x RATE / 65536 cells. A frame that reaches an idle reader in its bank-0
+slot or the cycle before starts there only on a full bucket, and otherwise 16
+cycles later. Unpaced outputs and the first-word latency do not change. The
+revision adds 144 gates and no flop, and it awaits the display vendor's
+approval of its receive FIFO depth.
+
+Revision 2 adds the nine RESERVE flops in the core domain, loaded through an
+enable so that the clock tree stays as it is, and about 300 gates (count of
+its RTL). The chip integrator must supply the list of priority routes. A
+reserve of at least 136 cells guarantees that non-priority traffic cannot make
+a priority frame wait for cells (*Multicast Distributor Specification*,
+section 14).
+
+
+9. Hand-off views
 =================
 
-The Makefile of the block's repository builds the following views for each
-revision from a clean checkout.
+The views of each revision are written into build/handoff/REVISION (base,
+eco1 and eco2) from the final files of its flow folder. ``make signoff`` builds
+and judges the base and both revisions, and ``make -j3 handoff`` then writes
+the views without starting any flow stage. A
+revision whose final files are missing stops the target with make's "No rule
+to make target" message. ``make handoff HANDOFF_REVISIONS=base`` writes the
+base alone. Every OpenROAD session is single-threaded, and none took more than
+2.5 GB. The files are listed below with their sizes for the base of run
+full-06.
 
-===========  ================================================================
-View         Content
-===========  ================================================================
-GDS          Full layout of the block, SRAMs included
-LEF          Abstract with outline, signal pins on Metal3 and Metal4,
-             TopMetal1 supply pins and obstructions
-Liberty      Timing model at the slow corner (1.08 V, 125 C) and at the fast
-             corner (1.32 V), each written in a session with that corner
-             alone
-Netlist      Final Verilog netlist with scan chains and clock tree
-SPEF         Parasitics extracted from the final layout, one file per corner
-SDC          Constraints of the two modes, func and shift, with the port
-             budgets of section 5
-===========  ================================================================
+=================  ==========================================================  ========
+File               Content                                                     Size
+=================  ==========================================================  ========
+mcd.gds            Full layout of the block, SRAMs included                    150.8 MB
+mcd.lef            Abstract with outline, 819 signal pins on Metal3 and        132 kB
+                   Metal4, VDD and VSS on TopMetal1, and Metal1 to TopMetal1
+                   obstructed over the whole outline
+mcd_slow.lib       Timing model at the slow corner (1.08 V, 125 C)             679 kB
+mcd_fast.lib       Timing model at the fast corner (1.32 V)                    679 kB
+mcd.v              Netlist without physical cells, for simulation and          24.8 MB
+                   equivalence
+mcd_physical.v     Netlist with every cell, among them 234,396 fill cells      32.9 MB
+                   and 462 antenna diodes, for timing with the SPEF
+mcd_slow.spef      Parasitics of the final layout, capacitance scaled by 1.12  125.2 MB
+mcd_typ.spef       As above, capacitance as extracted                          125.2 MB
+mcd_fast.spef      As above, capacitance scaled by 0.88                        125.2 MB
+mcd_func.sdc       Constraints of function mode, as read on the final layout   352 kB
+mcd_shift.sdc      Constraints of scan shift, as read on the final layout      352 kB
+=================  ==========================================================  ========
 
-Timing figures, power and IR drop of each revision are recorded with its
-sign-off run.
+The GDS and the SPEF files are copies of the flow's own. Each timing model is
+written in a session that has only its own corner and that corner's SPEF.
+With the slow and fast corners both loaded, the fast model of full-06 got the
+slow corner's voltage and clock-to-output delays (reg_ack 1.097 ns at the
+smallest load, against 0.438 ns), which would hide hold misses at the chip's
+level. The models are written from the function-mode constraints without
+their driving cell. With it, the slow model of full-06 had a clock insertion
+at clk and every core_clk clock-to-output about 0.30 ns longer, and every
+reg_clk clock-to-output 0.11 ns longer, which the chip's own drivers would
+count again. The SDC of each mode is written with all three corners' SPEF
+loaded, so that the reference register of the port budgets is the one nearest
+the mean at every corner.
+
+Each view is checked against the final database after it is written. The
+check fails the target unless all of the following hold:
+
+- the LEF holds macro mcd with the die's size and every port as a pin, VDD
+  and VSS on TopMetal1,
+- each Liberty view holds cell mcd with every port and its own corner's
+  voltage, and every clock-to-output and the clock insertion are shorter in
+  the fast view than in the slow one,
+- both netlists hold module mcd alone, and mcd_physical.v holds every
+  physical cell of the database while mcd.v holds none,
+- each SPEF has the size of its source and its corner's capacitance scale, and
+  each SDC has its mode's clocks and case analysis.
+
+The physical netlist, the function-mode SDC and each corner's SPEF are then
+read back in a session of their own, and any warning fails the target. For
+full-06 they read back with the slack that sign-off found, to within a
+picosecond, as below.
+
+======  ==============  =============
+Corner  Setup slack     Hold slack
+======  ==============  =============
+slow    +0.013 ns       +0.031 ns
+fast    +2.606 ns       +0.020 ns
+======  ==============  =============
+
+Note that mcd.v must not be timed against the SPEF. Without the diodes that
+the SPEF loads, the slow corner's hold slack read -0.024 ns at an SRAM data
+pin. ``make handoff-bad`` damages a copy of the base views and shows the check
+failing on each damage, and the read-back failing on mcd.v.
+
+The Liberty views hold function-mode timing and no power data. Their area
+attribute is not the outline, which is taken from the LEF. Timing, power and
+IR drop of each revision are recorded with its sign-off run.
+
+
+10. Open items
+==============
+
+The following items are open at run full-06.
+
+- Sign-off of the base ended open. The clock-pin slew at the typical corner is
+  185.4 ps against 150 ps at five pins of one gated leaf that crosses the bank
+  column, and the project's own skew check reads 0.476 ns at the slow corner
+  and 0.303 ns at the typical one against 0.30 ns. The split of such leaves at
+  the column has been tried on the clock tree only, and no full build from a
+  clean checkout has been made of this flow yet. The base views must be
+  written again from the run that signs off.
+- Revisions 1 and 2 have not been laid out on the full-06 database, so their
+  views do not exist yet. Revision 2 is over the ECO's size (about 300 gates
+  and 9 flops against 150 gates and a few flops). Equivalence, gate-level
+  simulation and sign-off of both revisions are open.
+- The SPEF names the clock gate that timing repair cloned
+  (clone_1_u_registers/u_command_gate/u_cell) and two of its nets without
+  escaping the hierarchy divider. A session on the database cannot find them
+  (17 warnings in each SPEF), so the insertion delays of section 4 and the
+  Liberty views lack the wire of those two clock nets. Read with the flat
+  hand-off netlist, the names are found.
+- Revision 1 awaits the display vendor's approval, and revision 2 the chip's
+  list of priority routes (section 8).
