@@ -178,7 +178,7 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS   := check-floorplan check-floorplan-bad \
                 check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad \
                 check-layout-figures check-layout-figures-bad check-clock-slew check-clock-slew-bad \
-                check-topmetal2 check-topmetal2-bad eco-compare-bad
+                check-topmetal2 check-topmetal2-bad eco-compare-bad eco-patch-bad
 
 # The checks of a revision's final layout and netlist, with its own folders
 REVISION_CHECKS := check-scan-shift check-four-state check-layout-figures check-clock-slew check-topmetal2

@@ -98,3 +98,11 @@ eco-compare-bad: $(ECO_BASE_ODB)
 	 grep -q "2 passed, 2 failed" $(ECO_CHECKS)/eco_compare_bad.log || \
 	 { echo "eco-compare-bad: the check did not fail as expected"; exit 1; }
 	@echo "eco-compare-bad: failed as expected"
+
+# A netlist pair that random simulation calls equal: a change seen only with
+# 24 registers high must be found by proof, and an equal product bit too hard
+# for the proof must be patched as changed
+.PHONY: eco-patch-bad
+eco-patch-bad:
+	@mkdir -p $(ECO_CHECKS)
+	python3 tests/cases/eco_patch_bad.py $(ECO_CHECKS)/eco_patch_bad

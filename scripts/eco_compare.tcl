@@ -152,7 +152,7 @@ dict for {name cell} $start_cells {
         continue
     }
     lassign [dict get $final_cells $name] final_master final_kind final_status final_x final_y final_orient
-    if {$final_master ne $master} {
+    if {$kind ne "fill" && $final_master ne $master} {
         lappend resized $name
     }
     if {$kind ne "fill" && $status ne "NONE" && ($final_x != $x || $final_y != $y || $final_orient ne $orient)} {

@@ -77,8 +77,12 @@ def kind_of(master):
     raise PatchError(f"cell {master} is of no known kind")
 
 
+def function_name(master):
+    return re.sub(r"^sg13g2_|_\d+$", "", master)
+
+
 def function_of(master):
-    name = re.sub(r"^sg13g2_|_\d+$", "", master)
+    name = function_name(master)
     if name not in FUNCTIONS:
         raise PatchError(f"no function known for {master}")
     return name, FUNCTIONS[name]
@@ -143,6 +147,12 @@ class Netlist:
 
     def registers(self):
         return {name for name, cell in self.cells.items() if cell[1] == "register"}
+
+    def rename(self, name, new_name):
+        self.cells[new_name] = self.cells.pop(name)
+        for bit, driver in self.driver.items():
+            if driver[0] == name:
+                self.driver[bit] = (new_name, driver[1])
 
     # Bit seen through buffers
     def source(self, bit):
@@ -237,26 +247,29 @@ class Signatures:
 # ==============================================================================
 # Bits whose structure differs are compared by random simulation over the
 # registers, ports and macro outputs that both cones read.
+
+# Register, port, macro output or constant that ends a cone, or None for a gate
+def leaf_key(netlist, bit):
+    if not isinstance(bit, int):
+        return ("const", bit)
+    driver = netlist.driver.get(bit)
+    if driver is None:
+        return ("undriven", id(netlist), bit)
+    if driver[0] == "port":
+        return ("port", driver[1])
+    master, kind, pins, _ = netlist.cells[driver[0]]
+    if kind == "register":
+        return ("register", driver[0], driver[1])
+    if kind == "tie":
+        return ("const", "1" if "hi" in master else "0")
+    return None
+
+
 class Simulator:
     def __init__(self, netlist, pattern):
         self.netlist = netlist
         self.pattern = pattern
         self.memo = {}
-
-    def leaf_key(self, bit):
-        if not isinstance(bit, int):
-            return ("const", bit)
-        driver = self.netlist.driver.get(bit)
-        if driver is None:
-            return ("undriven", id(self.netlist), bit)
-        if driver[0] == "port":
-            return ("port", driver[1])
-        master, kind, pins, _ = self.netlist.cells[driver[0]]
-        if kind == "register":
-            return ("register", driver[0], driver[1])
-        if kind == "tie":
-            return ("const", "1" if "hi" in master else "0")
-        return None
 
     def value(self, start):
         stack = [start]
@@ -265,7 +278,7 @@ class Simulator:
             if bit in self.memo:
                 stack.pop()
                 continue
-            key = self.leaf_key(bit)
+            key = leaf_key(self.netlist, bit)
             if key is not None:
                 if key[0] == "const":
                     self.memo[bit] = MASK if key[1] == "1" else 0
@@ -290,26 +303,195 @@ class Simulator:
 
 
 # ==============================================================================
+# Proof
+# ==============================================================================
+# Pairs of an old and a new bit that simulation found equal are proved with
+# ABC's dcec. Both cones go into one miter over the shared registers, ports
+# and macro outputs, one output a pair, and each output is checked on its own
+# cone. A pair that dcec neither proves nor refutes is undecided, and the
+# caller treats it as different.
+PROVED, DIFFERENT, UNDECIDED = "proved", "different", "undecided"
+
+
+def verdict_of(line):
+    if line.startswith("Networks are equivalent"):
+        return PROVED
+    if line.startswith("Networks are NOT EQUIVALENT"):
+        return DIFFERENT
+    if line.startswith("Networks are UNDECIDED"):
+        return UNDECIDED
+    return None
+
+
+def truth_table(master, inputs):
+    function = function_of(master)[1]
+    rows = []
+    for row in range(1 << len(inputs)):
+        values = {pin: (row >> index) & 1 for index, pin in enumerate(inputs)}
+        if function(values) & 1:
+            rows.append("".join(str(values[pin]) for pin in inputs) + " 1")
+    return rows
+
+
+class Prover:
+    def __init__(self, old, new, work, conflicts, seconds, batch=250):
+        self.sides = (("o", old), ("n", new))
+        self.work = work
+        self.conflicts = conflicts
+        self.seconds = seconds
+        self.batch = batch
+        self.runs = 0
+
+    def miter(self, pairs, path):
+        leaves = {}
+        lines = []
+        done = set()
+
+        def net(side, netlist, bit):
+            key = leaf_key(netlist, bit)
+            if key is None:
+                return f"{side}{bit}"
+            if key[0] == "const":
+                return "c1" if key[1] == "1" else "c0"
+            return leaves.setdefault(key, f"l{len(leaves)}")
+
+        for side, netlist in self.sides:
+            stack = [bit for pair in pairs for bit in ([pair[0]] if side == "o" else [pair[1]])]
+            while stack:
+                bit = netlist.source(stack.pop())
+                if (side, bit) in done or not net(side, netlist, bit).startswith(side):
+                    continue
+                done.add((side, bit))
+                name, pin = netlist.driver[bit]
+                master, kind, pins, directions = netlist.cells[name]
+                inputs = sorted(p for p in pins if directions[p] == "input")
+                sources = [netlist.source(pins[p]) for p in inputs]
+                lines.append(".names " + " ".join(net(side, netlist, b) for b in sources) + f" {side}{bit}")
+                lines.extend(truth_table(master, inputs))
+                stack.extend(sources)
+
+        outputs = []
+        for index, (old_bit, new_bit, inverted) in enumerate(pairs):
+            old_net = net("o", self.sides[0][1], self.sides[0][1].source(old_bit))
+            new_net = net("n", self.sides[1][1], self.sides[1][1].source(new_bit))
+            outputs.append(f"m{index}")
+            lines.append(f".names {old_net} {new_net} m{index}")
+            lines.extend(["11 1", "00 1"] if inverted else ["10 1", "01 1"])
+
+        with open(path, "w") as file:
+            file.write(".model miter\n")
+            file.write(".inputs " + " ".join(sorted(leaves.values(), key=lambda n: int(n[1:]))) + "\n")
+            file.write(".outputs " + " ".join(outputs) + "\n")
+            file.write(".names c0\n.names c1\n1\n")
+            file.write("\n".join(lines) + "\n.end\n")
+
+    # Verdict of each pair: old bit, new bit and whether the new is inverted
+    def prove(self, pairs):
+        pairs = list(pairs)
+        verdicts = {}
+        for first in range(0, len(pairs), self.batch):
+            group = pairs[first:first + self.batch]
+            self.runs += 1
+            stem = os.path.join(self.work, f"miter_{self.runs}")
+            self.miter(group, stem + ".blif")
+            script = [f"read_blif {stem}.blif", "strash", f"write_aiger {stem}.aig"]
+            for index in range(len(group)):
+                script += [f"read_aiger {stem}.aig", f"cone -O {index}",
+                           f"dcec -m -C {self.conflicts} -T {self.seconds}"]
+            with open(stem + ".abc", "w") as file:
+                file.write("\n".join(script) + "\n")
+            try:
+                result = subprocess.run(["yosys-abc", "-f", stem + ".abc"], capture_output=True, text=True,
+                                        timeout=60 + 4 * self.seconds * len(group))
+            except subprocess.TimeoutExpired:
+                for pair in group:
+                    verdicts[pair] = UNDECIDED
+                continue
+            except OSError as error:
+                raise PatchError(f"cannot run yosys-abc: {error}")
+            found = []
+            for line in result.stdout.splitlines():
+                if "rror" in line:
+                    raise PatchError(f"yosys-abc on {stem}.blif: {line.strip()}")
+                verdict = verdict_of(line.strip())
+                if verdict:
+                    found.append(verdict)
+            if result.returncode != 0 or len(found) != len(group):
+                raise PatchError(f"yosys-abc gave {len(found)} verdicts for the {len(group)} outputs of "
+                                 f"{stem}.blif (exit {result.returncode})")
+            verdicts.update(zip(group, found))
+        return verdicts
+
+
+# ==============================================================================
 # Patch
 # ==============================================================================
+# Gates between each bit and the registers, ports and constants behind it
+def logic_depth(netlist):
+    depth = {}
+    for start in netlist.driver:
+        if not isinstance(start, int) or start in depth:
+            continue
+        stack = [start]
+        while stack:
+            bit = stack[-1]
+            if bit in depth:
+                stack.pop()
+                continue
+            if leaf_key(netlist, bit) is not None:
+                depth[bit] = 0
+                stack.pop()
+                continue
+            name, _ = netlist.driver[bit]
+            master, kind, pins, directions = netlist.cells[name]
+            inputs = [b for p, b in pins.items() if directions[p] == "input" and isinstance(b, int)]
+            waiting = [b for b in inputs if b not in depth]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            step = 0 if kind == "buffer" else 1
+            depth[bit] = step + max((depth[b] for b in inputs), default=0)
+            stack.pop()
+    return depth
+
+
 def load_database_cells(path):
     cells = {}
+    masters = {}
     with open(path) as file:
         for line in file:
             fields = line.split()
             if len(fields) != 2:
                 raise PatchError(f"{path}: cannot read '{line.strip()}'")
             cells[fields[0].replace("\\", "")] = fields[0]
+            masters[fields[0].replace("\\", "")] = fields[1]
     if not cells:
         raise PatchError(f"{path} lists no cells")
-    return cells
+    return cells, masters
 
 
 def scope_of(name):
     return name.rsplit("/", 1)[0] if "/" in name else ""
 
 
-def build_patch(old, new, database, tag):
+def build_patch(old, new, database, masters, tag, prover):
+    # Yosys numbers registers that have no name of their own, such as those
+    # split from a memory, and the numbers move when a module changes. A new
+    # register that drives a named net of an old register of the same master
+    # is that register.
+    old_by_output = {}
+    for name in sorted(old.registers() - new.registers()):
+        master, _, pins, _ = old.cells[name]
+        if pins.get("Q") in old.names:
+            old_by_output[(master, old.names[pins["Q"]])] = name
+    for name in sorted(new.registers() - old.registers()):
+        master, _, pins, _ = new.cells[name]
+        match = old_by_output.pop((master, new.names.get(pins.get("Q"))), None)
+        if match:
+            if match in new.cells:
+                new.rename(match, match + "$moved")
+            new.rename(name, match)
+
     signatures = Signatures()
     old_signature, old_memo = signatures.compute(old)
     new_signature, _ = signatures.compute(new)
@@ -327,7 +509,12 @@ def build_patch(old, new, database, tag):
         master, kind, pins, _ = old.cells[driver[0]]
         if kind == "tie":
             return ("const", "1" if "hi" in master else "0")
-        if driver[0] in database:
+        # A gate is taken only where the database has one of the same function
+        # under its name, since repair resizes gates but a database made from
+        # another netlist can use the name for other logic
+        if driver[0] not in database:
+            return None
+        if kind == "register" or function_name(masters[driver[0]]) == function_name(master):
             return ("pin", driver[0], driver[1])
         return None
 
@@ -344,12 +531,19 @@ def build_patch(old, new, database, tag):
     new_simulator = Simulator(new, pattern)
     by_signature = {}
     by_value = {}
+    depth = logic_depth(old)
     for bit in sorted(b for b in old.driver if isinstance(b, int)):
         reference = old_reference(bit)
         if reference is None:
             continue
         by_signature.setdefault(old_signature(bit), reference)
-        by_value.setdefault(old_simulator.value(bit), reference)
+
+        # Of the old bits with one value, the one with fewest gates behind it
+        # is reused. The first in order had taken a net deep in the buffer
+        # manager's next free count for the count itself (run eco2-01).
+        value = old_simulator.value(bit)
+        if value not in by_value or depth[bit] < depth[by_value[value][0]]:
+            by_value[value] = (bit, reference)
 
     old_registers = old.registers()
     new_registers = new.registers()
@@ -377,20 +571,35 @@ def build_patch(old, new, database, tag):
     for port, bit in old.outputs:
         old_endpoint[("port", port)] = bit
 
+    # Simulation tells endpoints that differ. Those it finds equal must be
+    # proved equal, and an undecided proof leaves the endpoint changed.
+    tally = defaultdict(int)
     changed = []
-    by_simulation = 0
+    candidates = []
     for key, bit in endpoints:
         if key[0] in added:
+            tally["new register"] += 1
             changed.append((key, bit))
             continue
         if key not in old_endpoint:
             raise PatchError(f"{key[0]}/{key[1]} has no counterpart in the old netlist")
         if new_signature(bit) == old_signature(old_endpoint[key]):
+            tally["same structure"] += 1
             continue
         if new_simulator.value(bit) == old_simulator.value(old_endpoint[key]):
-            by_simulation += 1
+            candidates.append((key, bit))
             continue
+        tally["simulation"] += 1
         changed.append((key, bit))
+
+    verdicts = prover.prove(sorted({(old_endpoint[key], bit, False) for key, bit in candidates}, key=repr))
+    for key, bit in candidates:
+        verdict = verdicts[(old_endpoint[key], bit, False)]
+        tally[verdict] += 1
+        if verdict != PROVED:
+            changed.append((key, bit))
+            print(f"eco_patch: {key[0]}/{key[1]} equal in simulation, {verdict} by proof", file=sys.stderr)
+    changed.sort(key=lambda item: item[0])
 
     # Clock of each new register: a port through buffers only
     clocks = {}
@@ -402,100 +611,118 @@ def build_patch(old, new, database, tag):
         clocks[name] = driver[1]
 
     # Cones of the changed endpoints. A bit that the old netlist has, by
-    # structure or by value, is taken from the database; an inverted one
-    # costs an inverter.
-    cells = []
-    nets = {}
-    references = {}
-    count = {"structure": 0, "value": 0, "inverted": 0}
+    # structure or by value, is taken from the database, and an inverted one
+    # costs an inverter. A reuse by value must be proved, so the cones are
+    # built again until every such reuse has its verdict, and a bit whose
+    # reuse is not proved is built from its gate.
+    reuse = {}
 
-    def new_cell(scope, master, hint, output, inputs):
-        name = f"{scope}/{tag}_{len(cells) + 1}".lstrip("/")
-        net = f"{name}_{output}"
-        nets[net] = 1
-        inputs.insert(0, (output, ("net", net)))
-        cells.append([name, master, hint, inputs])
-        return ("net", net)
+    def reused(bit, old_bit, inverted, pending):
+        pair = (old_bit, new.source(bit), inverted)
+        if pair not in reuse:
+            pending.add(pair)
+            return True
+        return reuse[pair] == PROVED
 
-    def reference(bit, hint):
-        bit = new.source(bit)
-        if not isinstance(bit, int):
-            return ("const", bit)
-        if bit in references:
-            return references[bit]
-        driver = new.driver.get(bit)
-        if driver is None:
-            raise PatchError(f"bit {bit} of the new netlist has no driver")
-        if driver[0] == "port":
-            return ("port", driver[1])
-        master, kind, pins, directions = new.cells[driver[0]]
-        if kind == "tie":
-            return ("const", "1" if "hi" in master else "0")
-        if kind == "register":
-            references[bit] = ("pin", driver[0], driver[1])
-            return references[bit]
-        value = new_simulator.value(bit)
-        if new_signature(bit) in by_signature:
-            count["structure"] += 1
-            result = by_signature[new_signature(bit)]
-        elif value in by_value:
-            count["value"] += 1
-            result = by_value[value]
-        elif value ^ MASK in by_value:
-            count["inverted"] += 1
-            result = new_cell(scope_of(driver[0]), "sg13g2_inv_1", hint, "Y", [("A", by_value[value ^ MASK])])
-        else:
-            inputs = []
-            result = new_cell(scope_of(driver[0]), master, hint, driver[1], inputs)
+    def assemble(pending):
+        cells = []
+        nets = {}
+        references = {}
+        count = {"structure": 0, "value": 0, "inverted": 0}
+
+        def new_cell(scope, master, hint, output, inputs):
+            name = f"{scope}/{tag}_{len(cells) + 1}".lstrip("/")
+            net = f"{name}_{output}"
+            nets[net] = 1
+            inputs.insert(0, (output, ("net", net)))
+            cells.append([name, master, hint, inputs])
+            return ("net", net)
+
+        def reference(bit, hint):
+            bit = new.source(bit)
+            if not isinstance(bit, int):
+                return ("const", bit)
+            if bit in references:
+                return references[bit]
+            driver = new.driver.get(bit)
+            if driver is None:
+                raise PatchError(f"bit {bit} of the new netlist has no driver")
+            if driver[0] == "port":
+                return ("port", driver[1])
+            master, kind, pins, directions = new.cells[driver[0]]
+            if kind == "tie":
+                return ("const", "1" if "hi" in master else "0")
+            if kind == "register":
+                references[bit] = ("pin", driver[0], driver[1])
+                return references[bit]
+            value = new_simulator.value(bit)
+            if new_signature(bit) in by_signature:
+                count["structure"] += 1
+                result = by_signature[new_signature(bit)]
+            elif value in by_value and reused(bit, by_value[value][0], False, pending):
+                count["value"] += 1
+                result = by_value[value][1]
+            elif value ^ MASK in by_value and reused(bit, by_value[value ^ MASK][0], True, pending):
+                count["inverted"] += 1
+                result = new_cell(scope_of(driver[0]), "sg13g2_inv_1", hint, "Y",
+                                  [("A", by_value[value ^ MASK][1])])
+            else:
+                inputs = []
+                result = new_cell(scope_of(driver[0]), master, hint, driver[1], inputs)
+                references[bit] = result
+                for pin, input_bit in sorted(pins.items()):
+                    if directions[pin] == "input":
+                        inputs.append((pin, reference(input_bit, hint)))
             references[bit] = result
-            for pin, input_bit in sorted(pins.items()):
-                if directions[pin] == "input":
-                    inputs.append((pin, reference(input_bit, hint)))
-        references[bit] = result
-        return result
+            return result
 
-    # A new register's hint is an old register of its own scope
-    old_by_scope = defaultdict(list)
-    for name in old_registers:
-        if name in database:
-            old_by_scope[scope_of(name)].append(name)
+        # A new register's hint is an old register of its own scope
+        old_by_scope = defaultdict(list)
+        for name in old_registers:
+            if name in database:
+                old_by_scope[scope_of(name)].append(name)
 
-    def hint_of(name):
-        scope = scope_of(name)
-        while True:
-            if old_by_scope.get(scope):
-                return sorted(old_by_scope[scope])[0]
-            if not scope:
-                raise PatchError(f"no old register near {name}")
-            scope = scope_of(scope)
+        def hint_of(name):
+            scope = scope_of(name)
+            while True:
+                if old_by_scope.get(scope):
+                    return sorted(old_by_scope[scope])[0]
+                if not scope:
+                    raise PatchError(f"no old register near {name}")
+                scope = scope_of(scope)
 
-    sys.setrecursionlimit(100000)
-    new_flops = []
-    for name in added:
-        pins = new.cells[name][2]
-        q_net = new.names.get(pins["Q"], f"{name}_Q")
-        references[new.source(pins["Q"])] = ("net", q_net)
-        nets[q_net] = 1
-        new_flops.append((name, new.cells[name][0], hint_of(name), q_net))
+        sys.setrecursionlimit(100000)
+        new_flops = []
+        for name in added:
+            pins = new.cells[name][2]
+            q_net = new.names.get(pins["Q"], f"{name}_Q")
+            references[new.source(pins["Q"])] = ("net", q_net)
+            nets[q_net] = 1
+            new_flops.append((name, new.cells[name][0], hint_of(name), q_net))
 
-    redriven = []
-    for key, bit in changed:
-        if key[0] == "port":
-            hint = ""
-        else:
-            hint = key[0] if key[0] in database else hint_of(key[0])
-        redriven.append((key, reference(bit, hint)))
+        redriven = []
+        for key, bit in changed:
+            if key[0] == "port":
+                hint = ""
+            else:
+                hint = key[0] if key[0] in database else hint_of(key[0])
+            redriven.append((key, reference(bit, hint)))
+        return cells, nets, new_flops, redriven, count
 
-    statistics = {
-        "changed": len(changed),
-        "by_simulation": by_simulation,
-        "added": len(added),
-        "removed": len(removed),
-        "cells": len(cells),
-        "structure": count["structure"],
-        "value": count["value"],
-        "inverted": count["inverted"],
-    }
+    while True:
+        pending = set()
+        cells, nets, new_flops, redriven, count = assemble(pending)
+        if not pending:
+            break
+        reuse.update(prover.prove(sorted(pending, key=repr)))
+
+    statistics = dict(tally)
+    statistics.update(count)
+    statistics.update(changed=len(changed), added=len(added), removed=len(removed), cells=len(cells))
+    for verdict in (PROVED, DIFFERENT, UNDECIDED, "simulation", "new register", "same structure"):
+        statistics.setdefault(verdict, 0)
+    for verdict in (PROVED, DIFFERENT, UNDECIDED):
+        statistics[f"reuse {verdict}"] = sum(1 for v in reuse.values() if v == verdict)
     return new_flops, removed, clocks, nets, cells, redriven, statistics
 
 
@@ -509,6 +736,8 @@ def main():
     parser.add_argument("--tag", required=True, help="prefix of new cell names")
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", default="mcd")
+    parser.add_argument("--conflicts", type=int, default=100000, help="conflict limit of each proof")
+    parser.add_argument("--seconds", type=int, default=20, help="time limit of each proof")
     arguments = parser.parse_args()
 
     try:
@@ -516,13 +745,14 @@ def main():
         os.makedirs(arguments.work, exist_ok=True)
         old = Netlist(arguments.old, libraries, os.path.join(arguments.work, "old.json"), arguments.top)
         new = Netlist(arguments.new, libraries, os.path.join(arguments.work, "new.json"), arguments.top)
-        database = load_database_cells(arguments.cells)
+        database, masters = load_database_cells(arguments.cells)
         missing = [name for name in old.registers() if name not in database]
         if len(missing) > len(old.registers()) // 100:
             raise PatchError(f"{len(missing)} registers of the old netlist are not in the database, "
                              f"for example {missing[0]}: the database was not made from it")
+        prover = Prover(old, new, arguments.work, arguments.conflicts, arguments.seconds)
         flops, removed, clocks, nets, cells, redriven, statistics = build_patch(
-            old, new, database, arguments.tag)
+            old, new, database, masters, arguments.tag, prover)
     except PatchError as error:
         print(f"eco_patch: {error}", file=sys.stderr)
         return 1
@@ -556,9 +786,12 @@ def main():
             file.write(f"remove {name_of(name)}\n")
         file.write("end\n")
 
-    print("eco_patch: {changed} endpoints changed, {by_simulation} more equal by simulation only; "
-          "{added} registers added, {removed} removed; {cells} gates new; signals reused by structure "
-          "{structure}, by value {value}, inverted {inverted}".format(**statistics))
+    print("eco_patch: {changed} endpoints changed ({simulation} by simulation, {different} by proof, "
+          "{undecided} undecided, {new register} on new registers); {proved} proved equal, "
+          "{same structure} equal in structure".format(**statistics))
+    print("eco_patch: {added} registers added, {removed} removed; {cells} gates new; signals reused by "
+          "structure {structure}, by value {value}, inverted {inverted}; reuses by value proved "
+          "{reuse proved}, refused {reuse different}, undecided {reuse undecided}".format(**statistics))
     return 0
 
 
