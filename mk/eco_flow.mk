@@ -35,7 +35,7 @@ define eco_flow
 	    $(OPENROAD) $(SCRIPTS)/eco.tcl
 	@FLOW_DIR=$(3) $(STAGE) eco_route "$(3)/6_1_patch.odb $(SCRIPTS)/eco_route.tcl $(BACKEND)" "" "$(3)/6_2_route.odb" \
 	    $(OPENROAD) $(SCRIPTS)/eco_route.tcl
-	@FLOW_DIR=$(3) $(STAGE) eco_repair "$(3)/6_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_repair.tcl $(BACKEND) $(SDC)" \
+	@FLOW_DIR=$(3) ECO_TAG=$(1) $(STAGE) eco_repair "$(3)/6_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_repair.tcl $(BACKEND) $(SDC)" \
 	    "ANTENNA_DRT_ROUNDS ECO_REPAIR_ANTENNAS" \
 	    "$(3)/5_3_repair.odb" \
 	    sh -c 'EXTRACT_STAGE=6_2_route $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/eco_repair.tcl'

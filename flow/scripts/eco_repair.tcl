@@ -113,12 +113,37 @@ remove_fillers
 set cells [snapshot]
 global_route -start_incremental -allow_congestion
 
-# repair_antennas stopped with a segmentation fault in setDiodeLoc on the
-# first ECO database (run eco1-01), so it can be left out with
-# ECO_REPAIR_ANTENNAS = 0 and the violations are then reported only.
+# repair_antennas names its diodes ANTENNA_ and a number that counts the
+# diodes already placed. Where the patch removed a diode with its dead net,
+# the next name is taken, and the tool stops with a segmentation fault in
+# setDiodeLoc (runs eco1-01 and eco2-01). The start's diodes are therefore
+# renamed for the repair, the new ones take names of the revision's own, and
+# the start's get their names back.
+set diode_count 0
+proc repair_diodes {} {
+    set held {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+            dict set held [$inst getName] $inst
+            $inst rename "held_diode_[dict size $held]"
+        }
+    }
+    repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    set kept [dict values $held]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && $inst ni $kept} {
+            incr ::diode_count
+            $inst rename "$::env(ECO_TAG)_diode_$::diode_count"
+        }
+    }
+    dict for {name inst} $held {
+        $inst rename $name
+    }
+}
+
 set repair_antennas [expr {![info exists ::env(ECO_REPAIR_ANTENNAS)] || $::env(ECO_REPAIR_ANTENNAS)}]
 if {$repair_antennas} {
-    repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    repair_diodes
 }
 set held_cells {}
 set held_nets {}
@@ -180,7 +205,7 @@ while {$repair_antennas && [check_antennas] && $round < $::env(ANTENNA_DRT_ROUND
     remove_fillers
     set cells [snapshot]
     global_route -start_incremental -allow_congestion
-    repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    repair_diodes
     legalise_and_free $cells
     global_route -end_incremental
     filler_placement $::env(ROW_FILL_CELLS)
