@@ -322,14 +322,17 @@ Revision       Start allowed when                               Debit
 =============  ===============================================  ===============
 Base           C >= 65536, at each cell                         1 cell, at each
                                                                 cell
-1 and 2        C >= 65536 x min(cells, max(DEPTH, 1)), at the   1 cell, at each
-               head cell only                                   cell
+1 and 2        C of the cycle before >= 65536 x cells, or       1 cell, at each
+               C + RATE > D, at the head cell only              cell
 =============  ===============================================  ===============
 
 In revisions 1 and 2 the allowance is formed a cycle ahead of the start from
 the frame that the reader holds, so a frame that reaches an idle reader in its
 bank-0 slot or the cycle before starts there only on a full bucket, and
-otherwise 16 cycles later.
+otherwise 16 cycles later. Since C never exceeds D, a head cell starts on at
+least 65536 x min(cells, max(DEPTH, 1)) of credit. With RATE = 0 the second
+condition never holds, so a frame of more than max(DEPTH, 1) cells waits for a
+PACE write with a non-zero RATE.
 
 RATE = 0x1000 is line rate, one cell per 16 cycles. One unit of RATE is 64 x
 137e6 / 65536 = 133.8 kbyte/s at 137 MHz.

@@ -999,7 +999,7 @@ review of the changes) is met as follows.
      - Enters the other queues at once, the lane waits for the full one
    * - R6
      - Frame of more cells than the bucket holds (revision 1)
-     - Starts on min(cells, depth) of credit (section 13)
+     - Starts on a full bucket, which needs a RATE above 0 (section 13)
    * - R7
      - ECO flop needs a clock leaf
      - Leaves of at most seven sinks, ungated leaves of at most six beside the
@@ -1070,15 +1070,42 @@ depth, and a frame larger than the bucket still starts (design review R6).
 Every cell still debits one cell of credit as it starts, but only the head cell
 checks the credit, so a paced frame no longer pauses between cells. The credit
 may go negative, down to 33 cells below zero, and is repaid at RATE before the
-next frame starts. The descriptor already carries the cell count, and the
-credit counter is signed from the base revision on, so the change is one
-compare for each output, which keeps the revision within an ECO's size. The
-allowance is registered a cycle ahead of the start, as in the base revision,
-so a frame that reaches an idle reader in its bank-0 slot or the cycle before
-starts there only on a full bucket, and otherwise one round (16 cycles) later.
-Unpaced outputs, the latency of section 7.1 and the register map do not
-change. The change awaits the display vendor's approval of its receive FIFO
-depth.
+next frame starts.
+
+The allowance is registered a cycle ahead of the start, as in the base
+revision, and is set for the next cycle when any of the following holds.
+
+- The reader is inside a frame, past its head cell.
+- The reader holds a frame whose head cell is still to start, and the credit
+  register is not negative and holds at least the frame's cell count in whole
+  cells.
+- The bucket is full, which is taken to mean that the credit plus RATE exceeds
+  max(DEPTH, 1) cells, so that the clamp acts in this cycle.
+- A PACE write reloaded the credit in this cycle.
+
+The bucket-full test is the clamp's own compare, and the cover test reads the
+credit register rather than the adder. This form was adopted in an amendment of
+the revision because it leaves one 6-bit compare and a few gates for each
+output, which keeps the revision within an ECO's size (section 11), and because
+the compare then stays off the credit path, which is close to the cycle limit.
+It differs from a plain credit test in the following cases.
+
+- A credit of exactly max(DEPTH, 1) cells counts as full only with RATE above
+  0. A credit that reaches the depth with no remainder counts one cycle later.
+- At RATE 0 the bucket never counts as full, so a frame of more cells than
+  max(DEPTH, 1) waits until a PACE write sets a non-zero RATE. Smaller frames
+  still start when the credit covers them.
+- DEPTH 0 acts as a depth of one cell in both tests.
+- A negative credit covers no frame and cannot fill the bucket, because RATE is
+  below one cell per cycle.
+- The cover test sees the credit of the cycle before, so a frame that waits
+  for credit starts up to one cycle later than the credit reaches its count.
+
+A frame that reaches an idle reader in its bank-0 slot or the cycle before
+starts there only on a full bucket, and otherwise one round (16 cycles) later,
+because the reader's next cell count is not known a cycle ahead. Unpaced
+outputs, the latency of section 7.1 and the register map do not change. The
+change awaits the display vendor's approval of its receive FIFO depth.
 
 
 14. Revision 2: free-cell reserve

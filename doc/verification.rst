@@ -364,8 +364,8 @@ the model held over each read's access.
 
 The new cases and the runs that cover them are listed below. Each is written
 from the specification. Every new check fails on the base RTL or on the RTL of
-revision 1 before its amendment, except the reg_ack check and the idle-output
-case, which fail on the inputs named in section 8.4.
+revision 1 before its amendment, except the reg_ack check, the idle-output
+case and the RATE 0 case, which fail on the inputs named in section 8.4.
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +423,12 @@ case, which fail on the inputs named in section 8.4.
      - At DEPTH 8 and RATE 0x0100, a 2-cell frame arrives at an idle output
        with about 3 cells of credit and must start within 31 cycles of its
        last word, without waiting for a full bucket
+   * - Frame larger than the bucket at RATE 0
+     - 1, 2
+     - ``registers_pacing``
+     - At DEPTH 2 and RATE 0, a 7-cell frame does not start within 1,000
+       cycles of the write, because the bucket never counts as full. It
+       starts within 200 cycles of a PACE write with RATE 0x0800
    * - Bound at the port
      - 1, 2
      - ``registers_pacing``
@@ -485,7 +491,10 @@ The runs were made with ``signoff run signoff/mcd_eco1.toml --only
 design,bench,mutants,coverage -j 2`` and the same command on
 ``signoff/mcd_eco2.toml``, on the sources from ``make eco1-source`` and
 ``make eco2-source`` with the amended revision 1. Every run passes on both
-revisions. The figures are given below.
+revisions. Revision 1 was run again with ``-j 3`` after its pacer test was
+amended to the form of section 13 of the specification and the RATE 0 case was
+added, and its column and the figures below come from that run. Revision 2 was
+not run again on the amended pacer. The figures are given below.
 
 ======================================  ===========  ===========  ===========
 Figure                                  Base         Revision 1   Revision 2
@@ -509,11 +518,11 @@ The pacing cases of ``registers_pacing`` gave the results below.
 ==============================================  ============  ============
 Result                                          Revision 1    Revision 2
 ==============================================  ============  ============
-Head cells checked against the bucket           53            54
-Cells debited by the model                      820           821
-Latest start after its credit (limit 19)        15 cycles     15 cycles
-PACE inside a frame, start after repayment      78 cycles     80 cycles
-Stall inside a frame, start after repayment     25 cycles     25 cycles
+Head cells checked against the bucket           54            54
+Cells debited by the model                      828           821
+Latest start after its credit (limit 19)        16 cycles     15 cycles
+PACE inside a frame, start after repayment      94 cycles     80 cycles
+Stall inside a frame, start after repayment     41 cycles     25 cycles
 Small frame at an idle output (limit 31)        9 cycles      9 cycles
 ==============================================  ============  ============
 
@@ -580,6 +589,15 @@ fail, as section 8.1 leads to expect. The lines from revision 1 follow.
    ERROR cycle 20379: output 7: frame started at cycle 20379 after a PACE write inside the frame before, its predecessor's last 22 cells are repaid at 21405
    ERROR cycle 20380: output 7: frame 331 (lane 0, 100 words, rx cycles 19827 to 19926) started on at most -14.500 cells of credit, it needs 2
    ERROR cycle 22251: output 7: frame started at cycle 22251 after a 600-cycle stall inside the frame before, its predecessor's last 22 cells are repaid at 22578
+
+The RATE 0 case was run only on the revision 1 RTL that preceded the present
+pacer test, which counted a bucket at exactly its depth as full even at RATE 0,
+and fails there. That build (Verilator 5.046, the kit's SRAM
+models) gave the following line in ``registers_pacing``.
+
+::
+
+   ERROR cycle 25566: output 5: a 7-cell frame started at RATE 0 on 2 cells of credit
 
 The idle-output case passes on every RTL above, since none of them waits for
 a full bucket. It was seen to fail on the amended revision 1 with the 2-cell

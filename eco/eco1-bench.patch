@@ -446,7 +446,7 @@
      for (int n = 0; n < 2; n++) begin
        queue_frame(0, destination(54), 256);
        queue_frame(2, destination(56), 256);
-@@ -1823,9 +1863,203 @@
+@@ -1823,9 +1863,218 @@
      end
      queue_frame(1, destination(55), 256);
      wait_quiet(20000);
@@ -637,6 +637,21 @@
 +                     gap, 12 + 19));
 +    else
 +      $display("output 7: a 2-cell frame under a part-full bucket started %0d cycles after its last word in", gap);
++    wait_quiet(20000);
++
++    // At RATE 0 the bucket never counts as full, so a frame of more cells
++    // than DEPTH waits on the reloaded credit for a PACE write with a rate
++    reg_write(PACE_BASE + 5, {1'b1, 9'h0, 6'd2, 16'h0000});
++    count = tx_sof_total[5];
++    queue_frame(2, destination(45), 100);
++    step(1000);
++    if (tx_sof_total[5] != count)
++      fail("output 5: a 7-cell frame started at RATE 0 on 2 cells of credit");
++    reg_write(PACE_BASE + 5, {1'b1, 9'h0, 6'd2, 16'h0800});
++    wait_start(5, count, 200);
++    if (tx_sof_total[5] != count + 1)
++      fail("output 5: the 7-cell frame waiting at RATE 0 did not start after a PACE write with a rate");
++    queue_frame(2, destination(45), 30);
 +    wait_quiet(20000);
 +
 +    check_pacers(8'hFF);

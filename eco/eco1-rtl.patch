@@ -27,19 +27,19 @@ Revision 1 (mcd-eco1): whole-frame pacing
  
 -    // One cell of credit, registered with the credit
 +    // Start allowed in the next cycle, registered with the credit so that the
-+    // late start decision reads a flop. Only a head cell waits, for a full
-+    // bucket or as many cells as the frame holds. The test leaves out this
-+    // cycle's debit, which is safe because no cell starts in the cycle after
-+    // a start. An idle reader's next count is not known a cycle ahead, so a
-+    // frame that it takes in its bank-0 slot or the cycle before starts there
-+    // only on a full bucket, and otherwise one round later.
++    // late start decision reads a flop. Only a head cell waits, until this
++    // cycle's gain reaches the clamp or the credit register holds the frame's
++    // cell count. The test leaves out this cycle's debit, which is safe
++    // because no cell starts in the cycle after a start. An idle reader's next
++    // count is not known a cycle ahead, so a frame that it takes in its bank-0
++    // slot or the cycle before starts there only on a full bucket, and
++    // otherwise one round later.
      reg credit_ok;
  
 -    wire filled_ok = ~filled_next[22] & |filled_next[21:16];
 -    wire spent_ok  = ~spent_next[22] & |spent_next[21:16];
-+    wire filled_full = ~filled[22] & (filled[21:16] >= depth_cells);
-+    wire covered     = ~filled[22] & (filled[21:16] >= cells);
-+    wire start_next  = filled_full | (holding & (~head | covered));
++    wire covered    = $signed(credit[22:16]) >= $signed({1'b0, cells});
++    wire start_next = filled_over | ~head | (holding & covered);
  
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
