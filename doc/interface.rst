@@ -221,8 +221,9 @@ applies decides.
      - Dropped whole, RUNT_COUNT[l] incremented
    * - Route miss, or MASK = 0
      - Dropped whole, NOROUTE_COUNT[l] incremented
-   * - Revision 2 only: PRIORITY = 0 and FREE_COUNT < RESERVE
-     - Dropped whole, no counter
+   * - Revision 2 only: PRIORITY = 0 and FREE_COUNT < 8 x RESERVE when the
+       route is read
+     - Dropped whole, NOROUTE_COUNT[l] incremented
    * - Otherwise
      - Admitted and sent to each output o with MASK[o] set
 
@@ -390,8 +391,8 @@ Address        Name                Access  Reset   Content
 =============  ==================  ======  ======  ============================
 0x000-0x03F    ROUTE[i]            RW      note 1  Route of D_ID[5:0] = i
 0x040-0x047    PACE[o]             RW      0       Token bucket of output o
-0x048          FREE_COUNT          RO      note 2  [8:0] free cells
-0x049          RESERVE             note 3  0       [8:0] free-cell reserve
+0x048          FREE_COUNT          note 2  note 2  [8:0] free, [28:24] RESERVE
+0x049          RESERVE             note 3  0       Reads 0, writes ignored
 0x050-0x053    RUNT_COUNT[l]       RO      0       [15:0] runt frames of lane l
 0x054-0x057    NOROUTE_COUNT[l]    RO      0       [15:0] no-route frames
 0x058-0x05B    TRUNC_COUNT[l]      RO      0       [15:0] truncated frames
@@ -406,9 +407,13 @@ Notes:
    since power-up reads back undefined fields.
 2. FREE_COUNT counts the cells that are neither in use nor in a writer's stock.
    It is 248 (256 less two stock cells per writer) when no frame is held and
-   the core has been out of reset for at least 8 cycles.
-3. RESERVE reads 0 and ignores writes in the base revision and revision 1. In
-   revision 2 it is read-write.
+   the core has been out of reset for at least 8 cycles. Bits [8:0] are
+   read-only. In revision 2, bits [28:24] hold RESERVE, the free-cell reserve
+   in units of eight cells. They are read-write and a core reset sets them to 0.
+   In the base revision and revision 1 they are reserved bits.
+3. Address 0x049 is kept for RESERVE from the base revision on. It reads 0 and
+   ignores writes in every revision, since revision 2 places RESERVE in
+   FREE_COUNT.
 
 The counters wrap at 16 bits, count each event once, and are not cleared by a
 read.

@@ -1111,17 +1111,71 @@ change awaits the display vendor's approval of its receive FIFO depth.
 14. Revision 2: free-cell reserve
 =================================
 
-Revision 2 adds a free-cell reserve to revision 1. The RESERVE register, which
-reads 0 in the earlier revisions, becomes writable. At the admission decision a
-frame whose route has PRIORITY 0 is dropped whole when the free count is below
-RESERVE. The check sits at the existing drop point, after the runt and no-route
-checks, so such a frame is drained at line rate and costs no cell. These drops
-are not counted, which keeps the change within an ECO's size. Priority frames
-are admitted as before. The priority list awaits the chip integrator.
+Revision 2 adds a free-cell reserve to revision 1. Below the reserve, only
+frames whose route has PRIORITY are admitted, and the others are dropped whole.
+RESERVE holds the reserve in units of eight cells, from 0 to 248 cells in five
+bits, and the reserve is met while FREE_COUNT >= 8 x RESERVE. RESERVE is placed
+in bits [28:24] of the FREE_COUNT register (0x048), where it is written and
+read back. These bits read 0 in the earlier revisions, as every reserved bit
+does, and a write to FREE_COUNT still leaves the free count alone. A core
+reset clears RESERVE. Address 0x049, which the earlier revisions keep for
+RESERVE, reads 0 and ignores writes in every revision.
 
-The reserve does not cover frames admitted before the free count fell below it.
-The other three lanes can each have a non-priority frame of up to 34 cells in
-progress, so up to 3 x 34 = 102 cells can still be taken below the reserve. A
-reserve of at least 136 cells (those 102 and 34 for the priority frame itself)
+The compare is made once, in the register port, and is shared by the four
+lanes in the route table. A lookup that reads a route without PRIORITY while
+the reserve is not met returns the route's VALID bit as 0, so the writer drops
+the frame as one without a route. The frame is drained at line rate, costs no
+cell and increments NOROUTE_COUNT of its lane. Route reads from the register
+port return VALID as it is stored. Priority frames are admitted as before. The
+priority list awaits the chip integrator. The free count is compared when the
+lookup reads the route, between the frame's first word and its admission
+(section 5.2), and not at the seventh word.
+
+These choices keep the revision within an ECO's size. The patch is counted by
+``flow/scripts/eco_patch.py`` from revision 1's synthesis to revision 2's, with
+every endpoint that it leaves unchanged proved equal, against the cells of the
+base revision's routed database, since revision 1's is not yet made. The 59
+gates of this revision are the read-back of RESERVE (35), its load (9), and the
+compare with the VALID gate (15). Bits [28:24] are 0 in every branch of the
+local read multiplexer of the earlier revisions, so the read-back only adds
+RESERVE to those five bits. Bits [20:16] carry DEPTH in the PACE branch, and
+the patch rebuilt that branch when RESERVE was placed there. A gate that
+follows the capture register instead changes the route result that each writer
+decodes a cycle ahead, and the patch then rebuilt the move and offer logic of
+every writer. The version that formed the admission verdict in each writer was
+larger again. The figures of each form are given in the table below. The last
+three columns were counted in the same way on this revision's sources, and the
+first two come from earlier trials of the revision.
+
+======================  =======  ==========  ========  =========  ========
+Patch from revision 1   Verdict  RESERVE     RESERVE   Gate       This
+                        in each  write-only  in bits   after the  revision
+                        writer               [20:16]   capture
+======================  =======  ==========  ========  =========  ========
+Gates added             589      33          118       294        59
+Flops added             9        5           5         6          5
+Endpoints driven anew   79       11          16        57         16
+======================  =======  ==========  ========  =========  ========
+
+PRIORITY is taken from the route macro's data pin (A_DOUT[8]) into the return
+register of the VALID bit, the only logic on an SRAM read path (section 9.1).
+In the revision's synthesis it passes two gates, sg13g2_nor3_1 and
+sg13g2_nor2b_1. Their delay at the slow corner is about 0.32 ns for the worse
+edge at an input slew of 0.17 ns and a load of 5 fF, read from the kit's
+Liberty (estimate, without wire). The clock-to-output of the route macro is
+5.24 ns at the slow corner, at a clock slew of 0.19 ns and a load of 10 fF,
+and the added pin load moves it by less than 0.01 ns. Of the 1.24 ns that
+section 9.1 leaves for the wire and clock skew, about 0.92 ns then remain,
+and the SRAM clock advance of 0.45 ns (section 9.3) adds to this. The return
+register was placed in the base revision without this path, so the wire from
+the pin to it is not yet known, and the slack of this path must be checked in
+the revision's layout. If it fails, the gate after the capture register in the
+table above removes the path at a cost of 294 gates, which needs a larger ECO.
+
+The reserve does not cover frames that passed their lookup before the free
+count fell below it. A lane looks up a frame only after the last word of the
+frame before it has moved, so each of the other three lanes can still take one
+non-priority frame of up to 34 cells, 3 x 34 = 102 cells in all. A reserve of
+17 units (136 cells, those 102 and 34 for the priority frame itself)
 guarantees that non-priority traffic cannot make a priority frame wait for
 cells. A smaller reserve only makes that wait less likely.

@@ -339,21 +339,27 @@ reset went unseen.
 The model changes as follows in revision 2 (*Multicast Distributor
 Specification*, section 14).
 
-- The free count at a frame's admission is bounded from the frames that hold
-  cells. The bounds cover the cycles from one before the seventh word to four
-  after it. A head cell counts from its admission and any later cell from its
-  first word, and a cell is surely counted 8 cycles later. A cell may already
-  be released once every destination port is within 24 words of the cell's
-  last word, because a reader runs at most 22 words ahead of its port. A cell
-  is surely released 24 cycles after its last word left every destination.
-- A frame without PRIORITY is dropped when the upper bound is below RESERVE and
-  admitted when the lower bound is at least RESERVE. In between, either outcome
-  is allowed, as for a frame that meets a route write. While a RESERVE write is
-  outstanding, either value is allowed. A frame dropped under the reserve
-  reaches no output and no counter.
+- The free count seen by a frame's lookup is bounded from the frames that hold
+  cells. The lookup lies between the frame's first word and its admission, so
+  the bounds cover the cycles from one before the first word to four after the
+  seventh word, when the model decides. A head cell counts from its admission
+  and any later cell from its first word, and a cell is surely counted 8
+  cycles later. A cell may already be released once every destination port is
+  within 24 words of the cell's last word, because a reader runs at most 22
+  words ahead of its port. A cell is surely released 24 cycles after its last
+  word left every destination.
+- A frame without PRIORITY is dropped when the upper bound is below 8 x
+  RESERVE and admitted when the lower bound is at least 8 x RESERVE. In
+  between, either outcome is allowed, as for a frame that meets a route write.
+  While a RESERVE write is outstanding, either value is allowed. A frame
+  dropped under the reserve reaches no output and is counted in NOROUTE_COUNT
+  of its lane.
 - A FREE_COUNT read taken while nothing moves fixes the cells held so far, and
   the bench then counts only later frames. This makes the free count exact in
   the cases at the reserve.
+- Every FREE_COUNT read must show the model's RESERVE in bits [28:24] and 0 in
+  the other bits above the free count. The bench writes RESERVE with random
+  values in the other bits of the word.
 
 The free-count bounds were checked on the base RTL with RESERVE at 0. In
 traffic at 85% tx_ready, 300 FREE_COUNT reads all fell within the bounds that
@@ -444,29 +450,34 @@ case and the RATE 0 case, which fail on the inputs named in section 8.4.
      - ``registers_pacing``
      - RESERVE reads 0 after a write. In revision 1, frames without PRIORITY
        pass with 0x1FF written
-   * - RESERVE read and write
+   * - RESERVE read-back
      - 2
      - ``registers_pacing``, ``reset_core``
-     - Reads back bits [8:0] of the value written, and reads 0 after a core
-       reset. Priority frames pass the pacing cases under a reserve of 0x1FF
+     - FREE_COUNT writes of 0xFFFFFFFF, 0x0A000000, 0xF5FFFFFF and 0xE0FFFFFF
+       read back RESERVE in bits [28:24] beside a free count of 248. A write
+       to 0x049 reads 0 and leaves RESERVE as it was. RESERVE = 31 reads
+       back, and reads 0 after a core reset. The pacing cases run with
+       RESERVE at 0 and 0x1FF written to 0x049
    * - Crossing between frames
      - 2
      - ``drops``
-     - Five 535-word frames to a stalled output under a reserve of 150. Three
-       are admitted and two dropped, and FREE_COUNT must match the model
+     - Five 535-word frames to a stalled output under RESERVE = 19 (152
+       cells). Three are admitted and two dropped, and FREE_COUNT must match
+       the model
    * - At the reserve
      - 2
      - ``drops``
-     - With FREE_COUNT at F and nothing moving, a frame is admitted at RESERVE
-       = F. At F + 1, frames without PRIORITY are dropped (single, multicast
-       and over-length) with rx_ready held high. Single and multicast priority
-       frames are admitted, and FREE_COUNT reads F again
+     - With FREE_COUNT at F and nothing moving, a frame without PRIORITY is
+       admitted at RESERVE = F / 8, rounded down. At one unit more, frames
+       without PRIORITY are dropped (single, multicast and over-length) with
+       rx_ready held high. Single and multicast priority frames are admitted,
+       and FREE_COUNT reads F again, so the dropped frames cost no cell
    * - Crossing inside a frame (R11)
      - 2
      - ``drops``
-     - Two frames are admitted 20 cells above the reserve and finish whole
-       below it. A later frame without PRIORITY is dropped, and a priority
-       frame is admitted
+     - Two frames are admitted about 20 cells above the reserve and finish
+       whole below it. A later frame without PRIORITY is dropped with rx_ready
+       held high, and a priority frame is admitted
    * - Free count back above the reserve
      - 2
      - ``drops``
@@ -475,7 +486,7 @@ case and the RATE 0 case, which fail on the inputs named in section 8.4.
    * - Reserve written in traffic
      - 2
      - ``drops``
-     - RESERVE is set to 180, 511, 230, 0, 249, 120 and 0 during random
+     - RESERVE is set to 22, 31, 29, 0, 31, 15 and 0 units during random
        traffic over routes with and without PRIORITY. At least one frame must
        be dropped, the counters must match and FREE_COUNT must end at 248
 
@@ -493,8 +504,9 @@ design,bench,mutants,coverage -j 2`` and the same command on
 ``make eco2-source`` with the amended revision 1. Every run passes on both
 revisions. Revision 1 was run again with ``-j 3`` after its pacer test was
 amended to the form of section 13 of the specification and the RATE 0 case was
-added, and its column and the figures below come from that run. Revision 2 was
-not run again on the amended pacer. The figures are given below.
+added, and revision 2 with ``-j 3`` on the revision that holds RESERVE in
+FREE_COUNT, on top of that revision 1. Their columns and the figures below
+come from those runs.
 
 ======================================  ===========  ===========  ===========
 Figure                                  Base         Revision 1   Revision 2
@@ -503,9 +515,9 @@ Cycles per cell, slowest port           16           16           16
 First-word latency                      12 cycles    12 cycles    12 cycles
 Mutants caught, all (bar 26 of 30)      26 of 30     27 of 30     27 of 30
 Mutants caught, control (bar 14 of 20)  19 of 20     19 of 20     19 of 20
-Lines covered                           613 of 616   610 of 610   622 of 622
-Branches covered                        279 of 281   277 of 277   286 of 286
-Bench time, twelve runs                 5.5 s        4.9 s        5.4 s
+Lines covered                           613 of 616   610 of 610   615 of 615
+Branches covered                        279 of 281   277 of 277   280 of 280
+Bench time, twelve runs                 5.5 s        4.9 s        5.6 s
 ======================================  ===========  ===========  ===========
 
 The base column repeats sections 3 to 5, except for its bench time, which
@@ -527,7 +539,8 @@ Small frame at an idle output (limit 31)        9 cycles      9 cycles
 ==============================================  ============  ============
 
 In ``drops`` of revision 2, the model decided 7 admissions and 6 drops in the
-cases at the reserve, and 33 admissions and 5 drops in the traffic part.
+cases at the reserve. In the traffic part it decided 70 admissions and 26 drops,
+and left 5 frames to either outcome.
 
 Line numbers below are those of the patched sources. Sign-off's default draw
 leaves the same four survivors in both revisions. Three are the base
@@ -544,8 +557,8 @@ The reg_ack check was seen to fail in ``reset_core`` on a mutant that keeps
 the acknowledge register out of the core reset (rtl/reg_port.v:73). Sign-off
 placed it with ``--seed 2`` on the revision 2 sources before the amendment of
 revision 1. That draw was not repeated on the amended sources. Neither draw
-places a mutant on the reserve logic of revision 2, which is covered by the
-failures on the base RTL in section 8.4.
+places a mutant on the reserve logic of revision 2, so the two mutants of
+section 8.4 were made by hand.
 
 8.4 Checks seen to fail
 -----------------------
@@ -572,14 +585,16 @@ one cell of credit. Some of the lines are shown below.
 
    ERROR cycle 11649: output 5 word 160: tx_valid fell for 16 cycles inside a paced frame with no stall to explain it
    ERROR cycle 9503: output 2: frame 286 (lane 0, 256 words, rx cycles 9159 to 9414) started on at most 1.125 cells of credit, it needs 4
-   ERROR cycle 23602: register 049 read 00000000, expected 000000c3
+   ERROR cycle 23602: register 048 read 000000f8, expected 1f0000f8
    ERROR cycle 14713: FREE_COUNT read 79, the frames held leave 146 to 147
    ERROR cycle 15020: output 0: frame starting 55514a31, no frame is due here
 
 The first line is from ``random`` and the second from ``registers_pacing``.
-The register line is from ``reset_core``. The last two are from ``drops``,
-where the base RTL admitted the five frames that should have met the reserve
-of 150, along with the frames that it should have dropped.
+The register line is from ``reset_core``, where RESERVE = 31 is not read
+back. The last two are from ``drops``, where the base RTL admitted the five
+frames that should have met the reserve of 152 cells, along with the frames
+that it should have dropped. These four base runs were repeated with the
+revision 2 bench that reads RESERVE back, and the other eight were not.
 
 With the whole-frame debit, only the PACE write and the stall inside a frame
 fail, as section 8.1 leads to expect. The lines from revision 1 follow.
@@ -607,14 +622,54 @@ frame made 200 words long, a frame that must wait for a full bucket.
 
    ERROR cycle 25803: output 7: a 2-cell frame with credit for it started 1191 cycles after its last word in, limit 31
 
+The revision 2 bench was also built against the four RTL versions below, with
+revision 1 amended. Each was run in ``registers_pacing``, ``reset_core`` and
+``drops``, or in ``drops`` alone where the change touches only admission. The
+last two rows are mutants of revision 2 made by hand. Every run listed fails.
+
+=====================================  ==============================================
+RTL                                    Failing runs (errors)
+=====================================  ==============================================
+Revision 1                             ``registers_pacing`` (4), ``reset_core`` (1),
+                                       ``drops`` (60)
+RESERVE write-only at 0x049            ``registers_pacing`` (71), ``reset_core`` (1),
+                                       ``drops`` (60)
+PRIORITY left out of the VALID gate    ``drops`` (52)
+Reserve met from 8 x RESERVE + 8      ``drops`` (51)
+=====================================  ==============================================
+
+Revision 1 and the write-only RESERVE fail the read-back first, and in
+``drops`` they admit the frames that the reserve should drop. A few lines
+follow.
+
+::
+
+   ERROR cycle 3246: register 048 read 000000f8, expected 1f0000f8
+   ERROR cycle 14713: FREE_COUNT read 0000004f, RESERVE is 19
+
+Without PRIORITY in the gate, the priority frames at the reserve are dropped
+and never reach their outputs. With the strict compare, the frame that meets
+RESERVE = F / 8 exactly is dropped. Both then fail to drain, and the free
+count no longer matches the model.
+
+::
+
+   ERROR cycle 23726: traffic to the running outputs did not drain
+   ERROR cycle 39628: FREE_COUNT read 147, the frames held leave 143 to 145
+
 8.5 Not run
 -----------
 
 The following is not run yet on the revisions:
 
 - Gate-level simulation of either revision's netlist.
-- A mutant on the reserve compare or the PRIORITY bit of revision 2, which
-  neither draw placed.
+- A mutant of sign-off's draw on the reserve logic of revision 2. The two
+  hand-made mutants of section 8.4 stand in for it.
+- Timing of the PRIORITY path of revision 2 from the route macro's pin
+  through two gates to the VALID return register, which awaits the
+  revision's layout (*Multicast Distributor Specification*, section 14).
+- A write of ones to bits [28:24] of FREE_COUNT in the base and revision 1
+  benches. Those benches check that the bits read 0, but never set them.
 - Sign-off's draw with ``--seed 2`` on the amended sources.
 - A head-cell check on an output that saw tx_ready low since its last PACE
   write. Such starts are checked only against the bound at the port and, in

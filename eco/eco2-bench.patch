@@ -27,11 +27,10 @@
    endfunction
  endclass
  
-@@ -47,6 +60,11 @@
+@@ -47,6 +60,10 @@
    localparam int ADMIT       = 0;
    localparam int RUNT        = 1;
    localparam int NO_ROUTE    = 2;
-+  localparam int RESERVED    = 3;
 +  localparam int UNDECIDED   = -1;
 +  localparam int ADMITTED    = 0;
 +  localparam int DROPPED     = 1;
@@ -39,7 +38,7 @@
    localparam int EXCLUDED    = 0;
    localparam int REQUIRED    = 1;
    localparam int OPTIONAL    = 2;
-@@ -56,6 +74,11 @@
+@@ -56,6 +73,11 @@
    localparam longint ONE_CELL    = 65536;
    localparam int     RELOAD_LAG  = 6;
    localparam int     START_SLACK = 19;
@@ -51,7 +50,7 @@
    localparam logic [31:0] ROUTE_BITS = 32'hFFFF_C3FF;
  
    // Settings from the bench
-@@ -130,6 +153,18 @@
+@@ -130,6 +152,18 @@
    int          bucket_cells;
    int          start_wait_max;
  
@@ -70,7 +69,7 @@
    function new();
      paced = '0;
      check_lane_order = 0;
-@@ -186,6 +221,14 @@
+@@ -186,6 +220,14 @@
      bucket_starts = 0;
      bucket_cells = 0;
      start_wait_max = 0;
@@ -85,7 +84,7 @@
    endfunction
  
    // --------------------------------------------------------------------------
-@@ -201,8 +244,12 @@
+@@ -201,8 +243,12 @@
    endfunction
  
    function string describe(mcd_frame frame);
@@ -99,7 +98,7 @@
    endfunction
  
    // --------------------------------------------------------------------------
-@@ -342,16 +389,24 @@
+@@ -342,16 +388,24 @@
    endfunction
  
    function void complete_frame(mcd_frame frame, bit truncated);
@@ -127,7 +126,7 @@
      if (frame.choices == 2 && frame.outcome[0] == frame.outcome[1] && reach(frame, 0) == reach(frame, 1))
        frame.choices = 1;
      if (frame.choices == 1) begin
-@@ -361,20 +416,17 @@
+@@ -361,20 +415,17 @@
        frame.decision = 0;
      end else begin
        frame.decision = -1;
@@ -153,7 +152,7 @@
        port_cells[frame.lane].push_back((frame.words.size() + 15) / 16);
      end
    endfunction
-@@ -400,6 +452,10 @@
+@@ -400,6 +451,10 @@
      frame.accepted++;
      if (!frame.complete) begin
        frame.words.push_back(data);
@@ -164,7 +163,7 @@
        if (eof || frame.words.size() == MAX_WORDS)
          complete_frame(frame, !eof);
      end
-@@ -408,6 +464,198 @@
+@@ -408,6 +463,199 @@
    endfunction
  
    // --------------------------------------------------------------------------
@@ -173,7 +172,7 @@
 +
 +  function void reserve_write_begin(logic [31:0] value);
 +    reserve_previous = reserve_value;
-+    reserve_value = value[8:0];
++    reserve_value = 8 * value[4:0];
 +    reserve_busy = 1;
 +  endfunction
 +
@@ -186,7 +185,7 @@
 +  function void reserve_range(mcd_frame frame, output int low, output int high);
 +    low = reserve_value;
 +    high = reserve_value;
-+    if (reserve_busy || reserve_settled >= frame.admit_cycle - 1) begin
++    if (reserve_busy || reserve_settled >= frame.start_cycle - 1) begin
 +      if (reserve_previous < low)
 +        low = reserve_previous;
 +      if (reserve_previous > high)
@@ -310,18 +309,19 @@
 +  function void admission_begin(mcd_frame frame);
 +    frame.admit_cycle = cycle;
 +    holders.push_back(frame);
-+    if (reserve_value == 0 && !reserve_busy && reserve_settled < cycle - 1) begin
++    if (reserve_value == 0 && !reserve_busy && reserve_settled < frame.start_cycle - 1) begin
 +      frame.reserve_state = ADMITTED;
 +      return;
 +    end
 +    deciding.push_back(frame);
 +  endfunction
 +
-+  // Below the reserve a frame without PRIORITY is dropped at its admission
++  // Below the reserve a lookup finds a route without PRIORITY invalid, so
++  // the frame is dropped and counted as one without a route
 +  function void admission_decide(mcd_frame frame);
 +    int reserve_low;
 +    int reserve_high;
-+    free_range(frame, frame.admit_cycle - 1, anchor_free >= 0, frame.free_low, frame.free_high);
++    free_range(frame, frame.start_cycle - 1, anchor_free >= 0, frame.free_low, frame.free_high);
 +    reserve_range(frame, reserve_low, reserve_high);
 +    if (frame.free_high < reserve_low)
 +      frame.reserve_state = DROPPED;
@@ -345,12 +345,12 @@
 +    if (frame.reserve_state == DROPPED) begin
 +      for (int j = 0; j < 2; j++)
 +        if (frame.outcome[j] == ADMIT && !frame.route[j][8])
-+          frame.outcome[j] = RESERVED;
++          frame.outcome[j] = NO_ROUTE;
 +    end else if (frame.reserve_state == EITHER) begin
 +      if (frame.choices == 2)
 +        fail($sformatf("%s met a route write and the reserve at once, which the model does not follow", describe(frame)));
 +      frame.choices = 2;
-+      frame.outcome[1] = RESERVED;
++      frame.outcome[1] = NO_ROUTE;
 +    end
 +  endfunction
 +
@@ -428,71 +428,67 @@
        if (tx_open[o])
 --- a/tb/mcd_tb.sv
 +++ b/tb/mcd_tb.sv
-@@ -230,6 +230,7 @@
-   logic [143:0] xbus_seen[2];
-   logic [31:0] pace_value[8];
-   longint      pace_since[8];
-+  logic [31:0] reserve_written;
- 
-   always @(posedge clk) begin
-     logic [3:0]   next_valid;
-@@ -237,9 +238,11 @@
-     logic [143:0] bus;
- 
-     edge_count++;
--    if (!rst_n)
-+    if (!rst_n) begin
-       for (int o = 0; o < 8; o++)
-         pace_value[o] = '0;
-+      reserve_written = '0;
-+    end
- 
-     // Crossing bus, two stages, no reset
-     if (edge_count > 3 && xbus_out !== xbus_seen[1])
-@@ -422,6 +425,8 @@
+@@ -418,6 +418,8 @@
+   function automatic void access_begin(bit write, logic [9:0] address, logic [31:0] data);
+     if (!write)
+       return;
++    if (address == FREE_COUNT)
++      model.board.reserve_write_begin(data >> 24);
+     if (address < 10'h040) begin
        model.board.route_write_begin(address, data);
        route_written[address] = 1;
-     end
-+    if (address == RESERVE)
-+      model.board.reserve_write_begin(data);
-     if (address >= PACE_BASE && address < PACE_BASE + 8) begin
-       model.board.pace_write_begin(address - PACE_BASE);
-       if (data[31])
-@@ -435,6 +440,10 @@
+@@ -433,6 +435,8 @@
+     int port;
+     if (!write)
        return;
++    if (address == FREE_COUNT)
++      model.board.reserve_write_end();
      if (address < 10'h040)
        model.board.route_write_end(address);
-+    if (address == RESERVE) begin
-+      reserve_written = data & 32'h0000_01FF;
-+      model.board.reserve_write_end();
-+    end
      if (address >= PACE_BASE && address < PACE_BASE + 8) begin
-       port = address - PACE_BASE;
-       pace_value[port] = data & PACE_BITS;
-@@ -558,6 +567,8 @@
-     end
-     if (address == FREE_COUNT || (address >= RUNT_BASE && address < RUNT_BASE + 16))
-       return 0;
-+    if (address == RESERVE)
-+      value = reserve_written;
-     return 1;
-   endfunction
+@@ -571,8 +575,10 @@
+       fail($sformatf("register %03h read %08h, expected %08h", address, value, expected));
+     if (!known && address < 10'h040 && (value[13:10] !== 4'h0 || (!route_written[address] && value[9])))
+       fail($sformatf("ROUTE[%0d] read %08h, reserved bits or VALID set", address, value));
+-    if (address == FREE_COUNT && (value > FREE_CELLS))
+-      fail($sformatf("FREE_COUNT read %0d, above %0d", value, FREE_CELLS));
++    if (address == FREE_COUNT && value[8:0] > FREE_CELLS)
++      fail($sformatf("FREE_COUNT read %0d, above %0d", value[8:0], FREE_CELLS));
++    if (address == FREE_COUNT && value[31:9] !== reserve_field(0)[31:9])
++      fail($sformatf("FREE_COUNT read %08h, RESERVE is %0d", value, model.board.reserve_value / 8));
+   endtask
  
+   task automatic read_expect(input logic [9:0] address, input logic [31:0] expected);
+@@ -845,8 +851,13 @@
+       end
+   endtask
+ 
++  // FREE_COUNT word with RESERVE in bits 28:24
++  function automatic logic [31:0] reserve_field(int free);
++    return {3'h0, 5'(model.board.reserve_value / 8), 15'h0, 9'(free)};
++  endfunction
++
+   task automatic check_free();
+-    read_expect(FREE_COUNT, FREE_CELLS);
++    read_expect(FREE_COUNT, reserve_field(FREE_CELLS));
+   endtask
+ 
+   task automatic final_checks();
 @@ -1245,6 +1256,13 @@
      traffic_on = 0;
      reset_sweep(1, 0, 60);
  
-+    // A core reset clears RESERVE
-+    reg_write(RESERVE, 32'h0000_00C3);
-+    read_expect(RESERVE, 32'h0000_00C3);
++    // A core reset clears RESERVE, which the traffic below then finds at 0
++    reserve_write(31);
++    read_expect(FREE_COUNT, 32'h1F00_00F8);
 +    pulse_resets(1, 0, RESET_LENGTH);
-+    read_expect(RESERVE, 32'h0);
 +    wait_ready();
++    check_free();
 +
      // Traffic after the last reset
      reprogram_pool(32, 8);
      start_traffic(10, 32, 8, 7, 200, 10);
-@@ -1625,6 +1643,152 @@
+@@ -1625,6 +1643,162 @@
        for (int l = 0; l < 4; l++)
          queue_frame(l, destination(n % 2 == 0 ? 40 : 44), pick(7, 300));
      wait_quiet(20000);
@@ -528,9 +524,11 @@
 +    int high;
 +    reg_read(FREE_COUNT, value);
 +    model.board.free_now(low, high);
-+    free = value;
-+    if (value < low || value > high)
-+      fail($sformatf("FREE_COUNT read %0d, the frames held leave %0d to %0d", value, low, high));
++    free = value[8:0];
++    if (value[31:9] !== reserve_field(0)[31:9])
++      fail($sformatf("FREE_COUNT read %08h, RESERVE is %0d", value, model.board.reserve_value / 8));
++    if (free < low || free > high)
++      fail($sformatf("FREE_COUNT read %0d, the frames held leave %0d to %0d", free, low, high));
 +  endtask
 +
 +  // Decisions that the model could make, against those the case needs
@@ -544,12 +542,19 @@
 +                     label, fresh[0], fresh[1], fresh[2], admitted, dropped));
 +  endtask
 +
++  // Other bits of the word are random, and FREE_COUNT ignores them
++  task automatic reserve_write(input int units);
++    logic [31:0] noise;
++    noise = random32();
++    reg_write(FREE_COUNT, (noise & 32'hE0FF_FFFF) | (32'(units) << 24));
++  endtask
++
 +  task automatic run_reserve();
 +    int free;
 +    int still;
 +    int counts[3];
 +    longint words;
-+    int values[7] = '{180, 511, 230, 0, 249, 120, 0};
++    int values[7] = '{22, 31, 29, 0, 31, 15, 0};
 +
 +    priority_route(48, 8'h80, 0);
 +    priority_route(49, 8'h01, 0);
@@ -562,23 +567,24 @@
 +    check_free_still(free);
 +
 +    // Crossing between frames. Output 7 holds 535-word frames, and the fourth
-+    // admission finds about 146 cells free under a reserve of 150.
++    // lookup finds about 146 cells free under a reserve of 152.
 +    counts = model.board.reserve_counts;
-+    reg_write(RESERVE, 32'd150);
++    reserve_write(19);
 +    for (int n = 0; n < 5; n++)
 +      queue_frame(0, destination(48), 535);
 +    hold_still(8'h80);
 +    expect_decisions("crossing between frames", counts, 3, 2);
 +    check_free_still(free);
-+    $display("reserve 150: five 535-word frames to a stalled output leave %0d cells free", free);
++    $display("reserve 152: five 535-word frames to a stalled output leave %0d cells free", free);
 +
-+    // Exactly at the reserve, with the free count fixed by the read
++    // At the reserve, with the free count fixed by the read. RESERVE counts
++    // eight cells, so the free count lies from 8 x RESERVE to 7 cells above.
 +    model.board.anchor(free);
 +    counts = model.board.reserve_counts;
-+    reg_write(RESERVE, free);
++    reserve_write(free / 8);
 +    queue_frame(1, destination(49), 40);
 +    hold_still(8'h80);
-+    reg_write(RESERVE, free + 1);
++    reserve_write(free / 8 + 1);
 +    watch_ready[2] = 1;
 +    queue_frame(2, destination(49), 40);
 +    queue_frame(2, destination(51), 100);
@@ -599,7 +605,7 @@
 +    // below it, the next frame without PRIORITY is dropped.
 +    model.board.anchor(free);
 +    counts = model.board.reserve_counts;
-+    reg_write(RESERVE, free - 20);
++    reserve_write((free - 20) / 8);
 +    words = rx_word_total[0];
 +    queue_frame(0, destination(48), 535);
 +    queue_frame(3, destination(49), 400);
@@ -614,7 +620,7 @@
 +    hold_still(8'h80);
 +    expect_decisions("crossing inside a frame", counts, 2, 1);
 +    check_free_still(still);
-+    $display("reserve %0d: %0d cells free after a 535-word frame crossed it", free - 20, still);
++    $display("reserve %0d: %0d cells free after a 535-word frame crossed it", 8 * ((free - 20) / 8), still);
 +
 +    // Free count rising past the reserve between frames
 +    model.board.anchor(-1);
@@ -633,7 +639,7 @@
 +    start_traffic(40, 56, 8, 7, 300, 10);
 +    foreach (values[i]) begin
 +      step(pick(300, 700));
-+      reg_write(RESERVE, values[i]);
++      reserve_write(values[i]);
 +    end
 +    finish_traffic(40000);
 +    set_ready(READY_HIGH);
@@ -645,38 +651,32 @@
    endtask
  
    // ==========================================================================
-@@ -1746,6 +1910,10 @@
-     reg_write(FREE_COUNT, 32'h0000_01FF);
+@@ -1653,6 +1827,7 @@
+     if (stalled < 200)
+       fail("the cell buffer never filled");
+     reg_read(FREE_COUNT, free);
++    free = free[8:0];
+     $display("all receive lanes stalled, FREE_COUNT = %0d", free);
+     if (free !== 32'h0)
+       fail($sformatf("FREE_COUNT = %0d with every lane stalled on a full buffer", free));
+@@ -1747,6 +1922,20 @@
      check_free();
      reg_write(RESERVE, 32'hFFFF_FFFF);
-+    read_expect(RESERVE, 32'h0000_01FF);
-+    reg_write(RESERVE, 32'h0000_0A5A);
-+    read_expect(RESERVE, 32'h0000_005A);
-+    reg_write(RESERVE, 32'h0);
      read_expect(RESERVE, 32'h0);
++    check_free();
++
++    // RESERVE in bits 28:24 of FREE_COUNT, written alone
++    reg_write(FREE_COUNT, 32'hFFFF_FFFF);
++    read_expect(FREE_COUNT, 32'h1F00_00F8);
++    reg_write(FREE_COUNT, 32'h0A00_0000);
++    read_expect(FREE_COUNT, 32'h0A00_00F8);
++    reg_write(RESERVE, 32'hFFFF_FFFF);
++    read_expect(RESERVE, 32'h0);
++    read_expect(FREE_COUNT, 32'h0A00_00F8);
++    reg_write(FREE_COUNT, 32'hF5FF_FFFF);
++    read_expect(FREE_COUNT, 32'h1500_00F8);
++    reg_write(FREE_COUNT, 32'hE0FF_FFFF);
++    check_free();
      reg_write(RUNT_BASE, 32'h0000_1234);
      reg_write(RUNT_BASE + 15, 32'h0000_0077);
-@@ -1935,12 +2103,12 @@
-     longint write_edge;
-     int count;
- 
--    // Non-priority routes under a written reserve, which this revision ignores
-+    // Priority routes pass a reserve above any free count
-     reg_write(RESERVE, 32'h0000_01FF);
--    read_expect(RESERVE, 32'h0);
-+    read_expect(RESERVE, 32'h0000_01FF);
-     for (int o = 0; o < 8; o++) begin
-       reg_write(PACE_BASE + o, 32'h0);
--      priority_route(40 + o, 8'h01 << o, 0);
-+      priority_route(40 + o, 8'h01 << o, 1);
-     end
-     for (int o = 0; o < 8; o++) begin
-       frame_begin[o].delete();
-@@ -2060,6 +2228,7 @@
-       reg_write(PACE_BASE + o, 32'h0);
-       track_cells[o] = 0;
-     end
-+    reg_write(RESERVE, 32'h0);
-   endtask
- 
-   // ==========================================================================
+     check_counters();
