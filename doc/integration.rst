@@ -264,35 +264,36 @@ and changes the behaviour and the registers as follows.
 ==========  ==========  ================================  ===========================
 Revision    Sign-off    Ports                             Registers
 ==========  ==========  ================================  ===========================
-Base        mcd         as in *Multicast Distributor      RESERVE reads 0 and
-                        Ports and Registers*              ignores writes
+Base        mcd         as in *Multicast Distributor      FREE_COUNT bits 28:24
+                        Ports and Registers*              read 0
 1           mcd-eco1    A paced output starts a frame     No change
-                        only on credit of at least the
-                        smaller of its cell count and
-                        DEPTH, or on a full bucket, and
-                        no longer pauses between its
-                        cells
-2           mcd-eco2    As revision 1. A frame whose      RESERVE (0x049, bits 8
-                        route has PRIORITY 0 is dropped   to 0) becomes read-write
-                        whole, and not counted, while     and is cleared by a core
-                        FREE_COUNT is below RESERVE       reset. The PRIORITY bit
-                                                          of ROUTE[i] takes effect
+                        only when its credit covers the
+                        frame's cell count or its bucket
+                        is full, and no longer pauses
+                        between its cells
+2           mcd-eco2    As revision 1. A frame whose      RESERVE in FREE_COUNT
+                        route has PRIORITY 0 is dropped   (0x048) bits 28:24, in
+                        whole at its route lookup, and    units of 8 cells,
+                        counted in NOROUTE_COUNT, while   read-write, cleared by a
+                        FREE_COUNT is below 8 x RESERVE   core reset. The PRIORITY
+                                                          bit of ROUTE[i] takes
+                                                          effect
 ==========  ==========  ================================  ===========================
 
 In revision 1 the credit can fall to 33 cells below zero, so over any n
 cycles the frames that start at an output hold at most max(DEPTH, 1) + 33 +
-n x RATE / 65536 cells. A frame that reaches an idle reader in its bank-0
-slot or the cycle before starts there only on a full bucket, and otherwise 16
-cycles later. Unpaced outputs and the first-word latency do not change. The
-revision adds 144 gates and no flop, and it awaits the display vendor's
-approval of its receive FIFO depth.
+n x RATE / 65536 cells. At RATE 0 the bucket never counts as full, so a frame
+of more than max(DEPTH, 1) cells waits for a RATE above 0. Unpaced outputs
+and the first-word latency do not change. The revision adds 120 gates and no
+flop by the proved patch count, and it awaits the display vendor's approval
+of its receive FIFO depth.
 
-Revision 2 adds the nine RESERVE flops in the core domain, loaded through an
-enable so that the clock tree stays as it is, and about 300 gates (count of
-its RTL). The chip integrator must supply the list of priority routes. A
-reserve of at least 136 cells guarantees that non-priority traffic cannot make
-a priority frame wait for cells (*Multicast Distributor Specification*,
-section 14).
+Revision 2 adds the five RESERVE flops in the core domain, loaded through an
+enable so that the clock tree stays as it is, and 59 gates by the proved
+patch count. The chip integrator must supply the list of priority routes. A
+reserve of at least 17 units (136 cells) guarantees that non-priority traffic
+cannot make a priority frame wait for cells (*Multicast Distributor
+Specification*, section 14).
 
 
 9. Hand-off views

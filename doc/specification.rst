@@ -950,7 +950,7 @@ Both clocks shift at 25 MHz. In test_mode the reset synchronisers are bypassed,
 so rst_n and reg_rst_n must be held high while shifting. The RTL ties scan_out
 low, and the chains are inserted after synthesis.
 
-Each ECO adds at most 150 gates and a few flops and moves under 1% of the placed
+Each ECO adds at most 150 gates and a few flops (at most five) and moves under 1% of the placed
 cells. New cells go into free area beside the changed logic. New flops use a
 load-enable multiplexer instead of a clock gate, join an ungated leaf with a
 free sink (section 10.6) and join the nearest scan chain. The SRAMs' own clock

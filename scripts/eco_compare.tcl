@@ -11,7 +11,7 @@ foreach variable {START FINAL} {
     }
 }
 set max_gates [expr {[info exists ::env(ECO_MAX_GATES)] ? $::env(ECO_MAX_GATES) : 150}]
-set max_flops [expr {[info exists ::env(ECO_MAX_FLOPS)] ? $::env(ECO_MAX_FLOPS) : 8}]
+set max_flops [expr {[info exists ::env(ECO_MAX_FLOPS)] ? $::env(ECO_MAX_FLOPS) : 5}]
 set max_moved [expr {[info exists ::env(ECO_MAX_MOVED_PERCENT)] ? $::env(ECO_MAX_MOVED_PERCENT) : 1.0}]
 
 proc open_block {path} {
