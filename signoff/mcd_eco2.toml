@@ -18,7 +18,9 @@ gds   = "build/eco2/flow/6_final.gds"
 
 [frozen]
 start = "build/eco1/flow/6_final.odb"
-keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_registers._*_", "u_route._*_", "u_registers.reserve*"]
+reason = "the revision changes the register port's read and load logic and the route table's VALID register, so synthesised gates of the old logic that drive nothing any more are removed from those two blocks, and the five RESERVE flops join existing leaves of the register tree; every other start cell keeps its place, and the tree its cells"
 
 # ----------------------------------------------------------------------------
 # Modes
