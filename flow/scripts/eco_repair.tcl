@@ -52,6 +52,31 @@ while {[gets $nets_file name] >= 0} {
 }
 close $nets_file
 
+# The reroute of the patch can also move wires of the start's own nets. In
+# eco1-04 the buffer manager's free-count path, which sign-off had passed at
+# +0.026 ns, read -0.014 ns after the patch was routed, outside the patch's
+# scope. The combinational cells of every path that misses setup by the
+# extracted parasitics are therefore opened to the repair as well.
+set opened 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [dict exists $scope_cells [$inst getName]]} {
+            continue
+        }
+        dict set scope_cells [$inst getName] 1
+        incr opened
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND} && ![string match clknet* [$net getName]]} {
+                dict set scope_nets [$net getName] 1
+            }
+        }
+    }
+}
+puts "eco_repair: $opened cells of failing paths outside the patch opened"
+
 report_stage before
 
 # Cells as routed: master and place
