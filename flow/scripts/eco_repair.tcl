@@ -58,6 +58,7 @@ close $nets_file
 # scope. The combinational cells of every path that misses setup by the
 # extracted parasitics are therefore opened to the repair as well.
 set opened 0
+set path_nets {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
@@ -69,9 +70,23 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
         incr opened
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND} && ![string match clknet* [$net getName]]} {
-                dict set scope_nets [$net getName] 1
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND} || [string match clknet* [$net getName]]} {
+                continue
             }
+            dict set scope_nets [$net getName] 1
+            lappend path_nets $net
+        }
+    }
+}
+
+# The resizer cannot buffer a net with a load that it must not touch
+# (RSZ-0075 in eco1-04), so the other loads on those nets are opened too
+foreach net $path_nets {
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![dict exists $scope_cells [$load getName]]} {
+            dict set scope_cells [$load getName] 1
+            incr opened
         }
     }
 }
