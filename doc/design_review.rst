@@ -273,3 +273,78 @@ through full-04's netlist at every corner (C2-1 to C2-5).
      - Size derived by class from the RTL's parameters (specification,
        section 10.1)
      - runs/size-02.rst
+
+
+4. ECO findings
+===============
+
+Each fault found while the two ECO revisions were taken onto the routed
+database is listed below with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 10 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Revision 1's new cells, placed at the centre of their connections,
+       strung the credit test over the 1 mm between scheduler 5 and its
+       pacer in the smallest gates (-0.808 ns after the patch)
+     - Serious
+     - New cells start at the register that their cone feeds
+     - runs/eco1-02.rst
+   * - E2
+     - Signals reused by value on 8,192 random patterns were not equal:
+       sign-off's equivalence failed on the eight credit registers of
+       revision 1
+     - Critical
+     - eco_patch.py proves every unchanged endpoint and every reuse by value
+       (ABC dcec), and an undecided proof counts as a change
+     - runs/eco1-03.rst, make eco-patch-bad
+   * - E3
+     - With the reuses proved, revision 1 needed 264 gates
+     - Serious
+     - The head-cell test reads the credit register, and a full bucket is
+       the pacer's own clamp compare: 120 gates. At RATE 0 the bucket never
+       counts as full (specification, section 13)
+     - ``registers_pacing`` on revision 1, runs/eco1-04.rst
+   * - E4
+     - Revision 2 as first written (nine RESERVE bits, a read address of its
+       own, a verdict in each writer) needed 589 gates and 9 flops
+     - Serious
+     - RESERVE in bits 28:24 of FREE_COUNT in units of eight cells, one
+       compare in the register port, VALID cleared at the lookup: 59 gates
+       and 5 flops
+     - ``drops`` on revision 2, runs/eco2-02.rst
+   * - E5
+     - PRIORITY now passes two gates between the route SRAM's data pin and
+       a register, where section 9.1 of the specification had none
+     - Minor
+     - About 0.32 ns of the 1.24 ns margin by estimate, checked by the
+       revision's sign-off timing
+     - runs/eco2-02.rst
+   * - E6
+     - Of equal old signals, the patch took the first in order, a net deep
+       in the buffer manager's next free count (arrival 9.9 ns) for the
+       free count itself
+     - Serious
+     - The signal with fewest gates behind it is reused
+     - eco2-01 (stopped), runs/eco2-02.rst
+   * - E7
+     - repair_antennas stopped with a segmentation fault where the patch
+       had removed a diode with its dead net
+     - Serious
+     - The start's diodes are renamed around the repair
+     - eco2-01 (stopped), runs/eco2-02.rst
+   * - E8
+     - The reroute of revision 1 moved the base's free-count path from
+       +0.026 ns to -0.014 ns, outside the patch's repair scope
+     - Serious
+     - Cells of failing paths and their nets' loads are opened to the
+       repair. Sizing reached -0.005 ns, and buffering of those routed nets
+       failed (RSZ-0075)
+     - runs/eco1-04.rst

@@ -38,6 +38,9 @@ cts-07         ab83d63  clock tree   -2.171    -112.9    -0.212    n/a       n/a
 full-06        ab83d63  routed       +0.013 *10 0.000    +0.020    0         0      2.87
 cts-08         ab83d63  clock tree   -2.170    n/a       -0.218    n/a       n/a    n/a
 eco1-01        note 11  routed       -8.065    -1780     -0.086    n/a       0      n/a
+full-07        ab83d63  routed       +0.025 *12 0.000    +0.023    0         0      2.87
+eco1-02        note 13  patch        -0.808    -2.518    n/a       n/a       n/a    n/a
+eco1-03        note 13  routed       +0.000    0.000     +0.020    n/a       0      2.88
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -100,3 +103,13 @@ at the column on its placement (runs/cts-08.rst).
 Note 11: eco1-01 ran the first revision-1 RTL patch through the ECO stage on
 full-04's routed database; its figures are the flow's (runs/eco1-01.rst).
 
+\*12 full-07 built commit 85909bb from a clean checkout to GDS and ran the
+whole sign-off with --record (runs/full-07.rst). WNS and hold are sign-off's,
+which ended SIGNOFF OPEN with only clocks open (one clock pin at 154.88 ps at
+the typical corner).
+
+Note 13: eco1-02 and eco1-03 took the first revision-1 patch through the ECO
+stage on full-06's database (runs/eco1-02.rst, runs/eco1-03.rst). eco1-02 was
+stopped after its patch step; eco1-03 reached GDS and failed sign-off's
+equivalence. Their figures are the flow's, except eco1-03's setup and hold,
+which are sign-off's.
