@@ -5,86 +5,95 @@ class-3 Fibre Channel video frames from four receive MACs as 32-bit streams,
 cuts them into 64-byte cells striped over eight data SRAMs, and replicates
 every complete frame to any of eight paced transmit MACs. A 144-bit chip bus
 crosses the block in two pipeline stages. The block is hardened flat in IHP
-SG13G2 at 137 MHz (7.30 ns) with ten kit SRAMs.
+SG13G2 at 137 MHz (7.30 ns) with ten kit SRAMs. Two functional ECOs are built
+on its routed database: revision 1 (`mcd-eco1`, whole-frame pacing) and
+revision 2 (`mcd-eco2`, a free-cell reserve for priority routes).
 
 ![Routed layout](runs/mcd_final.png)
 
-The picture is the routed design of run `full-06` (RTL of commit ab83d63,
-flow of commit f390839): the eight data banks in the centre column, the
-route SRAM in the north-west and the link SRAM in the south-west corner,
-the buffer manager in the south-east.
+The picture is the routed base of run `full-07` (RTL of commit ab83d63, flow
+of commit 85909bb): the eight data banks in the centre column, the route SRAM
+in the north-west and the link SRAM in the south-west corner, the buffer
+manager in the south-east.
+
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT. Its base was built by `make signoff` from a
+clean checkout of commit 85909bb (run full-07), and its two ECO revisions by
+the `signoff-eco1` and `signoff-eco2` targets of the release commit on that
+base's database in the same build folder (runs eco1-04 and eco2-02). The
+figures below are those runs'. **No revision is signed off**: sign-off ends
+open on the items in signoff/pending, listed under Status.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measurement
-and names the run that gave it. Nothing is signed off yet. Timing figures are
-sign-off's unless marked as the flow's.
+The table compares the specification's targets with each revision's
+measurement and names the run that gave it. Timing figures are sign-off's
+unless marked as the flow's.
 
-| Target                                   | Specification        | Measured                  | Run                  |
-|------------------------------------------|----------------------|---------------------------|----------------------|
-| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | WNS +0.013 ns             | full-06 (f390839)    |
-| Hold, every corner                       | >= 0                 | +0.020 ns worst           | full-06 (f390839)    |
-| Slew, capacitance (sign-off)             | Liberty and SRAM limits | all pins within        | full-06 (f390839)    |
-| Clock-pin slew (sign-off)                | 150 ps typical       | 185.4 ps at 5 pins of one gated leaf | full-06 (f390839) |
-| Sustained cell interval, slowest port    | <= 16 cycles         | 16 cycles                 | bench (ab83d63)      |
-| First word out of an idle output         | <= 12 cycles         | 12 cycles                 | bench (ab83d63)      |
-| Outline                                  | die <= 5,720,000 um2 | 2927.61 x 1951.74 um, 5,713,934 um2, 44.9% start | full-06 (f390839) |
-| Cells                                    | about 32,000 (estimate); 80,000 planned in the specification, section 10.1 | 79,872 after synthesis, 105,194 at the end | full-06 (f390839) |
-| Mutants caught (all, control)            | 26 of 30, 14 of 20   | 26 of 30, 19 of 20        | CI (ab83d63)         |
-| Coverage (lines, branches)               | 90%, 90%             | 99.5%, 99.3%; 100% with two exclusions | CI (ab83d63) |
-| Global-route overflow                    | none                 | none                      | full-06 (f390839)    |
-| Detailed-route violations                | none                 | none; sign-off's routing check clean | full-06 (f390839) |
-| Antenna ratio                            | <= 200               | no net over               | full-06 (f390839)    |
-| DRC, LVS (kit decks)                     | none                 | clean (drc 3 of 3, lvs 12 of 12)                     | full-06 (f390839)    |
-| Scan shift, four-state reset             | every chain, no unknown control output | 8 of 8 chains shift, no unknown output | full-06 (f390839) |
-| Whole sign-off run (both modes)          | SIGNOFF PASS         | SIGNOFF OPEN: 28 checks passed, clocks open (clock-pin slew at the typical corner, in signoff/pending)                 | full-06 (f390839)    |
-| Static IR drop                           | <= 3% a rail         | passed (ir check)                      | full-06 (f390839)    |
-| Clock skew (own check)                   | <= 0.30 ns           | 0.476 ns slow, 0.303 ns typical, 0.198 ns fast                    | full-06 (f390839)    |
-| SRAM clock advance (own check)           | 0.45 +- 0.2 ns       | all ten SRAMs within 0.2 ns                     | full-06 (f390839)    |
-| Clock-tree slew (own check)              | <= 0.50 ns           | passes, both modes, every corner                   | full-06 (f390839)    |
-| ECO revision 1                           | <= 150 gates, < 1% moved, tree frozen | 144 gates and 0.037% moved at the patch step on full-04; not routed | eco1-01 |
-| ECO revision 2                           | <= 150 gates, a few flops | about 300 gates, 9 flops (RTL count) | not run |
+| Target                                   | Specification        | Base (full-07)           | Revision 1 (eco1-04)   | Revision 2 (eco2-02)   |
+|------------------------------------------|----------------------|--------------------------|------------------------|------------------------|
+| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.025 ns                | ECO1_SETUP             | ECO2_SETUP             |
+| Hold, every corner                       | >= 0                 | +0.023 ns                | ECO1_HOLD              | ECO2_HOLD              |
+| Slew, capacitance, fanout                | Liberty and SDC limits | all within             | ECO1_ELEC              | ECO2_ELEC              |
+| Clock-pin slew                           | 150 ps typical       | 154.88 ps at one pin     | same tree              | same tree              |
+| Equivalence to the RTL                   | proved               | proved                   | ECO1_EQUIV             | ECO2_EQUIV             |
+| DRC, LVS (kit decks)                     | none                 | clean                    | ECO1_DECKS             | ECO2_DECKS             |
+| Antenna ratio                            | <= 200               | no net over              | ECO1_ANT               | ECO2_ANT               |
+| Static IR drop                           | <= 3% a rail         | passed                   | ECO1_IR                | ECO2_IR                |
+| Whole sign-off run                       | SIGNOFF PASS         | SIGNOFF OPEN (clocks)    | ECO1_VERDICT           | ECO2_VERDICT           |
+| Gates added by the ECO                   | <= 150               | n/a                      | ECO1_GATES             | ECO2_GATES             |
+| Flops added by the ECO                   | a few (at most 5)    | n/a                      | ECO1_FLOPS             | ECO2_FLOPS             |
+| Placed cells moved by the ECO            | under 1%             | n/a                      | ECO1_MOVED             | ECO2_MOVED             |
+| Clock-tree cells changed by the ECO      | none                 | n/a                      | ECO1_CLOCK             | ECO2_CLOCK             |
+| Sustained cell interval, slowest port    | <= 16 cycles         | 16 cycles                | 16 cycles              | 16 cycles              |
+| First word out of an idle output         | <= 12 cycles         | 12 cycles                | 12 cycles              | 12 cycles              |
+| Mutants caught (all, control)            | 26 of 30, 14 of 20   | 26 of 30, 19 of 20       | 27 of 30, 19 of 20     | 27 of 30, 19 of 20     |
+| Coverage (lines, branches)               | 90%, 90%             | 613 of 616, 279 of 281   | 610 of 610, 277 of 277 | 615 of 615, 280 of 280 |
+| Outline                                  | die <= 5,720,000 um2 | 2927.61 x 1951.74 um, 5,713,934 um2 | same        | same                   |
+| Cells                                    | about 32,000 (estimate); 80,000 planned (specification, section 10.1) | 79,872 after synthesis, 105,284 at the end | ECO1_CELLS | ECO2_CELLS |
+| Clock skew (own check)                   | <= 0.30 ns           | 0.455 ns slow, 0.284 typ, 0.194 fast | same tree  | same tree              |
+| Scan shift, four-state reset (own)       | every chain, no unknown control output | 8 of 8, none | ECO1_SCAN    | ECO2_SCAN              |
+| Clock-tree slew, TopMetal2, SRAM clock advance (own) | 0.50 ns, TM2.bR, 0.45 +- 0.2 ns | all pass | ECO1_OWN   | ECO2_OWN               |
+
+The bench, mutant and coverage figures of the revisions come from
+`signoff run signoff/mcd_eco1.toml` and `signoff/mcd_eco2.toml` with
+`--only design,bench,mutants,coverage` on the release's patches
+(doc/verification.rst, section 8). Power at the workload is 136.5 mW in
+full-07 (sign-off's power check, typical corner).
 
 ## Status
 
-The RTL is frozen at commit ab83d63. Closed:
+Closed:
 
-- all twelve bench runs pass, with both bench figures at their limits
-  (16 cycles a cell, first word after 12 cycles), and the revisions' benches
-  pass too (doc/verification.rst, section 8);
-- the flow times what sign-off times: three corners with sign-off's
-  capacitance scale, one SPEF per corner (runs/sta-01.rst); the finish stage
-  and sign-off read the same slack in full-06;
-- setup and hold are met at sign-off in full-06. The SRAMs are clocked 0.45 ns
-  ahead of the registers around them (specification, section 9.3), which cut
-  the hold delay cells from 6,412 to 2,555, and a repair stage after
-  detailed routing sizes drivers, repairs timing and antennas on the
-  extracted parasitics and reroutes incrementally (runs/rrp-01.rst);
-- electrical limits, antennas, routing, drc and lvs pass at sign-off, and
-  the whole run with `--record` (run full-06, flow of commit f390839) ended
-  SIGNOFF OPEN with only the clocks check open; runs/signoff.csv is its
-  record;
-- the NW.b1 markers of full-04 were traced to rows too close to the SRAMs'
-  NWell band and the row cuts were widened (runs/nwell-01.rst);
-- tie cells are shared (5,627 where there were 14,184), and the planned size
-  is derived by class in the specification (runs/size-02.rst);
-- the function side of both ECO revisions: RTL and bench patches in eco/,
-  built by `make eco1-source` and `make eco2-source`.
+- all twelve bench runs pass on every revision, with both bench figures at
+  their limits;
+- the base's whole sign-off run from a clean checkout passes every check but
+  the clock-pin slew at one pin (full-07), with setup, hold, drc, lvs,
+  equivalence, antenna, IR and electrical limits met;
+- the flow times what sign-off times (finish stage +0.025 ns, sign-off
+  +0.026 ns), the SRAMs are clocked 0.45 ns ahead of their registers, a repair
+  stage after detailed routing closes timing and antennas on the extracted
+  parasitics, and the closure findings C1 to C11 each have a run record
+  (doc/design_review.rst, section 3);
+- both ECOs are scripted stages on the routed database (`make eco1`,
+  `make eco2`) whose patch is proved against the revision's synthesis
+  (eco_patch.py, with ABC), within the ECO's gate and flop budget, with the
+  tree frozen;
+- `make handoff` writes and checks every view of every revision
+  (doc/integration.rst, section 9).
 
-Open, each with its row in signoff/pending where sign-off judges it:
+Open, each with its row in signoff/pending:
 
-- clock-pin slew at the typical corner at 5 pins of one gated leaf that
-  crosses the bank column (runs/full-06.rst);
-- the own clock-skew check (0.476 ns at the slow corner, 0.303 ns at the
-  typical one), after three attempts (runs/cts-07.rst);
-- full-06 reused its synthesis and its stages up to tree repair from the same
-  scripts in the project's build folder, so no `make signoff` from a clean
-  checkout has been made of this flow yet. The head commit adds the split of
-  gated leaves at the column (runs/cts-08.rst), tried at the tree only;
-- ECOs: revision 1's layout run on the new base, revision 2's gate and flop
-  counts (about 300 gates and 9 flops against 150 and a few), equivalence,
-  gate simulation and sign-off of both revisions, the hand-off views and
-  the release.
+- clock-pin slew at the typical corner, 154.88 ps against 150 ps at one
+  register that the tree builder left on a branch net (runs/full-07.rst), in
+  every revision, since the ECOs keep the base's tree;
+- the own clock-skew check, 0.455 ns at the slow corner against 0.30 ns,
+  after three attempts (runs/cts-07.rst);
+OPEN_ECO
+- the SPEF names one clock gate that timing repair cloned without escaping
+  the hierarchy divider, so the own checks and the views read its two clock
+  nets without parasitics (sign-off's parasitics check passes).
 
 ## Test command
 
@@ -99,10 +108,15 @@ constraint, macro and supply checks, the early sign-off of the placed database
 each with the run in which it must fail on a bad input. CI calls it from
 `.ci/run`.
 
-`make signoff` builds everything from a clean checkout to GDS, runs the
-project's own checks (`make own-checks`) and `signoff run signoff/mcd.toml`
-side by side. Run full-06 took about two hours to GDS on ten threads, and the whole
-sign-off run 63 minutes more, most of it one drc deck.
+`make signoff` builds the base from a clean checkout to GDS, then revision 1
+from the base's routed database and revision 2 from revision 1's
+(`make eco1`, `make eco2`), and signs each off: `signoff run` on
+signoff/mcd.toml, mcd_eco1.toml and mcd_eco2.toml, each beside the
+project's own checks of that revision. A revision's sign-off starts as soon
+as its layout exists. In full-07 the base took 2 h 14 min to GDS at eight
+threads and its sign-off run 70 minutes, most of it the drc decks. Each ECO
+stage took ECO_TIME. `make -j3 handoff` then writes the views that chip
+integration takes for every revision (doc/integration.rst, section 9).
 
 ## Own checks
 
@@ -117,10 +131,16 @@ that must fail, and each fails when it cannot run.
 | check-layout-figures    | utilization, clock insertion delay and skew per corner, SRAM clock advance |
 | check-clock-slew        | clock-tree slew at every tree pin against the SDC's 0.5 ns, per corner and mode |
 | check-topmetal2         | nothing drawn on TopMetal2, and TM2.bR spacing               |
+| eco1-compare, eco2-compare | gates, flops and buffers added, cells resized and moved, clock-tree cells changed, against the start database |
+
+The ECO revisions run the final-layout checks and their comparison with the
+start database on their own folders. `make eco-compare-bad` and
+`make eco-patch-bad` show that the ECO comparison and the patch's proofs
+(flow/scripts/eco_patch.py) fail on bad input, and `make handoff-bad` that the
+view check does.
 
 `python3 scripts/size_classes.py NETLIST_OR_DB` counts cells by class for the
-size plan, and `make eco-compare-bad` shows that the ECO comparison
-(scripts/eco_compare.tcl) fails on a bad database.
+size plan.
 
 Static IR drop is measured by `signoff` itself, with the feed points of the
 chip's TopMetal2 grid under [power] in signoff/mcd.toml and the locked bar of
@@ -139,10 +159,11 @@ KLayout and the IHP SG13G2 kit as installed under `$PDK_ROOT` and
 |-------------|----------------------------------------------------------------|
 | rtl/        | Verilog RTL, one module per file                               |
 | tb/         | testbench `mcd_tb` and the frame-level reference model         |
+| eco/        | RTL and bench patches of the two ECO revisions                 |
 | flow/       | ORFS settings, constraints by mode, own OpenROAD stages        |
 | scripts/    | own checks that sign-off does not make                         |
-| mk/         | make fragments of the own checks                               |
-| signoff/    | sign-off configuration, the specification's limits, pending list |
+| mk/         | make fragments of the own checks, the ECOs and the hand-off    |
+| signoff/    | sign-off configuration of each revision, the specification's limits, pending list |
 | doc/        | specification, ports and registers, review, integration, verification |
 | runs/       | table of runs and a record of each run that decided something   |
 | tests/cases | inputs that the project writes for its own checks              |
