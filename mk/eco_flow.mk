@@ -11,6 +11,11 @@ ECO1_FLOW      ?= build/eco1/flow
 ECO2_FLOW      ?= build/eco2/flow
 ECO_CHECKS     ?= build/checks-eco
 
+# The antenna rounds after the ECO's reroute stopped on DRT-1231 (a diode pin
+# without access point) in eco1-04, which loses the whole stage, so the ECO
+# routes once after its diodes and reports what is left
+ECO_ANTENNA_ROUNDS ?= 0
+
 # The synthesis target places its ORFS work below the project root
 ECO_RELATIVE = $(shell realpath -m --relative-to=$(CURDIR) $(1))
 ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -35,7 +40,7 @@ define eco_flow
 	    $(OPENROAD) $(SCRIPTS)/eco.tcl
 	@FLOW_DIR=$(3) $(STAGE) eco_route "$(3)/6_1_patch.odb $(SCRIPTS)/eco_route.tcl $(BACKEND)" "" "$(3)/6_2_route.odb" \
 	    $(OPENROAD) $(SCRIPTS)/eco_route.tcl
-	@FLOW_DIR=$(3) ECO_TAG=$(1) $(STAGE) eco_repair "$(3)/6_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_repair.tcl $(BACKEND) $(SDC)" \
+	@FLOW_DIR=$(3) ECO_TAG=$(1) ANTENNA_DRT_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(STAGE) eco_repair "$(3)/6_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_repair.tcl $(BACKEND) $(SDC)" \
 	    "ANTENNA_DRT_ROUNDS ECO_REPAIR_ANTENNAS" \
 	    "$(3)/5_3_repair.odb" \
 	    sh -c 'EXTRACT_STAGE=6_2_route $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/eco_repair.tcl'
