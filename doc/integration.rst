@@ -380,19 +380,18 @@ IR drop of each revision are recorded with its sign-off run.
 10. Open items
 ==============
 
-The following items are open at run full-06.
+The following items are open at release 1.0 (runs full-07, eco1-04 and
+eco2-02).
 
-- Sign-off of the base ended open. The clock-pin slew at the typical corner is
-  185.4 ps against 150 ps at five pins of one gated leaf that crosses the bank
-  column, and the project's own skew check reads 0.476 ns at the slow corner
-  and 0.303 ns at the typical one against 0.30 ns. The split of such leaves at
-  the column has been tried on the clock tree only, and no full build from a
-  clean checkout has been made of this flow yet. The base views must be
-  written again from the run that signs off.
-- Revisions 1 and 2 have not been laid out on the full-06 database, so their
-  views do not exist yet. Revision 2 is over the ECO's size (about 300 gates
-  and 9 flops against 150 gates and a few flops). Equivalence, gate-level
-  simulation and sign-off of both revisions are open.
+- No revision is signed off. The base's sign-off run ended open on the
+  clock-pin slew at the typical corner, 154.88 ps against 150 ps at one
+  register of scheduler 4 that the clock tree builder left on a branch net.
+  The revisions keep the base's tree, and with it that pin.
+- The project's own skew check reads 0.455 ns at the slow corner against
+  0.30 ns (0.284 ns typical, 0.194 ns fast). Section 4 gives the insertion
+  delays that the chip must balance.
+- Revision 1 misses setup by a few picoseconds on the base's free-count path,
+  whose wires its reroute moved (runs/eco1-04.rst).
 - The SPEF names the clock gate that timing repair cloned
   (clone_1_u_registers/u_command_gate/u_cell) and two of its nets without
   escaping the hierarchy divider. A session on the database cannot find them
