@@ -16,8 +16,10 @@ given in *Multicast Distributor Specification*, and their ports and registers in
 *Multicast Distributor Ports and Registers*.
 
 The figures in these notes were measured on the routed database of run
-full-06 (flow of commit f390839) unless a section says otherwise. That run is
-not signed off yet (section 10).
+full-06 (flow of commit f390839) unless a section names run full-07, the base
+of release 1.0, whose layout differs from full-06 only by the clock tree's
+split leaves and the repairs that followed. Neither run is signed off
+(section 10).
 
 
 2. Pins
@@ -112,8 +114,9 @@ reg_clk  reg_clk   40 ns      40 ns      register port only, asynchronous
                                          to clk
 =======  ========  =========  =========  ====================================
 
-The clock insertion delay was measured on the full-06 database with the SPEF
-of each corner, in a session with that corner alone. It runs from an ideal
+The clock insertion delay was measured on the full-07 database, the base of
+release 1.0, with the SPEF of each corner, in a session with that corner
+alone (``make handoff``). It runs from an ideal
 edge at the clock pin to the clock pins of the registers and SRAMs, without
 derates, as the Liberty views carry it. Min is the earliest arrival and max
 the latest, in ns.
@@ -121,9 +124,9 @@ the latest, in ns.
 ========  =========  ======  ========  ========  ========  ========
 Clock     Sinks      Pins    Slow min  Slow max  Fast min  Fast max
 ========  =========  ======  ========  ========  ========  ========
-core_clk  registers  16,832  2.158     2.612     0.986     1.175
-core_clk  SRAMs      10      1.855     2.002     0.843     0.904
-reg_clk   registers  83      0.385     0.398     0.172     0.189
+core_clk  registers  16,832  2.190     2.623     0.996     1.185
+core_clk  SRAMs      10      1.851     2.008     0.845     0.916
+reg_clk   registers  83      0.386     0.400     0.172     0.190
 ========  =========  ======  ========  ========  ========  ========
 
 The SRAMs are clocked ahead of the registers around them on purpose
