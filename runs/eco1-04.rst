@@ -70,4 +70,31 @@ make eco1-compare printed::
 Sign-off
 ========
 
-SIGNOFF_ECO1
+The run of ``make signoff-eco1 SIGNOFF_ARGS=--record`` reported every check
+but drc and the record, and was then killed by the kernel's OOM killer (a
+13 GB sign-off process), while revision 2's sign-off, its own checks and the
+hand-off views ran beside it. A stale pending row for the setup miss, which
+the repair's reroute had closed, was removed before that run. The checks
+reported were::
+
+  PASS  design, size, structure, bench, placement, grid, crossings,
+        parasitics, electrical, corners, macros, frozen, coverage,
+        exceptions, constrained, sdc, power, routing, gatesim, rtl, ir
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        39 of 39 items passed   (setup +0.025 ns, hold +0.023 ns)
+  PASS  lvs          12 of 12 items passed
+  PASS  mutants      2 of 2 items passed
+  OPEN  antenna      2 nets (events[15] 304.1, scheduler 3 pacer net 351.5)
+  OPEN  clocks       the base's pin, 155.07 ps at the typical corner
+
+drc did not report in that run. A second run of the whole configuration with
+--record was started at once, alone on the machine but for the ECO2 work, and
+had not ended when this record was written, so drc of revision 1's layout is
+not yet known, and runs/signoff.csv holds no figures of revision 1.
+
+The own checks of the revision ran beside it: scan shift (8 of 8 chains),
+four-state, clock-tree slew, TopMetal2, the SRAM clock advance and the ECO
+comparison pass, and the skew check fails as on the base (0.455 ns at the
+slow corner), since the tree is the base's. ``make handoff`` wrote and
+checked the revision's views (12 of 12), which read back with +0.025 ns setup
+and +0.023 ns hold.

@@ -18,12 +18,14 @@ manager in the south-east.
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT. Its base was built by `make signoff` from a
-clean checkout of commit 85909bb (run full-07), and its two ECO revisions by
-the `signoff-eco1` and `signoff-eco2` targets of the release commit on that
-base's database in the same build folder (runs eco1-04 and eco2-02). The
-figures below are those runs'. **No revision is signed off**: sign-off ends
-open on the items in signoff/pending, listed under Status.
+Release 1.0 is declared by the commit that adds this section. Its base is run
+full-07, built by `make signoff` from a clean checkout of commit 85909bb to
+GDS and signed off there. Its two ECO revisions are runs eco1-04 and eco2-02,
+built by `make eco1` and `make eco2` of commit 9f4b3e3 on full-07's routed
+database in the same build folder, where every base stage reported up to
+date. The figures below are those runs'. **No revision is signed off**: the
+base and revision 1 end open on the items in signoff/pending, and revision 2's
+layout fails equivalence, so it is not a usable revision 2 (Status).
 
 ## Targets and results
 
@@ -33,28 +35,28 @@ unless marked as the flow's.
 
 | Target                                   | Specification        | Base (full-07)           | Revision 1 (eco1-04)   | Revision 2 (eco2-02)   |
 |------------------------------------------|----------------------|--------------------------|------------------------|------------------------|
-| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.025 ns                | ECO1_SETUP             | ECO2_SETUP             |
-| Hold, every corner                       | >= 0                 | +0.023 ns                | ECO1_HOLD              | ECO2_HOLD              |
-| Slew, capacitance, fanout                | Liberty and SDC limits | all within             | ECO1_ELEC              | ECO2_ELEC              |
+| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.025 ns                | +0.025 ns             | +0.009 ns             |
+| Hold, every corner                       | >= 0                 | +0.023 ns                | +0.023 ns              | +0.023 ns              |
+| Slew, capacitance, fanout                | Liberty and SDC limits | all within             | all within              | all within              |
 | Clock-pin slew                           | 150 ps typical       | 154.88 ps at one pin     | same tree              | same tree              |
-| Equivalence to the RTL                   | proved               | proved                   | ECO1_EQUIV             | ECO2_EQUIV             |
-| DRC, LVS (kit decks)                     | none                 | clean                    | ECO1_DECKS             | ECO2_DECKS             |
-| Antenna ratio                            | <= 200               | no net over              | ECO1_ANT               | ECO2_ANT               |
-| Static IR drop                           | <= 3% a rail         | passed                   | ECO1_IR                | ECO2_IR                |
-| Whole sign-off run                       | SIGNOFF PASS         | SIGNOFF OPEN (clocks)    | ECO1_VERDICT           | ECO2_VERDICT           |
-| Gates added by the ECO                   | <= 150               | n/a                      | ECO1_GATES             | ECO2_GATES             |
-| Flops added by the ECO                   | a few (at most 5)    | n/a                      | ECO1_FLOPS             | ECO2_FLOPS             |
-| Placed cells moved by the ECO            | under 1%             | n/a                      | ECO1_MOVED             | ECO2_MOVED             |
-| Clock-tree cells changed by the ECO      | none                 | n/a                      | ECO1_CLOCK             | ECO2_CLOCK             |
+| Equivalence to the RTL                   | proved               | proved                   | proved             | **fails**: 5 RESERVE flops             |
+| DRC, LVS (kit decks)                     | none                 | clean                    | lvs clean; drc not finished | not run |
+| Antenna ratio                            | <= 200               | no net over              | 2 nets over (304, 352)               | 1 net over (260)               |
+| Static IR drop                           | <= 3% a rail         | passed                   | passed                | not run                |
+| Whole sign-off run                       | SIGNOFF PASS         | SIGNOFF OPEN (clocks)    | all checks run passed or open (antenna, clocks); drc not finished | stopped: equiv and frozen fail |
+| Gates added by the ECO                   | <= 150               | n/a                      | 120             | 63             |
+| Flops added by the ECO                   | a few (at most 5)    | n/a                      | 0             | 5             |
+| Placed cells moved by the ECO            | under 1%             | n/a                      | 0.000%             | 0.004% (4 cells)             |
+| Clock-tree cells changed by the ECO      | none                 | n/a                      | 0 of 6,199             | 0 of 6,199             |
 | Sustained cell interval, slowest port    | <= 16 cycles         | 16 cycles                | 16 cycles              | 16 cycles              |
 | First word out of an idle output         | <= 12 cycles         | 12 cycles                | 12 cycles              | 12 cycles              |
 | Mutants caught (all, control)            | 26 of 30, 14 of 20   | 26 of 30, 19 of 20       | 27 of 30, 19 of 20     | 27 of 30, 19 of 20     |
 | Coverage (lines, branches)               | 90%, 90%             | 613 of 616, 279 of 281   | 610 of 610, 277 of 277 | 615 of 615, 280 of 280 |
 | Outline                                  | die <= 5,720,000 um2 | 2927.61 x 1951.74 um, 5,713,934 um2 | same        | same                   |
-| Cells                                    | about 32,000 (estimate); 80,000 planned (specification, section 10.1) | 79,872 after synthesis, 105,284 at the end | ECO1_CELLS | ECO2_CELLS |
+| Cells                                    | about 32,000 (estimate); 80,000 planned (specification, section 10.1) | 79,872 after synthesis, 105,284 at the end | 105,294 placed | 105,409 placed |
 | Clock skew (own check)                   | <= 0.30 ns           | 0.455 ns slow, 0.284 typ, 0.194 fast | same tree  | same tree              |
-| Scan shift, four-state reset (own)       | every chain, no unknown control output | 8 of 8, none | ECO1_SCAN    | ECO2_SCAN              |
-| Clock-tree slew, TopMetal2, SRAM clock advance (own) | 0.50 ns, TM2.bR, 0.45 +- 0.2 ns | all pass | ECO1_OWN   | ECO2_OWN               |
+| Scan shift, four-state reset (own)       | every chain, no unknown control output | 8 of 8, none | 8 of 8, none    | not run              |
+| Clock-tree slew, TopMetal2, SRAM clock advance (own) | 0.50 ns, TM2.bR, 0.45 +- 0.2 ns | all pass | all pass   | not run               |
 
 The bench, mutant and coverage figures of the revisions come from
 `signoff run signoff/mcd_eco1.toml` and `signoff/mcd_eco2.toml` with
@@ -90,7 +92,14 @@ Open, each with its row in signoff/pending:
   every revision, since the ECOs keep the base's tree;
 - the own clock-skew check, 0.455 ns at the slow corner against 0.30 ns,
   after three attempts (runs/cts-07.rst);
-OPEN_ECO
+- revision 1's two antenna nets and revision 2's one, which the ECO's single
+  reroute after its diodes leaves, because a second antenna round stopped on
+  DRT-1231 (runs/eco1-04.rst);
+- revision 2's layout is not equivalent to its RTL: its patch was derived
+  against revision 1's synthesis names instead of revision 1's database, so
+  the five RESERVE flops load from the wrong gate; its frozen placement check
+  fails on nine register-port cells, and its sign-off was stopped before
+  drc, lvs, gate simulation and IR (runs/eco2-02.rst);
 - the SPEF names one clock gate that timing repair cloned without escaping
   the hierarchy divider, so the own checks and the views read its two clock
   nets without parasitics (sign-off's parasitics check passes).
@@ -115,7 +124,7 @@ signoff/mcd.toml, mcd_eco1.toml and mcd_eco2.toml, each beside the
 project's own checks of that revision. A revision's sign-off starts as soon
 as its layout exists. In full-07 the base took 2 h 14 min to GDS at eight
 threads and its sign-off run 70 minutes, most of it the drc decks. Each ECO
-stage took ECO_TIME. `make -j3 handoff` then writes the views that chip
+stage took about 40 minutes from the patch to the GDS at eight threads. `make -j3 handoff` then writes the views that chip
 integration takes for every revision (doc/integration.rst, section 9).
 
 ## Own checks
