@@ -53,12 +53,18 @@ define eco_flow
 	        $(call ECO_ORFS,$(3)) do-gds && cp $(call ECO_RESULTS,$(3))/6_final.gds $(3)/6_final.gds'
 endef
 
+# The patch is derived against a netlist whose gate names are those of the
+# start database. The base's synthesis netlist is that for revision 1. For
+# revision 2 it is revision 1's final netlist, because revision 1's database
+# holds the base's gates and its patch cells, and a gate of revision 1's own
+# synthesis can share a name with another gate there (run eco2-02, where the
+# RESERVE flops took their load enable from such a gate).
 # The base is built by its own stages, unless another start database is given
 eco1: eco1-source $(ECO_BASE_STAGE) $(ECO_BASE_ODB)
 	$(call eco_flow,eco1,$(ECO1_SOURCE),$(ECO1_FLOW),$(ECO_BASE_ODB),$(ECO_BASE_SYNTH))
 
 eco2: eco1 eco2-source
-	$(call eco_flow,eco2,$(ECO2_SOURCE),$(ECO2_FLOW),$(ECO1_FLOW)/6_final.odb,$(ECO1_FLOW)/1_synth.v)
+	$(call eco_flow,eco2,$(ECO2_SOURCE),$(ECO2_FLOW),$(ECO1_FLOW)/6_final.odb,$(ECO1_FLOW)/6_final.v)
 
 # ==============================================================================
 # Comparison with the start

@@ -29,6 +29,7 @@ KINDS = [
     ("buffer",   re.compile(r"sg13g2_(buf_\d+|dlygate4sd[123]_\d+)$")),
     ("logic",    re.compile(r"sg13g2_(inv|a21oi?|a221oi|a22oi|and[234]|mux[24]|nand[234]b?|nor[234]b?|o21ai"
                             r"|or[234]|xnor2|xor2)_\d+$")),
+    ("physical", re.compile(r"sg13g2_(antennanp|fill_\d+|decap_\d+)$")),
 ]
 
 # Inputs that may be exchanged without changing the function
@@ -548,7 +549,10 @@ def build_patch(old, new, database, masters, tag, prover):
     old_registers = old.registers()
     new_registers = new.registers()
     added = sorted(new_registers - old_registers)
-    removed = sorted(r for r in old_registers - new_registers if r in database)
+    # A clock gate that the start's timing repair cloned is in the start's
+    # netlist only, and the tree stays as it is, so no clock gate is removed
+    removed = sorted(r for r in old_registers - new_registers
+                     if r in database and "lgcp" not in old.cells[r][0])
     for name in added:
         if new.cells[name][0].startswith("RM_") or "lgcp" in new.cells[name][0]:
             raise PatchError(f"the new netlist adds {name} ({new.cells[name][0]}), which an ECO cannot place")
