@@ -41,6 +41,10 @@ eco1-01        note 11  routed       -8.065    -1780     -0.086    n/a       0  
 full-07        ab83d63  routed       +0.025 *12 0.000    +0.023    0         0      2.87
 eco1-02        note 13  patch        -0.808    -2.518    n/a       n/a       n/a    n/a
 eco1-03        note 13  routed       +0.000    0.000     +0.020    n/a       0      2.88
+eco1-04        note 14  routed       +0.025    0.000     +0.023    n/a       0      2.88
+eco2-01        note 14  routed       -1.396    -10.90    n/a       n/a       0      n/a
+eco2-02        note 14  routed       +0.009    0.000     +0.023    n/a       0      2.88
+eco2-03        note 14  routed       +0.006    0.000     +0.023    n/a       0      2.88
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -113,3 +117,10 @@ stage on full-06's database (runs/eco1-02.rst, runs/eco1-03.rst). eco1-02 was
 stopped after its patch step; eco1-03 reached GDS and failed sign-off's
 equivalence. Their figures are the flow's, except eco1-03's setup and hold,
 which are sign-off's.
+
+Note 14: the ECO revisions of release 1.0. eco1-04 built revision 1 from
+full-07's database and eco2-02 and eco2-03 revision 2 from eco1-04's
+(runs/eco1-04.rst, runs/eco2-02.rst, runs/eco2-03.rst). WNS and hold are
+sign-off's where its slack check ran, otherwise the flow's. eco2-01 tried
+the first revision 2 on eco1-03's database and stopped in its repair step
+(runs/eco2-01.rst); its WNS is the placement estimate after the patch.

@@ -20,12 +20,13 @@ manager in the south-east.
 
 Release 1.0 is declared by the commit that adds this section. Its base is run
 full-07, built by `make signoff` from a clean checkout of commit 85909bb to
-GDS and signed off there. Its two ECO revisions are runs eco1-04 and eco2-02,
-built by `make eco1` and `make eco2` of commit 9f4b3e3 on full-07's routed
-database in the same build folder, where every base stage reported up to
-date. The figures below are those runs'. **No revision is signed off**: the
-base and revision 1 end open on the items in signoff/pending, and revision 2's
-layout fails equivalence, so it is not a usable revision 2 (Status).
+GDS and signed off there. Its two ECO revisions are runs eco1-04 and eco2-03,
+built by `make eco1` (commit 9f4b3e3) and `make eco2 -o eco1` (commit
+c4f49be) on full-07's routed database in the same build folder, where every
+base stage reported up to date. The figures below are those runs'. **No revision is signed off**: the
+base and revision 1 end open on the items in signoff/pending, and revision 2
+has had only part of its sign-off run, and fails the project's scan shift
+check (Status).
 
 ## Targets and results
 
@@ -33,20 +34,20 @@ The table compares the specification's targets with each revision's
 measurement and names the run that gave it. Timing figures are sign-off's
 unless marked as the flow's.
 
-| Target                                   | Specification        | Base (full-07)           | Revision 1 (eco1-04)   | Revision 2 (eco2-02)   |
+| Target                                   | Specification        | Base (full-07)           | Revision 1 (eco1-04)   | Revision 2 (eco2-03)   |
 |------------------------------------------|----------------------|--------------------------|------------------------|------------------------|
-| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.025 ns                | +0.025 ns             | +0.009 ns             |
+| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.025 ns                | +0.025 ns             | +0.006 ns |
 | Hold, every corner                       | >= 0                 | +0.023 ns                | +0.023 ns              | +0.023 ns              |
 | Slew, capacitance, fanout                | Liberty and SDC limits | all within             | all within              | all within              |
 | Clock-pin slew                           | 150 ps typical       | 154.88 ps at one pin     | same tree              | same tree              |
-| Equivalence to the RTL                   | proved               | proved                   | proved             | **fails**: 5 RESERVE flops             |
+| Equivalence to the RTL                   | proved               | proved                   | proved             | proved             |
 | DRC, LVS (kit decks)                     | none                 | clean                    | lvs clean; drc not finished | not run |
-| Antenna ratio                            | <= 200               | no net over              | 2 nets over (304, 352)               | 1 net over (260)               |
+| Antenna ratio                            | <= 200               | no net over              | 2 nets over (304, 352)               | no net over |
 | Static IR drop                           | <= 3% a rail         | passed                   | passed                | not run                |
-| Whole sign-off run                       | SIGNOFF PASS         | SIGNOFF OPEN (clocks)    | all checks run passed or open (antenna, clocks); drc not finished | stopped: equiv and frozen fail |
-| Gates added by the ECO                   | <= 150               | n/a                      | 120             | 63             |
+| Whole sign-off run                       | SIGNOFF PASS         | SIGNOFF OPEN (clocks)    | all checks run passed or open (antenna, clocks); drc not finished | partial run: equiv, slack, electrical, antenna, frozen pass; clocks open; the rest not run |
+| Gates added by the ECO                   | <= 150               | n/a                      | 120             | 41 |
 | Flops added by the ECO                   | a few (at most 5)    | n/a                      | 0             | 5             |
-| Placed cells moved by the ECO            | under 1%             | n/a                      | 0.000%             | 0.004% (4 cells)             |
+| Placed cells moved by the ECO            | under 1%             | n/a                      | 0.000%             | 0.002% (2 cells) |
 | Clock-tree cells changed by the ECO      | none                 | n/a                      | 0 of 6,199             | 0 of 6,199             |
 | Sustained cell interval, slowest port    | <= 16 cycles         | 16 cycles                | 16 cycles              | 16 cycles              |
 | First word out of an idle output         | <= 12 cycles         | 12 cycles                | 12 cycles              | 12 cycles              |
@@ -55,8 +56,8 @@ unless marked as the flow's.
 | Outline                                  | die <= 5,720,000 um2 | 2927.61 x 1951.74 um, 5,713,934 um2 | same        | same                   |
 | Cells                                    | about 32,000 (estimate); 80,000 planned (specification, section 10.1) | 79,872 after synthesis, 105,284 at the end | 105,294 placed | 105,409 placed |
 | Clock skew (own check)                   | <= 0.30 ns           | 0.455 ns slow, 0.284 typ, 0.194 fast | same tree  | same tree              |
-| Scan shift, four-state reset (own)       | every chain, no unknown control output | 8 of 8, none | 8 of 8, none    | not run              |
-| Clock-tree slew, TopMetal2, SRAM clock advance (own) | 0.50 ns, TM2.bR, 0.45 +- 0.2 ns | all pass | all pass   | not run               |
+| Scan shift, four-state reset (own)       | every chain, no unknown control output | 8 of 8, none | 8 of 8, none    | scan shift **fails** on 8 of 8 chains; four-state passes |
+| Clock-tree slew, TopMetal2, SRAM clock advance (own) | 0.50 ns, TM2.bR, 0.45 +- 0.2 ns | all pass | all pass   | pass                  |
 
 The bench, mutant and coverage figures of the revisions come from
 `signoff run signoff/mcd_eco1.toml` and `signoff/mcd_eco2.toml` with
@@ -95,11 +96,12 @@ Open, each with its row in signoff/pending:
 - revision 1's two antenna nets and revision 2's one, which the ECO's single
   reroute after its diodes leaves, because a second antenna round stopped on
   DRT-1231 (runs/eco1-04.rst);
-- revision 2's layout is not equivalent to its RTL: its patch was derived
-  against revision 1's synthesis names instead of revision 1's database, so
-  the five RESERVE flops load from the wrong gate; its frozen placement check
-  fails on nine register-port cells, and its sign-off was stopped before
-  drc, lvs, gate simulation and IR (runs/eco2-02.rst);
+- revision 2 (eco2-03): the scan shift check fails on all eight chains of
+  its netlist, cause not found; its sign-off was run for equivalence,
+  frozen, slack, electrical, antenna and clocks only. The first layout
+  (eco2-02) failed equivalence because its patch was derived against
+  revision 1's synthesis names, which the ECO flow now replaces with revision
+  1's final netlist (runs/eco2-02.rst, runs/eco2-03.rst);
 - the SPEF names one clock gate that timing repair cloned without escaping
   the hierarchy divider, so the own checks and the views read its two clock
   nets without parasitics (sign-off's parasitics check passes).
