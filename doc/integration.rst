@@ -288,12 +288,11 @@ cycles the frames that start at an output hold at most max(DEPTH, 1) + 33 +
 n x RATE / 65536 cells. At RATE 0 the bucket never counts as full, so a frame
 of more than max(DEPTH, 1) cells waits for a RATE above 0. Unpaced outputs
 and the first-word latency do not change. The revision adds 120 gates and no
-flop by the proved patch count, and it awaits the display vendor's approval
+flop in run eco1-04, and it awaits the display vendor's approval
 of its receive FIFO depth.
 
 Revision 2 adds the five RESERVE flops in the core domain, loaded through an
-enable so that the clock tree stays as it is, and 59 gates by the proved
-patch count. The chip integrator must supply the list of priority routes. A
+enable so that the clock tree stays as it is, and 41 gates in run eco2-03. The chip integrator must supply the list of priority routes. A
 reserve of at least 17 units (136 cells) guarantees that non-priority traffic
 cannot make a priority frame wait for cells (*Multicast Distributor
 Specification*, section 14).
@@ -384,7 +383,7 @@ IR drop of each revision are recorded with its sign-off run.
 ==============
 
 The following items are open at release 1.0 (runs full-07, eco1-04 and
-eco2-02).
+eco2-03).
 
 - No revision is signed off. The base's sign-off run ended open on the
   clock-pin slew at the typical corner, 154.88 ps against 150 ps at one
@@ -393,8 +392,11 @@ eco2-02).
 - The project's own skew check reads 0.455 ns at the slow corner against
   0.30 ns (0.284 ns typical, 0.194 ns fast). Section 4 gives the insertion
   delays that the chip must balance.
-- Revision 1 misses setup by a few picoseconds on the base's free-count path,
-  whose wires its reroute moved (runs/eco1-04.rst).
+- Revision 1 keeps two nets over the antenna ratio (304 and 352 against 200),
+  and its drc had not reported at release. Revision 2 (eco2-03) fails the
+  project's scan shift check on all eight chains, cause not found, and only
+  part of its sign-off was run (runs/eco1-04.rst, runs/eco2-03.rst). Their
+  views are written and checked like the base's.
 - The SPEF names the clock gate that timing repair cloned
   (clone_1_u_registers/u_command_gate/u_cell) and two of its nets without
   escaping the hierarchy divider. A session on the database cannot find them
