@@ -1145,7 +1145,9 @@ decodes a cycle ahead, and the patch then rebuilt the move and offer logic of
 every writer. The version that formed the admission verdict in each writer was
 larger again. The figures of each form are given in the table below. The last
 three columns were counted in the same way on this revision's sources, and the
-first two come from earlier trials of the revision.
+first two come from earlier trials of the revision. Counted against revision
+1's routed database and its final netlist, as the ECO stage derives it, the
+revision adds 41 gates and 5 flops (run eco2-03).
 
 ======================  =======  ==========  ========  =========  ========
 Patch from revision 1   Verdict  RESERVE     RESERVE   Gate       This
