@@ -23,8 +23,8 @@ full-07, built by `make signoff` from a clean checkout of commit 85909bb to
 GDS and signed off there. Its two ECO revisions are runs eco1-04 and eco2-03,
 built by `make eco1` (commit 9f4b3e3) and `make eco2 -o eco1` (commit
 c4f49be) on full-07's routed database in the same build folder, where every
-base stage reported up to date. The figures below are those runs'. **No revision is signed off**: the
-base and revision 1 end open on the items in signoff/pending, and revision 2
+base stage reported up to date. The figures below are
+those runs'. **No revision is signed off**: the base and revision 1 end open on the items in signoff/pending, and revision 2
 has had only part of its sign-off run, and fails the project's scan shift
 check (Status).
 
@@ -81,8 +81,8 @@ Closed:
   (doc/design_review.rst, section 3);
 - both ECOs are scripted stages on the routed database (`make eco1`,
   `make eco2`) whose patch is proved against the revision's synthesis
-  (eco_patch.py, with ABC), within the ECO's gate and flop budget, with the
-  tree frozen;
+  (eco_patch.py, with ABC), within the ECO's gate and flop budget (120 gates
+  and no flop, 41 gates and 5 flops), with the tree frozen;
 - `make handoff` writes and checks every view of every revision
   (doc/integration.rst, section 9).
 
@@ -93,9 +93,10 @@ Open, each with its row in signoff/pending:
   every revision, since the ECOs keep the base's tree;
 - the own clock-skew check, 0.455 ns at the slow corner against 0.30 ns,
   after three attempts (runs/cts-07.rst);
-- revision 1's two antenna nets and revision 2's one, which the ECO's single
-  reroute after its diodes leaves, because a second antenna round stopped on
-  DRT-1231 (runs/eco1-04.rst);
+- revision 1's two antenna nets, which the ECO's single reroute after its
+  diodes leaves, because a second antenna round stopped on DRT-1231, and its
+  drc, which had not reported at release, since its first whole sign-off run
+  was killed by the OOM killer (runs/eco1-04.rst);
 - revision 2 (eco2-03): the scan shift check fails on all eight chains of
   its netlist, cause not found; its sign-off was run for equivalence,
   frozen, slack, electrical, antenna and clocks only. The first layout
