@@ -20,13 +20,13 @@ manager in the south-east.
 
 Release 1.0 is declared by the commit that adds this section. Its base is run
 full-07, built by `make signoff` from a clean checkout of commit 85909bb to
-GDS and signed off there. Its two ECO revisions are runs eco1-04 and eco2-03,
-built by `make eco1` (commit 9f4b3e3) and `make eco2 -o eco1` (commit
-c4f49be) on full-07's routed database in the same build folder, where every
-base stage reported up to date. The figures below are
-those runs'. **No revision is signed off**: the base and revision 1 end open on the items in signoff/pending, and revision 2
-has had only part of its sign-off run, and fails the project's scan shift
-check (Status).
+GDS, with its whole sign-off run. Its two ECO revisions are runs eco1-04 and
+eco2-03, built by `make eco1` (commit 9f4b3e3) and `make eco2 -o eco1`
+(commit c4f49be) on full-07's routed database in the same build folder,
+where every base stage reported up to date. The figures below are those
+runs'. **No revision is signed off**: the base and revision 1 end open on the
+items in signoff/pending, and revision 2 has had only part of its sign-off
+run and fails the project's scan shift check (Status).
 
 ## Targets and results
 
