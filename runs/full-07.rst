@@ -116,8 +116,9 @@ names the SPEF writes without escaping the hierarchy divider. Sign-off's
 parasitics check passed.
 
 The ECO revisions were built from this run's final database (runs/eco1-04.rst
-and runs/eco2-02.rst). Their make targets come from later commits, which
-leave every base stage's input unchanged, so each base stage reported up to
-date except synthesis and the GDS stream, whose command lines hold the
-checkout's path. Both were remade with the same content as far as the
-stages after synthesis could tell (floorplan up to date).
+and runs/eco2-03.rst) by the make targets of later commits, in a second
+checkout sharing this build folder. Those commits leave every base stage's
+input unchanged, so each base stage reported up to date but synthesis and
+the GDS stream, whose command lines hold the checkout's path. Both ran again;
+the floorplan stage then found the synthesis netlist's content unchanged and
+stayed up to date, and the GDS was streamed again from the same DEF.
