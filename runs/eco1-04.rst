@@ -88,9 +88,10 @@ reported were::
   OPEN  clocks       the base's pin, 155.07 ps at the typical corner
 
 drc did not report in that run. A second run of the whole configuration with
---record was started at once, alone on the machine but for the ECO2 work, and
-had not ended when this record was written, so drc of revision 1's layout is
-not yet known, and runs/signoff.csv holds no figures of revision 1.
+--record was started at once and repeated the results above. Its drc passed
+(3 of 3, 3,922 s). When this record was written that run was still in its
+mutant runs, so its verdict line and revision 1's figures in runs/signoff.csv
+are not in.
 
 The own checks of the revision ran beside it: scan shift (8 of 8 chains),
 four-state, clock-tree slew, TopMetal2, the SRAM clock advance and the ECO
