@@ -11,10 +11,13 @@ ECO1_FLOW      ?= build/eco1/flow
 ECO2_FLOW      ?= build/eco2/flow
 ECO_CHECKS     ?= build/checks-eco
 
-# The antenna rounds after the ECO's reroute stopped on DRT-1231 (a diode pin
-# without access point) in eco1-04, which loses the whole stage, so the ECO
-# routes once after its diodes and reports what is left
-ECO_ANTENNA_ROUNDS ?= 0
+# Antenna rounds after the ECO's reroute. In eco1-04 a second round stopped
+# on DRT-1231 (a diode pin without access point) and lost the stage. A route
+# that stops so now starts again with the named pins' nets freed, at most
+# ECO_ROUTE_ATTEMPTS times, and a round that still stops leaves the database
+# of the route before it.
+ECO_ANTENNA_ROUNDS ?= 2
+export ECO_ROUTE_ATTEMPTS ?= 3
 
 # The synthesis target places its ORFS work below the project root
 ECO_RELATIVE = $(shell realpath -m --relative-to=$(CURDIR) $(1))
@@ -41,7 +44,7 @@ define eco_flow
 	@FLOW_DIR=$(3) $(STAGE) eco_route "$(3)/6_1_patch.odb $(SCRIPTS)/eco_route.tcl $(BACKEND)" "" "$(3)/6_2_route.odb" \
 	    $(OPENROAD) $(SCRIPTS)/eco_route.tcl
 	@FLOW_DIR=$(3) ECO_TAG=$(1) ANTENNA_DRT_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(STAGE) eco_repair "$(3)/6_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_repair.tcl $(BACKEND) $(SDC)" \
-	    "ANTENNA_DRT_ROUNDS ECO_REPAIR_ANTENNAS" \
+	    "ANTENNA_DRT_ROUNDS ECO_REPAIR_ANTENNAS ECO_ROUTE_ATTEMPTS" \
 	    "$(3)/5_3_repair.odb" \
 	    sh -c 'EXTRACT_STAGE=6_2_route $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/eco_repair.tcl'
 	@FLOW_DIR=$(3) $(STAGE) finish "$(3)/5_3_repair.odb $(SCRIPTS)/finish.tcl $(BACKEND) $(SDC)" "" \

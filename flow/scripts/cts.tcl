@@ -812,6 +812,69 @@ foreach pass {1 2 3} {
     estimate_parasitics -placement
 }
 puts "cts: $gate_delays gate delay buffers, $gate_moves gate clock pins moved up"
+
+# ==============================================================================
+# Registers on branch nets
+# ==============================================================================
+# The tree builder leaves a register that no cluster took on the branch net
+# above the leaf buffers. In full-07, g_output[4].u_scheduler/release_entry1[5]
+# sat on clknet_7_75__leaf_clk_regs, which drives five leaf buffers over about
+# 600 um, and its clock pin saw 154.88 ps against the 150 ps limit at the
+# typical corner; 24 registers sat so. Each moves to the nearest leaf below
+# the same branch that has room, so it keeps its gate and its branch and
+# arrives one buffer later, level with the registers around it.
+set branch_moves 0
+set branch_stays 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
+        continue
+    }
+    set registers {}
+    set leaves {}
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal]} {
+            continue
+        }
+        if {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"} {
+            lappend registers $load
+        } elseif {[string match clkbuf* [$inst getName]] && [$inst findITerm X] ne "NULL"} {
+            set leaf [[$inst findITerm X] getNet]
+            if {$leaf ne "NULL" && [is_leaf $leaf]} {
+                lappend leaves $leaf
+            }
+        }
+    }
+    if {![llength $registers] || ![llength $leaves]} {
+        continue
+    }
+    foreach pin $registers {
+        lassign [$pin getAvgXY] found x y
+        set best ""
+        set best_distance 0
+        foreach leaf $leaves {
+            if {[sink_count $leaf] >= $::env(CTS_LEAF_LIMIT)} {
+                continue
+            }
+            lassign [[driver_of $leaf] getAvgXY] found bx by
+            set distance [expr {abs($bx - $x) + abs($by - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "cts: [[$pin getInst] getName] stays on branch [$net getName], no leaf below it has room"
+            incr branch_stays
+            continue
+        }
+        $pin disconnect
+        $pin connect $best
+        incr branch_moves
+    }
+}
+puts "cts: $branch_moves registers moved from branch nets to leaves, $branch_stays left"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -40,7 +40,8 @@ close $cells_file
 set libraries [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_SLOW_LIBS)]
 file delete -force $flow_dir/6_1_patch.txt
 exec python3 flow/scripts/eco_patch.py --old $::env(ECO_START_SYNTH) --new $::env(ECO_SYNTH) \
-    --cells $flow_dir/6_1_cells.txt --libraries $libraries --work $flow_dir/patch --tag $tag \
+    --cells $flow_dir/6_1_cells.txt --chains $::env(ECO_START_CHAINS) --libraries $libraries \
+    --work $flow_dir/patch --tag $tag \
     --out $flow_dir/6_1_patch.txt >@ stdout 2>@ stderr
 
 set patch [open $flow_dir/6_1_patch.txt]

@@ -456,6 +456,21 @@ def logic_depth(netlist):
     return depth
 
 
+# Scan output ports of the chain file's header lines
+def read_scan_ports(path):
+    if not os.path.isfile(path):
+        raise PatchError(f"no scan chain file {path}")
+    ports = set()
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"^chain \d+ domain \S+ scan_in \S+ scan_out (\S+) flops \d+$", line.strip())
+            if match:
+                ports.add(match.group(1).replace("\\", ""))
+    if not ports:
+        raise PatchError(f"{path} names no scan output")
+    return ports
+
+
 def load_database_cells(path):
     cells = {}
     masters = {}
@@ -475,7 +490,7 @@ def scope_of(name):
     return name.rsplit("/", 1)[0] if "/" in name else ""
 
 
-def build_patch(old, new, database, masters, tag, prover):
+def build_patch(old, new, database, masters, tag, prover, scan_ports):
     # Yosys numbers registers that have no name of their own, such as those
     # split from a memory, and the numbers move when a module changes. A new
     # register that drives a named net of an old register of the same master
@@ -565,8 +580,21 @@ def build_patch(old, new, database, masters, tag, prover):
             if directions[pin] != "input" or pin in ("CLK", "A_CLK", "B_CLK"):
                 continue
             endpoints.append(((name, pin), bit))
+    # The scan stitch drives the scan outputs in the database; the RTL ties
+    # them low and no synthesis netlist has the chains. They keep the
+    # database's drivers (run eco2-03 had tied them low and broken all chains).
+    kept = 0
     for port, bit in new.outputs:
+        if port in scan_ports:
+            source = new.source(bit)
+            driver = new.driver.get(source) if isinstance(source, int) else None
+            if isinstance(source, int) and (driver is None or driver[0] == "port" or new.cells[driver[0]][1] != "tie"):
+                raise PatchError(f"scan output {port} is driven by logic in the new netlist, not a constant")
+            kept += 1
+            continue
         endpoints.append((("port", port), bit))
+    if kept != len(scan_ports):
+        raise PatchError(f"{len(scan_ports)} scan outputs in the chain file, {kept} in the new netlist")
 
     old_endpoint = {}
     for name in old_registers:
@@ -739,6 +767,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the flat netlists")
     parser.add_argument("--tag", required=True, help="prefix of new cell names")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--chains", required=True, help="scan chain file of the database")
     parser.add_argument("--top", default="mcd")
     parser.add_argument("--conflicts", type=int, default=100000, help="conflict limit of each proof")
     parser.add_argument("--seconds", type=int, default=20, help="time limit of each proof")
@@ -754,9 +783,10 @@ def main():
         if len(missing) > len(old.registers()) // 100:
             raise PatchError(f"{len(missing)} registers of the old netlist are not in the database, "
                              f"for example {missing[0]}: the database was not made from it")
+        scan_ports = read_scan_ports(arguments.chains)
         prover = Prover(old, new, arguments.work, arguments.conflicts, arguments.seconds)
         flops, removed, clocks, nets, cells, redriven, statistics = build_patch(
-            old, new, database, masters, arguments.tag, prover)
+            old, new, database, masters, arguments.tag, prover, scan_ports)
     except PatchError as error:
         print(f"eco_patch: {error}", file=sys.stderr)
         return 1

@@ -226,7 +226,7 @@ foreach net $held_nets {
 # ==============================================================================
 # Reroute
 # ==============================================================================
-proc route_details {} {
+proc route_once {} {
     detailed_route \
         -output_drc $::reports/6_3_route_drc.rpt \
         -output_maze $::flow_dir/logs/6_3_route_maze.log \
@@ -235,25 +235,70 @@ proc route_details {} {
         -verbose 1
 }
 
+# The router can stop before it routes with DRT-1231, a pin without access
+# point, on a net that the round did not free: in eco1-04 the pin was
+# ANTENNA_24/A, a diode of the base. The wires of the named pins' nets are
+# destroyed and the route starts again, at most ECO_ROUTE_ATTEMPTS times.
+proc route_details {} {
+    for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
+        set ::route_output ""
+        if {![catch {tee -variable ::route_output route_once} message]} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $::route_output]
+        if {$message ne "DRT-1231" || ![llength $pins]} {
+            error $message
+        }
+        set freed {}
+        foreach {line pin} $pins {
+            set at [string last / $pin]
+            set inst [$::block findInst [string range $pin 0 [expr {$at - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco_repair: no instance for pin $pin of DRT-1231"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+                    continue
+                }
+                odb::dbWire_destroy [$net getWire]
+                lappend freed [$net getName]
+            }
+        }
+        puts "eco_repair: route attempt $attempt stopped on DRT-1231 at [llength $pins] pins,\
+              wires of [llength $freed] nets destroyed: [lrange $freed 0 9]"
+    }
+    error "eco_repair: the route stopped on DRT-1231 in $::env(ECO_ROUTE_ATTEMPTS) attempts"
+}
+
 filler_placement $::env(ROW_FILL_CELLS)
 global_connect
 route_details
+check_antennas -report_file $reports/6_3_antennas_first.rpt
+save_stage 5_3_repair
 
-# A further round for nets that the new routes left over the antenna ratio
+# Further rounds for nets that the new routes left over the antenna ratio.
+# The first route's database is saved above, and a round that stops leaves
+# it as the stage's result, with the reason in the log.
 set round 0
 while {$repair_antennas && [check_antennas] && $round < $::env(ANTENNA_DRT_ROUNDS)} {
-    remove_fillers
-    set cells [snapshot]
-    global_route -start_incremental -allow_congestion
-    repair_diodes
-    legalise_and_free $cells
-    global_route -end_incremental
-    filler_placement $::env(ROW_FILL_CELLS)
-    global_connect
-    route_details
     incr round
+    if {[catch {
+        remove_fillers
+        set cells [snapshot]
+        global_route -start_incremental -allow_congestion
+        repair_diodes
+        legalise_and_free $cells
+        global_route -end_incremental
+        filler_placement $::env(ROW_FILL_CELLS)
+        global_connect
+        route_details
+    } message]} {
+        puts "eco_repair: antenna round $round stopped ($message); the database of the route before it stands"
+        exit
+    }
+    check_placement -verbose
+    save_stage 5_3_repair
 }
 check_placement -verbose
 check_antennas -report_file $reports/6_3_antennas.rpt
-
-save_stage 5_3_repair

@@ -81,7 +81,7 @@ def product_by_columns(module, a, b, position):
 # ==============================================================================
 # Old and new netlists
 # ==============================================================================
-# Three endpoints. same_q takes a three-input AND built two ways and must be
+# Three endpoints and two scan outputs. same_q takes a three-input AND built two ways and must be
 # proved equal. hidden_q gains a term that is true only when 24 registers are
 # all high, which 8,192 random patterns do not find. product_q takes a middle
 # bit of a 14 x 14 product by rows in the old netlist and by columns in the
@@ -112,8 +112,17 @@ def netlist(new):
     product = (product_by_columns if new else product_by_rows)(module, a, b, WIDTH - 1)
     module.flop("product", product)
 
+    # The scan outputs: the old netlist, like a stitched database, drives
+    # them from the ends of its chains, and the new one, like a synthesis of
+    # the RTL, ties them low. The patch must leave them as they are.
+    if new:
+        module.lines.append("  assign scan_out = 2'b00;")
+    else:
+        module.lines.append("  assign scan_out = {r1_q, same_q};")
+
     wires = [f"{name}_q" for name in ["same", "hidden", "product"]] + inputs + module.wires
-    return "\n".join(["module mcd (clk, rst_n);", "  input clk;", "  input rst_n;"]
+    return "\n".join(["module mcd (clk, rst_n, scan_out);", "  input clk;", "  input rst_n;",
+                      "  output [1:0] scan_out;"]
                      + [f"  wire {wire};" for wire in wires] + module.lines + ["endmodule", ""])
 
 
@@ -130,9 +139,15 @@ def main():
         for master, name in re.findall(r"^\s+(sg13g2_\w+) (\w+) \(", open(paths["old"]).read(), re.M):
             file.write(f"{name} {master}\n")
 
+    chains = os.path.join(work, "chains.txt")
+    with open(chains, "w") as file:
+        file.write("chain 0 domain clk scan_in scan_in[0] scan_out scan_out[0] flops 1\n  same\n")
+        file.write("chain 1 domain clk scan_in scan_in[1] scan_out scan_out[1] flops 1\n  r1\n")
+
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "scripts", "eco_patch.py")
     result = subprocess.run([sys.executable, script, "--old", paths["old"], "--new", paths["new"], "--cells", cells,
-                             "--libraries", LIBRARY, "--work", os.path.join(work, "patch"), "--tag", "bad",
+                             "--chains", chains, "--libraries", LIBRARY, "--work", os.path.join(work, "patch"),
+                             "--tag", "bad",
                              "--out", os.path.join(work, "bad.patch")], capture_output=True, text=True)
     print(result.stdout + result.stderr, end="")
     if result.returncode != 0:
@@ -151,6 +166,8 @@ def main():
     for endpoint in ("hidden", "product"):
         if not re.search(rf"^endpoint {endpoint} D ", patch, re.M):
             missing.append(f"a redrive of {endpoint}/D in the patch")
+    if re.search(r"^port scan_out", patch, re.M):
+        missing.append("the scan outputs left as the old netlist drives them")
     if re.search(r"^endpoint same D ", patch, re.M):
         missing.append("same/D left alone")
     if missing:
