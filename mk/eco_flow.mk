@@ -62,8 +62,11 @@ endef
 # holds the base's gates and its patch cells, and a gate of revision 1's own
 # synthesis can share a name with another gate there (run eco2-02, where the
 # RESERVE flops took their load enable from such a gate).
-# The base is built by its own stages, unless another start database is given
-eco1: eco1-source $(ECO_BASE_STAGE) $(ECO_BASE_ODB)
+# The base is built by its own stages, unless another start database is
+# given. The stage target makes the base database, which has no rule of its
+# own, so it is named as a prerequisite only when no stage builds it (a clean
+# checkout's make signoff had stopped on it).
+eco1: eco1-source $(if $(ECO_BASE_STAGE),$(ECO_BASE_STAGE),$(ECO_BASE_ODB))
 	$(call eco_flow,eco1,$(ECO1_SOURCE),$(ECO1_FLOW),$(ECO_BASE_ODB),$(ECO_BASE_SYNTH))
 
 eco2: eco1 eco2-source
