@@ -273,6 +273,16 @@ through full-04's netlist at every corner (C2-1 to C2-5).
      - Size derived by class from the RTL's parameters (specification,
        section 10.1)
      - runs/size-02.rst
+   * - C12
+     - Clock-pin slew over 150 ps at the typical corner: 185.4 ps on a
+       gated leaf across the bank column (full-06), then 154.88 ps at a
+       register that the tree builder left on a branch net driving five leaf
+       buffers over about 600 um (full-07)
+     - Serious
+     - Gated leaves split at the column (cts-08); registers on branch nets
+       move to the nearest leaf below with room, 28 of them on full-07's
+       placement (cts-09)
+     - runs/cts-08.rst, runs/cts-09.rst, runs/full-08.rst
 
 
 4. ECO findings
@@ -348,3 +358,21 @@ database is listed below with its fix and the run that covers it.
        repair. Sizing reached -0.005 ns, and buffering of those routed nets
        failed (RSZ-0075)
      - runs/eco1-04.rst
+   * - E9
+     - Revision 2's patch, derived against revision 1's final netlist, saw
+       the scan outputs driven by the chains there and tied low in the
+       revision's synthesis, and tied them low: every chain failed the scan
+       shift check (eco2-03)
+     - Critical
+     - The scan outputs of the start's chain file keep the database's
+       drivers; the new synthesis must tie them, or the patch stops
+     - runs/eco2-04.rst, make eco-patch-bad
+   * - E10
+     - A second antenna round after the ECO's reroute stopped on DRT-1231 at
+       a base diode's pin and lost the stage (eco1-04 trial), so revision 1
+       kept two nets over the antenna ratio
+     - Serious
+     - A route that stops on DRT-1231 starts again with the named pins'
+       nets freed, up to three times, and a round that still stops leaves
+       the route before it
+     - runs/full-08.rst
