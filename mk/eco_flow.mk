@@ -13,9 +13,9 @@ ECO_CHECKS     ?= build/checks-eco
 
 # Antenna rounds after the ECO's reroute. In eco1-04 a second round stopped
 # on DRT-1231 (a diode pin without access point) and lost the stage. A route
-# that stops so now starts again with the named pins' nets freed, at most
-# ECO_ROUTE_ATTEMPTS times, and a round that still stops leaves the database
-# of the route before it.
+# that stops so on a diode's pin now starts again without that diode, at
+# most ECO_ROUTE_ATTEMPTS times, and a round that still stops leaves the
+# database of the route before it (flow/scripts/eco_repair.tcl).
 ECO_ANTENNA_ROUNDS ?= 2
 export ECO_ROUTE_ATTEMPTS ?= 3
 

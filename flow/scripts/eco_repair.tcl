@@ -236,9 +236,13 @@ proc route_once {} {
 }
 
 # The router can stop before it routes with DRT-1231, a pin without access
-# point, on a net that the round did not free: in eco1-04 the pin was
-# ANTENNA_24/A, a diode of the base. The wires of the named pins' nets are
-# destroyed and the route starts again, at most ECO_ROUTE_ATTEMPTS times.
+# point. In eco1-04 and full-08 the pin was that of a base diode, next to
+# which the antenna round had placed new cells. Destroying the diode net's
+# wire and routing again (full-08's revision 1) let the router pass, but it
+# left the diode's pin unconnected, which sign-off's parasitics check found.
+# A diode so named is therefore removed, its site filled again, and the route
+# starts again, at most ECO_ROUTE_ATTEMPTS times; a pin of any other cell
+# stops the route.
 proc route_details {} {
     for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
         set ::route_output ""
@@ -249,33 +253,54 @@ proc route_details {} {
         if {$message ne "DRT-1231" || ![llength $pins]} {
             error $message
         }
-        set freed {}
+        set removed {}
         foreach {line pin} $pins {
-            set at [string last / $pin]
-            set inst [$::block findInst [string range $pin 0 [expr {$at - 1}]]]
-            if {$inst eq "NULL"} {
-                error "eco_repair: no instance for pin $pin of DRT-1231"
+            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            if {[dict exists $removed $name]} {
+                continue
             }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-                    continue
-                }
-                odb::dbWire_destroy [$net getWire]
-                lappend freed [$net getName]
+            set inst [$::block findInst $name]
+            if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+                error "eco_repair: DRT-1231 at $pin, which is no diode's pin"
             }
+            odb::dbInst_destroy $inst
+            dict set removed $name 1
         }
-        puts "eco_repair: route attempt $attempt stopped on DRT-1231 at [llength $pins] pins,\
-              wires of [llength $freed] nets destroyed: [lrange $freed 0 9]"
+        filler_placement $::env(ROW_FILL_CELLS)
+        global_connect
+        puts "eco_repair: route attempt $attempt stopped on DRT-1231; diodes removed: [dict keys $removed]"
     }
     error "eco_repair: the route stopped on DRT-1231 in $::env(ECO_ROUTE_ATTEMPTS) attempts"
+}
+
+# Signal nets with two or more pins and no wire. The stage saves no
+# database that has one.
+proc unrouted_nets {} {
+    set found {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+
+proc save_routed {} {
+    set unrouted [unrouted_nets]
+    if {[llength $unrouted]} {
+        error "eco_repair: [llength $unrouted] nets without a wire, first [lindex $unrouted 0]"
+    }
+    save_stage 5_3_repair
 }
 
 filler_placement $::env(ROW_FILL_CELLS)
 global_connect
 route_details
 check_antennas -report_file $reports/6_3_antennas_first.rpt
-save_stage 5_3_repair
+save_routed
 
 # Further rounds for nets that the new routes left over the antenna ratio.
 # The first route's database is saved above, and a round that stops leaves
@@ -293,12 +318,12 @@ while {$repair_antennas && [check_antennas] && $round < $::env(ANTENNA_DRT_ROUND
         filler_placement $::env(ROW_FILL_CELLS)
         global_connect
         route_details
+        check_placement -verbose
+        save_routed
     } message]} {
         puts "eco_repair: antenna round $round stopped ($message); the database of the route before it stands"
         exit
     }
-    check_placement -verbose
-    save_stage 5_3_repair
 }
 check_placement -verbose
 check_antennas -report_file $reports/6_3_antennas.rpt
