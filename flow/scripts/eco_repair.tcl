@@ -240,7 +240,7 @@ proc route_once {} {
 # which the antenna round had placed new cells. Destroying the diode net's
 # wire and routing again (full-08's revision 1) let the router pass, but it
 # left the diode's pin unconnected, which sign-off's parasitics check found.
-# A diode so named is therefore removed, its site filled again, and the route
+# A diode so named is therefore removed, the fill placed again, and the route
 # starts again, at most ECO_ROUTE_ATTEMPTS times; a pin of any other cell
 # stops the route.
 proc route_details {} {
@@ -266,6 +266,9 @@ proc route_details {} {
             odb::dbInst_destroy $inst
             dict set removed $name 1
         }
+        # The fill is placed anew, since fill over fill overlaps (DPL-0033
+        # in full-08's revision 1)
+        remove_fillers
         filler_placement $::env(ROW_FILL_CELLS)
         global_connect
         puts "eco_repair: route attempt $attempt stopped on DRT-1231; diodes removed: [dict keys $removed]"
