@@ -372,7 +372,10 @@ database is listed below with its fix and the run that covers it.
        a base diode's pin and lost the stage (eco1-04 trial), so revision 1
        kept two nets over the antenna ratio
      - Serious
-     - A route that stops on DRT-1231 starts again with the named pins'
-       nets freed, up to three times, and a round that still stops leaves
-       the route before it
-     - runs/full-08.rst
+     - A route that stops on DRT-1231 at a diode's pin starts again without
+       that diode, and a round that still stops leaves the route before it.
+       Freeing the diode's net instead left the pin open (full-08's first
+       revision 1), and placing fill over fill stopped both revisions' rounds
+       (eco1-05, eco2-05), so each keeps one net over the ratio. Open: the
+       fill is now removed first (commit f4f7e69), not yet run
+     - runs/eco1-05.rst, runs/eco2-05.rst

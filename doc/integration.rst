@@ -16,10 +16,10 @@ given in *Multicast Distributor Specification*, and their ports and registers in
 *Multicast Distributor Ports and Registers*.
 
 The figures in these notes were measured on the routed database of run
-full-06 (flow of commit f390839) unless a section names run full-07, the base
-of release 1.0, whose layout differs from full-06 only by the clock tree's
-split leaves and the repairs that followed. Neither run is signed off
-(section 10).
+full-08 (a clean checkout of commit f2a4db3), the base of release 1.0, which
+sign-off passed (SIGNOFF PASS), unless a section names run full-06, the
+earlier layout of the same RTL with the same floorplan and pins. The open
+items are in section 10.
 
 
 2. Pins
@@ -87,7 +87,7 @@ coarser chip grid, or fewer vias at the crossings, adds to the block's drop.
 The straps above are 65 um apart, well clear of the kit's TopMetal2 spacing
 rule for wide lines that run side by side (TM2.bR, 5 um).
 
-Sign-off's static analysis of run full-06 gave the worst drops below, at a
+Sign-off's static analysis of run full-08 gave the worst drops below, at a
 total power of 136.4 mW. That power was computed at the typical corner from
 the activity of the bench's workload run without cell delays, so the drops are
 estimates.
@@ -96,7 +96,7 @@ estimates.
 Net    Worst drop  Share of 1.2 V  Block's share
 =====  ==========  ==============  ===============
 VDD    1.24 mV     0.10%           2%
-VSS    1.36 mV     0.11%           2%
+VSS    1.34 mV     0.11%           2%
 =====  ==========  ==============  ===============
 
 
@@ -114,7 +114,7 @@ reg_clk  reg_clk   40 ns      40 ns      register port only, asynchronous
                                          to clk
 =======  ========  =========  =========  ====================================
 
-The clock insertion delay was measured on the full-07 database, the base of
+The clock insertion delay was measured on the full-08 database, the base of
 release 1.0, with the SPEF of each corner, in a session with that corner
 alone (``make handoff``). It runs from an ideal
 edge at the clock pin to the clock pins of the registers and SRAMs, without
@@ -124,8 +124,8 @@ the latest, in ns.
 ========  =========  ======  ========  ========  ========  ========
 Clock     Sinks      Pins    Slow min  Slow max  Fast min  Fast max
 ========  =========  ======  ========  ========  ========  ========
-core_clk  registers  16,832  2.190     2.623     0.996     1.185
-core_clk  SRAMs      10      1.851     2.008     0.845     0.916
+core_clk  registers  16,832  2.177     2.613     0.995     1.177
+core_clk  SRAMs      10      1.860     2.023     0.843     0.914
 reg_clk   registers  83      0.386     0.400     0.172     0.190
 ========  =========  ======  ========  ========  ========  ========
 
@@ -165,8 +165,8 @@ reset also holds reg_ack low until it has been released in the reg_clk domain.
 The port budgets below are the specification's. They are given at the block's
 pins with a sg13g2_buf_4 driving each input and 20 fF on each output, and they
 count from the mean clock arrival at the block's registers. Sign-off measured
-that mean for core_clk at 2.687 ns at the slow corner and 1.164 ns at the fast
-one in run full-06, with the constraints' driver at clk and their derates. The
+that mean for core_clk at 2.711 ns at the slow corner and 1.172 ns at the fast
+one in run full-08, with the constraints' driver at clk and their derates. The
 hand-off SDC names the register nearest the mean as the reference pin of each
 budget.
 
@@ -188,19 +188,19 @@ reg_rst_n are bounded at 7.3 ns from the pin to every register they reach,
 with no hold check. scan_en and test_mode are static in each mode.
 
 The Liberty views turn these constraints into times at the pins. The worst
-figures of run full-06 are given below in ns, counted from the edge at the
+figures of run full-08's views are given below in ns, counted from the edge at the
 block's clock pin, so they contain the insertion delay of section 4. Setup and
 hold are the largest over the pins of a group.
 
 ==================================  =======  ==========  =========  ==========  =========
 Inputs                              Clock    Setup slow  Hold slow  Setup fast  Hold fast
 ==================================  =======  ==========  =========  ==========  =========
-rx_data, rx_valid, rx_sof, rx_eof   clk      1.296       1.682      0.246       0.814
-tx_ready                            clk      1.097       1.509      0.299       0.763
-xbus_in                             clk      -0.488      1.512      -0.363      0.742
-reg_req, reg_we, reg_addr,          reg_clk  0.146       0.082      0.020       0.057
+rx_data, rx_valid, rx_sof, rx_eof   clk      1.332       1.692      0.241       0.815
+tx_ready                            clk      1.079       1.403      0.292       0.704
+xbus_in                             clk      -0.612      1.536      -0.402      0.738
+reg_req, reg_we, reg_addr,          reg_clk  0.137       0.081      0.014       0.057
 reg_wdata
-scan_in[6:0]                        clk      -0.954      1.585      -0.541      0.782
+scan_in[6:0]                        clk      -1.062      1.778      -0.577      0.856
 scan_in[7]                          reg_clk  0.394       -0.243     0.093       -0.040
 ==================================  =======  ==========  =========  ==========  =========
 
@@ -210,20 +210,25 @@ of each group.
 ==================================  =======  ===============  ===============
 Outputs                             Clock    Slow             Fast
 ==================================  =======  ===============  ===============
-rx_ready                            clk      2.953 to 3.517   1.302 to 1.485
-tx_data, tx_valid, tx_sof, tx_eof   clk      2.859 to 3.650   1.268 to 1.594
-xbus_out                            clk      2.819 to 3.424   1.256 to 1.450
-reg_ack, reg_rdata                  reg_clk  0.932 to 1.417   0.392 to 0.556
-scan_out[6:0]                       clk      3.116 to 3.817   1.369 to 1.633
-scan_out[7]                         reg_clk  1.224 to 1.257   0.508 to 0.518
+rx_ready                            clk      2.977 to 3.536   1.312 to 1.492
+tx_data, tx_valid, tx_sof, tx_eof   clk      2.918 to 3.783   1.297 to 1.614
+xbus_out                            clk      2.842 to 3.457   1.258 to 1.459
+reg_ack, reg_rdata                  reg_clk  0.949 to 1.425   0.397 to 0.558
+scan_out[6:0]                       clk      3.156 to 3.876   1.378 to 1.645
+scan_out[7]                         reg_clk  1.231 to 1.231   0.510 to 0.510
 ==================================  =======  ===============  ===============
 
 The chip's tree must balance the block by its insertion delay. The largest
-hold at the pins (1.682 ns slow, 0.814 ns fast) is then shorter than the
+hold at the pins (1.778 ns slow, 0.856 ns fast) is then shorter than the
 block's earliest register insertion at the same corner (section 4), so it is
 met by data that changes after the chip's own clock edge. The Liberty views
 carry no derate. The block was signed off with 5% early and late on cells and
 nets, and the chip applies its own.
+
+Inside the block the smallest hold margin is 9 ps at the slow corner, at the
+bank SRAMs' data pins (run full-08). It is met at the block's own sign-off,
+but a chip that times the block flat, with its own clock at clk, can read a
+few picoseconds less there and should check those pins.
 
 
 6. Scan
@@ -288,11 +293,12 @@ cycles the frames that start at an output hold at most max(DEPTH, 1) + 33 +
 n x RATE / 65536 cells. At RATE 0 the bucket never counts as full, so a frame
 of more than max(DEPTH, 1) cells waits for a RATE above 0. Unpaced outputs
 and the first-word latency do not change. The revision adds 120 gates and no
-flop in run eco1-04, and it awaits the display vendor's approval
+flop in run eco1-05, and it awaits the display vendor's approval
 of its receive FIFO depth.
 
 Revision 2 adds the five RESERVE flops in the core domain, loaded through an
-enable so that the clock tree stays as it is, and 41 gates in run eco2-03. The chip integrator must supply the list of priority routes. A
+enable so that the clock tree stays as it is, and 41 gates in run eco2-05.
+The chip integrator must supply the list of priority routes. A
 reserve of at least 17 units (136 cells) guarantees that non-priority traffic
 cannot make a priority frame wait for cells (*Multicast Distributor
 Specification*, section 14).
@@ -359,14 +365,14 @@ check fails the target unless all of the following hold:
 
 The physical netlist, the function-mode SDC and each corner's SPEF are then
 read back in a session of their own, and any warning fails the target. For
-full-06 they read back with the slack that sign-off found, to within a
+full-08 they read back with the slack that sign-off found, to within a
 picosecond, as below.
 
 ======  ==============  =============
 Corner  Setup slack     Hold slack
 ======  ==============  =============
-slow    +0.013 ns       +0.031 ns
-fast    +2.606 ns       +0.020 ns
+slow    +0.090 ns       +0.009 ns
+fast    +2.638 ns       +0.015 ns
 ======  ==============  =============
 
 Note that mcd.v must not be timed against the SPEF. Without the diodes that
@@ -382,24 +388,24 @@ IR drop of each revision are recorded with its sign-off run.
 10. Open items
 ==============
 
-The following items are open at release 1.0 (runs full-07, eco1-04 and
-eco2-03).
+The following items are open at release 1.0 (runs full-08, eco1-05 and
+eco2-05).
 
-- No revision is signed off. The base's sign-off run ended open on the
-  clock-pin slew at the typical corner, 154.88 ps against 150 ps at one
-  register of scheduler 4 that the clock tree builder left on a branch net.
-  The revisions keep the base's tree, and with it that pin.
-- The project's own skew check reads 0.455 ns at the slow corner against
-  0.30 ns (0.284 ns typical, 0.194 ns fast). Section 4 gives the insertion
+- The base is signed off (SIGNOFF PASS, full-08). Neither revision is: each
+  keeps one net over the antenna ratio (revision 1 at 1319 on Metal3,
+  revision 2 at 254 on Metal4), since the ECO's antenna round stopped after
+  a DRT-1231 at a base diode's pin (runs/eco1-05.rst, runs/eco2-05.rst).
+  Revision 2's repair also moved one repair buffer of the base in bank 6's
+  select by 18.7 um, which its frozen check lists.
+- The project's own skew check reads 0.457 ns at the slow corner against
+  0.30 ns (0.291 ns typical, 0.191 ns fast). Section 4 gives the insertion
   delays that the chip must balance.
-- Revision 1 keeps two nets over the antenna ratio (304 and 352 against 200). Revision 2 (eco2-03) fails the
-  project's scan shift check on all eight chains, cause not found, and only
-  part of its sign-off was run (runs/eco1-04.rst, runs/eco2-03.rst). Their
-  views are written and checked like the base's.
+- The smallest hold margin inside the block is 9 ps at the slow corner
+  (section 5).
 - The SPEF names the clock gate that timing repair cloned
   (clone_1_u_registers/u_command_gate/u_cell) and two of its nets without
   escaping the hierarchy divider. A session on the database cannot find them
-  (17 warnings in each SPEF), so the insertion delays of section 4 and the
+  (16 warnings for each SPEF in full-08), so the insertion delays of section 4 and the
   Liberty views lack the wire of those two clock nets. Read with the flat
   hand-off netlist, the names are found.
 - Revision 1 awaits the display vendor's approval, and revision 2 the chip's

@@ -45,6 +45,9 @@ eco1-04        note 14  routed       +0.025    0.000     +0.023    n/a       0  
 eco2-01        note 14  routed       -1.396    -10.90    n/a       n/a       0      n/a
 eco2-02        note 14  routed       +0.009    0.000     +0.023    n/a       0      2.88
 eco2-03        note 14  routed       +0.006    0.000     +0.023    n/a       0      2.88
+cts-09         ab83d63  clock tree   -2.156    n/a       -0.218    n/a       n/a    n/a
+eco2-04        note 15  routed       +0.005    0.000     +0.023    n/a       0      2.88
+full-08        ab83d63  routed       +0.090 *16 0.000    +0.009    0         0      2.87
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -124,3 +127,11 @@ full-07's database and eco2-02 and eco2-03 revision 2 from eco1-04's
 sign-off's where its slack check ran, otherwise the flow's. eco2-01 tried
 the first revision 2 on eco1-03's database and stopped in its repair step
 (runs/eco2-01.rst); its WNS is the placement estimate after the patch.
+
+Note 15: eco2-04 built revision 2 again on eco1-04's database with the scan
+outputs kept (runs/eco2-04.rst). WNS and hold are the flow's.
+
+\*16 full-08 built commit f2a4db3 from a clean checkout to GDS and ran the
+whole sign-off with --record, which ended SIGNOFF PASS for the base
+(runs/full-08.rst). WNS and hold are sign-off's. cts-09 is the tree step of
+that run judged alone on full-07's placement (runs/cts-09.rst).

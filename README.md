@@ -11,100 +11,99 @@ revision 2 (`mcd-eco2`, a free-cell reserve for priority routes).
 
 ![Routed layout](runs/mcd_final.png)
 
-The picture is the routed base of run `full-07` (RTL of commit ab83d63, flow
-of commit 85909bb): the eight data banks in the centre column, the route SRAM
+The picture is the routed base of run `full-08` (RTL of commit ab83d63, flow
+of commit f2a4db3): the eight data banks in the centre column, the route SRAM
 in the north-west and the link SRAM in the south-west corner, the buffer
 manager in the south-east.
 
 ## Release 1.0
 
-Release 1.0 is declared by the commit that adds this section. Its base is run
-full-07, built by `make signoff` from a clean checkout of commit 85909bb to
-GDS, with its whole sign-off run. Its two ECO revisions are runs eco1-04 and
-eco2-03, built by `make eco1` (commit 9f4b3e3) and `make eco2 -o eco1`
-(commit c4f49be) on full-07's routed database in the same build folder,
-where every base stage reported up to date. The figures below are those
-runs'. **No revision is signed off**: the base and revision 1 end open on the
-items in signoff/pending, and revision 2 has had only part of its sign-off
-run and fails the project's scan shift check (Status).
+Release 1.0 is run full-08 (runs/full-08.rst). A clean checkout of commit
+f2a4db3 ran `make signoff NUM_CORES=10 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`,
+which built the base to GDS and signed it off: **the base is signed off
+(SIGNOFF PASS mcd, 28 checks passed)**. Its first revision 1 failed sign-off
+on one open diode pin; the ECO repair was fixed at commit 6de3d89, and both
+revisions were built again in the same checkout by
+`make -k -j2 signoff-eco1 signoff-eco2` with the same settings, every base
+stage reporting up to date (runs/eco1-05.rst, runs/eco2-05.rst). **Neither
+revision is signed off**: each ends open on one net over the antenna ratio,
+listed in signoff/pending (Status). The figures below are these runs'.
 
 ## Targets and results
 
 The table compares the specification's targets with each revision's
-measurement and names the run that gave it. Timing figures are sign-off's
-unless marked as the flow's.
+measurement. Timing figures are sign-off's. Base: full-08 at commit f2a4db3;
+revisions: eco1-05 and eco2-05 at commit 6de3d89 on full-08's database.
 
-| Target                                   | Specification        | Base (full-07)           | Revision 1 (eco1-04)   | Revision 2 (eco2-03)   |
+| Target                                   | Specification        | Base (full-08)           | Revision 1 (eco1-05)   | Revision 2 (eco2-05)   |
 |------------------------------------------|----------------------|--------------------------|------------------------|------------------------|
-| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.025 ns                | +0.025 ns             | +0.006 ns |
-| Hold, every corner                       | >= 0                 | +0.023 ns                | +0.023 ns              | +0.023 ns              |
-| Slew, capacitance, fanout                | Liberty and SDC limits | all within             | all within              | all within              |
-| Clock-pin slew                           | 150 ps typical       | 154.88 ps at one pin     | same tree              | same tree              |
-| Equivalence to the RTL                   | proved               | proved                   | proved             | proved             |
-| DRC, LVS (kit decks)                     | none                 | clean                    | clean (drc of a second run) | not run |
-| Antenna ratio                            | <= 200               | no net over              | 2 nets over (304, 352)               | no net over |
-| Static IR drop                           | <= 3% a rail         | passed                   | passed                | not run                |
-| Whole sign-off run                       | SIGNOFF PASS         | SIGNOFF OPEN (clocks)    | every check reported passed or open (antenna, clocks); mutants of the second run unfinished at release | partial run: equiv, slack, electrical, antenna, frozen pass; clocks open; the rest not run |
-| Gates added by the ECO                   | <= 150               | n/a                      | 120             | 41 |
-| Flops added by the ECO                   | a few (at most 5)    | n/a                      | 0             | 5             |
-| Placed cells moved by the ECO            | under 1%             | n/a                      | 0.000%             | 0.002% (2 cells) |
+| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.090 ns                | +0.085 ns              | ECO2_SETUP             |
+| Hold, every corner                       | >= 0                 | +0.009 ns                | +0.009 ns              | ECO2_HOLD              |
+| Slew, capacitance, fanout                | Liberty and SDC limits | all within             | all within             | ECO2_ELEC              |
+| Clock-pin slew                           | 150 ps typical       | 77.68 ps                 | ECO1_SLEW              | ECO2_SLEW              |
+| Equivalence to the RTL                   | proved               | proved                   | proved                 | proved                 |
+| DRC, LVS (kit decks)                     | none                 | clean                    | ECO1_DRC               | ECO2_DRC               |
+| Antenna ratio                            | <= 200               | no net over              | 1 net over (1319)      | 1 net over (254)       |
+| Static IR drop                           | <= 3% a rail         | 0.10% VDD, 0.11% VSS     | ECO1_IR                | ECO2_IR                |
+| Whole sign-off run                       | SIGNOFF PASS         | **SIGNOFF PASS**         | ECO1_VERDICT           | ECO2_VERDICT           |
+| Gates added by the ECO                   | <= 150               | n/a                      | 120                    | 41                     |
+| Flops added by the ECO                   | a few (at most 5)    | n/a                      | 0                      | 5                      |
+| Placed cells moved by the ECO            | under 1%             | n/a                      | 0.000%                 | ECO2_MOVED             |
 | Clock-tree cells changed by the ECO      | none                 | n/a                      | 0 of 6,199             | 0 of 6,199             |
 | Sustained cell interval, slowest port    | <= 16 cycles         | 16 cycles                | 16 cycles              | 16 cycles              |
 | First word out of an idle output         | <= 12 cycles         | 12 cycles                | 12 cycles              | 12 cycles              |
 | Mutants caught (all, control)            | 26 of 30, 14 of 20   | 26 of 30, 19 of 20       | 27 of 30, 19 of 20     | 27 of 30, 19 of 20     |
 | Coverage (lines, branches)               | 90%, 90%             | 613 of 616, 279 of 281   | 610 of 610, 277 of 277 | 615 of 615, 280 of 280 |
 | Outline                                  | die <= 5,720,000 um2 | 2927.61 x 1951.74 um, 5,713,934 um2 | same        | same                   |
-| Cells                                    | about 32,000 (estimate); 80,000 planned (specification, section 10.1) | 79,872 after synthesis, 105,284 at the end | 105,409 placed | 105,461 placed |
-| Clock skew (own check)                   | <= 0.30 ns           | 0.455 ns slow, 0.284 typ, 0.194 fast | same tree  | same tree              |
-| Scan shift, four-state reset (own)       | every chain, no unknown control output | 8 of 8, none | 8 of 8, none    | scan shift **fails** on 8 of 8 chains; four-state passes |
-| Clock-tree slew, TopMetal2, SRAM clock advance (own) | 0.50 ns, TM2.bR, 0.45 +- 0.2 ns | all pass | all pass   | pass                  |
+| Cells                                    | about 32,000 (estimate); 80,000 planned (specification, section 10.1) | 79,872 after synthesis, 105,241 at the end | 105,251 placed | ECO2_CELLS |
+| Clock skew (own check)                   | <= 0.30 ns           | 0.457 ns slow, 0.291 typ, 0.191 fast | same tree  | same tree              |
+| Scan shift, four-state reset (own)       | every chain, no unknown control output | 8 of 8, none | 8 of 8, none    | ECO2_SCAN              |
+| Clock-tree slew, TopMetal2, SRAM clock advance (own) | 0.50 ns, TM2.bR, 0.45 +- 0.2 ns | all pass | all pass   | ECO2_OWN               |
 
-The bench, mutant and coverage figures of the revisions come from
-`signoff run signoff/mcd_eco1.toml` and `signoff/mcd_eco2.toml` with
-`--only design,bench,mutants,coverage` on the release's patches
-(doc/verification.rst, section 8). Power at the workload is 136.5 mW in
-full-07 (sign-off's power check, typical corner).
+The bench, mutant and coverage figures of the revisions come from their
+sign-off runs' design, bench, mutants and coverage checks (doc/verification.rst,
+section 8). Power at the workload is 136.4 mW in full-08 (sign-off's power
+check, typical corner).
 
 ## Status
 
 Closed:
 
+- the base is signed off: its whole sign-off run from a clean checkout
+  (full-08) passed every check, with setup, hold, clock-pin slew, drc, lvs,
+  equivalence, antenna, IR and electrical limits met, and the hand-off views
+  of the base are written and checked (12 of 12);
 - all twelve bench runs pass on every revision, with both bench figures at
   their limits;
-- the base's whole sign-off run from a clean checkout passes every check but
-  the clock-pin slew at one pin (full-07), with setup, hold, drc, lvs,
-  equivalence, antenna, IR and electrical limits met;
-- the flow times what sign-off times (finish stage +0.025 ns, sign-off
-  +0.026 ns), the SRAMs are clocked 0.45 ns ahead of their registers, a repair
+- the flow times what sign-off times (finish stage +0.090 ns, sign-off
+  +0.090 ns), the SRAMs are clocked 0.45 ns ahead of their registers, a repair
   stage after detailed routing closes timing and antennas on the extracted
-  parasitics, and the closure findings C1 to C11 each have a run record
-  (doc/design_review.rst, section 3);
+  parasitics, the tree moves registers off its branch nets (clock-pin slew
+  77.68 ps against 154.88 in full-07), and the closure findings C1 to C12
+  each have a run record (doc/design_review.rst, section 3);
 - both ECOs are scripted stages on the routed database (`make eco1`,
   `make eco2`) whose patch is proved against the revision's synthesis
-  (eco_patch.py, with ABC), within the ECO's gate and flop budget (120 gates
-  and no flop, 41 gates and 5 flops), with the tree frozen;
-- `make handoff` writes and checks every view of every revision
-  (doc/integration.rst, section 9).
+  (eco_patch.py, with ABC) and keeps the scan chains' outputs, within the
+  ECO's gate and flop budget (120 gates and no flop, 41 gates and 5 flops),
+  with the tree frozen; revision 2's scan shift failure of eco2-03 is fixed
+  (runs/eco2-04.rst).
 
 Open, each with its row in signoff/pending:
 
-- clock-pin slew at the typical corner, 154.88 ps against 150 ps at one
-  register that the tree builder left on a branch net (runs/full-07.rst), in
-  every revision, since the ECOs keep the base's tree;
-- the own clock-skew check, 0.455 ns at the slow corner against 0.30 ns,
+- each revision keeps one net over the antenna ratio (revision 1 at 1319 on
+  Metal3, revision 2 at 254 on Metal4). The ECO's antenna round stopped on
+  DRT-1231 at a base diode's pin; the recovery removes that diode, but then
+  placed fill over the fill already there (DPL-0033), so the round stopped and
+  the route before it stands. The fix (remove the fill before placing it
+  again) is in flow/scripts/eco_repair.tcl since commit f4f7e69 and has not
+  been run;
+- the own clock-skew check, 0.457 ns at the slow corner against 0.30 ns,
   after three attempts (runs/cts-07.rst);
-- revision 1's two antenna nets, which the ECO's single reroute after its
-  diodes leaves, because a second antenna round stopped on DRT-1231
-  (runs/eco1-04.rst);
-- revision 2 (eco2-03): the scan shift check fails on all eight chains of
-  its netlist, cause not found; its sign-off was run for equivalence,
-  frozen, slack, electrical, antenna and clocks only. The first layout
-  (eco2-02) failed equivalence because its patch was derived against
-  revision 1's synthesis names, which the ECO flow now replaces with revision
-  1's final netlist (runs/eco2-02.rst, runs/eco2-03.rst);
 - the SPEF names one clock gate that timing repair cloned without escaping
   the hierarchy divider, so the own checks and the views read its two clock
-  nets without parasitics (sign-off's parasitics check passes).
+  nets without parasitics (sign-off's parasitics check passes);
+- the hand-off views of the two revisions were not rebuilt from eco1-05 and
+  eco2-05 (those of eco1-04 and eco2-03 were built and checked, 12 of 12).
 
 ## Test command
 
@@ -125,8 +124,9 @@ from the base's routed database and revision 2 from revision 1's
 signoff/mcd.toml, mcd_eco1.toml and mcd_eco2.toml, each beside the
 project's own checks of that revision. A revision's sign-off starts as soon
 as its layout exists. In full-07 the base took 2 h 14 min to GDS at eight
-threads and its sign-off run 70 minutes, most of it the drc decks. Each ECO
-stage took about 40 minutes from the patch to the GDS at eight threads. `make -j3 handoff` then writes the views that chip
+threads and its sign-off run 70 minutes, most of it the drc decks. In
+full-08 the base took 1 h 43 min at ten threads and its sign-off run 73
+minutes, and each ECO about 50 minutes from the patch to the GDS. `make -j3 handoff` then writes the views that chip
 integration takes for every revision (doc/integration.rst, section 9).
 
 ## Own checks
