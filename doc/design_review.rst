@@ -379,3 +379,11 @@ database is listed below with its fix and the run that covers it.
        (eco1-05, eco2-05), so each keeps one net over the ratio. Open: the
        fill is now removed first (commit f4f7e69), not yet run
      - runs/eco1-05.rst, runs/eco2-05.rst
+   * - E11
+     - Revision 2's repair sized up a repair buffer of the base on a failing
+       setup path of bank 6's select, and the legaliser moved it 18.7 um,
+       outside the frozen check's except list (eco2-05)
+     - Minor
+     - Open: listed in signoff/pending; the repair of paths outside the
+       patch may resize but should keep such cells in place
+     - runs/eco2-05.rst

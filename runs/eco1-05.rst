@@ -78,3 +78,19 @@ Sign-off of this layout with --record gave::
   FAIL  antenna      0 of 1 items passed
     fail nets: 1 nets break an antenna rule: g_writer[3].u_writer/net42578
     on Metal3 at g_writer[3].u_writer/place42574/A (ratio 1319.23, at most 200.00)
+  OPEN  antenna      0 of 1 items passed
+  PASS  drc          3 of 3 items passed, 4234 s
+  SIGNOFF OPEN mcd-eco1 (not signed off): 28 passed; open: antenna; not
+      applicable: lock, rebuilt, levels, faults, record
+
+This is the second sign-off run of the layout: the first, beside revision
+2's build, was killed by the out-of-memory killer in its drc decks, and its
+finished checks were the same as above, except that the antenna row was not
+yet in signoff/pending, so antenna read FAIL. runs/signoff.csv holds the
+second run's figures for mcd-eco1: setup +0.085 ns, hold +0.009 ns,
+136.49 mW, 80,040 cells after synthesis. The clock-pin slew is 77.68 ps,
+the base's, and the static IR drop 0.10% on VDD and 0.11% on VSS.
+
+make handoff-eco1 wrote and checked every view (12 of 12), and the views
+read back with +0.085 and +0.009 ns at the slow corner, +2.638 and
++0.015 ns at the fast one.

@@ -29,3 +29,44 @@ removed the diode, and the round then stopped on overlapping fill
 (DPL-0033), as in revision 1, so the route before it stands. The repair
 stage took 31 minutes; the finish stage read WNS +0.083 ns and hold
 +0.009 ns.
+
+make eco2-compare::
+
+  gate added         41     flop added      5     buffer added  18
+  buffer removed      5     tie added       0     antenna added  9
+  cells resized       5     placed cells moved 3 (0.003 % of 105366)
+  clock cells added, removed, moved or resized  0 of 6199
+  eco_compare: 4 passed, 0 failed
+
+Scan shift (8 of 8 chains, chain 1 with the five RESERVE flops), four-state,
+clock-tree slew, TopMetal2 and the SRAM clock advance pass; the skew check
+fails at the slow corner as on the base (0.457 ns). make handoff-eco2 wrote
+and checked every view (12 of 12), and the views read back with +0.083 and
++0.009 ns at the slow corner, +2.637 and +0.015 ns at the fast one.
+
+Sign-off
+========
+
+The first sign-off run of this layout, beside revision 1's and the views of
+both revisions, was killed by the kernel's out-of-memory killer after about
+17 minutes (the sign-off process held 12.9 GB). The checks that had ended
+gave::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  power        4 of 4 items passed
+  FAIL  antenna      0 of 1 items passed
+    fail nets: 1 nets break an antenna rule: net55550 on Metal4 at
+    g_bank[6].u_bank/u_select/place38744/A (ratio 254.42, at most 200.00)
+  FAIL  frozen       6 of 7 items passed
+    fail placement: 1 changes: g_bank[6].u_bank.u_select.place38753
+    (was 842.4 1466.64 MX, is 861.12 1466.64 MX)
+
+The antenna net and the moved buffer were put in signoff/pending after these
+checks had ended, so they read FAIL, not open. The moved cell is a repair
+buffer of the base that the revision's repair sized up on a failing setup
+path of bank 6's select and the legaliser moved by 18.7 um; the frozen
+check's except list names only the register port and the slot counter.

@@ -1,16 +1,31 @@
 name,figure,value
 mcd,bench_cell_interval_cycles,16
 mcd,bench_first_word_cycles,12
-mcd,cell_area_um2,2.05031e+06
+mcd,cell_area_um2,2.04999e+06
 mcd,core_area_um2,5.60481e+06
 mcd,die_area_um2,5.71393e+06
 mcd,excepted_endpoints,9844
 mcd,exceptions,10
-mcd,hold_slack_ns,0.022839
+mcd,hold_slack_ns,0.009356
 mcd,max_delays_ns,7.3
 mcd,period_ns,7.3
-mcd,power_mw,136.49
-mcd,setup_slack_ns,0.025484
+mcd,power_mw,136.41
+mcd,setup_slack_ns,0.089862
 mcd,synth_cells,79872
 mcd,timed_endpoints,80047
-mcd,wire_length_um,7.91632e+06
+mcd,wire_length_um,7.91518e+06
+mcd-eco1,bench_cell_interval_cycles,16
+mcd-eco1,bench_first_word_cycles,12
+mcd-eco1,cell_area_um2,2.05202e+06
+mcd-eco1,core_area_um2,5.60481e+06
+mcd-eco1,die_area_um2,5.71393e+06
+mcd-eco1,excepted_endpoints,9844
+mcd-eco1,exceptions,10
+mcd-eco1,hold_slack_ns,0.009398
+mcd-eco1,max_delays_ns,7.3
+mcd-eco1,period_ns,7.3
+mcd-eco1,power_mw,136.488
+mcd-eco1,setup_slack_ns,0.08529
+mcd-eco1,synth_cells,80040
+mcd-eco1,timed_endpoints,80047
+mcd-eco1,wire_length_um,7.9898e+06

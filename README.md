@@ -26,8 +26,11 @@ on one open diode pin; the ECO repair was fixed at commit 6de3d89, and both
 revisions were built again in the same checkout by
 `make -k -j2 signoff-eco1 signoff-eco2` with the same settings, every base
 stage reporting up to date (runs/eco1-05.rst, runs/eco2-05.rst). **Neither
-revision is signed off**: each ends open on one net over the antenna ratio,
-listed in signoff/pending (Status). The figures below are these runs'.
+revision is signed off**: revision 1's sign-off ended SIGNOFF OPEN on one
+net over the antenna ratio, and revision 2's sign-off run was killed by the
+out-of-memory killer before its drc, lvs, IR, gate-level and mutant checks,
+with one antenna net and one moved base cell failing (Status). The figures
+below are these runs'.
 
 ## Targets and results
 
@@ -37,28 +40,28 @@ revisions: eco1-05 and eco2-05 at commit 6de3d89 on full-08's database.
 
 | Target                                   | Specification        | Base (full-08)           | Revision 1 (eco1-05)   | Revision 2 (eco2-05)   |
 |------------------------------------------|----------------------|--------------------------|------------------------|------------------------|
-| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.090 ns                | +0.085 ns              | ECO2_SETUP             |
-| Hold, every corner                       | >= 0                 | +0.009 ns                | +0.009 ns              | ECO2_HOLD              |
-| Slew, capacitance, fanout                | Liberty and SDC limits | all within             | all within             | ECO2_ELEC              |
-| Clock-pin slew                           | 150 ps typical       | 77.68 ps                 | ECO1_SLEW              | ECO2_SLEW              |
+| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.090 ns                | +0.085 ns              | +0.083 ns (view read-back; sign-off slack passed) |
+| Hold, every corner                       | >= 0                 | +0.009 ns                | +0.009 ns              | +0.009 ns (view read-back; sign-off slack passed) |
+| Slew, capacitance, fanout                | Liberty and SDC limits | all within             | all within             | all within             |
+| Clock-pin slew                           | 150 ps typical       | 77.68 ps                 | 77.68 ps               | passed (same tree)     |
 | Equivalence to the RTL                   | proved               | proved                   | proved                 | proved                 |
-| DRC, LVS (kit decks)                     | none                 | clean                    | ECO1_DRC               | ECO2_DRC               |
+| DRC, LVS (kit decks)                     | none                 | clean                    | clean                  | not run: sign-off run killed (OOM) |
 | Antenna ratio                            | <= 200               | no net over              | 1 net over (1319)      | 1 net over (254)       |
-| Static IR drop                           | <= 3% a rail         | 0.10% VDD, 0.11% VSS     | ECO1_IR                | ECO2_IR                |
-| Whole sign-off run                       | SIGNOFF PASS         | **SIGNOFF PASS**         | ECO1_VERDICT           | ECO2_VERDICT           |
+| Static IR drop                           | <= 3% a rail         | 0.10% VDD, 0.11% VSS     | 0.10% VDD, 0.11% VSS   | not run                |
+| Whole sign-off run                       | SIGNOFF PASS         | **SIGNOFF PASS**         | SIGNOFF OPEN (antenna), 28 passed | no verdict: the run was killed before drc, lvs, ir, gatesim, mutants; antenna and frozen fail, listed in pending |
 | Gates added by the ECO                   | <= 150               | n/a                      | 120                    | 41                     |
 | Flops added by the ECO                   | a few (at most 5)    | n/a                      | 0                      | 5                      |
-| Placed cells moved by the ECO            | under 1%             | n/a                      | 0.000%                 | ECO2_MOVED             |
+| Placed cells moved by the ECO            | under 1%             | n/a                      | 0.000%                 | 0.003% (3 cells)       |
 | Clock-tree cells changed by the ECO      | none                 | n/a                      | 0 of 6,199             | 0 of 6,199             |
 | Sustained cell interval, slowest port    | <= 16 cycles         | 16 cycles                | 16 cycles              | 16 cycles              |
 | First word out of an idle output         | <= 12 cycles         | 12 cycles                | 12 cycles              | 12 cycles              |
 | Mutants caught (all, control)            | 26 of 30, 14 of 20   | 26 of 30, 19 of 20       | 27 of 30, 19 of 20     | 27 of 30, 19 of 20     |
 | Coverage (lines, branches)               | 90%, 90%             | 613 of 616, 279 of 281   | 610 of 610, 277 of 277 | 615 of 615, 280 of 280 |
 | Outline                                  | die <= 5,720,000 um2 | 2927.61 x 1951.74 um, 5,713,934 um2 | same        | same                   |
-| Cells                                    | about 32,000 (estimate); 80,000 planned (specification, section 10.1) | 79,872 after synthesis, 105,241 at the end | 105,251 placed | ECO2_CELLS |
+| Cells                                    | about 32,000 (estimate); 80,000 planned (specification, section 10.1) | 79,872 after synthesis, 105,241 at the end | 105,251 placed | 105,366 placed |
 | Clock skew (own check)                   | <= 0.30 ns           | 0.457 ns slow, 0.291 typ, 0.191 fast | same tree  | same tree              |
-| Scan shift, four-state reset (own)       | every chain, no unknown control output | 8 of 8, none | 8 of 8, none    | ECO2_SCAN              |
-| Clock-tree slew, TopMetal2, SRAM clock advance (own) | 0.50 ns, TM2.bR, 0.45 +- 0.2 ns | all pass | all pass   | ECO2_OWN               |
+| Scan shift, four-state reset (own)       | every chain, no unknown control output | 8 of 8, none | 8 of 8, none    | 8 of 8, none           |
+| Clock-tree slew, TopMetal2, SRAM clock advance (own) | 0.50 ns, TM2.bR, 0.45 +- 0.2 ns | all pass | all pass   | all pass               |
 
 The bench, mutant and coverage figures of the revisions come from their
 sign-off runs' design, bench, mutants and coverage checks (doc/verification.rst,
@@ -86,7 +89,9 @@ Closed:
   (eco_patch.py, with ABC) and keeps the scan chains' outputs, within the
   ECO's gate and flop budget (120 gates and no flop, 41 gates and 5 flops),
   with the tree frozen; revision 2's scan shift failure of eco2-03 is fixed
-  (runs/eco2-04.rst).
+  (runs/eco2-04.rst), and both revisions pass scan shift and four-state;
+- `make handoff` wrote and checked every view of the base, eco1-05 and
+  eco2-05 (12 of 12 each), and the views read back with sign-off's slack.
 
 Open, each with its row in signoff/pending:
 
@@ -102,8 +107,11 @@ Open, each with its row in signoff/pending:
 - the SPEF names one clock gate that timing repair cloned without escaping
   the hierarchy divider, so the own checks and the views read its two clock
   nets without parasitics (sign-off's parasitics check passes);
-- the hand-off views of the two revisions were not rebuilt from eco1-05 and
-  eco2-05 (those of eco1-04 and eco2-03 were built and checked, 12 of 12).
+- revision 2's whole sign-off run: the first was killed by the
+  out-of-memory killer beside revision 1's (each sign-off process holds about
+  13 GB), so its drc, lvs, IR, gate-level simulation and mutant checks have
+  no result on eco2-05, and its repair moved one buffer of the base by
+  18.7 um, which the frozen check lists (runs/eco2-05.rst).
 
 ## Test command
 
