@@ -75,16 +75,16 @@ Sign-off of this layout with --record gave::
   PASS  lvs          12 of 12 items passed
   PASS  gatesim      24 of 24 items passed
   PASS  mutants      2 of 2 items passed
-  FAIL  antenna      0 of 1 items passed
+  OPEN  antenna      0 of 1 items passed
     fail nets: 1 nets break an antenna rule: g_writer[3].u_writer/net42578
     on Metal3 at g_writer[3].u_writer/place42574/A (ratio 1319.23, at most 200.00)
-  OPEN  antenna      0 of 1 items passed
   PASS  drc          3 of 3 items passed, 4234 s
   SIGNOFF OPEN mcd-eco1 (not signed off): 28 passed; open: antenna; not
       applicable: lock, rebuilt, levels, faults, record
 
 This is the second sign-off run of the layout: the first, beside revision
-2's build, was killed by the out-of-memory killer in its drc decks, and its
+2's build, was killed by the out-of-memory killer in its drc decks (the sign-off
+process held 12.5 GB), and its
 finished checks were the same as above, except that the antenna row was not
 yet in signoff/pending, so antenna read FAIL. runs/signoff.csv holds the
 second run's figures for mcd-eco1: setup +0.085 ns, hold +0.009 ns,
