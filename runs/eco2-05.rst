@@ -70,3 +70,24 @@ checks had ended, so they read FAIL, not open. The moved cell is a repair
 buffer of the base that the revision's repair sized up on a failing setup
 path of bank 6's select and the legaliser moved by 18.7 um; the frozen
 check's except list names only the register port and the slot counter.
+
+A second whole run, alone on the machine and with both rows in the pending
+list, gave::
+
+  OPEN  antenna      0 of 1 items passed   (net55550, 254.42)
+  OPEN  frozen       6 of 7 items passed   (place38753 moved 18.7 um)
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  lvs          12 of 12 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed, 4334 s
+  SIGNOFF OPEN mcd-eco2 (not signed off): 27 passed; open: frozen, antenna;
+      not applicable: lock, rebuilt, levels, faults, record
+
+runs/signoff.csv holds this run's figures for mcd-eco2: setup +0.083 ns,
+hold +0.009 ns, 136.57 mW, 80,049 cells after synthesis. The clock-pin slew
+is 77.68 ps, the base's, and the static IR drop 0.10% on VDD and 0.11% on
+VSS.

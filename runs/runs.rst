@@ -49,7 +49,7 @@ cts-09         ab83d63  clock tree   -2.156    n/a       -0.218    n/a       n/a
 eco2-04        note 15  routed       +0.005    0.000     +0.023    n/a       0      2.88
 full-08        ab83d63  routed       +0.090 *16 0.000    +0.009    0         0      2.87
 eco1-05        note 17  routed       +0.085    0.000     +0.009    n/a       0      2.88
-eco2-05        note 17  routed       +0.083    0.000     +0.009    n/a       n/a    2.88
+eco2-05        note 17  routed       +0.083    0.000     +0.009    n/a       0      2.88
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -139,6 +139,5 @@ whole sign-off with --record, which ended SIGNOFF PASS for the base
 that run judged alone on full-07's placement (runs/cts-09.rst).
 
 Note 17: the release's revisions, built on full-08's database at commit
-6de3d89 (runs/eco1-05.rst, runs/eco2-05.rst). eco1-05's WNS and hold are
-sign-off's; eco2-05's are the flow's finish stage, whose sign-off run was
-killed before its drc.
+6de3d89 (runs/eco1-05.rst, runs/eco2-05.rst). WNS and hold are sign-off's
+(eco2-05's of its second sign-off run).

@@ -29,3 +29,18 @@ mcd-eco1,setup_slack_ns,0.08529
 mcd-eco1,synth_cells,80040
 mcd-eco1,timed_endpoints,80047
 mcd-eco1,wire_length_um,7.9898e+06
+mcd-eco2,bench_cell_interval_cycles,16
+mcd-eco2,bench_first_word_cycles,12
+mcd-eco2,cell_area_um2,2.05298e+06
+mcd-eco2,core_area_um2,5.60481e+06
+mcd-eco2,die_area_um2,5.71393e+06
+mcd-eco2,excepted_endpoints,9854
+mcd-eco2,exceptions,10
+mcd-eco2,hold_slack_ns,0.009327
+mcd-eco2,max_delays_ns,7.3
+mcd-eco2,period_ns,7.3
+mcd-eco2,power_mw,136.573
+mcd-eco2,setup_slack_ns,0.082886
+mcd-eco2,synth_cells,80049
+mcd-eco2,timed_endpoints,80077
+mcd-eco2,wire_length_um,8.00567e+06

@@ -27,10 +27,9 @@ revisions were built again in the same checkout by
 `make -k -j2 signoff-eco1 signoff-eco2` with the same settings, every base
 stage reporting up to date (runs/eco1-05.rst, runs/eco2-05.rst). **Neither
 revision is signed off**: revision 1's sign-off ended SIGNOFF OPEN on one
-net over the antenna ratio, and revision 2's sign-off run was killed by the
-out-of-memory killer before its drc, lvs, IR, gate-level and mutant checks,
-with one antenna net and one moved base cell failing (Status). The figures
-below are these runs'.
+net over the antenna ratio, and revision 2's on one net over the antenna
+ratio and one base cell moved by its repair (Status). The figures below are
+these runs'.
 
 ## Targets and results
 
@@ -40,15 +39,15 @@ revisions: eco1-05 and eco2-05 at commit 6de3d89 on full-08's database.
 
 | Target                                   | Specification        | Base (full-08)           | Revision 1 (eco1-05)   | Revision 2 (eco2-05)   |
 |------------------------------------------|----------------------|--------------------------|------------------------|------------------------|
-| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.090 ns                | +0.085 ns              | +0.083 ns (view read-back; sign-off slack passed) |
-| Hold, every corner                       | >= 0                 | +0.009 ns                | +0.009 ns              | +0.009 ns (view read-back; sign-off slack passed) |
+| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.090 ns                | +0.085 ns              | +0.083 ns              |
+| Hold, every corner                       | >= 0                 | +0.009 ns                | +0.009 ns              | +0.009 ns              |
 | Slew, capacitance, fanout                | Liberty and SDC limits | all within             | all within             | all within             |
-| Clock-pin slew                           | 150 ps typical       | 77.68 ps                 | 77.68 ps               | passed (same tree)     |
+| Clock-pin slew                           | 150 ps typical       | 77.68 ps                 | 77.68 ps               | 77.68 ps               |
 | Equivalence to the RTL                   | proved               | proved                   | proved                 | proved                 |
-| DRC, LVS (kit decks)                     | none                 | clean                    | clean                  | not run: sign-off run killed (OOM) |
+| DRC, LVS (kit decks)                     | none                 | clean                    | clean                  | clean                  |
 | Antenna ratio                            | <= 200               | no net over              | 1 net over (1319)      | 1 net over (254)       |
-| Static IR drop                           | <= 3% a rail         | 0.10% VDD, 0.11% VSS     | 0.10% VDD, 0.11% VSS   | not run                |
-| Whole sign-off run                       | SIGNOFF PASS         | **SIGNOFF PASS**         | SIGNOFF OPEN (antenna), 28 passed | no verdict: the run was killed before drc, lvs, ir, gatesim, mutants; antenna and frozen fail, listed in pending |
+| Static IR drop                           | <= 3% a rail         | 0.10% VDD, 0.11% VSS     | 0.10% VDD, 0.11% VSS   | 0.10% VDD, 0.11% VSS   |
+| Whole sign-off run                       | SIGNOFF PASS         | **SIGNOFF PASS**         | SIGNOFF OPEN (antenna), 28 passed | SIGNOFF OPEN (antenna, frozen), 27 passed |
 | Gates added by the ECO                   | <= 150               | n/a                      | 120                    | 41                     |
 | Flops added by the ECO                   | a few (at most 5)    | n/a                      | 0                      | 5                      |
 | Placed cells moved by the ECO            | under 1%             | n/a                      | 0.000%                 | 0.003% (3 cells)       |
@@ -107,11 +106,8 @@ Open, each with its row in signoff/pending:
 - the SPEF names one clock gate that timing repair cloned without escaping
   the hierarchy divider, so the own checks and the views read its two clock
   nets without parasitics (sign-off's parasitics check passes);
-- revision 2's whole sign-off run: the first was killed by the
-  out-of-memory killer beside revision 1's (each sign-off process holds about
-  13 GB), so its drc, lvs, IR, gate-level simulation and mutant checks have
-  no result on eco2-05, and its repair moved one buffer of the base by
-  18.7 um, which the frozen check lists (runs/eco2-05.rst).
+- revision 2's repair moved one repair buffer of the base in bank 6's select
+  by 18.7 um, which its frozen check lists (runs/eco2-05.rst);
 
 ## Test command
 
