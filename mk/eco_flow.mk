@@ -19,6 +19,10 @@ ECO_CHECKS     ?= build/checks-eco
 ECO_ANTENNA_ROUNDS ?= 2
 export ECO_ROUTE_ATTEMPTS ?= 3
 
+# Rounds in which a start cell that the repair sized up without room beside
+# it gets its master back and the repair runs again (flow/scripts/eco_repair.tcl)
+export ECO_SIZE_ROUNDS ?= 3
+
 # The synthesis target places its ORFS work below the project root
 ECO_RELATIVE = $(shell realpath -m --relative-to=$(CURDIR) $(1))
 ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -44,7 +48,7 @@ define eco_flow
 	@FLOW_DIR=$(3) $(STAGE) eco_route "$(3)/6_1_patch.odb $(SCRIPTS)/eco_route.tcl $(BACKEND)" "" "$(3)/6_2_route.odb" \
 	    $(OPENROAD) $(SCRIPTS)/eco_route.tcl
 	@FLOW_DIR=$(3) ECO_TAG=$(1) ANTENNA_DRT_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(STAGE) eco_repair "$(3)/6_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_repair.tcl $(BACKEND) $(SDC)" \
-	    "ANTENNA_DRT_ROUNDS ECO_REPAIR_ANTENNAS ECO_ROUTE_ATTEMPTS" \
+	    "ANTENNA_DRT_ROUNDS ECO_REPAIR_ANTENNAS ECO_ROUTE_ATTEMPTS ECO_SIZE_ROUNDS" \
 	    "$(3)/5_3_repair.odb" \
 	    sh -c 'EXTRACT_STAGE=6_2_route $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/eco_repair.tcl'
 	@FLOW_DIR=$(3) $(STAGE) finish "$(3)/5_3_repair.odb $(SCRIPTS)/finish.tcl $(BACKEND) $(SDC)" "" \

@@ -121,6 +121,27 @@ proc cells_of {block} {
     return $cells
 }
 
+# Wire of each signal net, as a digest of its encoded path, and its pins
+proc wires_of {block} {
+    set wires {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+        set wire [$net getWire]
+        set digest none
+        if {$wire ne "NULL"} {
+            set digest [$wire count]
+            for {set index 0} {$index < [$wire count]} {incr index} {
+                set digest [expr {($digest * 31 + [$wire getData $index]) % 2147483647}]
+            }
+        }
+        dict set wires [$net getName] [list $pins $digest [expr {[$net getSigType] eq "CLOCK"}]]
+    }
+    return $wires
+}
+
 set start_block [open_block $::env(START)]
 set final_block [open_block $::env(FINAL)]
 puts "eco_compare: start $::env(START)"
@@ -130,6 +151,8 @@ set start_cells [cells_of $start_block]
 set final_cells [cells_of $final_block]
 set start_clock [clock_cells $start_block]
 set final_clock [clock_cells $final_block]
+set start_wires [wires_of $start_block]
+set final_wires [wires_of $final_block]
 
 # ==============================================================================
 # Differences
@@ -182,6 +205,27 @@ foreach name [lsort -unique [concat [dict keys $start_clock] [dict keys $final_c
     }
 }
 
+# Nets of the start whose pins stayed as they were but whose wire changed:
+# the router moved them to make room for the revision's own routes
+set rerouted {}
+set rerouted_clock {}
+set repinned 0
+dict for {name wire} $start_wires {
+    if {![dict exists $final_wires $name]} {
+        continue
+    }
+    lassign $wire pins digest clock
+    lassign [dict get $final_wires $name] final_pins final_digest
+    if {$final_pins ne $pins} {
+        incr repinned
+    } elseif {$final_digest ne $digest} {
+        lappend rerouted $name
+        if {$clock} {
+            lappend rerouted_clock $name
+        }
+    }
+}
+
 # ==============================================================================
 # Report
 # ==============================================================================
@@ -204,6 +248,9 @@ puts [format "  %-26s %7d" "clock cells at start" [dict size $start_clock]]
 show "clock cells added" $clock_added
 show "clock cells removed" $clock_removed
 show "clock cells moved, resized" $clock_changed
+puts [format "  %-26s %7d" "start nets with new pins" $repinned]
+show "start nets rerouted" $rerouted
+show "  of them clock nets" $rerouted_clock
 
 # ==============================================================================
 # Targets

@@ -103,10 +103,10 @@ proc snapshot {} {
     return $cells
 }
 
-# Only new and resized cells are legalised, into the room that the fill
-# cells leave. The nets of every new, resized or moved cell lose their wires
-# and are routed again.
-proc legalise_and_free {cells} {
+# Only new cells, and start cells whose row has no room for their new size,
+# are legalised, into the room that the fill cells leave. The nets of every
+# new, resized or moved cell lose their wires and are routed again.
+proc legalise_and_free {cells {free {}}} {
     set changed {}
     set held {}
     foreach inst [$::block getInsts] {
@@ -114,7 +114,8 @@ proc legalise_and_free {cells} {
         set status [$inst getPlacementStatus]
         if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
             lappend changed $inst
-        } elseif {$status eq "PLACED"} {
+        }
+        if {[dict exists $cells $name] && $status eq "PLACED" && $name ni $free} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -144,6 +145,53 @@ proc legalise_and_free {cells} {
         }
     }
     puts "eco_repair: [llength $changed] cells changed, [dict size $freed] nets to route again"
+}
+
+# Start cells sized up by the repair whose new outline leaves its row or
+# overlaps another start cell. New cells are left out, since they are
+# legalised around the start's.
+proc crowded_cells {cells} {
+    set rows {}
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set taken {}
+    set resized {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] $name]
+        if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+            lappend resized $inst
+        }
+    }
+    set crowded {}
+    foreach inst $resized {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax]] left bottom right
+        set in_row 0
+        foreach span [expr {[dict exists $rows $bottom] ? [dict get $rows $bottom] : {}}] {
+            if {$left >= [lindex $span 0] && $right <= [lindex $span 1]} {
+                set in_row 1
+            }
+        }
+        set overlaps {}
+        foreach other [dict get $taken $bottom] {
+            lassign $other other_left other_right other_name
+            if {$other_name ne $name && $other_left < $right && $other_right > $left} {
+                lappend overlaps $other_name
+            }
+        }
+        if {!$in_row || [llength $overlaps]} {
+            lappend crowded $inst
+        }
+    }
+    return $crowded
 }
 
 # ==============================================================================
@@ -204,16 +252,43 @@ puts "eco_repair: [dict size $scope_cells] cells and [dict size $scope_nets] net
 # Setup repair on the patch's long nets stopped with RSZ-0074 in run
 # eco1-01, where the resizer rebuilt a net from its global route. A repair
 # that stops is reported, and the changes it made so far stand.
-if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp \
-        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} message]} {
-    puts "eco_repair: setup repair stopped ($message)"
+proc repair {} {
+    if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp \
+            -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} message]} {
+        puts "eco_repair: setup repair stopped ($message)"
+    }
+    if {[catch {repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) \
+            -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)} message]} {
+        puts "eco_repair: hold repair stopped ($message)"
+    }
 }
-if {[catch {repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) \
-        -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)} message]} {
-    puts "eco_repair: hold repair stopped ($message)"
+repair
+
+# A start cell sized up where its row has no room would be moved by the
+# legaliser: in eco2-05 a repair buffer of bank 6's select moved 18.7 um. Such
+# a cell gets its master back and is held, and the repair runs again, at most
+# ECO_SIZE_ROUNDS times. A cell that still has no room is named, and the
+# legaliser moves it.
+set crowded {}
+for {set round 1} {$round <= $::env(ECO_SIZE_ROUNDS)} {incr round} {
+    set crowded [crowded_cells $cells]
+    if {![llength $crowded]} {
+        break
+    }
+    foreach inst $crowded {
+        $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $cells [$inst getName]] 0]]
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+    puts "eco_repair: size round $round, [llength $crowded] start cells sized back for want of room: [lmap inst $crowded {$inst getName}]"
+    repair
+}
+set crowded [lmap inst [crowded_cells $cells] {$inst getName}]
+if {[llength $crowded]} {
+    puts "eco_repair: [llength $crowded] start cells sized without room, to be moved: $crowded"
 }
 report_stage repaired
-legalise_and_free $cells
+legalise_and_free $cells $crowded
 global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
 
 foreach inst $held_cells {
