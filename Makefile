@@ -11,7 +11,9 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
 DONT_USE_CELLS :=
 include $(PLATFORM_DIR)/config.mk
 
-NUM_CORES ?= 8
+# The recorded figures come from 10 threads: detailed routing repeats
+# exactly only at a fixed thread count.
+NUM_CORES ?= 10
 export NUM_CORES
 
 FLOW      ?= build/flow
@@ -169,12 +171,19 @@ include mk/handoff.mk
 # Sign-off
 # ==============================================================================
 # From a clean checkout to GDS for the base and both ECO revisions, then for
-# each revision the project's own checks and the whole sign-off run side by
-# side (the own checks' output follows sign-off's). The base is signed off
-# while revision 1 is built from it, and so on. Every part runs, and the
-# target fails if any part failed.
-SIGNOFF_JOBS ?= 8
+# each revision its own checks beside the whole sign-off run (the own checks'
+# output follows sign-off's). One sign-off run holds about 13 GB in its own
+# process and up to about 14 GB more in its drc decks, so two at once do not
+# fit in the machine's 47 GB beside a revision's build. The sign-off runs
+# therefore take turns, in the order in which their layouts are ready: the
+# base's while revision 1 and then revision 2 are built, then each revision's.
+# Every part runs, a run that is killed fails its part, and the target fails
+# if any part failed. The time and memory of each part are sampled into
+# build/signoff/memory.log and summed up at the end.
+SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
+SIGNOFF_TURN := build/signoff/.turn
+MEMORY_LOG   := build/signoff/memory.log
 OWN_CHECKS   := check-floorplan check-floorplan-bad \
                 check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad \
                 check-layout-figures check-layout-figures-bad check-clock-slew check-clock-slew-bad \
@@ -186,15 +195,29 @@ REVISION_CHECKS := check-scan-shift check-four-state check-layout-figures check-
 .PHONY: signoff signoff-base signoff-eco1 signoff-eco2 own-checks own-checks-eco1 own-checks-eco2
 
 signoff:
-	@$(MAKE) --no-print-directory -k -j3 signoff-base signoff-eco1 signoff-eco2
+	@mkdir -p $(dir $(MEMORY_LOG))
+	@rm -f $(MEMORY_LOG); \
+	python3 scripts/memory_log.py sample $(MEMORY_LOG) 15 & sampler=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory -k -j3 signoff-base signoff-eco1 signoff-eco2 || status=1; \
+	kill $$sampler; \
+	python3 scripts/memory_log.py summary $(MEMORY_LOG) || status=1; \
+	exit $$status
 
 # Arguments: configuration, flow folder, own-checks target
 define revision_signoff
 	@status=0; \
-	mkdir -p $(2)/logs; \
+	mkdir -p $(2)/logs $(dir $(SIGNOFF_TURN)); \
+	exec 9> $(SIGNOFF_TURN); \
+	echo "$(1): waiting for its turn"; \
+	flock 9; \
+	echo "$(1): sign-off from $$(date +%T)"; \
 	$(MAKE) --no-print-directory $(3) > $(2)/logs/own-checks.log 2>&1 & own=$$!; \
-	signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 9>&- || status=$$?; \
+	if [ $$status -gt 128 ]; then echo "$(1): the sign-off run was killed by signal $$((status - 128))"; fi; \
 	wait $$own || status=1; \
+	flock -u 9; \
+	echo "$(1): sign-off and own checks ended at $$(date +%T)"; \
 	cat $(2)/logs/own-checks.log; \
 	exit $$status
 endef
