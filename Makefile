@@ -100,7 +100,7 @@ route: cts
 # The GDS is streamed by the ORFS step from a DEF in its results folder,
 # because the layer technology finds the LEFs relative to that folder.
 finish: route
-	@$(STAGE) finish "$(FLOW)/5_3_repair.odb $(SCRIPTS)/finish.tcl $(BACKEND) $(SDC)" "" \
+	@$(STAGE) finish "$(FLOW)/5_3_repair.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/spef_names.tcl $(BACKEND) $(SDC)" "" \
 	    "$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef" \
 	    $(OPENROAD) $(SCRIPTS)/finish.tcl
 	@$(STAGE) gds "$(FLOW)/6_final.def" "ADDITIONAL_GDS" "$(FLOW)/6_final.gds" \

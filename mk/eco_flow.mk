@@ -47,11 +47,11 @@ define eco_flow
 	    $(OPENROAD) $(SCRIPTS)/eco.tcl
 	@FLOW_DIR=$(3) $(STAGE) eco_route "$(3)/6_1_patch.odb $(SCRIPTS)/eco_route.tcl $(BACKEND)" "" "$(3)/6_2_route.odb" \
 	    $(OPENROAD) $(SCRIPTS)/eco_route.tcl
-	@FLOW_DIR=$(3) ECO_TAG=$(1) ANTENNA_DRT_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(STAGE) eco_repair "$(3)/6_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_repair.tcl $(BACKEND) $(SDC)" \
+	@FLOW_DIR=$(3) ECO_TAG=$(1) ANTENNA_DRT_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(STAGE) eco_repair "$(3)/6_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/spef_names.tcl $(BACKEND) $(SDC)" \
 	    "ANTENNA_DRT_ROUNDS ECO_REPAIR_ANTENNAS ECO_ROUTE_ATTEMPTS ECO_SIZE_ROUNDS" \
 	    "$(3)/5_3_repair.odb" \
 	    sh -c 'EXTRACT_STAGE=6_2_route $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/eco_repair.tcl'
-	@FLOW_DIR=$(3) $(STAGE) finish "$(3)/5_3_repair.odb $(SCRIPTS)/finish.tcl $(BACKEND) $(SDC)" "" \
+	@FLOW_DIR=$(3) $(STAGE) finish "$(3)/5_3_repair.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/spef_names.tcl $(BACKEND) $(SDC)" "" \
 	    "$(3)/6_final.odb $(3)/6_final.def $(3)/6_final.v $(3)/6_final.spef" \
 	    $(OPENROAD) $(SCRIPTS)/finish.tcl
 	@FLOW_DIR=$(3) $(STAGE) gds "$(3)/6_final.def" "ADDITIONAL_GDS" "$(3)/6_final.gds" \

@@ -55,7 +55,7 @@ $(3)/mcd.lef $(3)/mcd.v $(3)/mcd_physical.v &: $(2)/6_final.odb flow/scripts/han
 	   echo "handoff $(1): abstract and netlists failed, see $(3)/logs/views.log"; exit 1; }
 
 $(3)/mcd_func.sdc $(3)/mcd_shift.sdc: $(3)/mcd_%.sdc: $(2)/6_final.odb $(2)/6_final_slow.spef $(2)/6_final_typ.spef \
-        $(2)/6_final_fast.spef flow/constraints/mcd.sdc flow/constraints/mcd_%.sdc flow/scripts/handoff_sdc.tcl $(SETTINGS)
+        $(2)/6_final_fast.spef flow/constraints/mcd.sdc flow/constraints/mcd_%.sdc flow/scripts/handoff_sdc.tcl flow/scripts/spef_names.tcl $(SETTINGS)
 	@mkdir -p $(3)/logs
 	@echo "handoff $(1): $$* constraints"
 	@FLOW_DIR=$(2) HANDOFF_VIEWS=$(3) HANDOFF_MODE=$$* $(HANDOFF_OPENROAD) flow/scripts/handoff_sdc.tcl \
@@ -63,7 +63,7 @@ $(3)/mcd_func.sdc $(3)/mcd_shift.sdc: $(3)/mcd_%.sdc: $(2)/6_final.odb $(2)/6_fi
 	 { rm -f $$@; tail -n 5 $(3)/logs/sdc_$$*.log; echo "handoff $(1): $$* constraints failed, see $(3)/logs/sdc_$$*.log"; exit 1; }
 
 $(3)/mcd_slow.lib $(3)/mcd_fast.lib: $(3)/mcd_%.lib: $(2)/6_final.odb $(2)/6_final_%.spef $(HANDOFF_MODEL_SDC) \
-        flow/scripts/handoff_model.tcl $(SETTINGS)
+        flow/scripts/handoff_model.tcl flow/scripts/spef_names.tcl $(SETTINGS)
 	@mkdir -p $(3)/logs $(3)/reports
 	@echo "handoff $(1): $$* timing model"
 	@CORNERS=$$* FLOW_DIR=$(2) HANDOFF_VIEWS=$(3) SDC_FILE=$(HANDOFF_MODEL_SDC) $(HANDOFF_OPENROAD) \
@@ -72,13 +72,15 @@ $(3)/mcd_slow.lib $(3)/mcd_fast.lib: $(3)/mcd_%.lib: $(2)/6_final.odb $(2)/6_fin
 
 # The physical netlist, the function constraints and each corner's SPEF are
 # read back as the chip reads them. A warning while they are read means a
-# name that one view has and another lacks.
+# name that one view has and another lacks, and a net with loads but without
+# parasitics stops the read-back.
 $(3)/reports/reread_slow.rpt $(3)/reports/reread_fast.rpt: $(3)/reports/reread_%.rpt: \
-        $(3)/mcd_physical.v $(3)/mcd_func.sdc $(3)/mcd_%.spef flow/scripts/handoff_reread.tcl
+        $(3)/mcd_physical.v $(3)/mcd_func.sdc $(3)/mcd_%.spef flow/scripts/handoff_reread.tcl flow/scripts/spef_names.tcl
 	@mkdir -p $(3)/logs $(3)/reports
 	@echo "handoff $(1): views read back at the $$* corner"
 	@HANDOFF_CORNER=$$* HANDOFF_VIEWS=$(3) $(HANDOFF_OPENROAD) flow/scripts/handoff_reread.tcl > $(3)/logs/reread_$$*.log 2>&1 || \
-	 { rm -f $$@; tail -n 5 $(3)/logs/reread_$$*.log; echo "handoff $(1): the views could not be read back, see $(3)/logs/reread_$$*.log"; exit 1; }
+	 { rm -f $$@; grep -A 10 "^parasitics" $(3)/logs/reread_$$*.log || tail -n 5 $(3)/logs/reread_$$*.log; \
+	   echo "handoff $(1): the views could not be read back, see $(3)/logs/reread_$$*.log"; exit 1; }
 	@if grep -q "WARNING" $(3)/logs/reread_$$*.log; then \
 	    rm -f $$@; grep "WARNING" $(3)/logs/reread_$$*.log | head -n 5; \
 	    echo "handoff $(1): the views do not match at the $$* corner, see $(3)/logs/reread_$$*.log"; exit 1; \
@@ -107,8 +109,13 @@ $(foreach revision,base eco1 eco2,$(eval $(call handoff_revision,$(revision),$(H
 # is renamed and the plain netlist stands in for the physical one, and the
 # shift constraints are left out. The check must run to its end and fail on
 # each, and on nothing else. Read back, the netlist without diodes must fail
-# against the SPEF.
-HANDOFF_BAD := $(HANDOFF)/bad
+# against the SPEF. A slow SPEF without the parasitics of net48752 (a register
+# output with two loads) is read back with the physical netlist in a folder of
+# its own, since the check compares the size of each SPEF with its source, and
+# must fail on that net alone.
+HANDOFF_BAD      := $(HANDOFF)/bad
+HANDOFF_BAD_SPEF := $(HANDOFF_BAD)/spef
+HANDOFF_BAD_NET  := net48752
 
 handoff-bad: handoff-base
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/logs $(HANDOFF_BAD)/reports
@@ -139,4 +146,18 @@ handoff-bad: handoff-base
 	fi
 	@grep -q "WARNING STA-1648.* instance ANTENNA_[0-9]*:A not found" $(HANDOFF_BAD)/logs/reread_slow.log || \
 	 { tail $(HANDOFF_BAD)/logs/reread_slow.log; echo "handoff-bad: the missing diodes were not the reason"; exit 1; }
+	@mkdir -p $(HANDOFF_BAD_SPEF)/reports
+	@for name in mcd_physical.v mcd_func.sdc; do \
+	    ln -s $(abspath $(HANDOFF)/base)/$$name $(HANDOFF_BAD_SPEF)/$$name; \
+	done
+	python3 tests/cases/spef_bad.py $(HANDOFF)/base/mcd_slow.spef $(HANDOFF_BAD_SPEF)/mcd_slow.spef $(HANDOFF_BAD_NET)
+	@if HANDOFF_CORNER=slow HANDOFF_VIEWS=$(HANDOFF_BAD_SPEF) $(HANDOFF_OPENROAD) flow/scripts/handoff_reread.tcl \
+	        > $(HANDOFF_BAD)/logs/reread_spef.log 2>&1; then \
+	    echo "handoff-bad: a SPEF without the parasitics of $(HANDOFF_BAD_NET) was read back"; exit 1; \
+	fi
+	@grep -A 10 "^parasitics" $(HANDOFF_BAD)/logs/reread_spef.log
+	@grep -q "^parasitics: 1 nets with loads not annotated" $(HANDOFF_BAD)/logs/reread_spef.log && \
+	 grep -q "^     $(HANDOFF_BAD_NET): no parasitics" $(HANDOFF_BAD)/logs/reread_spef.log && \
+	 ! grep -q "WARNING" $(HANDOFF_BAD)/logs/reread_spef.log || \
+	 { tail $(HANDOFF_BAD)/logs/reread_spef.log; echo "handoff-bad: the missing parasitics of $(HANDOFF_BAD_NET) were not the reason"; exit 1; }
 	@echo "handoff-bad: failed as expected"

@@ -80,6 +80,9 @@ foreach clock [sta::all_clocks] {
 result "clock-path slew limit and propagated clocks" $problems
 
 # Parasitics
+# The session saves no database, so the cloned cell and net can take their
+# SPEF names in memory.
+source flow/scripts/spef_names.tcl
 set_corner_rc
 set corners $::env(CORNERS)
 set corner_files [lmap corner $corners {format "%s_%s.spef" [file rootname $spef] $corner}]
@@ -95,13 +98,17 @@ if {$::env(PARASITICS) eq "estimate"} {
 } elseif {$::env(PARASITICS) ne "spef"} {
     error "clock slew: PARASITICS is $::env(PARASITICS), not spef or estimate"
 } elseif {$corner_files_found == [llength $corners]} {
+    rename_divider_names
     foreach corner $corners file $corner_files {
         puts "parasitics of $corner from $file"
         read_spef -corner $corner $file
     }
+    check_parasitic_annotation $corners
 } elseif {[file exists $spef]} {
+    rename_divider_names
     puts "parasitics of every corner from $spef"
     read_spef $spef
+    check_parasitic_annotation $corners
 } else {
     error "clock slew: no parasitics, neither $spef nor [join $corner_files { and }]"
 }

@@ -74,6 +74,9 @@ set ::clock_tree_built 1
 read_sdc $sdc
 
 # Parasitics
+# The session saves no database, so the cloned cell and net can take their
+# SPEF names in memory.
+source flow/scripts/spef_names.tcl
 set_corner_rc
 set corners $::env(CORNERS)
 set corner_files [lmap corner $corners {format "%s_%s.spef" [file rootname $spef] $corner}]
@@ -89,13 +92,17 @@ if {$::env(PARASITICS) eq "estimate"} {
 } elseif {$::env(PARASITICS) ne "spef"} {
     error "layout figures: PARASITICS is $::env(PARASITICS), not spef or estimate"
 } elseif {$corner_files_found == [llength $corners]} {
+    rename_divider_names
     foreach corner $corners file $corner_files {
         puts "parasitics of $corner from $file"
         read_spef -corner $corner $file
     }
+    check_parasitic_annotation $corners
 } elseif {[file exists $spef]} {
+    rename_divider_names
     puts "parasitics of every corner from $spef"
     read_spef $spef
+    check_parasitic_annotation $corners
 } else {
     error "layout figures: no parasitics, neither $spef nor [join $corner_files { and }]"
 }

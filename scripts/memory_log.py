@@ -12,7 +12,7 @@ import sys
 import time
 
 SIGNOFF = re.compile(r"signoff run signoff/(\S+)\.toml")
-OWN = re.compile(r"make .*\b(own-checks(?:-eco\d)?)\b")
+OWN = re.compile(r"make(?: \S+)*? (own-checks(?:-eco\d)?)(?:\s|$)")
 STAGE = re.compile(r"flow/scripts/stage\.sh (\S+)")
 
 

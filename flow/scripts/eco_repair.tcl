@@ -11,9 +11,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(FINAL_ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The cloned clock gate's names as in the finish stage (spef_names.tcl), and
+# given back before any database is saved
+source flow/scripts/spef_names.tcl
+foreach corner $::env(CORNERS) {
+    escape_spef_names $flow_dir/6_2_route_$corner.spef
+}
+rename_divider_names
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $flow_dir/6_2_route_$corner.spef
 }
+check_parasitic_annotation $::env(CORNERS)
+restore_divider_names
 
 set block   [ord::get_db_block]
 set reports $flow_dir/reports

@@ -25,6 +25,8 @@ write_verilog -remove_cells $::env(ROW_FILL_CELLS) $flow_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $flow_dir/6_final.spef
+source flow/scripts/spef_names.tcl
+escape_spef_names $flow_dir/6_final.spef
 
 # Each corner gets its own copy, with the capacitance unit scaled as sign-off
 # scales it, and the reports read each copy into its corner.
@@ -37,8 +39,16 @@ if {![regexp -line {^\*C_UNIT 1 PF$} $header]} {
 foreach corner $::env(CORNERS) {
     set scale $::env(RC_SCALE_[string toupper $corner])
     exec sed "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $flow_dir/6_final.spef > $flow_dir/6_final_$corner.spef
+}
+
+# Read back
+# The cloned cell and net are renamed in memory only here, after the
+# database, DEF, netlist and SPEF are written, so that none of them changes.
+rename_divider_names
+foreach corner $::env(CORNERS) {
     read_spef -corner $corner $flow_dir/6_final_$corner.spef
 }
+check_parasitic_annotation $::env(CORNERS)
 
 # ==============================================================================
 # Reports

@@ -20,7 +20,14 @@ if {![file isfile $spef]} {
 source flow/scripts/open.tcl
 set ::clock_tree_built 1
 open_stage 6_final
+
+# Parasitics
+# The session saves no database, so the cloned cell and net can take their
+# SPEF names in memory.
+source flow/scripts/spef_names.tcl
+rename_divider_names
 read_spef -corner $corner $spef
+check_parasitic_annotation $corner
 
 # ==============================================================================
 # Model
