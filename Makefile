@@ -231,12 +231,16 @@ signoff-eco1: eco1
 signoff-eco2: eco2
 	$(call revision_signoff,signoff/mcd_eco2.toml,$(ECO2_FLOW),own-checks-eco2)
 
-# Arguments: check list, and for a revision its flow folder and compare target
+# Arguments: check list, and for a revision its flow folder and compare target.
+# The layout files are named on the command line, since the base's values
+# come through the environment and a revision's FLOW alone left its layout
+# checks on the base's database (up to run eco1-06).
 define own_checks
 	@failed=""; \
 	for check in $(1); do \
 	    $(MAKE) --no-print-directory $$check $(if $(2),FLOW=$(2) LAYOUT_CHECKS=$(2)/checks-layout \
-	        NETLIST_CHECKS=$(2)/checks-netlist) || failed="$$failed $$check"; \
+	        NETLIST_CHECKS=$(2)/checks-netlist FINAL_ODB=$(2)/6_final.odb FINAL_GDS=$(2)/6_final.gds \
+	        FINAL_SPEF=$(2)/6_final.spef) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
