@@ -373,17 +373,70 @@ database is listed below with its fix and the run that covers it.
        kept two nets over the antenna ratio
      - Serious
      - A route that stops on DRT-1231 at a diode's pin starts again without
-       that diode, and a round that still stops leaves the route before it.
-       Freeing the diode's net instead left the pin open (full-08's first
-       revision 1), and placing fill over fill stopped both revisions' rounds
-       (eco1-05, eco2-05), so each keeps one net over the ratio. Open: the
-       fill is now removed first (commit f4f7e69), not yet run
-     - runs/eco1-05.rst, runs/eco2-05.rst
+       that diode, after the fill is removed and placed again, and a round
+       that still stops leaves the route before it. The earlier recoveries
+       left the diode pin open (full-08's first revision 1) or placed fill
+       over fill (eco1-05, eco2-05). With the fill removed first, revision
+       1's round removed ANTENNA_23 and ended with 0 nets over the ratio;
+       revision 2 needed no round. Why the diode loses its access point is
+       in runs/eco1-06.rst, section Diode access
+     - runs/eco1-06.rst, runs/eco2-06.rst
    * - E11
      - Revision 2's repair sized up a repair buffer of the base on a failing
        setup path of bank 6's select, and the legaliser moved it 18.7 um,
        outside the frozen check's except list (eco2-05)
      - Minor
-     - Open: listed in signoff/pending; the repair of paths outside the
-       patch may resize but should keep such cells in place
-     - runs/eco2-05.rst
+     - A start cell that the repair sizes up without room in its row gets
+       its master back and is held, and the repair runs again (at most three
+       rounds); start cells that fit are held in legalisation. In eco2-06 the
+       buffer was sized back in round 1, the repair closed at +0.006 ns, and
+       no cell outside the patch moved. The cause upstream, the reroute's
+       changes to base wires, is counted by eco-compare (E15)
+     - runs/eco2-06.rst
+   * - E12
+     - ``make signoff`` ran up to three sign-off processes side by side with
+       an ECO build, and the kernel's out-of-memory killer ended a sign-off
+       run twice (eco2-05's first run, and revision 1 in a clean-checkout
+       run of 422ca51)
+     - Serious
+     - The sign-off runs take turns, each beside its own checks, while the
+       revisions are built; a killed run is named and fails its part.
+       Measured: one sign-off run 31 to 35 GB, an ECO build 9.6 GB, the
+       machine's peak 37 GB without other work. The whole run takes about
+       six hours, over the five that were aimed at (schedule-01)
+     - runs/schedule-01.rst
+   * - E13
+     - Gate cloning named a top-level clock gate and its net after a module
+       path, and the flow's SPEF left their '/' unescaped, so every session
+       that read it on the database lost four nets' parasitics
+       (STA-1648/1650), the own checks and views among them
+     - Minor
+     - The finish stage escapes such names, and each reader renames the two
+       objects in memory; every read-back fails on a net with loads but
+       without parasitics (handoff-bad shows it)
+     - runs/spef-01.rst
+   * - E14
+     - The own layout-figures and clock-slew checks of each revision read
+       the base's database and SPEF, because the base's FINAL_ODB and
+       FINAL_SPEF reached the revision's sub-make through the environment
+     - Serious
+     - The revision's files are named on make's command line. Run again on
+       eco1-06 and eco2-06 they measure the revisions (skew 0.455 ns slow,
+       the base tree's listed miss)
+     - runs/eco1-06.rst, runs/eco2-06.rst
+   * - E15
+     - The ECO's detailed routes change wires of base nets that the patch
+       does not touch: 558 in revision 1 (315 of them clock nets) and 141 in
+       revision 2 (44), so base paths move by up to 0.1 ns
+     - Minor
+     - eco-compare counts them. The router offers no setting that holds a
+       routed net, so the count is reported, and the repair covers the
+       paths it degrades (E8, E11)
+     - runs/eco1-06.rst, runs/eco2-06.rst
+   * - E16
+     - The pending list kept rows of misses that a later run no longer had,
+       and sign-off fails such a stale row
+     - Minor
+     - Each row leaves the list in the commit whose run shows the item
+       passing; the list now holds only the base's own skew row
+     - runs/eco1-06.rst, runs/eco2-06.rst

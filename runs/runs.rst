@@ -50,6 +50,10 @@ eco2-04        note 15  routed       +0.005    0.000     +0.023    n/a       0  
 full-08        ab83d63  routed       +0.090 *16 0.000    +0.009    0         0      2.87
 eco1-05        note 17  routed       +0.085    0.000     +0.009    n/a       0      2.88
 eco2-05        note 17  routed       +0.083    0.000     +0.009    n/a       0      2.88
+eco1-06        note 18  routed       +0.089    0.000     +0.009    n/a       0      2.88
+eco2-06        note 18  routed       +0.012    0.000     +0.009    n/a       0      2.88
+spef-01        ab83d63  views        +0.090    0.000     +0.009    n/a       n/a    n/a
+schedule-01    note 18  sign-off     n/a       n/a       n/a       n/a       n/a    n/a
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -141,3 +145,11 @@ that run judged alone on full-07's placement (runs/cts-09.rst).
 Note 17: the release's revisions, built on full-08's database at commit
 6de3d89 (runs/eco1-05.rst, runs/eco2-05.rst). WNS and hold are sign-off's
 (eco2-05's of its second sign-off run).
+
+Note 18: both revisions built again on full-08's database in its checkout,
+revision 1 at commit 12e6b15 and revision 2 at commit 832ace5, and signed
+off one after the other, SIGNOFF PASS each (runs/eco1-06.rst,
+runs/eco2-06.rst). WNS and hold are sign-off's. schedule-01 measured the
+memory and time of these builds and sign-off runs (runs/schedule-01.rst),
+and spef-01 the read-back of full-08's parasitics with the cloned clock
+gate's names fixed (runs/spef-01.rst).

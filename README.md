@@ -21,51 +21,55 @@ manager in the south-east.
 Release 1.0 is run full-08 (runs/full-08.rst). A clean checkout of commit
 f2a4db3 ran `make signoff NUM_CORES=10 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`,
 which built the base to GDS and signed it off: **the base is signed off
-(SIGNOFF PASS mcd, 28 checks passed)**. Its first revision 1 failed sign-off
-on one open diode pin; the ECO repair was fixed at commit 6de3d89, and both
-revisions were built again in the same checkout by
-`make -k -j2 signoff-eco1 signoff-eco2` with the same settings, every base
-stage reporting up to date (runs/eco1-05.rst, runs/eco2-05.rst). **Neither
-revision is signed off**: revision 1's sign-off ended SIGNOFF OPEN on one
-net over the antenna ratio, and revision 2's on one net over the antenna
-ratio and one base cell moved by its repair (Status). The figures below are
-these runs'.
+(SIGNOFF PASS mcd, 28 checks passed)**. Its revisions of that release
+(eco1-05, eco2-05) ended SIGNOFF OPEN.
+
+Both revisions were then built again on full-08's database, in its
+checkout, with the ECO repair fixed (runs eco1-06 at commit 12e6b15 and
+eco2-06 at commit 832ace5): **both pass their whole sign-off runs (SIGNOFF
+PASS mcd-eco1 and mcd-eco2, 30 checks each)**. Release 1.1, one `make
+signoff` from a clean checkout that builds and signs off all three, has not
+been run yet, so the revisions' passes are not a release. The figures below
+are these runs'; runs/signoff.csv still holds full-08's, eco1-05's and
+eco2-05's recorded rows.
 
 ## Targets and results
 
 The table compares the specification's targets with each revision's
 measurement. Timing figures are sign-off's. Base: full-08 at commit f2a4db3;
-revisions: eco1-05 and eco2-05 at commit 6de3d89 on full-08's database.
+revisions: eco1-06 and eco2-06 on full-08's database.
 
-| Target                                   | Specification        | Base (full-08)           | Revision 1 (eco1-05)   | Revision 2 (eco2-05)   |
+| Target                                   | Specification        | Base (full-08)           | Revision 1 (eco1-06)   | Revision 2 (eco2-06)   |
 |------------------------------------------|----------------------|--------------------------|------------------------|------------------------|
-| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.090 ns                | +0.085 ns              | +0.083 ns              |
+| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.090 ns                | +0.089 ns              | +0.012 ns              |
 | Hold, every corner                       | >= 0                 | +0.009 ns                | +0.009 ns              | +0.009 ns              |
 | Slew, capacitance, fanout                | Liberty and SDC limits | all within             | all within             | all within             |
 | Clock-pin slew                           | 150 ps typical       | 77.68 ps                 | 77.68 ps               | 77.68 ps               |
 | Equivalence to the RTL                   | proved               | proved                   | proved                 | proved                 |
 | DRC, LVS (kit decks)                     | none                 | clean                    | clean                  | clean                  |
-| Antenna ratio                            | <= 200               | no net over              | 1 net over (1319)      | 1 net over (254)       |
-| Static IR drop                           | <= 3% a rail         | 0.10% VDD, 0.11% VSS     | 0.10% VDD, 0.11% VSS   | 0.10% VDD, 0.11% VSS   |
-| Whole sign-off run                       | SIGNOFF PASS         | **SIGNOFF PASS**         | SIGNOFF OPEN (antenna), 28 passed | SIGNOFF OPEN (antenna, frozen), 27 passed |
+| Antenna ratio                            | <= 200               | no net over              | no net over            | no net over            |
+| Static IR drop                           | <= 3% a rail         | 0.10% VDD, 0.11% VSS     | 0.11%                  | 0.11%                  |
+| Whole sign-off run                       | SIGNOFF PASS         | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 30 passed |
 | Gates added by the ECO                   | <= 150               | n/a                      | 120                    | 41                     |
 | Flops added by the ECO                   | a few (at most 5)    | n/a                      | 0                      | 5                      |
-| Placed cells moved by the ECO            | under 1%             | n/a                      | 0.000%                 | 0.003% (3 cells)       |
+| Placed cells moved by the ECO            | under 1%             | n/a                      | 0.000%                 | 0.002% (2 cells, in the patch) |
 | Clock-tree cells changed by the ECO      | none                 | n/a                      | 0 of 6,199             | 0 of 6,199             |
 | Sustained cell interval, slowest port    | <= 16 cycles         | 16 cycles                | 16 cycles              | 16 cycles              |
 | First word out of an idle output         | <= 12 cycles         | 12 cycles                | 12 cycles              | 12 cycles              |
 | Mutants caught (all, control)            | 26 of 30, 14 of 20   | 26 of 30, 19 of 20       | 27 of 30, 19 of 20     | 27 of 30, 19 of 20     |
 | Coverage (lines, branches)               | 90%, 90%             | 613 of 616, 279 of 281   | 610 of 610, 277 of 277 | 615 of 615, 280 of 280 |
 | Outline                                  | die <= 5,720,000 um2 | 2927.61 x 1951.74 um, 5,713,934 um2 | same        | same                   |
-| Cells                                    | about 32,000 (estimate); 80,000 planned (specification, section 10.1) | 79,872 after synthesis, 105,241 at the end | 105,251 placed | 105,366 placed |
-| Clock skew (own check)                   | <= 0.30 ns           | 0.457 ns slow, 0.291 typ, 0.191 fast | same tree  | same tree              |
+| Cells                                    | about 32,000 (estimate); 80,000 planned (specification, section 10.1) | 79,872 after synthesis, 105,241 at the end | 105,356 placed | 105,409 placed |
+| Clock skew (own check)                   | <= 0.30 ns           | 0.457 ns slow, 0.291 typ, 0.191 fast | 0.455 ns slow          | 0.455 ns slow          |
 | Scan shift, four-state reset (own)       | every chain, no unknown control output | 8 of 8, none | 8 of 8, none    | 8 of 8, none           |
-| Clock-tree slew, TopMetal2, SRAM clock advance (own) | 0.50 ns, TM2.bR, 0.45 +- 0.2 ns | all pass | all pass   | all pass               |
+| Clock-tree slew, TopMetal2, SRAM clock advance (own) | 0.50 ns, TM2.bR, 0.45 +- 0.2 ns | all pass | all pass               | all pass               |
 
 The bench, mutant and coverage figures of the revisions come from their
 sign-off runs' design, bench, mutants and coverage checks (doc/verification.rst,
-section 8). Power at the workload is 136.4 mW in full-08 (sign-off's power
-check, typical corner).
+section 8). Power at the workload is 136.4 mW in full-08, 136.5 mW in
+eco1-06 and 136.6 mW in eco2-06 (sign-off's power check, typical corner).
+The revisions' own layout checks before eco1-06 measured the base's
+database (doc/design_review.rst, E14).
 
 ## Status
 
@@ -75,6 +79,11 @@ Closed:
   (full-08) passed every check, with setup, hold, clock-pin slew, drc, lvs,
   equivalence, antenna, IR and electrical limits met, and the hand-off views
   of the base are written and checked (12 of 12);
+- both revisions, rebuilt on full-08's database, pass their whole sign-off
+  runs (eco1-06, eco2-06): the ECO's antenna recovery now removes the fill
+  before it places it again, and a base cell that the repair sizes up
+  without room in its row gets its master back, so no base cell outside the
+  patch moves (doc/design_review.rst, E10 and E11);
 - all twelve bench runs pass on every revision, with both bench figures at
   their limits;
 - the flow times what sign-off times (finish stage +0.090 ns, sign-off
@@ -87,27 +96,26 @@ Closed:
   `make eco2`) whose patch is proved against the revision's synthesis
   (eco_patch.py, with ABC) and keeps the scan chains' outputs, within the
   ECO's gate and flop budget (120 gates and no flop, 41 gates and 5 flops),
-  with the tree frozen; revision 2's scan shift failure of eco2-03 is fixed
-  (runs/eco2-04.rst), and both revisions pass scan shift and four-state;
-- `make handoff` wrote and checked every view of the base, eco1-05 and
-  eco2-05 (12 of 12 each), and the views read back with sign-off's slack.
+  with the tree frozen; eco-compare also counts the base nets that the
+  ECO's routes moved (558 and 141);
+- the SPEF of every stage and view names the cloned clock gate so that it
+  reads back, and every read-back fails on a net with loads but without
+  parasitics (runs/spef-01.rst);
+- the sign-off runs of `make signoff` take turns, so no two run at once
+  (runs/schedule-01.rst).
 
-Open, each with its row in signoff/pending:
+Open:
 
-- each revision keeps one net over the antenna ratio (revision 1 at 1319 on
-  Metal3, revision 2 at 254 on Metal4). The ECO's antenna round stopped on
-  DRT-1231 at a base diode's pin; the recovery removes that diode, but then
-  placed fill over the fill already there (DPL-0033), so the round stopped and
-  the route before it stands. The fix (remove the fill before placing it
-  again) is in flow/scripts/eco_repair.tcl since commit f4f7e69 and has not
-  been run;
+- release 1.1, one clean-checkout `make signoff` of all three with
+  `--record`, has not been run; runs/signoff.csv still holds release 1.0's
+  rows for the revisions (eco1-05, eco2-05);
+- `make signoff` takes about six hours, over the five aimed at: two sign-off
+  runs at once do not fit in the machine's memory (runs/schedule-01.rst);
 - the own clock-skew check, 0.457 ns at the slow corner against 0.30 ns,
-  after three attempts (runs/cts-07.rst);
-- the SPEF names one clock gate that timing repair cloned without escaping
-  the hierarchy divider, so the own checks and the views read its two clock
-  nets without parasitics (sign-off's parasitics check passes);
-- revision 2's repair moved one repair buffer of the base in bank 6's select
-  by 18.7 um, which its frozen check lists (runs/eco2-05.rst);
+  after three attempts (runs/cts-07.rst), in signoff/pending; the revisions
+  keep this tree;
+- revision 2's setup margin is 12 ps, since its repair keeps the base's
+  placement (runs/eco2-06.rst).
 
 ## Test command
 
@@ -126,12 +134,21 @@ each with the run in which it must fail on a bad input. CI calls it from
 from the base's routed database and revision 2 from revision 1's
 (`make eco1`, `make eco2`), and signs each off: `signoff run` on
 signoff/mcd.toml, mcd_eco1.toml and mcd_eco2.toml, each beside the
-project's own checks of that revision. A revision's sign-off starts as soon
-as its layout exists. In full-07 the base took 2 h 14 min to GDS at eight
-threads and its sign-off run 70 minutes, most of it the drc decks. In
-full-08 the base took 1 h 43 min at ten threads and its sign-off run 73
-minutes, and each ECO about 50 minutes from the patch to the GDS. `make -j3 handoff` then writes the views that chip
-integration takes for every revision (doc/integration.rst, section 9).
+project's own checks of that revision. One sign-off run holds 31 to 35 GB
+with its tools, so the sign-off runs take turns: the base's runs while the
+revisions are built, then revision 1's and revision 2's. A sign-off run
+that is killed fails the target. The defaults are the settings of the
+recorded figures (NUM_CORES=10, SIGNOFF_JOBS=6), so a plain `make signoff`
+repeats them, and `SIGNOFF_ARGS=--record` writes runs/signoff.csv. At the
+end the target prints the time and peak memory of each part
+(build/signoff/memory.log). Measured on this 15-core, 47 GB machine: the
+base to GDS 1 h 43 min (full-08), each sign-off run 85 to 90 minutes (most
+of it the drc decks), revision 1's build 35 minutes and revision 2's 47
+(peak 9.6 GB). The whole run therefore takes about six hours, and the peak
+in use was 37 GB with one sign-off run beside a build (runs/schedule-01.rst).
+Five hours would need two sign-off runs at once, which do not fit in
+memory. `make -j3 handoff` then writes the views that chip integration
+takes for every revision (doc/integration.rst, section 9).
 
 ## Own checks
 
