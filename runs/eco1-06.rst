@@ -7,7 +7,7 @@ checkout at commit 12e6b15, by ``make eco1 NUM_CORES=10``. The patch and
 route stages were up to date from eco1-05, so the repair stage ran with the
 recovery of commit f4f7e69 (fill removed before it is placed again) and the
 in-place sizing of commit 12e6b15. It then was signed off by
-``make -k -j3 signoff-eco1 signoff-eco2`` at commit 832ace5, the first run
+``make -k -j3 signoff-eco1 signoff-eco2`` at commit fdadbba, the first run
 of the sign-off turns (runs/schedule-01.rst).
 
 Repair and antenna round
@@ -66,9 +66,9 @@ Sign-off
 
 Setup +0.089 ns and hold +0.009 ns at the slow corner, 136.49 mW, clock-pin
 slew 77.68 ps, static IR drop 0.11%. The run took 89.5 minutes beside
-revision 2's build and the own checks. Its row was left out of
-signoff/pending in commit 961eaa6's parent once this layout showed no net
-over the ratio. The run was made without ``--record``, so runs/signoff.csv
+revision 2's build and the own checks. Its antenna row left
+signoff/pending in commit fdadbba, once this layout showed no net over the
+ratio. The run was made without ``--record``, so runs/signoff.csv
 keeps eco1-05's row until the release run.
 
 Own checks
@@ -102,5 +102,6 @@ of the base on bank_data[424], had its access point in the base's route and
 in the revision's first route, and loses it only in that round. The
 recovery, removing ANTENNA_23 and routing again, lets the router pass and
 leaves its net within the ratio, but it stands in for a fix at the cause:
-it removes a base cell that the frozen check then counts as removed. The
+it removes a base cell (eco1-compare lists it; the frozen check passes,
+since it leaves diodes out). The
 cause is not yet established.

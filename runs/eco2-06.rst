@@ -4,8 +4,8 @@ eco2-06: revision 2 on eco1-06 with start cells sized in place
 
 Revision 2 was built on eco1-06's routed database by
 ``make -k -j3 signoff-eco1 signoff-eco2`` in full-08's checkout at commit
-832ace5 (ten threads), beside revision 1's sign-off run, and signed off after
-it.
+fdadbba (the ECO code of 832ace5, ten threads), beside revision 1's sign-off
+run, and signed off after it at commit 961eaa6.
 
 Repair
 ======

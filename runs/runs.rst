@@ -147,7 +147,7 @@ Note 17: the release's revisions, built on full-08's database at commit
 (eco2-05's of its second sign-off run).
 
 Note 18: both revisions built again on full-08's database in its checkout,
-revision 1 at commit 12e6b15 and revision 2 at commit 832ace5, and signed
+revision 1 at commit 12e6b15 and revision 2 at commit fdadbba, and signed
 off one after the other, SIGNOFF PASS each (runs/eco1-06.rst,
 runs/eco2-06.rst). WNS and hold are sign-off's. schedule-01 measured the
 memory and time of these builds and sign-off runs (runs/schedule-01.rst),

@@ -26,7 +26,7 @@ which built the base to GDS and signed it off: **the base is signed off
 
 Both revisions were then built again on full-08's database, in its
 checkout, with the ECO repair fixed (runs eco1-06 at commit 12e6b15 and
-eco2-06 at commit 832ace5): **both pass their whole sign-off runs (SIGNOFF
+eco2-06 at commit fdadbba): **both pass their whole sign-off runs (SIGNOFF
 PASS mcd-eco1 and mcd-eco2, 30 checks each)**. Release 1.1, one `make
 signoff` from a clean checkout that builds and signs off all three, has not
 been run yet, so the revisions' passes are not a release. The figures below
