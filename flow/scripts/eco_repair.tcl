@@ -310,7 +310,18 @@ foreach net $held_nets {
 # ==============================================================================
 # Reroute
 # ==============================================================================
+# The router keeps its design between calls in one session and follows the
+# database by callbacks. After an antenna round that kept design had lost
+# the access points of base diodes (DRT-1231 at ANTENNA_23 in eco1-05 and
+# eco1-06, at 44 diodes when reproduced on eco2-05), while a router that
+# read the same database anew found them all. pin_access drops the kept
+# design, so every route after the first reads the database again.
+set router_loaded 0
 proc route_once {} {
+    if {$::router_loaded} {
+        pin_access
+    }
+    set ::router_loaded 1
     detailed_route \
         -output_drc $::reports/6_3_route_drc.rpt \
         -output_maze $::flow_dir/logs/6_3_route_maze.log \
@@ -320,8 +331,9 @@ proc route_once {} {
 }
 
 # The router can stop before it routes with DRT-1231, a pin without access
-# point. In eco1-04 and full-08 the pin was that of a base diode, next to
-# which the antenna round had placed new cells. Destroying the diode net's
+# point. In eco1-04 and full-08 the pin was that of a base diode after an
+# antenna round (its cause is above route_once). This recovery stays for a
+# route that stops so all the same. Destroying the diode net's
 # wire and routing again (full-08's revision 1) let the router pass, but it
 # left the diode's pin unconnected, which sign-off's parasitics check found.
 # A diode so named is therefore removed, the fill placed again, and the route
