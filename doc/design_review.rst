@@ -378,8 +378,12 @@ database is listed below with its fix and the run that covers it.
        left the diode pin open (full-08's first revision 1) or placed fill
        over fill (eco1-05, eco2-05). With the fill removed first, revision
        1's round removed ANTENNA_23 and ended with 0 nets over the ratio;
-       revision 2 needed no round. Why the diode loses its access point is
-       in runs/eco1-06.rst, section Diode access
+       revision 2 needed no round. The cause is the router's design kept
+       across the round in one session, not the placement: a router that
+       reads the database anew finds the pin. Every route after the first
+       now runs pin_access first (commit a8ecb66, not yet run in the
+       stage), and the removal stays as a fallback (runs/eco1-06.rst,
+       section Diode access)
      - runs/eco1-06.rst, runs/eco2-06.rst
    * - E11
      - Revision 2's repair sized up a repair buffer of the base on a failing

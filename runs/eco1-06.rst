@@ -96,12 +96,38 @@ read back at +0.089 and +0.009 ns (slow), +2.636 and +0.015 ns (fast), with
 Diode access
 ============
 
-The round that stops places one new diode (eco1_diode_23) for the net over
-the ratio and legalises it with every start cell held. ANTENNA_23, a diode
-of the base on bank_data[424], had its access point in the base's route and
-in the revision's first route, and loses it only in that round. The
-recovery, removing ANTENNA_23 and routing again, lets the router pass and
-leaves its net within the ratio, but it stands in for a fix at the cause:
-it removes a base cell (eco1-compare lists it; the frozen check passes,
-since it leaves diodes out). The
-cause is not yet established.
+The round that stops places one new diode (eco1_diode_23, MX, at 1971.84,
+703.08 um on g_writer[3].u_writer/net42578) and legalises it with every
+start cell held. ANTENNA_23 (sg13g2_antennanp, MX, at 1883.52, 1217.16 um on
+bank_data[424]) lies 515 um away and has the same neighbours in the base's
+route, in the revision's first route and in the round: a buf_16 of the clock
+tree to its left, a fill_1 to its right, ANTENNA_25 above and a buf_1 below.
+Its pin keeps its preferred access point (0.48, 1.26 um on Metal1) in each.
+
+The placement is therefore not the cause. The round was reproduced from the
+database before it in a scratch folder:
+
+- pin_access on the round's database, in a new session, found ANTENNA_23/A's
+  access point, and a detailed route in a new session ended without DRT-1231;
+- in one session, as in the stage, a route, the round and a second route
+  stopped on DRT-1231, on eco2-05's database at 44 diodes, all of them MX
+  (none of the 267 R0 diodes);
+- pin_access and a route after that, in the same session, ended clean.
+
+The router keeps its design between detailed_route calls in one session
+and follows the database through callbacks (the first route logs reading
+the design, the round's does not). That kept design loses the access points
+of diodes during the round. Which edit of the round does it was not found:
+renaming the diodes and back, removing and placing the fill, and a new
+diode under a fresh or a reused name each left the second route clean. The
+failing diode's name is the one that repair_antennas gives its next new
+diode (ANTENNA_23 after 22 in the first pass of revision 1, ANTENNA_10
+after 9 in revision 2), while repair_diodes holds the base's diodes under
+other names, which points at that rename, but it is not proven.
+
+Removing the diode stands in for a fix: it takes a base cell out (in
+revision 2, ANTENNA_10 is its net's only diode) and would have to go on for
+each diode that the kept design lost. Commit a8ecb66 runs pin_access before
+every route after the session's first, so that the router reads the
+database anew, and keeps the removal as a fallback. At this record's commit
+it had not been run in the stage.
