@@ -80,10 +80,10 @@ Closed:
   equivalence, antenna, IR and electrical limits met, and the hand-off views
   of the base are written and checked (12 of 12);
 - both revisions, rebuilt on full-08's database, pass their whole sign-off
-  runs (eco1-06, eco2-06): the ECO's antenna recovery now removes the fill
-  before it places it again, and a base cell that the repair sizes up
-  without room in its row gets its master back, so no base cell outside the
-  patch moves (doc/design_review.rst, E10 and E11);
+  runs (eco1-06, eco2-06): the ECO's antenna round gets past the base
+  diode whose access point the router lost, and a base cell that the repair
+  sizes up without room in its row gets its master back, so no base cell
+  outside the patch moves (doc/design_review.rst, E10 and E11);
 - all twelve bench runs pass on every revision, with both bench figures at
   their limits;
 - the flow times what sign-off times (finish stage +0.090 ns, sign-off
@@ -115,7 +115,11 @@ Open:
   after three attempts (runs/cts-07.rst), in signoff/pending; the revisions
   keep this tree;
 - revision 2's setup margin is 12 ps, since its repair keeps the base's
-  placement (runs/eco2-06.rst).
+  placement (runs/eco2-06.rst);
+- the antenna round's DRT-1231 comes from the router's design kept across
+  the round, and eco1-06 got past it by removing the base diode
+  ANTENNA_23. The fix at the cause (pin_access before each later route,
+  commit a8ecb66) has not been through a whole revision build and sign-off.
 
 ## Test command
 
