@@ -381,10 +381,10 @@ database is listed below with its fix and the run that covers it.
        revision 2 needed no round. The cause is the router's design kept
        across the round in one session, not the placement: a router that
        reads the database anew finds the pin. Every route after the first
-       now runs pin_access first (commit a8ecb66, not yet run in the
-       stage), and the removal stays as a fallback (runs/eco1-06.rst,
-       section Diode access)
-     - runs/eco1-06.rst, runs/eco2-06.rst
+       now runs pin_access first (commit a8ecb66), and the removal stays as
+       a fallback. In eco1-07 the round routed clean and kept every base
+       diode (runs/eco1-06.rst, section Diode access)
+     - runs/eco1-06.rst, runs/eco2-06.rst, runs/eco1-07.rst
    * - E11
      - Revision 2's repair sized up a repair buffer of the base on a failing
        setup path of bank 6's select, and the legaliser moved it 18.7 um,

@@ -129,5 +129,5 @@ Removing the diode stands in for a fix: it takes a base cell out (in
 revision 2, ANTENNA_10 is its net's only diode) and would have to go on for
 each diode that the kept design lost. Commit a8ecb66 runs pin_access before
 every route after the session's first, so that the router reads the
-database anew, and keeps the removal as a fallback. At this record's commit
-it had not been run in the stage.
+database anew, and keeps the removal as a fallback. In eco1-07 the round
+then routed without DRT-1231 and removed no diode (runs/eco1-07.rst).

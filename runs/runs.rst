@@ -54,6 +54,7 @@ eco1-06        note 18  routed       +0.089    0.000     +0.009    n/a       0  
 eco2-06        note 18  routed       +0.012    0.000     +0.009    n/a       0      2.88
 spef-01        ab83d63  views        +0.090    0.000     +0.009    n/a       n/a    n/a
 schedule-01    note 18  sign-off     n/a       n/a       n/a       n/a       n/a    n/a
+eco1-07        a8ecb66  routed       +0.085    0.000     +0.009    n/a       0      2.88
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -153,3 +154,7 @@ runs/eco2-06.rst). WNS and hold are sign-off's. schedule-01 measured the
 memory and time of these builds and sign-off runs (runs/schedule-01.rst),
 and spef-01 the read-back of full-08's parasitics with the cloned clock
 gate's names fixed (runs/spef-01.rst).
+
+eco1-07 built revision 1 once more at commit a8ecb66, with pin access before
+the antenna round's route (runs/eco1-07.rst). WNS and hold are the flow's;
+it was not signed off.

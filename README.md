@@ -118,8 +118,9 @@ Open:
   placement (runs/eco2-06.rst);
 - the antenna round's DRT-1231 comes from the router's design kept across
   the round, and eco1-06 got past it by removing the base diode
-  ANTENNA_23. The fix at the cause (pin_access before each later route,
-  commit a8ecb66) has not been through a whole revision build and sign-off.
+  ANTENNA_23. With the fix at the cause (pin_access before each later
+  route, commit a8ecb66) revision 1 built clean and kept every diode
+  (runs/eco1-07.rst), but no revision of that code has been signed off.
 
 ## Test command
 
