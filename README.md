@@ -147,7 +147,7 @@ recorded figures (NUM_CORES=10, SIGNOFF_JOBS=6), so a plain `make signoff`
 repeats them, and `SIGNOFF_ARGS=--record` writes runs/signoff.csv. At the
 end the target prints the time and peak memory of each part
 (build/signoff/memory.log). Measured on this 15-core, 47 GB machine: the
-base to GDS 1 h 43 min (full-08), each sign-off run 85 to 90 minutes (most
+base to GDS 1 h 43 min (full-08), each sign-off run 72 to 90 minutes (most
 of it the drc decks), revision 1's build 35 minutes and revision 2's 47
 (peak 9.6 GB). The whole run therefore takes about six hours, and the peak
 in use was 37 GB with one sign-off run beside a build (runs/schedule-01.rst).
