@@ -48,6 +48,21 @@ make eco1-compare::
   start nets rerouted        601, of them clock nets 356
   eco_compare: 4 passed, 0 failed
 
-The round's fresh route moved 43 more start nets than eco1-06's. Revision 2
-was started on this database in the same command and had not ended when
-this work landed, and neither revision of this code has been signed off.
+The round's fresh route moved 43 more start nets than eco1-06's.
+
+Revision 2 was started on this database in the same command. Its patch was
+eco2-06's, and its repair stage printed::
+
+  worst slack max -0.303
+  eco_repair: size round 1, 1 start cells sized back for want of room: {g_bank\[6\].u_bank/u_select/place38753}
+  eco_repair: repaired
+  worst slack max -0.002
+
+That is 8 ps short of eco2-06's +0.006 ns on the same patch, by the
+repair's estimate before its reroute (eco2-06's finish stage then read
++0.012 ns). The stage's route had not ended when this work landed, so its
+final slack is not known, and neither revision of this code has been
+signed off. With the base buffer held, the repair has little room on bank
+6's A_DIN[35] path: if the release run misses there, the next step is the
+one that the frozen check allows, sizing that buffer up and naming it
+alone in revision 2's except list with this path report.
