@@ -115,7 +115,8 @@ Open:
   after three attempts (runs/cts-07.rst), in signoff/pending; the revisions
   keep this tree;
 - revision 2's setup margin is 12 ps, since its repair keeps the base's
-  placement (runs/eco2-06.rst);
+  placement (runs/eco2-06.rst); on eco1-07's database its repair reached
+  only -0.002 ns by its own estimate before the reroute (runs/eco1-07.rst);
 - the antenna round's DRT-1231 comes from the router's design kept across
   the round, and eco1-06 got past it by removing the base diode
   ANTENNA_23. With the fix at the cause (pin_access before each later
