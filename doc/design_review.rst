@@ -433,10 +433,12 @@ database is listed below with its fix and the run that covers it.
        does not touch: 558 in revision 1 (315 of them clock nets) and 141 in
        revision 2 (44), so base paths move by up to 0.1 ns
      - Minor
-     - eco-compare counts them. The router offers no setting that holds a
-       routed net, so the count is reported, and the repair covers the
-       paths it degrades (E8, E11)
-     - runs/eco1-06.rst, runs/eco2-06.rst
+     - eco-compare counts them, and the repair covers the paths they
+       degrade (E8, E11). The router has no setting that holds a routed
+       net. Held as special wires, every base wire stayed in place, but the
+       patch then ended with 95 router errors at its cells' pins (hold-01),
+       so the plain route stays and the count is reported, not bounded
+     - runs/eco1-06.rst, runs/eco2-06.rst, runs/hold-01.rst
    * - E16
      - The pending list kept rows of misses that a later run no longer had,
        and sign-off fails such a stale row

@@ -55,6 +55,7 @@ eco2-06        note 18  routed       +0.012    0.000     +0.009    n/a       0  
 spef-01        ab83d63  views        +0.090    0.000     +0.009    n/a       n/a    n/a
 schedule-01    note 18  sign-off     n/a       n/a       n/a       n/a       n/a    n/a
 eco1-07        a8ecb66  routed       +0.085    0.000     +0.009    n/a       0      2.88
+hold-01        a8ecb66  ECO route    n/a       n/a       n/a       n/a       95     n/a
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -158,3 +159,8 @@ gate's names fixed (runs/spef-01.rst).
 eco1-07 built revision 1 once more at commit a8ecb66, with pin access before
 the antenna round's route (runs/eco1-07.rst). WNS and hold are the flow's;
 it was not signed off.
+
+hold-01 routed revision 2's patch on eco1-07's database with every other
+net held as special wires (runs/hold-01.rst). It kept every base wire but
+ended with 95 router errors at the patch cells' pins, so the flow keeps
+its plain ECO route.
