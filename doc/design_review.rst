@@ -382,9 +382,11 @@ database is listed below with its fix and the run that covers it.
        across the round in one session, not the placement: a router that
        reads the database anew finds the pin. Every route after the first
        now runs pin_access first (commit a8ecb66), and the removal stays as
-       a fallback. In eco1-07 the round routed clean and kept every base
-       diode (runs/eco1-06.rst, section Diode access)
-     - runs/eco1-06.rst, runs/eco2-06.rst, runs/eco1-07.rst
+       a fallback. In eco1-07 and in the release run full-09 the round
+       routed clean and kept every base diode (runs/eco1-06.rst, section
+       Diode access)
+     - runs/eco1-06.rst, runs/eco2-06.rst, runs/eco1-07.rst,
+       runs/full-09.rst
    * - E11
      - Revision 2's repair sized up a repair buffer of the base on a failing
        setup path of bank 6's select, and the legaliser moved it 18.7 um,
@@ -395,8 +397,9 @@ database is listed below with its fix and the run that covers it.
        rounds); start cells that fit are held in legalisation. In eco2-06 the
        buffer was sized back in round 1, the repair closed at +0.006 ns, and
        no cell outside the patch moved. The cause upstream, the reroute's
-       changes to base wires, is counted by eco-compare (E15)
-     - runs/eco2-06.rst
+       changes to base wires, is counted by eco-compare (E15). The held
+       buffer leaves revision 2 a thin setup margin (+0.0058 ns in full-09)
+     - runs/eco2-06.rst, runs/full-09.rst
    * - E12
      - ``make signoff`` ran up to three sign-off processes side by side with
        an ECO build, and the kernel's out-of-memory killer ended a sign-off
@@ -405,10 +408,12 @@ database is listed below with its fix and the run that covers it.
      - Serious
      - The sign-off runs take turns, each beside its own checks, while the
        revisions are built; a killed run is named and fails its part.
-       Measured: one sign-off run 31 to 35 GB, an ECO build 9.6 GB, the
-       machine's peak 37 GB without other work. The whole run takes about
-       six hours, over the five that were aimed at (schedule-01)
-     - runs/schedule-01.rst
+       Measured in the release run full-09: one sign-off run up to 32.5 GB,
+       an ECO build up to 9.7 GB, the machine's peak 41.4 GB in use, and
+       6 h 31 min in all. Both the five hours and the 40 GB that were aimed at
+       are missed, and on this machine the time goal needs two sign-off runs
+       at once, which do not fit
+     - runs/schedule-01.rst, runs/full-09.rst
    * - E13
      - Gate cloning named a top-level clock gate and its net after a module
        path, and the flow's SPEF left their '/' unescaped, so every session

@@ -15,9 +15,11 @@ supply pins, so that one floorplan slot serves all of them. Their function is
 given in *Multicast Distributor Specification*, and their ports and registers in
 *Multicast Distributor Ports and Registers*.
 
-The figures in these notes were measured on the routed database of run
-full-08 (a clean checkout of commit f2a4db3), the base of release 1.0, which
-sign-off passed (SIGNOFF PASS), unless a section names run full-06, the
+The figures in these notes were measured on the routed databases of run
+full-09, release 1.1 (a clean checkout of commit 9e33fcd), in which sign-off
+passed the base and both revisions (SIGNOFF PASS), unless a section names
+another run. The base of full-09 is byte for byte that of run full-08,
+release 1.0, so figures of full-08 hold for it unchanged. Run full-06 is the
 earlier layout of the same RTL with the same floorplan and pins. The open
 items are in section 10.
 
@@ -114,8 +116,8 @@ reg_clk  reg_clk   40 ns      40 ns      register port only, asynchronous
                                          to clk
 =======  ========  =========  =========  ====================================
 
-The clock insertion delay was measured on the full-08 database, the base of
-release 1.0, with the SPEF of each corner, in a session with that corner
+The clock insertion delay was measured on the base database of run full-09
+(release 1.1), with the SPEF of each corner, in a session with that corner
 alone (``make handoff``). It runs from an ideal
 edge at the clock pin to the clock pins of the registers and SRAMs, without
 derates, as the Liberty views carry it. Min is the earliest arrival and max
@@ -293,11 +295,11 @@ cycles the frames that start at an output hold at most max(DEPTH, 1) + 33 +
 n x RATE / 65536 cells. At RATE 0 the bucket never counts as full, so a frame
 of more than max(DEPTH, 1) cells waits for a RATE above 0. Unpaced outputs
 and the first-word latency do not change. The revision adds 120 gates and no
-flop in run eco1-05, and it awaits the display vendor's approval
+flop in run full-09, and it awaits the display vendor's approval
 of its receive FIFO depth.
 
 Revision 2 adds the five RESERVE flops in the core domain, loaded through an
-enable so that the clock tree stays as it is, and 41 gates in run eco2-05.
+enable so that the clock tree stays as it is, and 41 gates in run full-09.
 The chip integrator must supply the list of priority routes. A
 reserve of at least 17 units (136 cells) guarantees that non-priority traffic
 cannot make a priority frame wait for cells (*Multicast Distributor
@@ -314,7 +316,8 @@ the views without starting any flow stage. A
 revision whose final files are missing stops the target with make's "No rule
 to make target" message. ``make handoff HANDOFF_REVISIONS=base`` writes the
 base alone. Every OpenROAD session is single-threaded, and none took more than
-2.5 GB. The files are listed below with their sizes for the base of run
+2.7 GB in full-09, where each revision's views took 9 minutes. The files
+are listed below with their sizes for the base of run
 full-06.
 
 =================  ==========================================================  ========
@@ -364,16 +367,18 @@ check fails the target unless all of the following hold:
   each SDC has its mode's clocks and case analysis.
 
 The physical netlist, the function-mode SDC and each corner's SPEF are then
-read back in a session of their own, and any warning fails the target. For
-full-08 they read back with the slack that sign-off found, to within a
-picosecond, as below.
+read back in a session of their own, and any warning fails the target, as
+does a net with loads but without parasitics. The views of full-09 read
+back with every net annotated and with the slack below. The base's and
+revision 1's slack at the slow corner is sign-off's to within 5 ps.
 
-======  ==============  =============
-Corner  Setup slack     Hold slack
-======  ==============  =============
-slow    +0.090 ns       +0.009 ns
-fast    +2.638 ns       +0.015 ns
-======  ==============  =============
+==========  ==============  =============  ==============  =============
+Revision    Setup slow      Hold slow      Setup fast      Hold fast
+==========  ==============  =============  ==============  =============
+base        +0.090 ns       +0.009 ns      +2.638 ns       +0.015 ns
+eco1        +0.085 ns       +0.009 ns      +2.638 ns       +0.015 ns
+eco2        +0.006 ns       +0.009 ns      +2.637 ns       +0.015 ns
+==========  ==============  =============  ==============  =============
 
 Note that mcd.v must not be timed against the SPEF. Without the diodes that
 the SPEF loads, the slow corner's hold slack read -0.024 ns at an SRAM data
@@ -388,20 +393,21 @@ IR drop of each revision are recorded with its sign-off run.
 10. Open items
 ==============
 
-The following items are open at release 1.0 (run full-08), with the
-revisions rebuilt on its database in runs eco1-06 and eco2-06.
+The following items are open at release 1.1 (run full-09), in which the
+base and both revisions pass their whole sign-off runs (SIGNOFF PASS mcd,
+mcd-eco1 and mcd-eco2).
 
-- The base is signed off (SIGNOFF PASS, full-08), and both rebuilt
-  revisions pass their whole sign-off runs (SIGNOFF PASS mcd-eco1 and
-  mcd-eco2, 30 checks each). Release 1.1, one clean-checkout ``make
-  signoff`` that builds and signs off all three, has not been run; it takes
-  about six hours (runs/schedule-01.rst).
 - The project's own skew check reads 0.457 ns at the slow corner against
   0.30 ns (0.291 ns typical, 0.191 ns fast) on the base, and 0.455 ns on the
   revisions, which keep its tree. Section 4 gives the insertion delays that
   the chip must balance.
 - The smallest hold margin inside the block is 9 ps at the slow corner
-  (section 5). Revision 2's setup margin is 12 ps, at bank 6's data input
-  A_DIN[35], since its repair keeps the base's placement (runs/eco2-06.rst).
+  (section 5). Revision 2's setup margin is 6 ps (+0.0058 ns) at bank 6's data
+  input A_DIN[35], since its repair keeps the base's placement
+  (runs/full-09.rst).
+- The ECO routes rewire base nets that the patch does not touch (601 in
+  revision 1, 193 in revision 2, counted by eco-compare), so the revisions'
+  base paths differ slightly from the base's. Holding those wires in the
+  router left the patch with 95 router errors (runs/hold-01.rst).
 - Revision 1 awaits the display vendor's approval, and revision 2 the chip's
   list of priority routes (section 8).

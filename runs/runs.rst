@@ -56,6 +56,9 @@ spef-01        ab83d63  views        +0.090    0.000     +0.009    n/a       n/a
 schedule-01    note 18  sign-off     n/a       n/a       n/a       n/a       n/a    n/a
 eco1-07        a8ecb66  routed       +0.085    0.000     +0.009    n/a       0      2.88
 hold-01        a8ecb66  ECO route    n/a       n/a       n/a       n/a       95     n/a
+full-09        ab83d63  routed       +0.090    0.000     +0.009    0         0      2.87
+full-09 eco1   note 19  routed       +0.085    0.000     +0.009    n/a       0      2.88
+full-09 eco2   note 19  routed       +0.006    0.000     +0.009    n/a       0      2.88
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -164,3 +167,8 @@ hold-01 routed revision 2's patch on eco1-07's database with every other
 net held as special wires (runs/hold-01.rst). It kept every base wire but
 ended with 95 router errors at the patch cells' pins, so the flow keeps
 its plain ECO route.
+
+Note 19: full-09 is release 1.1, one clean-checkout ``make signoff`` of
+commit 9e33fcd, whose revisions were built on its own base in the same
+run (runs/full-09.rst). WNS and hold are sign-off's. Its base is byte for
+byte full-08's.

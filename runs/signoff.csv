@@ -16,31 +16,31 @@ mcd,timed_endpoints,80047
 mcd,wire_length_um,7.91518e+06
 mcd-eco1,bench_cell_interval_cycles,16
 mcd-eco1,bench_first_word_cycles,12
-mcd-eco1,cell_area_um2,2.05202e+06
+mcd-eco1,cell_area_um2,2.05203e+06
 mcd-eco1,core_area_um2,5.60481e+06
 mcd-eco1,die_area_um2,5.71393e+06
 mcd-eco1,excepted_endpoints,9844
 mcd-eco1,exceptions,10
-mcd-eco1,hold_slack_ns,0.009398
+mcd-eco1,hold_slack_ns,0.009307
 mcd-eco1,max_delays_ns,7.3
 mcd-eco1,period_ns,7.3
-mcd-eco1,power_mw,136.488
-mcd-eco1,setup_slack_ns,0.08529
+mcd-eco1,power_mw,136.487
+mcd-eco1,setup_slack_ns,0.085066
 mcd-eco1,synth_cells,80040
 mcd-eco1,timed_endpoints,80047
-mcd-eco1,wire_length_um,7.9898e+06
+mcd-eco1,wire_length_um,7.98977e+06
 mcd-eco2,bench_cell_interval_cycles,16
 mcd-eco2,bench_first_word_cycles,12
-mcd-eco2,cell_area_um2,2.05298e+06
+mcd-eco2,cell_area_um2,2.05297e+06
 mcd-eco2,core_area_um2,5.60481e+06
 mcd-eco2,die_area_um2,5.71393e+06
 mcd-eco2,excepted_endpoints,9854
 mcd-eco2,exceptions,10
-mcd-eco2,hold_slack_ns,0.009327
+mcd-eco2,hold_slack_ns,0.0093
 mcd-eco2,max_delays_ns,7.3
 mcd-eco2,period_ns,7.3
-mcd-eco2,power_mw,136.573
-mcd-eco2,setup_slack_ns,0.082886
+mcd-eco2,power_mw,136.574
+mcd-eco2,setup_slack_ns,0.005809
 mcd-eco2,synth_cells,80049
 mcd-eco2,timed_endpoints,80077
-mcd-eco2,wire_length_um,8.00567e+06
+mcd-eco2,wire_length_um,8.00569e+06

@@ -12,44 +12,45 @@ revision 2 (`mcd-eco2`, a free-cell reserve for priority routes).
 ![Routed layout](runs/mcd_final.png)
 
 The picture is the routed base of run `full-08` (RTL of commit ab83d63, flow
-of commit f2a4db3): the eight data banks in the centre column, the route SRAM
-in the north-west and the link SRAM in the south-west corner, the buffer
-manager in the south-east.
+of commit f2a4db3), to which release 1.1's base is identical: the eight data
+banks in the centre column, the route SRAM in the north-west and the link
+SRAM in the south-west corner, the buffer manager in the south-east.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is run full-08 (runs/full-08.rst). A clean checkout of commit
-f2a4db3 ran `make signoff NUM_CORES=10 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`,
-which built the base to GDS and signed it off: **the base is signed off
-(SIGNOFF PASS mcd, 28 checks passed)**. Its revisions of that release
-(eco1-05, eco2-05) ended SIGNOFF OPEN.
+Release 1.1 is run full-09 (runs/full-09.rst). A clean checkout of commit
+9e33fcd, with the specification's lock beside it, ran `make signoff
+SIGNOFF_ARGS=--record` with the Makefile's defaults (NUM_CORES=10,
+SIGNOFF_JOBS=6). It built the base to GDS and both revisions on it, and
+signed off all three: **SIGNOFF PASS mcd (29 checks passed), SIGNOFF PASS
+mcd-eco1 (30) and SIGNOFF PASS mcd-eco2 (30)**. runs/signoff.csv holds
+this run's recorded figures. The own skew check is the one miss, listed in
+signoff/pending, so the command exited 2. The hand-off views of all three
+were written from this run's databases and pass their check (12 of 12
+each). The held-wire ECO route of runs/hold-01.rst (commit e001007) came
+after the release commit and is not part of it.
 
-Both revisions were then built again on full-08's database, in its
-checkout, with the ECO repair fixed (runs eco1-06 at commit 12e6b15 and
-eco2-06 at commit fdadbba): **both pass their whole sign-off runs (SIGNOFF
-PASS mcd-eco1 and mcd-eco2, 30 checks each)**. Release 1.1, one `make
-signoff` from a clean checkout that builds and signs off all three, has not
-been run yet, so the revisions' passes are not a release. The figures below
-are these runs'; runs/signoff.csv still holds full-08's, eco1-05's and
-eco2-05's recorded rows.
+Release 1.0 is run full-08 (runs/full-08.rst), a clean checkout of commit
+f2a4db3, which signed off the base (SIGNOFF PASS mcd, 28 checks passed).
+Its revisions ended SIGNOFF OPEN. Release 1.1's base is byte for byte
+release 1.0's.
 
 ## Targets and results
 
 The table compares the specification's targets with each revision's
-measurement. Timing figures are sign-off's. Base: full-08 at commit f2a4db3;
-revisions: eco1-06 and eco2-06 on full-08's database.
+measurement in run full-09. Timing figures are sign-off's.
 
-| Target                                   | Specification        | Base (full-08)           | Revision 1 (eco1-06)   | Revision 2 (eco2-06)   |
+| Target                                   | Specification        | Base                     | Revision 1             | Revision 2             |
 |------------------------------------------|----------------------|--------------------------|------------------------|------------------------|
-| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.090 ns                | +0.089 ns              | +0.012 ns              |
+| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.090 ns                | +0.085 ns              | +0.006 ns              |
 | Hold, every corner                       | >= 0                 | +0.009 ns                | +0.009 ns              | +0.009 ns              |
 | Slew, capacitance, fanout                | Liberty and SDC limits | all within             | all within             | all within             |
 | Clock-pin slew                           | 150 ps typical       | 77.68 ps                 | 77.68 ps               | 77.68 ps               |
 | Equivalence to the RTL                   | proved               | proved                   | proved                 | proved                 |
 | DRC, LVS (kit decks)                     | none                 | clean                    | clean                  | clean                  |
 | Antenna ratio                            | <= 200               | no net over              | no net over            | no net over            |
-| Static IR drop                           | <= 3% a rail         | 0.10% VDD, 0.11% VSS     | 0.11%                  | 0.11%                  |
-| Whole sign-off run                       | SIGNOFF PASS         | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 30 passed |
+| Static IR drop                           | <= 3% a rail         | 0.10% VDD, 0.11% VSS     | 0.10% VDD, 0.11% VSS   | 0.10% VDD, 0.11% VSS   |
+| Whole sign-off run                       | SIGNOFF PASS         | **SIGNOFF PASS**, 29 passed | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 30 passed |
 | Gates added by the ECO                   | <= 150               | n/a                      | 120                    | 41                     |
 | Flops added by the ECO                   | a few (at most 5)    | n/a                      | 0                      | 5                      |
 | Placed cells moved by the ECO            | under 1%             | n/a                      | 0.000%                 | 0.002% (2 cells, in the patch) |
@@ -57,33 +58,33 @@ revisions: eco1-06 and eco2-06 on full-08's database.
 | Sustained cell interval, slowest port    | <= 16 cycles         | 16 cycles                | 16 cycles              | 16 cycles              |
 | First word out of an idle output         | <= 12 cycles         | 12 cycles                | 12 cycles              | 12 cycles              |
 | Mutants caught (all, control)            | 26 of 30, 14 of 20   | 26 of 30, 19 of 20       | 27 of 30, 19 of 20     | 27 of 30, 19 of 20     |
-| Coverage (lines, branches)               | 90%, 90%             | 613 of 616, 279 of 281   | 610 of 610, 277 of 277 | 615 of 615, 280 of 280 |
+| Coverage (lines, branches)               | 90%, 90%             | 610 of 610, 277 of 277   | 610 of 610, 277 of 277 | 615 of 615, 280 of 280 |
 | Outline                                  | die <= 5,720,000 um2 | 2927.61 x 1951.74 um, 5,713,934 um2 | same        | same                   |
-| Cells                                    | about 32,000 (estimate); 80,000 planned (specification, section 10.1) | 79,872 after synthesis, 105,241 at the end | 105,356 placed | 105,409 placed |
+| Cells                                    | about 32,000 (estimate); 80,000 planned (specification, section 10.1) | 79,872 after synthesis, 105,241 at the end | 105,251 placed | 105,367 placed |
 | Clock skew (own check)                   | <= 0.30 ns           | 0.457 ns slow, 0.291 typ, 0.191 fast | 0.455 ns slow          | 0.455 ns slow          |
 | Scan shift, four-state reset (own)       | every chain, no unknown control output | 8 of 8, none | 8 of 8, none    | 8 of 8, none           |
 | Clock-tree slew, TopMetal2, SRAM clock advance (own) | 0.50 ns, TM2.bR, 0.45 +- 0.2 ns | all pass | all pass               | all pass               |
 
-The bench, mutant and coverage figures of the revisions come from their
-sign-off runs' design, bench, mutants and coverage checks (doc/verification.rst,
-section 8). Power at the workload is 136.4 mW in full-08, 136.5 mW in
-eco1-06 and 136.6 mW in eco2-06 (sign-off's power check, typical corner).
-The revisions' own layout checks before eco1-06 measured the base's
-database (doc/design_review.rst, E14).
+The bench, mutant and coverage figures of each level come from its sign-off
+run's design, bench, mutants and coverage checks (doc/verification.rst,
+section 8). Power at the workload is 136.41 mW for the base, 136.49 mW for
+revision 1 and 136.57 mW for revision 2 (sign-off's power check, typical
+corner).
 
 ## Status
 
 Closed:
 
-- the base is signed off: its whole sign-off run from a clean checkout
-  (full-08) passed every check, with setup, hold, clock-pin slew, drc, lvs,
-  equivalence, antenna, IR and electrical limits met, and the hand-off views
-  of the base are written and checked (12 of 12);
-- both revisions, rebuilt on full-08's database, pass their whole sign-off
-  runs (eco1-06, eco2-06): the ECO's antenna round gets past the base
-  diode whose access point the router lost, and a base cell that the repair
-  sizes up without room in its row gets its master back, so no base cell
-  outside the patch moves (doc/design_review.rst, E10 and E11);
+- the base and both revisions are signed off: one clean-checkout `make
+  signoff` (full-09) passed every check of all three, with setup, hold,
+  clock-pin slew, drc, lvs, equivalence, antenna, IR and electrical limits
+  met, and the hand-off views of each are written, checked and read back
+  with every net annotated (12 of 12 each);
+- the ECO's antenna round reads the design anew before each later route
+  (pin access), so it keeps every base diode (E10), and a base cell that the
+  repair sizes up without room in its row gets its master back and is
+  held, so no base cell outside the patch moves (E11,
+  doc/design_review.rst);
 - all twelve bench runs pass on every revision, with both bench figures at
   their limits;
 - the flow times what sign-off times (finish stage +0.090 ns, sign-off
@@ -96,32 +97,29 @@ Closed:
   `make eco2`) whose patch is proved against the revision's synthesis
   (eco_patch.py, with ABC) and keeps the scan chains' outputs, within the
   ECO's gate and flop budget (120 gates and no flop, 41 gates and 5 flops),
-  with the tree frozen; eco-compare also counts the base nets that the
-  ECO's routes moved (558 and 141);
+  with the tree frozen;
 - the SPEF of every stage and view names the cloned clock gate so that it
   reads back, and every read-back fails on a net with loads but without
   parasitics (runs/spef-01.rst);
-- the sign-off runs of `make signoff` take turns, so no two run at once
-  (runs/schedule-01.rst).
+- the sign-off runs of `make signoff` take turns, so no two run at once,
+  and a killed run fails the target (runs/schedule-01.rst).
 
 Open:
 
-- release 1.1, one clean-checkout `make signoff` of all three with
-  `--record`, has not been run; runs/signoff.csv still holds release 1.0's
-  rows for the revisions (eco1-05, eco2-05);
-- `make signoff` takes about six hours, over the five aimed at: two sign-off
-  runs at once do not fit in the machine's memory (runs/schedule-01.rst);
 - the own clock-skew check, 0.457 ns at the slow corner against 0.30 ns,
   after three attempts (runs/cts-07.rst), in signoff/pending; the revisions
-  keep this tree;
-- revision 2's setup margin is 12 ps, since its repair keeps the base's
-  placement (runs/eco2-06.rst); on eco1-07's database its repair reached
-  only -0.002 ns by its own estimate before the reroute (runs/eco1-07.rst);
-- the antenna round's DRT-1231 comes from the router's design kept across
-  the round, and eco1-06 got past it by removing the base diode
-  ANTENNA_23. With the fix at the cause (pin_access before each later
-  route, commit a8ecb66) revision 1 built clean and kept every diode
-  (runs/eco1-07.rst), but no revision of that code has been signed off.
+  keep this tree (0.455 ns);
+- `make signoff` took 6 h 31 min in full-09 with a peak of 41.4 GB in use,
+  over both the five hours and the 40 GB aimed at; two sign-off runs at
+  once would meet the time but need about 65 GB (runs/full-09.rst);
+- revision 2's setup margin is +0.006 ns, since its repair keeps the
+  base's placement and holds bank 6's buffer place38753, which has no room
+  to grow (runs/full-09.rst);
+- the ECO routes rewire base nets that the patch does not touch (601 in
+  revision 1, 356 of them clock nets; 193 in revision 2, 95 clock), which
+  eco-compare counts. Holding those wires as special nets kept them all but
+  left revision 2's patch with 95 router errors at its pins
+  (runs/hold-01.rst), so the plain route stays.
 
 ## Test command
 
@@ -147,13 +145,12 @@ that is killed fails the target. The defaults are the settings of the
 recorded figures (NUM_CORES=10, SIGNOFF_JOBS=6), so a plain `make signoff`
 repeats them, and `SIGNOFF_ARGS=--record` writes runs/signoff.csv. At the
 end the target prints the time and peak memory of each part
-(build/signoff/memory.log). Measured on this 15-core, 47 GB machine: the
-base to GDS 1 h 43 min (full-08), each sign-off run 72 to 90 minutes (most
-of it the drc decks), revision 1's build 35 minutes and revision 2's 47
-(peak 9.6 GB). The whole run therefore takes about six hours, and the peak
-in use was 37 GB with one sign-off run beside a build (runs/schedule-01.rst).
-Five hours would need two sign-off runs at once, which do not fit in
-memory. `make -j3 handoff` then writes the views that chip integration
+(build/signoff/memory.log). Measured in full-09 on this 15-core, 47 GB machine: the
+base to GDS 2 h 11 min, each sign-off run 85 to 89 minutes (most of it the
+drc decks, up to 32.5 GB), each revision's build 62 minutes beside a
+sign-off run (up to 9.7 GB), 6 h 31 min in all, with a peak of 41.4 GB in use
+(runs/full-09.rst). Five hours would need two sign-off runs at once, which
+do not fit in memory. `make -j3 handoff` then writes the views that chip integration
 takes for every revision (doc/integration.rst, section 9).
 
 ## Own checks
