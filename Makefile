@@ -166,6 +166,7 @@ include mk/layout_checks.mk
 include mk/eco.mk
 include mk/eco_flow.mk
 include mk/handoff.mk
+include mk/classes.mk
 include mk/power.mk
 
 # ==============================================================================

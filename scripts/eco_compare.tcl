@@ -67,49 +67,10 @@ proc kind_of {master} {
 # ==============================================================================
 # Cells and clock tree of one database
 # ==============================================================================
-# A clock net feeds a flop's or clock gate's CLK pin or an SRAM's clock,
-# directly or through buffers, inverters and clock gates. A clock-tree cell
-# drives a clock net or carries a tree name.
-proc clock_cells {block} {
-    set nets {}
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
-                dict set nets [[$iterm getNet] getName] [$iterm getNet]
-            }
-        }
-    }
-    set cells {}
-    set queue [dict values $nets]
-    while {[llength $queue]} {
-        set net [lindex $queue end]
-        set queue [lrange $queue 0 end-1]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[dict exists $cells [$inst getName]]} {
-                continue
-            }
-            dict set cells [$inst getName] 1
-            foreach input [$inst getITerms] {
-                set upstream [$input getNet]
-                if {[$input isInputSignal] && $upstream ne "NULL" && [[$input getMTerm] getName] in {A CLK}
-                        && ![dict exists $nets [$upstream getName]] && ![$upstream isSpecial]} {
-                    dict set nets [$upstream getName] $upstream
-                    lappend queue $upstream
-                }
-            }
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {[regexp {^(clkbuf|clkload|delaybuf|clkdelay)} [$inst getName]]} {
-            dict set cells [$inst getName] 1
-        }
-    }
-    return $cells
-}
+# The clock cells are the tree cells, clock gates and dummy loads that
+# scripts/clock_roles.tcl finds on the nets from the clock ports. A cell on a
+# clock net that fits no role stops the check.
+source [file join [file dirname [info script]] clock_roles.tcl]
 
 proc cells_of {block} {
     set cells {}
@@ -149,8 +110,8 @@ puts "eco_compare: final $::env(FINAL)"
 
 set start_cells [cells_of $start_block]
 set final_cells [cells_of $final_block]
-set start_clock [clock_cells $start_block]
-set final_clock [clock_cells $final_block]
+set start_clock [clock_roles::classify $start_block]
+set final_clock [clock_roles::classify $final_block]
 set start_wires [wires_of $start_block]
 set final_wires [wires_of $final_block]
 
@@ -245,6 +206,11 @@ show "placed cells moved" $moved
 set moved_percent [expr {$placed ? 100.0 * [llength $moved] / $placed : 100.0}]
 puts [format "  %-26s %7.3f %% of %d placed cells" "share moved" $moved_percent $placed]
 puts [format "  %-26s %7d" "clock cells at start" [dict size $start_clock]]
+set final_roles [clock_roles::counts $final_clock]
+puts [format "  %-26s %7s %7s" "clock cells by role" start final]
+dict for {role count} [clock_roles::counts $start_clock] {
+    puts [format "    %-24s %7d %7d" $role $count [dict get $final_roles $role]]
+}
 show "clock cells added" $clock_added
 show "clock cells removed" $clock_removed
 show "clock cells moved, resized" $clock_changed

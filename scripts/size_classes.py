@@ -9,7 +9,7 @@ import re
 import subprocess
 import sys
 import tempfile
-from collections import Counter
+from collections import Counter, namedtuple
 
 
 class SizeError(Exception):
@@ -52,6 +52,26 @@ HOLD = re.compile(r"hold\d+$")
 PORT_BUFFER = re.compile(r"(input|output)\d+$|scan_out_buffer_\d+$")
 YOSYS_NAME = re.compile(r"(_\d+_|.*\$.*)$")
 
+# Buffers by the step that named them
+REASONS = [
+    ("global placement repair", re.compile(r"place\d+$")),
+    ("design repair",           re.compile(r"(fanout|wire|max_cap|load_slew)\d+$")),
+    ("setup repair",            re.compile(r"(rebuffer|split|clone)\d+$")),
+    ("hold repair",             HOLD),
+    ("port buffers",            PORT_BUFFER),
+    ("synthesis",               YOSYS_NAME),
+    ("ECO patch",               re.compile(r"eco\d+_\d+$")),
+]
+OTHER_NAMES = "other names"
+
+# Clock-tree roles of scripts/clock_roles.tcl, leaves split by gating
+CLOCK_ROWS = ["root and trunk", "branch", "leaf, ungated", "leaf, gated", "gate delay", "split",
+              "SRAM advance", "channel root", "latency balance", "long wire", "dummy load",
+              "buffers and loads"]
+
+# Role is None for a netlist, "" for a database cell off the clock nets
+Cell = namedtuple("Cell", "path leaf master name role gated sinks fanout")
+
 UNIT_ORDER = [
     "rx_writer", "bank_select", "data_bank", "link_bank", "buffer_manager", "route_table",
     "tx_scheduler", "descriptor_queue", "transmit_buffer", "pacer", "reg_port", "xbus_pipe",
@@ -68,6 +88,13 @@ def kind_of(master):
         if pattern.match(master):
             return kind
     return None
+
+
+def reason_of(leaf):
+    for reason, pattern in REASONS:
+        if pattern.match(leaf):
+            return reason
+    return OTHER_NAMES
 
 
 # ==============================================================================
@@ -450,7 +477,7 @@ class Netlist:
             self.walk(child, child_path)
 
     def add_cell(self, path, name, master, connections):
-        self.cells.append((path, name, master))
+        self.cells.append(Cell(path, name, master, None, None, 0, 0, 0))
         output = TIE_OUTPUTS.get(master)
         for pin, bits in connections.items():
             for bit in bits:
@@ -475,9 +502,12 @@ def port_indices(module, port):
 # OpenROAD database
 # ==============================================================================
 DUMP = """\
+source {{{roles}}}
 read_db {{{database}}}
+set block [ord::get_db_block]
+set roles [clock_roles::classify $block]
 set out [open {{{dump}}} w]
-foreach inst [[ord::get_db_block] getInsts] {{
+foreach inst [$block getInsts] {{
     set master [[$inst getMaster] getName]
     set tied -
     if {{[string match sg13g2_tie* $master]}} {{
@@ -489,10 +519,15 @@ foreach inst [[ord::get_db_block] getInsts] {{
             }}
         }}
     }}
-    puts $out "$master\\t[$inst getName]\\t$tied"
+    set role {{- 0 0 0}}
+    if {{[dict exists $roles [$inst getName]]}} {{
+        set role [lreplace [dict get $roles [$inst getName]] 1 1]
+    }}
+    puts $out [join [list $master [$inst getName] $tied {{*}}$role] \\t]
 }}
 close $out
 """
+ROLES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_roles.tcl")
 
 
 def split_path(name):
@@ -500,36 +535,46 @@ def split_path(name):
     return [re.sub(r"\\(.)", r"\1", part) for part in parts]
 
 
+def run_openroad(script_text, folder, timeout=1800):
+    script = os.path.join(folder, "dump.tcl")
+    with open(script, "w") as handle:
+        handle.write(script_text)
+    try:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
+                                capture_output=True, text=True, timeout=timeout)
+    except FileNotFoundError:
+        raise SizeError("openroad is not on the path")
+    except subprocess.TimeoutExpired:
+        raise SizeError("openroad timed out reading the database")
+    if result.returncode != 0:
+        lines = (result.stdout + result.stderr).strip().splitlines()
+        errors = [line for line in lines if line.startswith("Error")] or lines[-3:]
+        raise SizeError(f"openroad failed ({result.returncode}): {' / '.join(errors)}")
+
+
 def read_database(path):
     if not os.path.isfile(path):
         raise SizeError("no such database")
+    if not os.path.isfile(ROLES):
+        raise SizeError(f"no {ROLES}")
     with tempfile.TemporaryDirectory(prefix="size_classes_") as folder:
-        script = os.path.join(folder, "dump.tcl")
         dump = os.path.join(folder, "cells.tsv")
-        with open(script, "w") as handle:
-            handle.write(DUMP.format(database=os.path.abspath(path), dump=dump))
-        try:
-            result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
-                                    capture_output=True, text=True, timeout=1800)
-        except FileNotFoundError:
-            raise SizeError("openroad is not on the path")
-        except subprocess.TimeoutExpired:
-            raise SizeError("openroad timed out reading the database")
-        if result.returncode != 0 or not os.path.isfile(dump):
-            tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
-            raise SizeError(f"openroad failed ({result.returncode}): {' / '.join(tail)}")
+        run_openroad(DUMP.format(roles=ROLES, database=os.path.abspath(path), dump=dump), folder)
+        if not os.path.isfile(dump):
+            raise SizeError("openroad wrote no dump")
         cells = []
         tied_pins = 0
         with open(dump) as handle:
             for number, line in enumerate(handle, 1):
                 fields = line.rstrip("\n").split("\t")
-                if len(fields) != 3:
+                if len(fields) != 7 or not all(field.isdigit() for field in fields[4:]):
                     raise SizeError(f"dump line {number} unparsed: {line.strip()!r}")
-                master, name, tied = fields
+                master, raw, tied, role, gated, sinks, fanout = fields
                 # Gates that timing repair clones carry a prefix before the path
-                name = re.sub(r"^clone_\d+_", "", name)
+                name = re.sub(r"^clone_\d+_", "", raw)
                 parts = split_path(name)
-                cells.append((tuple(parts[:-1]), parts[-1], master))
+                cells.append(Cell(tuple(parts[:-1]), parts[-1], master, raw,
+                                  "" if role == "-" else role, int(gated), int(sinks), int(fanout)))
                 if tied != "-":
                     tied_pins += int(tied)
     if not cells:
@@ -552,9 +597,18 @@ def unit_of(path, units):
     return "top level" if unit == "mcd" else unit
 
 
-def class_of(kind, unit, path, leaf, master):
-    if CLOCK_TREE.match(leaf):
+def clock_row(cell):
+    if cell.role == "leaf":
+        return "leaf, gated" if cell.gated else "leaf, ungated"
+    return cell.role
+
+
+def class_of(kind, unit, cell):
+    path, leaf, master = cell.path, cell.leaf, cell.master
+    if cell.role is None and CLOCK_TREE.match(leaf):
         return ("clock tree", "buffers and loads")
+    if cell.role and cell.role != "clock gate":
+        return ("clock tree", clock_row(cell))
     if kind == "delay" or (kind == "buffer" and HOLD.match(leaf)):
         return ("hold", "delay cells")
     if kind == "flop":
@@ -575,29 +629,41 @@ def class_of(kind, unit, path, leaf, master):
             return ("buffers", "inverters, synthesis" if master.startswith("sg13g2_inv") else "buffers, synthesis")
         if PORT_BUFFER.match(leaf):
             return ("buffers", "port buffers")
-        return ("buffers", "repair")
+        if cell.role is None:
+            return ("buffers", "repair")
+        return ("buffers", reason_of(leaf))
     if kind == "antenna":
         return ("antenna", "diodes")
     return ("macros", "SRAM")
+
+
+# Unit and class of one cell. Fill and decap have no unit, and a master of no
+# known kind gives None.
+def cell_class(cell, units):
+    kind = kind_of(cell.master)
+    if kind is None:
+        return None
+    if kind == "filler":
+        return None, ("aside", "fill and decap")
+    unit = unit_of(cell.path, units)
+    return unit, class_of(kind, unit, cell)
 
 
 def classify(cells, units):
     counts = Counter()
     by_unit = Counter()
     unknown = Counter()
-    for path, leaf, master in cells:
-        kind = kind_of(master)
-        if kind is None:
-            unknown[master] += 1
+    for cell in cells:
+        found = cell_class(cell, units)
+        if found is None:
+            unknown[cell.master] += 1
             continue
-        if kind == "filler":
-            counts[("aside", "fill and decap")] += 1
-            continue
-        unit = unit_of(path, units)
-        key = class_of(kind, unit, path, leaf, master)
+        unit, key = found
         counts[key] += 1
+        if unit is None:
+            continue
         by_unit[(unit, key[0])] += 1
-        if master.startswith("sg13g2_sdf"):
+        if cell.master.startswith("sg13g2_sdf"):
             counts[("aside", "scan flops")] += 1
     if unknown:
         listed = ", ".join(f"{master} ({count})" for master, count in unknown.most_common(5))
@@ -609,7 +675,8 @@ def classify(cells, units):
 GROUPS = ["flops", "logic", "clock gates", "ties", "buffers", "hold", "clock tree", "antenna", "macros"]
 FLOP_ROWS = [group[0] for group in ENTRY_FLOPS.values()]
 GATE_ROWS = FLOP_ROWS + ["other"]
-BUFFER_ROWS = ["inverters, synthesis", "buffers, synthesis", "port buffers", "repair"]
+BUFFER_ROWS = ["inverters, synthesis", "buffers, synthesis", "port buffers", "repair",
+               "global placement repair", "design repair", "setup repair", "ECO patch", OTHER_NAMES]
 
 
 def row_order(keys):
@@ -629,6 +696,8 @@ def row_order(keys):
                 order = (GATE_ROWS.index(name), ())
             elif group == "buffers":
                 order = (BUFFER_ROWS.index(name), ())
+            elif group == "clock tree":
+                order = (CLOCK_ROWS.index(name), ())
             else:
                 order = (0, ())
             rank[key] = (group_index, order)
@@ -679,6 +748,35 @@ def print_units(column, by_unit):
         print(unit.ljust(18) + "".join(f"{by_unit.get((unit, group), 0):,}".rjust(width) for group in groups))
 
 
+# Tree buffers left without a load, dummy loads by name aside
+def idle(cell):
+    return cell.role not in (None, "", "clock gate") and cell.fanout == 0 and not cell.leaf.startswith("clkload")
+
+
+def print_leaves(columns, databases):
+    shown = [(column, cells) for column, cells in zip(columns, databases) if cells is not None]
+    if not shown:
+        return
+    histograms = [Counter((cell.sinks, cell.gated) for cell in cells if cell.role == "leaf") for _, cells in shown]
+    sinks = sorted({key[0] for histogram in histograms for key in histogram})
+    width = max(12, max(len(column) for column, _ in shown) + 2)
+    rule = "-" * (18 + 2 * width * len(shown))
+    print()
+    print("Leaves by sinks".ljust(18) + "".join((column + " ").rjust(2 * width) for column, _ in shown))
+    print(" " * 18 + "".join("ungated".rjust(width) + "gated".rjust(width) for _ in shown))
+    print(rule)
+    for count in sinks + ["all"]:
+        values = []
+        for histogram in histograms:
+            for gated in (0, 1):
+                values.append(sum(number for (found, flag), number in histogram.items()
+                                  if flag == gated and count in ("all", found)))
+        print(str(count).ljust(18) + "".join(f"{value:,}".rjust(width) for value in values))
+    print(rule)
+    print("buffers, no load".ljust(18) + "".join(f"{sum(1 for cell in cells if idle(cell)):,}".rjust(2 * width)
+                                                 for _, cells in shown))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the cells of netlists or databases by class.")
     parser.add_argument("inputs", nargs="+", help="Verilog netlist (.v) or OpenROAD database (.odb)")
@@ -691,6 +789,7 @@ def main():
     hierarchy = {}
     columns = []
     results = []
+    databases = []
     for path in arguments.inputs:
         try:
             if path.endswith(".odb"):
@@ -712,8 +811,10 @@ def main():
             return 1
         columns.append(re.sub(r"\.(v|odb)$", "", os.path.basename(path)))
         results.append((counts, tied_pins, by_unit))
+        databases.append(cells if path.endswith(".odb") else None)
 
     print_table(columns, results)
+    print_leaves(columns, databases)
     if arguments.units:
         for column, (_, _, by_unit) in zip(columns, results):
             print_units(column, by_unit)
