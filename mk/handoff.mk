@@ -109,13 +109,14 @@ $(foreach revision,base eco1 eco2,$(eval $(call handoff_revision,$(revision),$(H
 # is renamed and the plain netlist stands in for the physical one, and the
 # shift constraints are left out. The check must run to its end and fail on
 # each, and on nothing else. Read back, the netlist without diodes must fail
-# against the SPEF. A slow SPEF without the parasitics of net48752 (a register
-# output with two loads) is read back with the physical netlist in a folder of
-# its own, since the check compares the size of each SPEF with its source, and
-# must fail on that net alone.
+# against the SPEF. A slow SPEF without the parasitics of one net (the first
+# register output with two loads, found by tests/cases/spef_bad.py) is read
+# back with the physical netlist in a folder of its own, since the check
+# compares the size of each SPEF with its source, and must fail on that net
+# alone.
 HANDOFF_BAD      := $(HANDOFF)/bad
 HANDOFF_BAD_SPEF := $(HANDOFF_BAD)/spef
-HANDOFF_BAD_NET  := net48752
+HANDOFF_BAD_NET  := $(HANDOFF_BAD_SPEF)/net.txt
 
 handoff-bad: handoff-base
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/logs $(HANDOFF_BAD)/reports
@@ -153,11 +154,11 @@ handoff-bad: handoff-base
 	python3 tests/cases/spef_bad.py $(HANDOFF)/base/mcd_slow.spef $(HANDOFF_BAD_SPEF)/mcd_slow.spef $(HANDOFF_BAD_NET)
 	@if HANDOFF_CORNER=slow HANDOFF_VIEWS=$(HANDOFF_BAD_SPEF) $(HANDOFF_OPENROAD) flow/scripts/handoff_reread.tcl \
 	        > $(HANDOFF_BAD)/logs/reread_spef.log 2>&1; then \
-	    echo "handoff-bad: a SPEF without the parasitics of $(HANDOFF_BAD_NET) was read back"; exit 1; \
+	    echo "handoff-bad: a SPEF without the parasitics of $$(cat $(HANDOFF_BAD_NET)) was read back"; exit 1; \
 	fi
 	@grep -A 10 "^parasitics" $(HANDOFF_BAD)/logs/reread_spef.log
 	@grep -q "^parasitics: 1 nets with loads not annotated" $(HANDOFF_BAD)/logs/reread_spef.log && \
-	 grep -q "^     $(HANDOFF_BAD_NET): no parasitics" $(HANDOFF_BAD)/logs/reread_spef.log && \
+	 grep -qF "     $$(cat $(HANDOFF_BAD_NET)): no parasitics" $(HANDOFF_BAD)/logs/reread_spef.log && \
 	 ! grep -q "WARNING" $(HANDOFF_BAD)/logs/reread_spef.log || \
-	 { tail $(HANDOFF_BAD)/logs/reread_spef.log; echo "handoff-bad: the missing parasitics of $(HANDOFF_BAD_NET) were not the reason"; exit 1; }
+	 { tail $(HANDOFF_BAD)/logs/reread_spef.log; echo "handoff-bad: the missing parasitics of $$(cat $(HANDOFF_BAD_NET)) were not the reason"; exit 1; }
 	@echo "handoff-bad: failed as expected"
