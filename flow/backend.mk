@@ -13,6 +13,9 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 200
 export CTS_BUF_LIST         = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
+# Leaf buffer: six register clock pins within the cluster diameter need no
+# more than a buf_4 under the 0.5 ns clock-path slew limit.
+export CTS_SINK_BUFFER      = sg13g2_buf_4
 export CTS_NDR              = root_only
 # Each SRAM is clocked this far (ns, slow corner) ahead of the registers
 # around it, through a buffer of its own (specification section 9.3).

@@ -82,17 +82,18 @@ set channel_source [$block findNet [lindex [dict keys $channel_sources] 0]]
 # Double-spaced wires on the upper half of the tree's levels left overflow at
 # the column's east edge, and the global router had to drop them there. Only
 # the root nets keep the rule.
-repair_clock_inverters
-clock_tree_synthesis \
+set tree_options [list \
     -sink_clustering_enable \
     -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -sink_clustering_buffer       $::env(CTS_SINK_BUFFER) \
     -distance_between_buffers     $::env(CTS_BUF_DISTANCE) \
     -buf_list                     $::env(CTS_BUF_LIST) \
     -root_buf                     $::env(CTS_ROOT_BUF) \
-    -balance_levels \
     -apply_ndr                    $::env(CTS_NDR) \
-    -repair_clock_nets
+    -repair_clock_nets]
+repair_clock_inverters
+clock_tree_synthesis {*}$tree_options
 
 # ==============================================================================
 # Clock net helpers
@@ -272,18 +273,7 @@ foreach root $channel_roots {
 # The first run leaves its wire unit behind, and the characterisation then
 # fails (CTS-0065). A dummy load in a channel crashed the tree builder.
 reset_cts_config
-clock_tree_synthesis \
-    -clk_nets                     $channel_nets \
-    -dont_use_dummy_load \
-    -sink_clustering_enable \
-    -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers     $::env(CTS_BUF_DISTANCE) \
-    -buf_list                     $::env(CTS_BUF_LIST) \
-    -root_buf                     $::env(CTS_ROOT_BUF) \
-    -balance_levels \
-    -apply_ndr                    $::env(CTS_NDR) \
-    -repair_clock_nets
+clock_tree_synthesis -clk_nets $channel_nets -dont_use_dummy_load {*}$tree_options
 
 # The tree builder moves a root buffer to the middle of its sinks, which
 # would pull the wire from the register tree into the channel. The roots go
@@ -464,6 +454,11 @@ proc load_count {net root} {
     return $loads
 }
 
+# A net that drives registers stays a leaf with a free sink
+proc load_limit {net} {
+    return [expr {[sink_count $net] > 0 ? $::env(CTS_CLUSTER_SIZE) : $::env(CTS_LEAF_LIMIT)}]
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
@@ -552,8 +547,7 @@ foreach crossing $crossings {
         if {$best ne "" && $miss >= [lindex $best 0]} {
             continue
         }
-        set limit [expr {[sink_count $candidate] > 0 ? $::env(CTS_CLUSTER_SIZE) : $::env(CTS_LEAF_LIMIT)}]
-        if {[load_count $candidate $inst] >= $limit} {
+        if {[load_count $candidate $inst] >= [load_limit $candidate]} {
             continue
         }
         set best [list $miss $candidate $reach]
@@ -792,7 +786,7 @@ foreach pass {1 2 3} {
             continue
         }
         set parent [[[$driver getInst] findITerm A] getNet]
-        if {$parent eq "NULL" || [load_count $parent ""] >= $::env(CTS_LEAF_LIMIT)} {
+        if {$parent eq "NULL" || [load_count $parent ""] >= [load_limit $parent]} {
             continue
         }
         $clock_pin disconnect
@@ -854,7 +848,7 @@ foreach net [$block getNets] {
         set best ""
         set best_distance 0
         foreach leaf $leaves {
-            if {[sink_count $leaf] >= $::env(CTS_LEAF_LIMIT)} {
+            if {[load_count $leaf ""] >= $::env(CTS_CLUSTER_SIZE)} {
                 continue
             }
             lassign [[driver_of $leaf] getAvgXY] found bx by
