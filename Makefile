@@ -168,6 +168,7 @@ include mk/eco_flow.mk
 include mk/handoff.mk
 include mk/classes.mk
 include mk/power.mk
+include mk/hold.mk
 
 # ==============================================================================
 # Sign-off
