@@ -14,7 +14,10 @@ each with its failing case. The plan was then fixed. Its findings are R1 to R13.
 A second review of the same kind, on the plan with those fixes, found S1 to S4,
 and the plan was fixed again. A review of the routed design of run full-04
 found C1 to C11 (section 3), and a review of the same kind as the first, of
-the changed clock plan only, found C2-1 to C2-5.
+the changed clock plan only, found C2-1 to C2-5. The plan to recover power
+and area on release 1.1's base was reviewed once in the same way before the
+work began, and found V1 to V5 (section 5), beside the plan's own findings
+P1 to P7.
 
 
 2. Findings
@@ -451,3 +454,125 @@ database is listed below with its fix and the run that covers it.
      - Each row leaves the list in the commit whose run shows the item
        passing; the list now holds only the base's own skew row
      - runs/eco1-06.rst, runs/eco2-06.rst
+
+
+5. Power-recovery findings
+==========================
+
+The plan's findings P1 to P7 and the review's V1 to V5 are listed below with
+the fix and the run that covers each. Release 1.1 (run full-09) is the
+starting point. Rows whose run is still to come say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 10 26 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Where release 1.1's 136.41 mW goes was not recorded, so no change
+       could be aimed at a share
+     - Serious
+     - power_breakdown.py sums sign-off's per-instance power by unit, class
+       and clock role and checks it against report.json (0.0000%). The
+       clock tree takes 49.0 mW, 24.1 of it in 951 ungated leaves, and
+       workload_ns is 113563.734 on all three levels
+     - runs/power-01.rst
+   * - P2
+     - Every branch and leaf buffer of the tree is a sg13g2_buf_16, chosen
+       by the tree builder for six clock pins or fewer
+     - Serious
+     - Leaves of sg13g2_buf_4 (CTS_SINK_BUFFER). Screened at 35.07 mW of
+       clock power against 49.65; on the candidate base full-10 sign-off
+       reads 121.65 mW (clock 35.45). That base misses setup by 0.130 ns
+       and reads 0.622 ns of skew, and three balancing versions did not
+       move the skew's extremes, so skew stays a listed miss and setup is
+       still open
+     - runs/cts-10.rst, runs/full-10.rst
+   * - P3
+     - Revision 2's worst path runs through two base hold cells, which
+       serve bank 6's A_DIN[35] alone with +0.635 and +0.378 ns of hold
+       slack at the fast corner; no full-09 hold cell has under 0.158 ns
+     - Serious
+     - A step of the repair after detailed routing removes hold cells
+       whose path keeps the margin without them, one per endpoint per
+       run. On full-09's route it removed 552 of 2,523 with the final
+       slack unchanged (+0.088 ns, hold +0.009), but it took the cells
+       in order of spare hold slack, and the two on revision 2's path
+       stayed. On the candidate's route it removed 677 (105,215 cells
+       in all). Not yet in the flow (runs/hold-03.rst)
+     - runs/hold-02.rst, runs/hold-03.rst
+   * - P4
+     - 14,980 repair buffers, 14% of the cells, inserted for unknown reasons
+     - Minor
+     - buffer_origins.py gives stage and reason: 11,219 come from the
+       placer's design repair, mostly for the fanout limit. Undoing them
+       left 13,848 to the design repair on the legal placement and a
+       placement 1.9 ns slower, so they stay. No downsizing by slack was
+       done, since the revisions start from the base's margins (V1)
+     - runs/power-01.rst, runs/place-04.rst
+   * - P5
+     - size_classes.py and eco-compare counted clock cells differently
+       (5,866 against 6,199)
+     - Minor
+     - One classification, scripts/clock_roles.tcl, serves both (5,895 tree
+       cells, 6,209 clock cells with gates and dummy loads on full-09)
+     - runs/power-01.rst
+   * - P6
+     - The ECO routes rewire base nets that their patch does not touch,
+       and a rebuilt base must not raise the count
+     - Minor
+     - eco-compare reports the count on every base. Both revisions still
+       have to be built on the candidate base
+     - to come: the candidate's revision runs
+   * - P7
+     - handoff-bad named net48752 of the 1.1 base, which a rebuilt base
+       numbers differently
+     - Minor
+     - spef_bad.py takes the first register output with two loads from the
+       SPEF itself; on full-09's SPEF the read-back fails on that net alone
+     - commit e52a9ab (handoff-bad)
+   * - V1
+     - A base cut to the setup target leaves revision 2 negative, since its
+       reroute takes bank 6's data-in path down by about 0.39 ns
+     - Serious
+     - The recovery changes the tree and the hold cells, not the data
+       paths' sizing, and the setup target is judged on both revisions
+       built and signed off on the candidate before the release run
+     - to come: the candidate's revision runs
+   * - V2
+     - The lock holds tb/ and the limits, not the workload's plusargs, the
+       [power] tables or the revisions' bench patches
+     - Serious
+     - design.json, the three [power] tables and eco/eco1-bench.patch and
+       eco2-bench.patch are unchanged since 9e33fcd, and workload_ns is
+       recorded for each level of release 1.1 (113563.734 ns)
+     - runs/power-01.rst, runs/full-10.rst
+   * - V3
+     - The revisions' power bar was undefined
+     - Minor
+     - 10% below each level's release 1.1 figure: 122.77, 122.84 and
+       122.92 mW
+     - to come: the release run
+   * - V4
+     - A leaf floor of 16,832/7 would leave ungated leaves without the free
+       sink that late ECO flops need
+     - Serious
+     - The leaf rule stays at six sinks. The moves after the tree builder
+       now keep six loads at most on any net that drives registers (19
+       leaves of full-09 had seven), and registers that find no room get
+       a leaf of their own; the candidate has no ungated leaf with seven
+     - runs/cts-10.rst, runs/full-10.rst
+   * - V5
+     - Ideas could not be judged before a routed sign-off, and the
+       revisions first met the new base in the release run
+     - Serious
+     - make power-screen reads a tree database's power with the workload
+       simulated on its own netlist (135.64 mW on full-09's tree against
+       136.41 at sign-off), and the candidate's revisions are built and
+       signed off before the release run
+     - runs/cts-10.rst; to come: the candidate's revision runs
+

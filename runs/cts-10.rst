@@ -71,9 +71,23 @@ that lie across the bank column from the rest of their entry and hang on
 a split buffer of their own (cts.tcl, column crossings). The earliest
 (3.014 ns) are ungated registers near the tree's root.
 
+A fourth variant built x1's tree without the tree builder's dummy loads
+(873 cells in full-09, 0.96 mW). It read 120.05 mW and 0.581 ns: the
+dummy loads are what keeps x1's leaves level, so they stay.
+
 None of the versions stays in the flow. The own skew check stays listed
-in signoff/pending, now with the new tree's figure once the candidate base
-is routed.
+in signoff/pending. On the routed candidate base it reads 0.622 ns
+(runs/full-10.rst).
+
+Registers on branch nets
+========================
+
+With six loads at most on a leaf (below), 9 registers that the tree builder
+had left on branch nets found no leaf with room and stayed on the branches,
+one buffer early: the candidate's tree database read 0.580 ns of skew
+after its repair stage. They now get a leaf buffer of their own
+(CTS_SINK_BUFFER) on their branch, seven such leaves, and the tree database
+read 0.462 ns with the placement's estimate.
 
 Free sinks
 ==========
@@ -82,4 +96,8 @@ full-09's tree had 19 leaves with seven loads (16 ungated), so with no free
 sink for an ECO flop. The moves after the tree builder (a late gate's clock
 pin one buffer up, a register off a branch net, a load across the column)
 allowed seven loads on any net. They now allow six on a net that drives
-registers and seven on a branch (proc load_limit in cts.tcl).
+registers and seven on a branch (proc load_limit in cts.tcl). On the
+candidate's tree the only leaves with seven sinks are three of the
+command register's gated tree (27 registers in four clusters, from the
+tree builder), within the limit of seven; ECO flops join ungated leaves
+only (specification, section 11).

@@ -816,9 +816,14 @@ puts "cts: $gate_delays gate delay buffers, $gate_moves gate clock pins moved up
 # 600 um, and its clock pin saw 154.88 ps against the 150 ps limit at the
 # typical corner; 24 registers sat so. Each moves to the nearest leaf below
 # the same branch that has room, so it keeps its gate and its branch and
-# arrives one buffer later, level with the registers around it.
+# arrives one buffer later, level with the registers around it. Registers
+# that find no leaf with a free sink get a leaf buffer of their own on the
+# branch, since a seventh sink would take the leaf's spare.
+set sink_buffer  [[ord::get_db] findMaster $::env(CTS_SINK_BUFFER)]
 set branch_moves 0
 set branch_stays 0
+set branch_leaves 0
+set stays {}
 foreach net [$block getNets] {
     set driver [driver_of $net]
     if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
@@ -859,7 +864,7 @@ foreach net [$block getNets] {
             }
         }
         if {$best eq ""} {
-            puts "cts: [[$pin getInst] getName] stays on branch [$net getName], no leaf below it has room"
+            dict lappend stays [$net getName] $pin
             incr branch_stays
             continue
         }
@@ -868,7 +873,33 @@ foreach net [$block getNets] {
         incr branch_moves
     }
 }
-puts "cts: $branch_moves registers moved from branch nets to leaves, $branch_stays left"
+foreach {name pins} $stays {
+    set net [$block findNet $name]
+    set groups [expr {int(ceil([llength $pins] / double($::env(CTS_CLUSTER_SIZE))))}]
+    set size   [expr {int(ceil([llength $pins] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $pins [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        incr branch_leaves
+        set buffer [odb::dbInst_create $block $sink_buffer clkbuf_branch_$branch_leaves]
+        set leaf   [odb::dbNet_create $block clknet_branch_$branch_leaves]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        set cx 0
+        set cy 0
+        foreach pin $members {
+            lassign [$pin getAvgXY] found x y
+            incr cx $x
+            incr cy $y
+            $pin disconnect
+            $pin connect $leaf
+        }
+        $buffer setLocation [expr {$cx / [llength $members] - [$sink_buffer getWidth] / 2}] \
+            [expr {$cy / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "cts: $branch_moves registers moved from branch nets to leaves, $branch_stays given $branch_leaves leaves of their own"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

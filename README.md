@@ -35,6 +35,20 @@ f2a4db3, which signed off the base (SIGNOFF PASS mcd, 28 checks passed).
 Its revisions ended SIGNOFF OPEN. Release 1.1's base is byte for byte
 release 1.0's.
 
+## Release 1.2 in progress
+
+Release 1.2 is to recover power and area on the base with every target
+still met. The work so far, on main after release 1.1, is recorded in
+runs/power-01.rst (where release 1.1's power goes, by unit, class and
+clock-tree role), runs/cts-10.rst (leaf buffers), runs/place-04.rst,
+runs/hold-02.rst and runs/hold-03.rst (hold cells) and runs/full-10.rst,
+the first candidate base. The flow on main builds that candidate: its
+clock tree has sg13g2_buf_4 leaves in place of sg13g2_buf_16, and sign-off
+reads 121.65 mW on it against release 1.1's 136.41 mW, but it misses setup
+by 0.130 ns and the own skew check reads 0.622 ns, so main does not sign
+off at present. Release 1.1 rebuilds from its commit: check out 9e33fcd
+and run `make signoff`.
+
 ## Targets and results
 
 The table compares the specification's targets with each revision's
@@ -174,8 +188,17 @@ start database on their own folders. `make eco-compare-bad` and
 (flow/scripts/eco_patch.py) fail on bad input, and `make handoff-bad` that the
 view check does.
 
-`python3 scripts/size_classes.py NETLIST_OR_DB` counts cells by class for the
-size plan.
+Four tools serve the power and area work. None is a sign-off check, and each
+has a bad case that must fail (`make classes-bad`, `make power-screen-bad`,
+`make hold-endpoints-bad`):
+
+| Target           | Output                                                           |
+|------------------|------------------------------------------------------------------|
+| size-classes     | cells by class, clock-tree cells by role (scripts/clock_roles.tcl, the classification that eco-compare uses too), leaves by sinks |
+| power-breakdown  | sign-off's per-instance power by unit, class and clock role, checked against its report.json |
+| buffer-origins   | buffers, inverters and delay cells by the stage and reason that inserted them |
+| power-screen     | power of a placed, tree or routed database at the workload, simulated on its own netlist (an estimate at the typical corner) |
+| hold-endpoints   | hold cells by endpoint class, with the hold and setup slack through each |
 
 Static IR drop is measured by `signoff` itself, with the feed points of the
 chip's TopMetal2 grid under [power] in signoff/mcd.toml and the locked bar of
