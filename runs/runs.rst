@@ -59,6 +59,10 @@ hold-01        a8ecb66  ECO route    n/a       n/a       n/a       n/a       95 
 full-09        ab83d63  routed       +0.090    0.000     +0.009    0         0      2.87
 full-09 eco1   note 19  routed       +0.085    0.000     +0.009    n/a       0      2.88
 full-09 eco2   note 19  routed       +0.006    0.000     +0.009    n/a       0      2.88
+cts-10         ab83d63  tree repair  -0.708    n/a       +0.044    n/a       n/a    n/a
+place-04       ab83d63  placement    -2.598    -2763     n/a       n/a       n/a    n/a
+full-10        note 20  routed       -0.130    -0.271    +0.027    0         0      2.86
+hold-03        note 20  routed       -0.117    -0.220    +0.030    n/a       n/a    2.85
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -172,3 +176,16 @@ Note 19: full-09 is release 1.1, one clean-checkout ``make signoff`` of
 commit 9e33fcd, whose revisions were built on its own base in the same
 run (runs/full-09.rst). WNS and hold are sign-off's. Its base is byte for
 byte full-08's.
+
+cts-10 rebuilt the clock tree on full-09's placement with leaves of
+sg13g2_buf_4 (runs/cts-10.rst); the row is its variant x1 after the tree's
+repair stage. place-04 undid the placer's own design repair
+(runs/place-04.rst) and was not kept.
+
+Note 20: full-10 is the first candidate base of release 1.2, built from
+the tree on at commit 863c26a's flow (runs/full-10.rst). WNS, TNS and
+hold are sign-off's for full-10 and the flow's finish stage for hold-03,
+which took 677 hold cells out of full-10's route in a prototype step
+(runs/hold-03.rst). Neither was signed off, and no revision was built on
+them. runs/power-01.rst and runs/hold-02.rst measured full-09's databases
+and built nothing.
