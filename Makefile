@@ -91,7 +91,7 @@ route: cts
 	    $(OPENROAD) $(SCRIPTS)/route_global.tcl
 	@$(STAGE) route_detail "$(FLOW)/5_1_groute.odb $(SCRIPTS)/route_detail.tcl $(BACKEND)" "" "$(FLOW)/5_2_route.odb" \
 	    $(OPENROAD) $(SCRIPTS)/route_detail.tcl
-	@$(STAGE) route_repair "$(FLOW)/5_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/route_repair.tcl $(BACKEND) $(SDC)" "" "$(FLOW)/5_3_repair.odb" \
+	@$(STAGE) route_repair "$(FLOW)/5_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/hold_trim.tcl $(BACKEND) $(SDC)" "" "$(FLOW)/5_3_repair.odb" \
 	    sh -c 'EXTRACT_STAGE=5_2_route $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/route_repair.tcl'
 
 # ==============================================================================

@@ -6,7 +6,8 @@ runs/hold-02.rst found that no hold cell of full-09 sat on a path with less
 than 0.158 ns of hold slack, because the hold repair after the tree works on
 the placement's estimate. A step at the start of the repair after detailed
 routing (route_repair.tcl, on the detailed route's extracted parasitics)
-was prototyped outside the flow: every hold cell whose output keeps
+was prototyped (flow/scripts/hold_trim.tcl, run by route_repair.tcl with
+HOLD_TRIM=1, off by default): every hold cell whose output keeps
 ROUTE_REPAIR_HOLD_MARGIN (0.03 ns) plus a guard of 0.05 ns of hold slack
 without its own fast-corner delay is removed, and its loads go back onto
 its input net, which loses its wire and is routed again with the repair's
@@ -68,5 +69,7 @@ It brings the cell count under full-09's 105,241 and changes the slack by
 a few picoseconds, since the worst path (the buffer manager's free count)
 has no hold cell. No sign-off ran on this database.
 
-The step is not in the flow yet: it is to run with the setup-first order on
-the next candidate base, whose revisions are built on it.
+Both runs were made with HOLD_TRIM=1 and HOLD_TRIM_GUARD=0.05 on copies
+of the 5_2_route database and its SPEF, then the finish stage. The step
+stays off in the flow: it is to run with the setup-first order on the next
+candidate base, whose revisions are built on it.

@@ -157,6 +157,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 set cells [snapshot]
 global_route -start_incremental -allow_congestion
+if {$::env(HOLD_TRIM)} {
+    source flow/scripts/hold_trim.tcl
+    trim_hold_cells
+}
 repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 upsize_drivers
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
