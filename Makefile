@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 include flow/config.mk
+include flow/close.mk
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
 
 # The platform appends to DONT_USE_CELLS. A sub-make would find the list in
@@ -91,8 +92,10 @@ route: cts
 	    $(OPENROAD) $(SCRIPTS)/route_global.tcl
 	@$(STAGE) route_detail "$(FLOW)/5_1_groute.odb $(SCRIPTS)/route_detail.tcl $(BACKEND)" "" "$(FLOW)/5_2_route.odb" \
 	    $(OPENROAD) $(SCRIPTS)/route_detail.tcl
-	@$(STAGE) route_repair "$(FLOW)/5_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/hold_trim.tcl $(BACKEND) $(SDC)" "" "$(FLOW)/5_3_repair.odb" \
+	@$(STAGE) route_repair "$(FLOW)/5_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/route_procs.tcl $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/hold_trim.tcl $(BACKEND) $(SDC)" "" "$(FLOW)/5_3_repair.odb" \
 	    sh -c 'EXTRACT_STAGE=5_2_route $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/route_repair.tcl'
+	@$(STAGE) route_close "$(FLOW)/5_3_repair.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/route_procs.tcl $(SCRIPTS)/route_close.sh $(SCRIPTS)/route_close.tcl $(BACKEND) flow/close.mk $(SDC)" "" "$(FLOW)/5_4_close.odb" \
+	    $(SCRIPTS)/route_close.sh
 
 # ==============================================================================
 # Final views and GDS
@@ -100,9 +103,9 @@ route: cts
 # The GDS is streamed by the ORFS step from a DEF in its results folder,
 # because the layer technology finds the LEFs relative to that folder.
 finish: route
-	@$(STAGE) finish "$(FLOW)/5_3_repair.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/spef_names.tcl $(BACKEND) $(SDC)" "" \
+	@$(STAGE) finish "$(FLOW)/5_4_close.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/spef_names.tcl $(BACKEND) $(SDC)" "" \
 	    "$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef" \
-	    $(OPENROAD) $(SCRIPTS)/finish.tcl
+	    sh -c 'FINISH_FROM=5_4_close $(OPENROAD) $(SCRIPTS)/finish.tcl'
 	@$(STAGE) gds "$(FLOW)/6_final.def" "ADDITIONAL_GDS" "$(FLOW)/6_final.gds" \
 	    sh -c 'mkdir -p $(ORFS_OUT) $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/base && cp $(FLOW)/6_final.def $(ORFS_OUT)/6_final.def && \
 	        $(ORFS) do-gds && cp $(ORFS_OUT)/6_final.gds $(FLOW)/6_final.gds'

@@ -75,8 +75,7 @@ export DETAILED_ROUTE_ITERATIONS = 20
 export ROUTE_REPAIR_HOLD_MARGIN = 0.03
 # Hold cells that keep ROUTE_REPAIR_HOLD_MARGIN plus HOLD_TRIM_GUARD of hold
 # slack without their own delay are taken out before the repair
-# (flow/scripts/hold_trim.tcl). Measured in runs/hold-03.rst and not yet
-# part of a candidate base, so it stays off.
-export HOLD_TRIM               = 0
+# (flow/scripts/hold_trim.tcl), as measured in runs/hold-03.rst.
+export HOLD_TRIM               = 1
 export HOLD_TRIM_GUARD         = 0.05
 export ANTENNA_DRT_ROUNDS       = 2

@@ -14,11 +14,12 @@ namespace eval clock_roles {
         {^delaybuf_}        "latency balance"
         {^max_length}       "long wire"
         {^clkload}          "dummy load"
+        {^clkskew_}         "useful skew"
     }
 
     variable order {
         "clock gate" "root and trunk" "branch" "leaf" "gate delay" "split" "SRAM advance"
-        "channel root" "latency balance" "long wire" "dummy load"
+        "channel root" "latency balance" "long wire" "dummy load" "useful skew"
     }
 }
 

@@ -47,7 +47,7 @@ ENTRY_FLOPS = {
 }
 
 # Names given by the flow rather than by Yosys
-CLOCK_TREE = re.compile(r"(clkbuf|clkload|delaybuf)_?")
+CLOCK_TREE = re.compile(r"(clkbuf|clkload|delaybuf|clkskew)_?")
 HOLD = re.compile(r"hold\d+$")
 PORT_BUFFER = re.compile(r"(input|output)\d+$|scan_out_buffer_\d+$")
 YOSYS_NAME = re.compile(r"(_\d+_|.*\$.*)$")
@@ -67,7 +67,7 @@ OTHER_NAMES = "other names"
 # Clock-tree roles of scripts/clock_roles.tcl, leaves split by gating
 CLOCK_ROWS = ["root and trunk", "branch", "leaf, ungated", "leaf, gated", "gate delay", "split",
               "SRAM advance", "channel root", "latency balance", "long wire", "dummy load",
-              "buffers and loads"]
+              "useful skew", "buffers and loads"]
 
 # Role is None for a netlist, "" for a database cell off the clock nets
 Cell = namedtuple("Cell", "path leaf master name role gated sinks fanout")

@@ -4,7 +4,12 @@
 
 source flow/scripts/open.tcl
 set ::clock_tree_built 1
-open_stage 5_3_repair
+# The base finishes from its closure round, a revision from its repair
+if {[info exists ::env(FINISH_FROM)]} {
+    open_stage $::env(FINISH_FROM)
+} else {
+    open_stage 5_3_repair
+}
 
 global_connect
 set reports $flow_dir/reports

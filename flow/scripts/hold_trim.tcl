@@ -42,8 +42,11 @@ proc endpoints_of {iterm} {
 # them sat on data-in paths of the banks with under 0.2 ns of setup slack
 # (runs/hold-02.rst). A cell whose path keeps ROUTE_REPAIR_HOLD_MARGIN plus
 # HOLD_TRIM_GUARD of hold slack without the cell's own delay at the fast
-# corner is removed. Cells that reach a common endpoint are judged one per
-# run, since their delays add on that endpoint's paths. A removed cell's
+# corner is removed, those on the paths of least setup slack first, so that
+# a cell such as full-09's hold55608 on bank 6's data-in is taken before a
+# cell of the same endpoints with setup to spare. Cells that reach a common
+# endpoint are judged one per run, since their delays add on that
+# endpoint's paths. A removed cell's
 # loads go back onto its input net, which loses its wire and is routed
 # again.
 proc trim_hold_cells {} {
@@ -60,12 +63,12 @@ proc trim_hold_cells {} {
                               [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
         set left [expr {$slack - max($delay, 0.0)}]
         if {$left >= $floor} {
-            lappend candidates [list $left $inst]
+            lappend candidates [list [get_property $output slack_max] $inst]
         }
     }
     set claimed {}
     set names {}
-    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    foreach candidate [lsort -real -increasing -index 0 $candidates] {
         set inst [lindex $candidate 1]
         set reached [endpoints_of [$inst findITerm X]]
         set shared 0

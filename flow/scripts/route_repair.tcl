@@ -18,67 +18,11 @@ foreach corner $::env(CORNERS) {
 set block   [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
+set stage_label   route_repair
+set report_prefix 5_3
+source flow/scripts/route_procs.tcl
 
-proc report_stage {label} {
-    puts "route_repair: $label"
-    report_worst_slack -max -digits 3
-    report_tns -digits 3
-    report_worst_slack -min -digits 3
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/5_3_electrical_$label.rpt
-}
 report_stage before
-
-# Cells as routed: master and place
-proc snapshot {} {
-    set cells {}
-    foreach inst [$::block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $cells
-}
-
-# Only new and resized cells are legalised, into the room that the fill
-# cells leave. The nets of every new, resized or moved cell lose their wires
-# and are routed again.
-proc legalise_and_free {cells} {
-    set changed {}
-    set held {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        set status [$inst getPlacementStatus]
-        if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        } elseif {$status eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells $name] && [lrange [dict get $cells $name] 1 2] ne [$inst getLocation]} {
-            lappend changed $inst
-        }
-    }
-    set freed {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [dict exists $freed [$net getName]]} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            dict set freed [$net getName] 1
-        }
-    }
-    puts "route_repair: [llength $changed] cells changed, [dict size $freed] nets to route again"
-}
 
 # Drivers over a limit, from the checker's report, one size up per pass
 proc stronger {master} {
@@ -172,15 +116,6 @@ global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rp
 # ==============================================================================
 # Reroute
 # ==============================================================================
-proc route_details {} {
-    detailed_route \
-        -output_drc $::reports/5_3_route_drc.rpt \
-        -output_maze $::flow_dir/logs/5_3_route_maze.log \
-        -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-        -drc_report_iter_step 10 \
-        -verbose 1
-}
-
 filler_placement $::env(ROW_FILL_CELLS)
 global_connect
 route_details
