@@ -140,17 +140,45 @@ proc delay_capture_clocks {} {
 remove_fillers
 set cells [snapshot]
 global_route -start_incremental -allow_congestion
+repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 delay_capture_clocks
 repair_timing -setup -setup_margin $::env(ROUTE_CLOSE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
     -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
-repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 report_stage "round_${round}_repaired"
 legalise_and_free $cells
+
+# In the first tries of this stage on full-11, with the antenna repair after
+# the timing repair, the incremental global route left two of the round's
+# 13 new nets without a guide (the first net that the round made and the
+# last), touched or not, and the detailed route left them without a wire.
+# The antenna repair, which reads the global router's state, now runs
+# first, as in the route repair. Every new net is touched before the global
+# route, a net still without a wire after the detailed route is touched and
+# routed once more, and one left after that stops the stage.
+set new_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $::routed_nets [$net getName]]} {
+        lappend new_nets $net
+    }
+}
+touch_nets $new_nets
 global_route -end_incremental
 filler_placement $::env(ROW_FILL_CELLS)
 global_connect
 route_details
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+    puts "route_close: [llength $unrouted] nets without a wire, routed once more: [lmap net $unrouted {$net getName}]"
+    global_route -start_incremental -allow_congestion
+    touch_nets $unrouted
+    global_route -end_incremental
+    route_details
+    set unrouted [unrouted_nets]
+    if {[llength $unrouted]} {
+        error "route_close: [llength $unrouted] nets without a wire: [lmap net $unrouted {$net getName}]"
+    }
+}
 
 foreach inst $firm {
     $inst setPlacementStatus FIRM

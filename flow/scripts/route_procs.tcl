@@ -112,3 +112,28 @@ proc write_corner_spefs {name} {
         exec sed "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $::flow_dir/$name.spef > $::flow_dir/${name}_$corner.spef
     }
 }
+
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+    set found {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# Pins taken off their net and put back, so that the incremental global
+# route counts the net as changed
+proc touch_nets {nets} {
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
