@@ -5,8 +5,8 @@
 # of that stage alone, so that a change here reruns no earlier stage.
 
 # Closure rounds on the repaired route (flow/scripts/route_close.tcl): a
-# round runs while setup slack is under ROUTE_CLOSE_TARGET or hold slack is
-# negative. The target is sign-off's setup margin of 0.05 ns plus 0.01 ns,
+# round runs while setup slack is under ROUTE_CLOSE_TARGET, hold slack is
+# negative or a pin is over a slew or capacitance limit. The target is sign-off's setup margin of 0.05 ns plus 0.01 ns,
 # since the flow's final slack and sign-off's agreed to the picosecond in
 # full-10 (-0.130 ns both). The sizing aims at ROUTE_CLOSE_SETUP_MARGIN,
 # above the target, because the reroute of the sized cells' nets takes some

@@ -6,18 +6,24 @@
 # reroute of 1,254 nets around them took the worst setup path to -0.130 ns
 # (u_buffer's free count, runs/full-10.rst). A round (flow/scripts/
 # route_close.sh) reads the parasitics of the route as it stands at every
-# corner. Where setup slack is under ROUTE_CLOSE_TARGET or hold slack is
-# negative, it sizes cells on the failing paths (no new buffers, no clones,
-# no buffer removal, so that few nets change), repairs hold with the route
-# repair's margin, and routes the changed nets again. Pin swaps are left
-# out: a swapped pin is missing from its net's parasitics as read from the
-# SPEF, so the repair reads that pin's wire as free. On full-10's repaired
-# route a round with swaps read +0.082 ns after 14 swaps, 5 of them on the
-# worst path, and its route read -0.043 ns; the same sizes without the swaps
-# read -0.117 ns on the old parasitics. Round
-# ROUTE_CLOSE_ROUNDS + 1 only reads and reports the last route, so the log
-# ends on the figures of the saved database. The database is saved as
-# 5_4_close in every round, and 5_4_close.met marks a round that met both.
+# corner. Where setup slack is under ROUTE_CLOSE_TARGET, hold slack is
+# negative or a pin is over a slew or capacitance limit, it sizes drivers
+# over a limit one step up (full-11's base failed sign-off's capacitance
+# check by 2 fF at a bank capture register), delays capture clocks where
+# there is room (below), sizes cells on the failing paths (no new buffers,
+# no clones, no buffer removal, so that few nets change), repairs hold with
+# the route repair's margin, and routes the changed nets again.
+#
+# Pin swaps are left out: a swapped pin is missing from its net's
+# parasitics as read from the SPEF, so the repair reads that pin's wire as
+# free. On full-10's repaired route a round with swaps read +0.082 ns after
+# 14 swaps, 5 of them on the worst path, and its route read -0.043 ns; the
+# same sizes without the swaps read -0.117 ns on the old parasitics.
+#
+# Round ROUTE_CLOSE_ROUNDS + 1 only reads and reports the last route, so
+# the log ends on the figures of the saved database. The database is saved
+# as 5_4_close in every round, and 5_4_close.met marks a round that met all
+# three.
 
 source flow/scripts/open.tcl
 set ::clock_tree_built 1
@@ -43,15 +49,16 @@ source flow/scripts/route_procs.tcl
 report_stage "round_$round"
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
-if {$setup >= $::env(ROUTE_CLOSE_TARGET) && $hold >= 0} {
-    puts [format "route_close: round %d reads setup %.3f ns, hold %.3f ns: met" $round $setup $hold]
+set electrical [electrical_violations]
+set figures [format "setup %.3f ns, hold %.3f ns, %d pins over a slew or capacitance limit" $setup $hold $electrical]
+if {$setup >= $::env(ROUTE_CLOSE_TARGET) && $hold >= 0 && !$electrical} {
+    puts "route_close: round $round reads $figures: met"
     close [open $flow_dir/5_4_close.met w]
     save_stage 5_4_close
     exit
 }
 if {$round > $::env(ROUTE_CLOSE_ROUNDS)} {
-    puts [format "route_close: round %d reads setup %.3f ns, hold %.3f ns: not met after %d rounds" \
-        $round $setup $hold $::env(ROUTE_CLOSE_ROUNDS)]
+    puts "route_close: round $round reads $figures: not met after $::env(ROUTE_CLOSE_ROUNDS) rounds"
     save_stage 5_4_close
     exit
 }
@@ -141,6 +148,7 @@ remove_fillers
 set cells [snapshot]
 global_route -start_incremental -allow_congestion
 repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+upsize_drivers
 delay_capture_clocks
 repair_timing -setup -setup_margin $::env(ROUTE_CLOSE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
     -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal

@@ -137,3 +137,71 @@ proc touch_nets {nets} {
         }
     }
 }
+
+# Drivers over a slew or capacitance limit, from the checker's report, one
+# size up per pass. Up to full-11 a name with brackets matched no pin and was
+# skipped, which left g_bank[3]'s capture[29] at 302 fF against 300 at
+# sign-off; a name that matches no pin now stops the stage.
+proc stronger {master} {
+    if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
+        return ""
+    }
+    foreach larger {2 4 8 16} {
+        if {$larger > $drive && [[ord::get_db] findMaster $stem$larger] ne "NULL"} {
+            return $stem$larger
+        }
+    }
+    return ""
+}
+
+proc upsize_drivers {} {
+    set sized {}
+    foreach pass {1 2} {
+        set report $::reports/$::report_prefix\_violators_$pass.rpt
+        report_check_types -max_slew -max_capacitance -violators > $report
+        set file [open $report]
+        set lines [split [read $file] \n]
+        close $file
+        set count 0
+        foreach line $lines {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+                continue
+            }
+            # The report prints names as they are; brackets in a pattern
+            # would match one character, so they are escaped
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {$pin eq ""} {
+                error "$::stage_label: no pin $name of the violator report"
+            }
+            if {[get_property $pin direction] ne "output"} {
+                set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            }
+            if {[llength $pin] != 1} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[dict exists $sized [$inst getName]] && [dict get $sized [$inst getName]] == $pass} {
+                continue
+            }
+            set master [stronger [[$inst getMaster] getName]]
+            if {$master eq "" || [$inst isFixed]} {
+                continue
+            }
+            replace_cell [get_cells -of_objects $pin] $master
+            dict set sized [$inst getName] $pass
+            incr count
+        }
+        puts "$::stage_label: pass $pass, $count drivers sized up"
+        if {!$count} {
+            break
+        }
+    }
+}
+
+# Pins over a slew or capacitance limit at any corner
+proc electrical_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    return [regexp -all -line {\(VIOLATED\)$} $report]
+}

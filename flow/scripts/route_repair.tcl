@@ -24,61 +24,6 @@ source flow/scripts/route_procs.tcl
 
 report_stage before
 
-# Drivers over a limit, from the checker's report, one size up per pass
-proc stronger {master} {
-    if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
-        return ""
-    }
-    foreach larger {2 4 8 16} {
-        if {$larger > $drive && [[ord::get_db] findMaster $stem$larger] ne "NULL"} {
-            return $stem$larger
-        }
-    }
-    return ""
-}
-
-proc upsize_drivers {} {
-    set sized {}
-    foreach pass {1 2} {
-        set report $::reports/5_3_violators_$pass.rpt
-        report_check_types -max_slew -max_capacitance -violators > $report
-        set file [open $report]
-        set lines [split [read $file] \n]
-        close $file
-        set count 0
-        foreach line $lines {
-            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-                continue
-            }
-            set pin [get_pins -quiet $name]
-            if {$pin eq ""} {
-                continue
-            }
-            if {[get_property $pin direction] ne "output"} {
-                set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-            }
-            if {[llength $pin] != 1} {
-                continue
-            }
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {[dict exists $sized [$inst getName]] && [dict get $sized [$inst getName]] == $pass} {
-                continue
-            }
-            set master [stronger [[$inst getMaster] getName]]
-            if {$master eq "" || [$inst isFixed]} {
-                continue
-            }
-            replace_cell [get_cells -of_objects $pin] $master
-            dict set sized [$inst getName] $pass
-            incr count
-        }
-        puts "route_repair: pass $pass, $count drivers sized up"
-        if {!$count} {
-            break
-        }
-    }
-}
-
 # The capture registers in the bank channels are FIRM and are released for
 # repair, as at global route.
 set firm {}
