@@ -286,6 +286,42 @@ through full-04's netlist at every corner (C2-1 to C2-5).
        move to the nearest leaf below with room, 28 of them on full-07's
        placement (cts-09)
      - runs/cts-08.rst, runs/cts-09.rst, runs/full-08.rst
+   * - C13
+     - The repair after detailed routing read +0.051 ns on full-10's route
+       and the route after it -0.130 ns. Its pin swaps leave the swapped
+       pin outside its net's parasitics as read from the SPEF, so the repair
+       reads that pin's wire as free: a round with 14 swaps, 5 of them on
+       the worst path, read +0.082 ns and routed to -0.043 ns, and the same
+       sizes without the swaps read -0.117 ns
+     - Serious
+     - A closure stage after the route repair (route_close) extracts the
+       route in a process of its own, sizes without pin swaps, buffers or
+       clones, and routes the changed nets again, until setup reads
+       0.06 ns. The route repair's own swaps stay, since the closure
+       rounds judge their result on the new route
+     - runs/full-11.rst
+   * - C14
+     - With sizing alone the free count's path stayed at -0.092 ns: launch
+       and capture clocks arrive within 0.03 ns of each other, but their
+       paths part after 1.3 ns of tree, so the 5% derates cost 0.28 ns less
+       0.13 ns of common-path credit, and no cell on the path can grow
+     - Serious
+     - The closure stage delays the capture clock of a failing register
+       whose outputs keep 0.5 ns of setup slack after the delay (clkskew_
+       cells between its leaf and its clock pin, sg13g2_buf_1 or a delay
+       cell); four registers on full-11, the free count's bits 8 and 7
+       among them
+     - runs/full-11.rst
+   * - C15
+     - The incremental global route left two of a closure round's 13 new
+       nets without a guide, and the detailed route without a wire; the
+       finish stage's annotation check stopped on them
+     - Serious
+     - Every new net is touched (its pins taken off and put back) before
+       the incremental global route, a net still without a wire after the
+       detailed route is routed once more, and one left after that stops
+       the stage
+     - runs/full-11.rst
 
 
 4. ECO findings
@@ -499,12 +535,13 @@ starting point. Rows whose run is still to come say so.
      - Serious
      - A step of the repair after detailed routing removes hold cells
        whose path keeps the margin without them, one per endpoint per
-       run. On full-09's route it removed 552 of 2,523 with the final
-       slack unchanged (+0.088 ns, hold +0.009), but it took the cells
-       in order of spare hold slack, and the two on revision 2's path
-       stayed. On the candidate's route it removed 677 (105,215 cells
-       in all). Not yet in the flow (runs/hold-03.rst)
-     - runs/hold-02.rst, runs/hold-03.rst
+       run, those on the paths of least setup slack first. On full-09's
+       route it removed 552 of 2,523 with the final slack unchanged
+       (+0.088 ns, hold +0.009) in the first order (spare hold slack),
+       which left the two cells on revision 2's path. In the flow since
+       full-11, in setup order: 677 removed, hold55608 and hold55609 among
+       them, 2,429 hold cells in the end against 2,523
+     - runs/hold-02.rst, runs/hold-03.rst, runs/full-11.rst
    * - P4
      - 14,980 repair buffers, 14% of the cells, inserted for unknown reasons
      - Minor

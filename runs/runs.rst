@@ -63,6 +63,8 @@ cts-10         ab83d63  tree repair  -0.708    n/a       +0.044    n/a       n/a
 place-04       ab83d63  placement    -2.598    -2763     n/a       n/a       n/a    n/a
 full-10        note 20  routed       -0.130    -0.271    +0.027    0         0      2.86
 hold-03        note 20  routed       -0.117    -0.220    +0.030    n/a       n/a    2.85
+full-11        note 21  routed       +0.106    0.000     +0.030    0         0      2.85
+full-12        0f71055  routed       +0.106    0.000     +0.030    n/a       0      2.85
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -189,3 +191,10 @@ which took 677 hold cells out of full-10's route in a prototype step
 (runs/hold-03.rst). Neither was signed off, and no revision was built on
 them. runs/power-01.rst and runs/hold-02.rst measured full-09's databases
 and built nothing.
+
+Note 21: full-11 is the second candidate base of release 1.2, built from the
+route repair on at commit ff4d9ee's flow, with full-10's tree and detailed
+route (runs/full-11.rst). WNS, TNS and hold are sign-off's. It failed
+sign-off's capacitance check by 2 fF at one pin, which full-12 (the route
+repair on of commit 0f71055, runs/full-12.rst) fixes; full-12's figures are
+sign-off's slack check alone, and its other checks were not run.

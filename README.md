@@ -38,16 +38,47 @@ release 1.0's.
 ## Release 1.2 in progress
 
 Release 1.2 is to recover power and area on the base with every target
-still met. The work so far, on main after release 1.1, is recorded in
-runs/power-01.rst (where release 1.1's power goes, by unit, class and
-clock-tree role), runs/cts-10.rst (leaf buffers), runs/place-04.rst,
-runs/hold-02.rst and runs/hold-03.rst (hold cells) and runs/full-10.rst,
-the first candidate base. The flow on main builds that candidate: its
-clock tree has sg13g2_buf_4 leaves in place of sg13g2_buf_16, and sign-off
-reads 121.65 mW on it against release 1.1's 136.41 mW, but it misses setup
-by 0.130 ns and the own skew check reads 0.622 ns, so main does not sign
-off at present. Release 1.1 rebuilds from its commit: check out 9e33fcd
-and run `make signoff`.
+still met. The record so far: runs/power-01.rst (where release 1.1's power
+goes, by unit, class and clock-tree role), runs/cts-10.rst (leaf buffers),
+runs/place-04.rst, runs/hold-02.rst and runs/hold-03.rst (hold cells),
+runs/full-10.rst (first candidate base), runs/full-11.rst (second
+candidate, with closure rounds after the route repair, and both revisions
+built and signed off on it) and runs/full-12.rst (the base that the flow
+on main builds, from commit 0f71055 on).
+
+The flow on main is not yet signed off as a whole. full-11's sign-off
+failed two checks: electrical, by 2 fF at one register output, a fault of
+the driver sizing that commit 0f71055 fixes (full-12's electrical, slack
+and power checks pass; its other checks and its revisions were not run),
+and record, since runs/signoff.csv is still release 1.1's. The own skew
+check reads 0.770 ns at the slow corner against 0.30 (signoff/pending). The
+release run, one clean-checkout `make signoff` of the release commit, is
+still to come. Release 1.1 rebuilds from its commit: check out 9e33fcd and
+run `make signoff`.
+
+Sign-off's figures of the candidate base full-11 (commit ff4d9ee) beside
+release 1.1's base (full-09), both from sign-off's power check at the
+typical corner over the same workload (workload_ns 113563.734):
+
+| Figure                         | Release 1.1 (full-09) | full-11      |
+|--------------------------------|-----------------------|--------------|
+| power_mw                       | 136.410               | 121.585      |
+| clock_power_mw                 | 49.817                | 35.459       |
+| sequential_power_mw            | 47.705                | 47.560       |
+| combinational_power_mw         | 21.020                | 20.698       |
+| macro_power_mw                 | 17.869                | 17.869       |
+| workload_energy_nj             | 15491.219             | 13807.694    |
+| setup, slow corner             | +0.090 ns             | +0.106 ns    |
+| hold, every corner             | +0.009 ns             | +0.030 ns    |
+| cell_area_um2                  | 2,049,991             | 2,023,228    |
+| standard cells                 | 105,241               | 105,221      |
+| of them clock tree             | 5,895                 | 5,952        |
+| of them hold delay cells       | 2,523                 | 2,429        |
+| of them buffers                | 21,118                | 21,112       |
+| of them antenna diodes         | 512                   | 535          |
+
+Flops (16,915), logic (52,337), clock gates (314) and ties (5,627) are the
+same in both (`make size-classes`).
 
 ## Targets and results
 
