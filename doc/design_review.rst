@@ -562,9 +562,11 @@ starting point. Rows whose run is still to come say so.
      - The ECO routes rewire base nets that their patch does not touch,
        and a rebuilt base must not raise the count
      - Minor
-     - eco-compare reports the count on every base. Both revisions still
-       have to be built on the candidate base
-     - to come: the candidate's revision runs
+     - eco-compare reports the count on every base. On the candidate
+       full-11 it fell: 245 start nets rerouted by revision 1 (85 clock
+       nets) against 601 (356), and 104 by revision 2 (22 clock) against
+       193 (95)
+     - runs/full-11.rst
    * - P7
      - handoff-bad named net48752 of the 1.1 base, which a rebuilt base
        numbers differently
@@ -578,8 +580,10 @@ starting point. Rows whose run is still to come say so.
      - Serious
      - The recovery changes the tree and the hold cells, not the data
        paths' sizing, and the setup target is judged on both revisions
-       built and signed off on the candidate before the release run
-     - to come: the candidate's revision runs
+       built and signed off on the candidate before the release run. On
+       full-11: +0.106, +0.080 and +0.101 ns (release 1.1: +0.090, +0.085,
+       +0.006); the release run repeats it on full-12's base
+     - runs/full-11.rst
    * - V2
      - The lock holds tb/ and the limits, not the workload's plusargs, the
        [power] tables or the revisions' bench patches
@@ -592,8 +596,9 @@ starting point. Rows whose run is still to come say so.
      - The revisions' power bar was undefined
      - Minor
      - 10% below each level's release 1.1 figure: 122.77, 122.84 and
-       122.92 mW
-     - to come: the release run
+       122.92 mW. On full-11 sign-off reads 121.585, 121.656 and
+       121.734 mW; the release run is to show them on the release commit
+     - runs/full-11.rst; to come: the release run
    * - V4
      - A leaf floor of 16,832/7 would leave ungated leaves without the free
        sink that late ECO flops need
@@ -611,5 +616,6 @@ starting point. Rows whose run is still to come say so.
        simulated on its own netlist (135.64 mW on full-09's tree against
        136.41 at sign-off), and the candidate's revisions are built and
        signed off before the release run
-     - runs/cts-10.rst; to come: the candidate's revision runs
+     - runs/cts-10.rst, runs/full-11.rst (both revisions built and
+       signed off on the candidate before any release run)
 

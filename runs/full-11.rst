@@ -153,3 +153,85 @@ full-10's 0.622 (late arrivals at every register clock pin, read on the
 final database with its SPEF by a probe script, not a project check). Clock-tree slew,
 clock-pin slew, SRAM clock advance, scan shift (8 of 8 chains), the
 four-state check, TopMetal2 and utilization (50.8%) pass.
+
+Revisions on full-11
+====================
+
+``make signoff`` built both revisions on full-11's base with the ECO
+stages (``make eco1``, ``make eco2``; the flow's finish read +0.080 and
++0.101 ns of setup) while the base was signed off, and signed them off in
+turn.
+
+Revision 1::
+
+  PASS  29 checks, drc 3824 s, slack (setup +0.080 ns, hold +0.030 ns)
+  FAIL  electrical   the base's capture[29], 302.1 fF (at most 300)
+  FAIL  record       power_mw 121.66 against 136.49, excepted_endpoints 9842 against 9844
+  SIGNOFF FAIL mcd-eco1 (not signed off): 29 passed; failed: electrical, record
+
+=============================  ===============  ===============
+Figure                         full-09 eco1     full-11 eco1
+=============================  ===============  ===============
+power_mw                       136.49           121.656
+clock_power_mw                 n/a              35.482
+sequential_power_mw            n/a              47.562
+combinational_power_mw         n/a              20.744
+macro_power_mw                 n/a              17.869
+workload_ns                    113563.734       113563.734
+workload_energy_nj             n/a              13815.703
+setup (ns)                     +0.085           +0.080
+hold (ns)                      +0.009           +0.030
+cell_area_um2                  n/a              2,025,206
+standard cells                 105,357          105,327
+=============================  ===============  ===============
+
+(n/a: not copied into this record from release 1.1's run; its power by
+group is in runs/power-01.rst.) The standard-cell counts are both from
+``make size-classes`` on the two final databases. eco1-compare: 120 gates
+and no flop added, no placed cell moved, no clock cell changed (6,266
+clock cells with gates, dummy loads and the four useful-skew cells), and
+245 start nets rerouted, 85 of them clock nets, against 601 and 356 on
+release 1.1's base. The power bar of revision 1 is 122.84 mW.
+
+Revision 2::
+
+  PASS  29 checks, drc 3743 s, slack (setup +0.101 ns, hold +0.029 ns)
+  FAIL  electrical   the base's capture[29], 302.1 fF (at most 300)
+  FAIL  record       power_mw 121.73 against 136.57, excepted_endpoints 9852 against 9854
+  SIGNOFF FAIL mcd-eco2 (not signed off): 29 passed; failed: electrical, record
+
+=============================  ===============  ===============
+Figure                         full-09 eco2     full-11 eco2
+=============================  ===============  ===============
+power_mw                       136.57           121.734
+clock_power_mw                 n/a              35.523
+sequential_power_mw            n/a              47.592
+combinational_power_mw         n/a              20.751
+macro_power_mw                 n/a              17.869
+workload_ns                    113563.734       113563.734
+workload_energy_nj             n/a              13824.620
+setup (ns)                     +0.006           +0.101
+hold (ns)                      +0.009           +0.029
+cell_area_um2                  n/a              2,026,144
+standard cells                 105,411          105,376
+=============================  ===============  ===============
+
+eco2-compare: 41 gates and 5 flops added, 2 placed cells moved (0.002%,
+both in the patch), no clock cell changed, and 104 start nets rerouted,
+22 of them clock nets, against 193 and 95 on release 1.1's base. The
+power bar of revision 2 is 122.92 mW. Its setup margin rose from
++0.006 ns in release 1.1 to +0.101 ns: the hold cells hold55608 and
+hold55609 that held bank 6's A_DIN[35] path are gone from the base.
+The own skew check reads 0.764 ns (revision 1) and 0.760 ns (revision 2)
+at the slow corner; the other own checks of both revisions pass.
+
+Summary
+=======
+
+On full-11 every level meets the power bar (121.585, 121.656 and
+121.734 mW against 122.77, 122.84 and 122.92), setup of at least
++0.050 ns (+0.106, +0.080, +0.101), hold of at least 0 (+0.030, +0.030,
++0.029), and fewer cells and less cell area than release 1.1, with
+workload_ns unchanged. All three fail sign-off's capacitance check at the
+same base pin, fixed in full-12, and the record check until the release
+run renews runs/signoff.csv. The skew target is missed.

@@ -64,6 +64,8 @@ place-04       ab83d63  placement    -2.598    -2763     n/a       n/a       n/a
 full-10        note 20  routed       -0.130    -0.271    +0.027    0         0      2.86
 hold-03        note 20  routed       -0.117    -0.220    +0.030    n/a       n/a    2.85
 full-11        note 21  routed       +0.106    0.000     +0.030    0         0      2.85
+full-11 eco1   note 21  routed       +0.080    0.000     +0.030    n/a       0      2.85
+full-11 eco2   note 21  routed       +0.101    0.000     +0.029    n/a       0      2.85
 full-12        0f71055  routed       +0.106    0.000     +0.030    n/a       0      2.85
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
@@ -194,7 +196,8 @@ and built nothing.
 
 Note 21: full-11 is the second candidate base of release 1.2, built from the
 route repair on at commit ff4d9ee's flow, with full-10's tree and detailed
-route (runs/full-11.rst). WNS, TNS and hold are sign-off's. It failed
+route (runs/full-11.rst), and its two revisions built and signed off on it
+in the same ``make signoff``. WNS, TNS and hold are sign-off's. They failed
 sign-off's capacitance check by 2 fF at one pin, which full-12 (the route
 repair on of commit 0f71055, runs/full-12.rst) fixes; full-12's figures are
 sign-off's slack check alone, and its other checks were not run.

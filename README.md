@@ -78,7 +78,12 @@ typical corner over the same workload (workload_ns 113563.734):
 | of them antenna diodes         | 512                   | 535          |
 
 Flops (16,915), logic (52,337), clock gates (314) and ties (5,627) are the
-same in both (`make size-classes`).
+same in both (`make size-classes`). Both revisions, built on full-11 with
+the ECO stages and signed off in the same run, read 121.656 and 121.734 mW
+(bars 122.84 and 122.92, release 1.1 136.49 and 136.57), setup +0.080 and
++0.101 ns (release 1.1 +0.085 and +0.006), hold +0.030 and +0.029 ns, and
+105,327 and 105,376 standard cells (release 1.1 105,357 and 105,411); they
+fail the same capacitance and record checks as their base.
 
 ## Targets and results
 
