@@ -67,6 +67,9 @@ full-11        note 21  routed       +0.106    0.000     +0.030    0         0  
 full-11 eco1   note 21  routed       +0.080    0.000     +0.030    n/a       0      2.85
 full-11 eco2   note 21  routed       +0.101    0.000     +0.029    n/a       0      2.85
 full-12        0f71055  routed       +0.106    0.000     +0.030    n/a       0      2.85
+full-13        note 22  routed       +0.106    0.000     +0.030    0         0      2.85
+full-13 eco1   note 22  routed       +0.080    0.000     +0.030    n/a       0      2.85
+full-13 eco2   note 22  routed       +0.101    0.000     +0.029    n/a       0      2.85
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -201,3 +204,8 @@ in the same ``make signoff``. WNS, TNS and hold are sign-off's. They failed
 sign-off's capacitance check by 2 fF at one pin, which full-12 (the route
 repair on of commit 0f71055, runs/full-12.rst) fixes; full-12's figures are
 sign-off's slack check alone, and its other checks were not run.
+
+Note 22: full-13 is release 1.2, one clean-checkout ``make signoff`` of
+commit 82a4702, whose revisions were built on its own base in the same run
+(runs/full-13.rst). WNS and hold are sign-off's. Its base is byte for byte
+full-12's, and its stages up to the detailed route full-10's.

@@ -1,46 +1,46 @@
 name,figure,value
 mcd,bench_cell_interval_cycles,16
 mcd,bench_first_word_cycles,12
-mcd,cell_area_um2,2.04999e+06
+mcd,cell_area_um2,2.02323e+06
 mcd,core_area_um2,5.60481e+06
 mcd,die_area_um2,5.71393e+06
-mcd,excepted_endpoints,9844
+mcd,excepted_endpoints,9842
 mcd,exceptions,10
-mcd,hold_slack_ns,0.009356
+mcd,hold_slack_ns,0.030018
 mcd,max_delays_ns,7.3
 mcd,period_ns,7.3
-mcd,power_mw,136.41
-mcd,setup_slack_ns,0.089862
+mcd,power_mw,121.584
+mcd,setup_slack_ns,0.105763
 mcd,synth_cells,79872
-mcd,timed_endpoints,80047
-mcd,wire_length_um,7.91518e+06
+mcd,timed_endpoints,80046
+mcd,wire_length_um,7.90791e+06
 mcd-eco1,bench_cell_interval_cycles,16
 mcd-eco1,bench_first_word_cycles,12
-mcd-eco1,cell_area_um2,2.05203e+06
+mcd-eco1,cell_area_um2,2.02521e+06
 mcd-eco1,core_area_um2,5.60481e+06
 mcd-eco1,die_area_um2,5.71393e+06
-mcd-eco1,excepted_endpoints,9844
+mcd-eco1,excepted_endpoints,9842
 mcd-eco1,exceptions,10
-mcd-eco1,hold_slack_ns,0.009307
+mcd-eco1,hold_slack_ns,0.029799
 mcd-eco1,max_delays_ns,7.3
 mcd-eco1,period_ns,7.3
-mcd-eco1,power_mw,136.487
-mcd-eco1,setup_slack_ns,0.085066
+mcd-eco1,power_mw,121.654
+mcd-eco1,setup_slack_ns,0.0795
 mcd-eco1,synth_cells,80040
-mcd-eco1,timed_endpoints,80047
-mcd-eco1,wire_length_um,7.98977e+06
+mcd-eco1,timed_endpoints,80046
+mcd-eco1,wire_length_um,7.98338e+06
 mcd-eco2,bench_cell_interval_cycles,16
 mcd-eco2,bench_first_word_cycles,12
-mcd-eco2,cell_area_um2,2.05297e+06
+mcd-eco2,cell_area_um2,2.02617e+06
 mcd-eco2,core_area_um2,5.60481e+06
 mcd-eco2,die_area_um2,5.71393e+06
-mcd-eco2,excepted_endpoints,9854
+mcd-eco2,excepted_endpoints,9852
 mcd-eco2,exceptions,10
-mcd-eco2,hold_slack_ns,0.0093
+mcd-eco2,hold_slack_ns,0.029145
 mcd-eco2,max_delays_ns,7.3
 mcd-eco2,period_ns,7.3
-mcd-eco2,power_mw,136.574
-mcd-eco2,setup_slack_ns,0.005809
+mcd-eco2,power_mw,121.73
+mcd-eco2,setup_slack_ns,0.101338
 mcd-eco2,synth_cells,80049
-mcd-eco2,timed_endpoints,80077
-mcd-eco2,wire_length_um,8.00569e+06
+mcd-eco2,timed_endpoints,80076
+mcd-eco2,wire_length_um,7.99871e+06
