@@ -497,7 +497,8 @@ database is listed below with its fix and the run that covers it.
 
 The plan's findings P1 to P7 and the review's V1 to V5 are listed below with
 the fix and the run that covers each. Release 1.1 (run full-09) is the
-starting point. Rows whose run is still to come say so.
+starting point, and release 1.2 (run full-13, commit 82a4702) the
+clean-checkout run that shows every row on the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -525,9 +526,11 @@ starting point. Rows whose run is still to come say so.
        clock power against 49.65; on the candidate base full-10 sign-off
        reads 121.65 mW (clock 35.45). That base misses setup by 0.130 ns
        and reads 0.622 ns of skew, and three balancing versions did not
-       move the skew's extremes, so skew stays a listed miss and setup is
-       still open
-     - runs/cts-10.rst, runs/full-10.rst
+       move the skew's extremes, so skew stays a listed miss. The closure
+       rounds of full-11 met setup on this tree; release 1.2 reads
+       35.458 mW of clock power (release 1.1: 49.817) and 0.770 ns of
+       skew at the slow corner
+     - runs/cts-10.rst, runs/full-10.rst, runs/full-13.rst
    * - P3
      - Revision 2's worst path runs through two base hold cells, which
        serve bank 6's A_DIN[35] alone with +0.635 and +0.378 ns of hold
@@ -565,15 +568,17 @@ starting point. Rows whose run is still to come say so.
      - eco-compare reports the count on every base. On the candidate
        full-11 it fell: 245 start nets rerouted by revision 1 (85 clock
        nets) against 601 (356), and 104 by revision 2 (22 clock) against
-       193 (95)
-     - runs/full-11.rst
+       193 (95). Release 1.2: 244 (85) and 116 (24)
+     - runs/full-11.rst, runs/full-13.rst
    * - P7
      - handoff-bad named net48752 of the 1.1 base, which a rebuilt base
        numbers differently
      - Minor
      - spef_bad.py takes the first register output with two loads from the
-       SPEF itself; on full-09's SPEF the read-back fails on that net alone
-     - commit e52a9ab (handoff-bad)
+       SPEF itself; on full-09's SPEF the read-back fails on that net alone,
+       and on release 1.2's base it took bank_data[100], with the same
+       failure
+     - commit e52a9ab (handoff-bad), runs/full-13.rst
    * - V1
      - A base cut to the setup target leaves revision 2 negative, since its
        reroute takes bank 6's data-in path down by about 0.39 ns
@@ -582,23 +587,25 @@ starting point. Rows whose run is still to come say so.
        paths' sizing, and the setup target is judged on both revisions
        built and signed off on the candidate before the release run. On
        full-11: +0.106, +0.080 and +0.101 ns (release 1.1: +0.090, +0.085,
-       +0.006); the release run repeats it on full-12's base
-     - runs/full-11.rst
+       +0.006). Release 1.2, whose base is full-12's byte for byte:
+       +0.106, +0.080 and +0.101 ns
+     - runs/full-11.rst, runs/full-13.rst
    * - V2
      - The lock holds tb/ and the limits, not the workload's plusargs, the
        [power] tables or the revisions' bench patches
      - Serious
      - design.json, the three [power] tables and eco/eco1-bench.patch and
        eco2-bench.patch are unchanged since 9e33fcd, and workload_ns is
-       recorded for each level of release 1.1 (113563.734 ns)
-     - runs/power-01.rst, runs/full-10.rst
+       recorded for each level of release 1.1 (113563.734 ns); release
+       1.2 reads the same on every level
+     - runs/power-01.rst, runs/full-10.rst, runs/full-13.rst
    * - V3
      - The revisions' power bar was undefined
      - Minor
      - 10% below each level's release 1.1 figure: 122.77, 122.84 and
        122.92 mW. On full-11 sign-off reads 121.585, 121.656 and
-       121.734 mW; the release run is to show them on the release commit
-     - runs/full-11.rst; to come: the release run
+       121.734 mW, and in release 1.2 121.584, 121.654 and 121.730 mW
+     - runs/full-11.rst, runs/full-13.rst
    * - V4
      - A leaf floor of 16,832/7 would leave ungated leaves without the free
        sink that late ECO flops need
@@ -617,5 +624,5 @@ starting point. Rows whose run is still to come say so.
        136.41 at sign-off), and the candidate's revisions are built and
        signed off before the release run
      - runs/cts-10.rst, runs/full-11.rst (both revisions built and
-       signed off on the candidate before any release run)
+       signed off on the candidate before the release run full-13)
 

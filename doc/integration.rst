@@ -16,12 +16,13 @@ given in *Multicast Distributor Specification*, and their ports and registers in
 *Multicast Distributor Ports and Registers*.
 
 The figures in these notes were measured on the routed databases of run
-full-09, release 1.1 (a clean checkout of commit 9e33fcd), in which sign-off
+full-13, release 1.2 (a clean checkout of commit 82a4702), in which sign-off
 passed the base and both revisions (SIGNOFF PASS), unless a section names
-another run. The base of full-09 is byte for byte that of run full-08,
-release 1.0, so figures of full-08 hold for it unchanged. Run full-06 is the
-earlier layout of the same RTL with the same floorplan and pins. The open
-items are in section 10.
+another run. Release 1.2 has the RTL, floorplan, pins and supply straps of
+release 1.1 (run full-09, commit 9e33fcd) and release 1.0 (run full-08);
+its clock tree, hold cells and routes are new. Run full-06 is the earlier
+layout of the same RTL with the same floorplan and pins. The open items are
+in section 10.
 
 
 2. Pins
@@ -89,16 +90,17 @@ coarser chip grid, or fewer vias at the crossings, adds to the block's drop.
 The straps above are 65 um apart, well clear of the kit's TopMetal2 spacing
 rule for wide lines that run side by side (TM2.bR, 5 um).
 
-Sign-off's static analysis of run full-08 gave the worst drops below, at a
-total power of 136.4 mW. That power was computed at the typical corner from
+Sign-off's static analysis of run full-13 gave the worst drops below, at a
+total power of 121.6 mW (release 1.1: 1.24 mV on VDD and 1.34 mV on VSS at
+136.4 mW). That power was computed at the typical corner from
 the activity of the bench's workload run without cell delays, so the drops are
 estimates.
 
 =====  ==========  ==============  ===============
 Net    Worst drop  Share of 1.2 V  Block's share
 =====  ==========  ==============  ===============
-VDD    1.24 mV     0.10%           2%
-VSS    1.34 mV     0.11%           2%
+VDD    1.33 mV     0.11%           2%
+VSS    1.41 mV     0.12%           2%
 =====  ==========  ==============  ===============
 
 
@@ -116,8 +118,8 @@ reg_clk  reg_clk   40 ns      40 ns      register port only, asynchronous
                                          to clk
 =======  ========  =========  =========  ====================================
 
-The clock insertion delay was measured on the base database of run full-09
-(release 1.1), with the SPEF of each corner, in a session with that corner
+The clock insertion delay was measured on the base database of run full-13
+(release 1.2), with the SPEF of each corner, in a session with that corner
 alone (``make handoff``). It runs from an ideal
 edge at the clock pin to the clock pins of the registers and SRAMs, without
 derates, as the Liberty views carry it. Min is the earliest arrival and max
@@ -126,10 +128,15 @@ the latest, in ns.
 ========  =========  ======  ========  ========  ========  ========
 Clock     Sinks      Pins    Slow min  Slow max  Fast min  Fast max
 ========  =========  ======  ========  ========  ========  ========
-core_clk  registers  16,832  2.177     2.613     0.995     1.177
-core_clk  SRAMs      10      1.860     2.023     0.843     0.914
-reg_clk   registers  83      0.386     0.400     0.172     0.190
+core_clk  registers  16,832  2.250     2.960     1.053     1.311
+core_clk  SRAMs      10      2.081     2.312     0.920     1.039
+reg_clk   registers  83      0.385     0.399     0.172     0.189
 ========  =========  ======  ========  ========  ========  ========
+
+The register range includes the two free-count registers whose clocks the
+block's closure stage delays on purpose (useful skew, runs/full-11.rst).
+Release 1.1's tree, with larger leaf buffers, gave 2.177 to 2.613 ns at
+the slow corner.
 
 The SRAMs are clocked ahead of the registers around them on purpose
 (*Multicast Distributor Specification*, section 9.3). The Liberty views give
@@ -167,8 +174,8 @@ reset also holds reg_ack low until it has been released in the reg_clk domain.
 The port budgets below are the specification's. They are given at the block's
 pins with a sg13g2_buf_4 driving each input and 20 fF on each output, and they
 count from the mean clock arrival at the block's registers. Sign-off measured
-that mean for core_clk at 2.711 ns at the slow corner and 1.172 ns at the fast
-one in run full-08, with the constraints' driver at clk and their derates. The
+that mean for core_clk at 2.959 ns at the slow corner and 1.275 ns at the fast
+one in run full-13 (2.711 and 1.172 ns in release 1.0 and 1.1), with the constraints' driver at clk and their derates. The
 hand-off SDC names the register nearest the mean as the reference pin of each
 budget.
 
@@ -190,20 +197,20 @@ reg_rst_n are bounded at 7.3 ns from the pin to every register they reach,
 with no hold check. scan_en and test_mode are static in each mode.
 
 The Liberty views turn these constraints into times at the pins. The worst
-figures of run full-08's views are given below in ns, counted from the edge at the
+figures of run full-13's base views are given below in ns, counted from the edge at the
 block's clock pin, so they contain the insertion delay of section 4. Setup and
 hold are the largest over the pins of a group.
 
 ==================================  =======  ==========  =========  ==========  =========
 Inputs                              Clock    Setup slow  Hold slow  Setup fast  Hold fast
 ==================================  =======  ==========  =========  ==========  =========
-rx_data, rx_valid, rx_sof, rx_eof   clk      1.332       1.692      0.241       0.815
-tx_ready                            clk      1.079       1.403      0.292       0.704
-xbus_in                             clk      -0.612      1.536      -0.402      0.738
-reg_req, reg_we, reg_addr,          reg_clk  0.137       0.081      0.014       0.057
+rx_data, rx_valid, rx_sof, rx_eof   clk      0.733       2.045      0.062       0.948
+tx_ready                            clk      0.790       1.999      0.180       0.954
+xbus_in                             clk      -1.549      1.859      -0.774      0.875
+reg_req, reg_we, reg_addr,          reg_clk  0.138       0.081      0.015       0.057
 reg_wdata
-scan_in[6:0]                        clk      -1.062      1.778      -0.577      0.856
-scan_in[7]                          reg_clk  0.394       -0.243     0.093       -0.040
+scan_in[6:0]                        clk      -1.392      1.948      -0.706      0.932
+scan_in[7]                          reg_clk  0.395       -0.244     0.094       -0.040
 ==================================  =======  ==========  =========  ==========  =========
 
 The clock-to-output times at 20 fF are given below as a range over the pins
@@ -212,25 +219,33 @@ of each group.
 ==================================  =======  ===============  ===============
 Outputs                             Clock    Slow             Fast
 ==================================  =======  ===============  ===============
-rx_ready                            clk      2.977 to 3.536   1.312 to 1.492
-tx_data, tx_valid, tx_sof, tx_eof   clk      2.918 to 3.783   1.297 to 1.614
-xbus_out                            clk      2.842 to 3.457   1.258 to 1.459
-reg_ack, reg_rdata                  reg_clk  0.949 to 1.425   0.397 to 0.558
-scan_out[6:0]                       clk      3.156 to 3.876   1.378 to 1.645
-scan_out[7]                         reg_clk  1.231 to 1.231   0.510 to 0.510
+rx_ready                            clk      3.317 to 3.852   1.456 to 1.627
+tx_data, tx_valid, tx_sof, tx_eof   clk      3.005 to 4.087   1.337 to 1.721
+xbus_out                            clk      3.171 to 3.636   1.411 to 1.561
+reg_ack, reg_rdata                  reg_clk  0.949 to 1.348   0.398 to 0.536
+scan_out[6:0]                       clk      3.458 to 4.178   1.509 to 1.776
+scan_out[7]                         reg_clk  1.249 to 1.249   0.516 to 0.516
 ==================================  =======  ===============  ===============
 
-The chip's tree must balance the block by its insertion delay. The largest
-hold at the pins (1.778 ns slow, 0.856 ns fast) is then shorter than the
-block's earliest register insertion at the same corner (section 4), so it is
-met by data that changes after the chip's own clock edge. The Liberty views
+The tables were read from the Liberty views by a probe script (setup and
+hold as the larger of the rise and fall constraint, clock-to-output as the
+larger of the rise and fall delay interpolated at 20 fF), which gives the
+figures that these notes carried for release 1.1 to the last digit when
+run on release 1.1's views. The chip's
+tree must balance the block by its insertion delay. The largest hold at the
+pins (2.045 ns slow, 0.954 ns fast) is then shorter than the block's
+earliest register insertion at the same corner (2.250 and 1.053 ns,
+section 4), so it is met by data that changes after the chip's own clock
+edge. The Liberty views
 carry no derate. The block was signed off with 5% early and late on cells and
 nets, and the chip applies its own.
 
-Inside the block the smallest hold margin is 9 ps at the slow corner, at the
-bank SRAMs' data pins (run full-08). It is met at the block's own sign-off,
-but a chip that times the block flat, with its own clock at clk, can read a
-few picoseconds less there and should check those pins.
+Inside the block the smallest hold margin is 30 ps at the fast corner, at a
+scan input of a receive entry register, and 35 ps at the slow corner, at
+bank 2's SRAM data pin A_DIN[30] (run full-13; 9 ps at the bank SRAMs' data
+pins in release 1.1). It is met at the block's own sign-off, but a chip
+that times the block flat, with its own clock at clk, can read a few
+picoseconds less there and should check those pins.
 
 
 6. Scan
@@ -295,11 +310,11 @@ cycles the frames that start at an output hold at most max(DEPTH, 1) + 33 +
 n x RATE / 65536 cells. At RATE 0 the bucket never counts as full, so a frame
 of more than max(DEPTH, 1) cells waits for a RATE above 0. Unpaced outputs
 and the first-word latency do not change. The revision adds 120 gates and no
-flop in run full-09, and it awaits the display vendor's approval
+flop in run full-13, and it awaits the display vendor's approval
 of its receive FIFO depth.
 
 Revision 2 adds the five RESERVE flops in the core domain, loaded through an
-enable so that the clock tree stays as it is, and 41 gates in run full-09.
+enable so that the clock tree stays as it is, and 41 gates in run full-13.
 The chip integrator must supply the list of priority routes. A
 reserve of at least 17 units (136 cells) guarantees that non-priority traffic
 cannot make a priority frame wait for cells (*Multicast Distributor
@@ -316,7 +331,8 @@ the views without starting any flow stage. A
 revision whose final files are missing stops the target with make's "No rule
 to make target" message. ``make handoff HANDOFF_REVISIONS=base`` writes the
 base alone. Every OpenROAD session is single-threaded, and none took more than
-2.7 GB in full-09, where each revision's views took 9 minutes. The files
+2.7 GB in full-13, where each revision's views took 7 minutes (9 in
+full-09). The files
 are listed below with their sizes for the base of run
 full-06.
 
@@ -368,16 +384,16 @@ check fails the target unless all of the following hold:
 
 The physical netlist, the function-mode SDC and each corner's SPEF are then
 read back in a session of their own, and any warning fails the target, as
-does a net with loads but without parasitics. The views of full-09 read
-back with every net annotated and with the slack below. The base's and
-revision 1's slack at the slow corner is sign-off's to within 5 ps.
+does a net with loads but without parasitics. The views of full-13 read
+back with every net annotated and with the slack below. The slow corner's
+setup slack of each revision is sign-off's to within 1 ps.
 
 ==========  ==============  =============  ==============  =============
 Revision    Setup slow      Hold slow      Setup fast      Hold fast
 ==========  ==============  =============  ==============  =============
-base        +0.090 ns       +0.009 ns      +2.638 ns       +0.015 ns
-eco1        +0.085 ns       +0.009 ns      +2.638 ns       +0.015 ns
-eco2        +0.006 ns       +0.009 ns      +2.637 ns       +0.015 ns
+base        +0.106 ns       +0.035 ns      +2.915 ns       +0.030 ns
+eco1        +0.079 ns       +0.037 ns      +2.913 ns       +0.030 ns
+eco2        +0.101 ns       +0.036 ns      +2.913 ns       +0.029 ns
 ==========  ==============  =============  ==============  =============
 
 Note that mcd.v must not be timed against the SPEF. Without the diodes that
@@ -393,21 +409,21 @@ IR drop of each revision are recorded with its sign-off run.
 10. Open items
 ==============
 
-The following items are open at release 1.1 (run full-09), in which the
+The following items are open at release 1.2 (run full-13), in which the
 base and both revisions pass their whole sign-off runs (SIGNOFF PASS mcd,
 mcd-eco1 and mcd-eco2).
 
-- The project's own skew check reads 0.457 ns at the slow corner against
-  0.30 ns (0.291 ns typical, 0.191 ns fast) on the base, and 0.455 ns on the
-  revisions, which keep its tree. Section 4 gives the insertion delays that
-  the chip must balance.
-- The smallest hold margin inside the block is 9 ps at the slow corner
-  (section 5). Revision 2's setup margin is 6 ps (+0.0058 ns) at bank 6's data
-  input A_DIN[35], since its repair keeps the base's placement
-  (runs/full-09.rst).
-- The ECO routes rewire base nets that the patch does not touch (601 in
-  revision 1, 193 in revision 2, counted by eco-compare), so the revisions'
-  base paths differ slightly from the base's. Holding those wires in the
-  router left the patch with 95 router errors (runs/hold-01.rst).
+- The project's own skew check reads 0.770 ns at the slow corner against
+  0.30 ns (0.438 ns typical, 0.276 ns fast) on the base, 0.764 ns on
+  revision 1 and 0.765 ns on revision 2, which keep its tree. Two
+  free-count registers of the buffer manager are clocked late on purpose;
+  without them the spread is 0.626 ns. Section 4 gives the insertion
+  delays that the chip must balance.
+- The smallest hold margin inside the block is 30 ps (section 5).
+- The ECO routes rewire base nets that the patch does not touch (244 in
+  revision 1, 116 in revision 2, counted by eco-compare), so
+  the revisions' base paths differ slightly from the base's. Holding those
+  wires in the router left the patch with 95 router errors
+  (runs/hold-01.rst).
 - Revision 1 awaits the display vendor's approval, and revision 2 the chip's
   list of priority routes (section 8).

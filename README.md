@@ -9,12 +9,72 @@ SG13G2 at 137 MHz (7.30 ns) with ten kit SRAMs. Two functional ECOs are built
 on its routed database: revision 1 (`mcd-eco1`, whole-frame pacing) and
 revision 2 (`mcd-eco2`, a free-cell reserve for priority routes).
 
-![Routed layout](runs/mcd_final.png)
+![Routed layout](runs/full-11.png)
 
-The picture is the routed base of run `full-08` (RTL of commit ab83d63, flow
-of commit f2a4db3), to which release 1.1's base is identical: the eight data
+The picture is the routed base of release 1.2 (run full-13, commit
+82a4702), which drew it byte for byte as run full-11 did: the eight data
 banks in the centre column, the route SRAM in the north-west and the link
 SRAM in the south-west corner, the buffer manager in the south-east.
+Release 1.0's and 1.1's base is runs/mcd_final.png.
+
+## Release 1.2
+
+Release 1.2 is run full-13 (runs/full-13.rst). A clean checkout of commit
+82a4702, with the specification's lock beside it, ran `make signoff
+SIGNOFF_ARGS=--record` with the Makefile's defaults (NUM_CORES=10,
+SIGNOFF_JOBS=6). It built the base to GDS and both revisions on it, and
+signed off all three: **SIGNOFF PASS mcd (29 checks passed), SIGNOFF PASS
+mcd-eco1 (30) and SIGNOFF PASS mcd-eco2 (30)**. runs/signoff.csv holds this run's
+recorded figures. The own skew check is the one miss, listed in
+signoff/pending, so the command exited 2. The hand-off views of all
+three were written from this run's databases and pass their check (12 of
+12 each).
+
+Release 1.2 has release 1.1's RTL, bench, workload, floorplan and pins. It
+recovers power and area in the layout: leaves of sg13g2_buf_4 in the clock
+tree (runs/cts-10.rst), hold cells that the route no longer needs removed
+after detailed routing, those on the paths of least setup slack first
+(runs/hold-03.rst), and closure rounds after the route repair that size
+cells and delay the capture clock of registers with room (runs/full-11.rst).
+Where release 1.1's power goes, and why these changes were chosen, is in
+runs/power-01.rst; doc/design_review.rst, section 5, lists each finding
+with its run.
+
+Sign-off's figures of release 1.2 beside release 1.1's, power at the
+typical corner over the same workload, cells by class from `make
+size-classes` on each final database:
+
+| Figure                  |   1.1 base |   1.2 base | 1.1 rev. 1 | 1.2 rev. 1 | 1.1 rev. 2 | 1.2 rev. 2 |
+|-------------------------|------------|------------|------------|------------|------------|------------|
+| power_mw                |    136.410 |    121.584 |    136.487 |    121.654 |    136.574 |    121.730 |
+| clock_power_mw          |     49.817 |     35.458 |     49.839 |     35.480 |     49.887 |     35.524 |
+| sequential_power_mw     |     47.705 |     47.560 |     47.707 |     47.562 |     47.738 |     47.592 |
+| combinational_power_mw  |     21.020 |     20.698 |     21.072 |     20.744 |     21.080 |     20.745 |
+| macro_power_mw          |     17.869 |     17.869 |     17.869 |     17.869 |     17.869 |     17.869 |
+| internal_power_mw       |    101.840 |     89.228 |    101.842 |     89.230 |    101.873 |     89.260 |
+| switching_power_mw      |     34.538 |     32.325 |     34.613 |     32.393 |     34.669 |     32.438 |
+| leakage_power_mw        |      0.032 |      0.031 |      0.032 |      0.031 |      0.032 |      0.031 |
+| workload_ns             | 113563.734 | 113563.734 | 113563.734 | 113563.734 | 113563.734 | 113563.734 |
+| workload_energy_nj      |    15491.2 |    13807.5 |    15500.0 |    13815.5 |    15509.9 |    13824.1 |
+| setup, slow corner (ns) |     +0.090 |     +0.106 |     +0.085 |     +0.080 |     +0.006 |     +0.101 |
+| hold, every corner (ns) |     +0.009 |     +0.030 |     +0.009 |     +0.030 |     +0.009 |     +0.029 |
+| cell_area_um2           |  2,049,991 |  2,023,230 |  2,052,027 |  2,025,213 |  2,052,966 |  2,026,173 |
+| standard cells          |    105,241 |    105,221 |    105,357 |    105,328 |    105,411 |    105,381 |
+| flops                   |     16,915 |     16,915 |     16,915 |     16,915 |     16,920 |     16,920 |
+| logic                   |     52,337 |     52,337 |     52,345 |     52,345 |     52,370 |     52,370 |
+| clock gates             |        314 |        314 |        314 |        314 |        314 |        314 |
+| ties                    |      5,627 |      5,627 |      5,627 |      5,627 |      5,627 |      5,627 |
+| buffers                 |     21,118 |     21,112 |     21,203 |     21,197 |     21,217 |     21,212 |
+| hold delay cells        |      2,523 |      2,429 |      2,523 |      2,429 |      2,523 |      2,429 |
+| clock tree              |      5,895 |      5,952 |      5,895 |      5,952 |      5,895 |      5,952 |
+| antenna diodes          |        512 |        535 |        535 |        549 |        545 |        557 |
+
+Against the targets of the recovery: power is 10.9% lower on each level
+(bars 122.77, 122.84 and 122.92 mW), setup is at least +0.050 ns and hold
+at least 0 on every level, and placed cells and cell area are lower on
+every level. The tree has 57 cells more than release 1.1's, of smaller
+size, and the clock power is 14.36 mW lower. The own skew check misses its 0.30 ns:
+0.770 ns at the slow corner on the base (signoff/pending).
 
 ## Release 1.1
 
@@ -23,113 +83,66 @@ Release 1.1 is run full-09 (runs/full-09.rst). A clean checkout of commit
 SIGNOFF_ARGS=--record` with the Makefile's defaults (NUM_CORES=10,
 SIGNOFF_JOBS=6). It built the base to GDS and both revisions on it, and
 signed off all three: **SIGNOFF PASS mcd (29 checks passed), SIGNOFF PASS
-mcd-eco1 (30) and SIGNOFF PASS mcd-eco2 (30)**. runs/signoff.csv holds
-this run's recorded figures. The own skew check is the one miss, listed in
-signoff/pending, so the command exited 2. The hand-off views of all three
-were written from this run's databases and pass their check (12 of 12
-each). The held-wire ECO route of runs/hold-01.rst (commit e001007) came
-after the release commit and is not part of it.
+mcd-eco1 (30) and SIGNOFF PASS mcd-eco2 (30)**, at 136.41, 136.49 and
+136.57 mW. The own skew check was the one miss (0.457 ns at the slow
+corner). The hand-off views of all three were written from that run's
+databases and passed their check (12 of 12 each). Release 1.1 rebuilds
+from its commit: check out 9e33fcd and run `make signoff`.
 
 Release 1.0 is run full-08 (runs/full-08.rst), a clean checkout of commit
 f2a4db3, which signed off the base (SIGNOFF PASS mcd, 28 checks passed).
 Its revisions ended SIGNOFF OPEN. Release 1.1's base is byte for byte
 release 1.0's.
 
-## Release 1.2 in progress
-
-Release 1.2 is to recover power and area on the base with every target
-still met. The record so far: runs/power-01.rst (where release 1.1's power
-goes, by unit, class and clock-tree role), runs/cts-10.rst (leaf buffers),
-runs/place-04.rst, runs/hold-02.rst and runs/hold-03.rst (hold cells),
-runs/full-10.rst (first candidate base), runs/full-11.rst (second
-candidate, with closure rounds after the route repair, and both revisions
-built and signed off on it) and runs/full-12.rst (the base that the flow
-on main builds, from commit 0f71055 on).
-
-The flow on main is not yet signed off as a whole. full-11's sign-off
-failed two checks: electrical, by 2 fF at one register output, a fault of
-the driver sizing that commit 0f71055 fixes (full-12's electrical, slack
-and power checks pass; its other checks and its revisions were not run),
-and record, since runs/signoff.csv is still release 1.1's. The own skew
-check reads 0.770 ns at the slow corner against 0.30 (signoff/pending). The
-release run, one clean-checkout `make signoff` of the release commit, is
-still to come. Release 1.1 rebuilds from its commit: check out 9e33fcd and
-run `make signoff`.
-
-Sign-off's figures of the candidate base full-11 (commit ff4d9ee) beside
-release 1.1's base (full-09), both from sign-off's power check at the
-typical corner over the same workload (workload_ns 113563.734):
-
-| Figure                         | Release 1.1 (full-09) | full-11      |
-|--------------------------------|-----------------------|--------------|
-| power_mw                       | 136.410               | 121.585      |
-| clock_power_mw                 | 49.817                | 35.459       |
-| sequential_power_mw            | 47.705                | 47.560       |
-| combinational_power_mw         | 21.020                | 20.698       |
-| macro_power_mw                 | 17.869                | 17.869       |
-| workload_energy_nj             | 15491.219             | 13807.694    |
-| setup, slow corner             | +0.090 ns             | +0.106 ns    |
-| hold, every corner             | +0.009 ns             | +0.030 ns    |
-| cell_area_um2                  | 2,049,991             | 2,023,228    |
-| standard cells                 | 105,241               | 105,221      |
-| of them clock tree             | 5,895                 | 5,952        |
-| of them hold delay cells       | 2,523                 | 2,429        |
-| of them buffers                | 21,118                | 21,112       |
-| of them antenna diodes         | 512                   | 535          |
-
-Flops (16,915), logic (52,337), clock gates (314) and ties (5,627) are the
-same in both (`make size-classes`). Both revisions, built on full-11 with
-the ECO stages and signed off in the same run, read 121.656 and 121.734 mW
-(bars 122.84 and 122.92, release 1.1 136.49 and 136.57), setup +0.080 and
-+0.101 ns (release 1.1 +0.085 and +0.006), hold +0.030 and +0.029 ns, and
-105,327 and 105,376 standard cells (release 1.1 105,357 and 105,411); they
-fail the same capacitance and record checks as their base.
-
 ## Targets and results
 
 The table compares the specification's targets with each revision's
-measurement in run full-09. Timing figures are sign-off's.
+measurement in run full-13 (release 1.2). Timing figures are sign-off's.
 
 | Target                                   | Specification        | Base                     | Revision 1             | Revision 2             |
 |------------------------------------------|----------------------|--------------------------|------------------------|------------------------|
-| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.090 ns                | +0.085 ns              | +0.006 ns              |
-| Hold, every corner                       | >= 0                 | +0.009 ns                | +0.009 ns              | +0.009 ns              |
-| Slew, capacitance, fanout                | Liberty and SDC limits | all within             | all within             | all within             |
-| Clock-pin slew                           | 150 ps typical       | 77.68 ps                 | 77.68 ps               | 77.68 ps               |
-| Equivalence to the RTL                   | proved               | proved                   | proved                 | proved                 |
-| DRC, LVS (kit decks)                     | none                 | clean                    | clean                  | clean                  |
-| Antenna ratio                            | <= 200               | no net over              | no net over            | no net over            |
-| Static IR drop                           | <= 3% a rail         | 0.10% VDD, 0.11% VSS     | 0.10% VDD, 0.11% VSS   | 0.10% VDD, 0.11% VSS   |
+| Core clock, slow corner                  | 7.30 ns, WNS >= 0    | +0.106 ns                | +0.080 ns              | +0.101 ns |
+| Hold, every corner                       | >= 0                 | +0.030 ns                | +0.030 ns              | +0.029 ns |
+| Slew, capacitance, fanout                | Liberty and SDC limits | all within             | all within             | all within |
+| Clock-pin slew                           | 150 ps typical       | 88.51 ps                 | 88.51 ps               | 89.48 ps |
+| Equivalence to the RTL                   | proved               | proved                   | proved                 | proved |
+| DRC, LVS (kit decks)                     | none                 | clean                    | clean                  | clean |
+| Antenna ratio                            | <= 200               | no net over              | no net over            | no net over |
+| Static IR drop                           | <= 3% a rail         | 0.11% VDD, 0.12% VSS     | 0.11% VDD, 0.12% VSS   | 0.11% VDD, 0.12% VSS |
 | Whole sign-off run                       | SIGNOFF PASS         | **SIGNOFF PASS**, 29 passed | **SIGNOFF PASS**, 30 passed | **SIGNOFF PASS**, 30 passed |
-| Gates added by the ECO                   | <= 150               | n/a                      | 120                    | 41                     |
-| Flops added by the ECO                   | a few (at most 5)    | n/a                      | 0                      | 5                      |
+| Gates added by the ECO                   | <= 150               | n/a                      | 120                    | 41 |
+| Flops added by the ECO                   | a few (at most 5)    | n/a                      | 0                      | 5 |
 | Placed cells moved by the ECO            | under 1%             | n/a                      | 0.000%                 | 0.002% (2 cells, in the patch) |
-| Clock-tree cells changed by the ECO      | none                 | n/a                      | 0 of 6,199             | 0 of 6,199             |
-| Sustained cell interval, slowest port    | <= 16 cycles         | 16 cycles                | 16 cycles              | 16 cycles              |
-| First word out of an idle output         | <= 12 cycles         | 12 cycles                | 12 cycles              | 12 cycles              |
-| Mutants caught (all, control)            | 26 of 30, 14 of 20   | 26 of 30, 19 of 20       | 27 of 30, 19 of 20     | 27 of 30, 19 of 20     |
+| Clock-tree cells changed by the ECO      | none                 | n/a                      | 0 of 6,266             | 0 of 6,266 |
+| Sustained cell interval, slowest port    | <= 16 cycles         | 16 cycles                | 16 cycles              | 16 cycles |
+| First word out of an idle output         | <= 12 cycles         | 12 cycles                | 12 cycles              | 12 cycles |
+| Mutants caught (all, control)            | 26 of 30, 14 of 20   | 26 of 30, 19 of 20       | 27 of 30, 19 of 20     | 27 of 30, 19 of 20 |
 | Coverage (lines, branches)               | 90%, 90%             | 610 of 610, 277 of 277   | 610 of 610, 277 of 277 | 615 of 615, 280 of 280 |
 | Outline                                  | die <= 5,720,000 um2 | 2927.61 x 1951.74 um, 5,713,934 um2 | same        | same                   |
-| Cells                                    | about 32,000 (estimate); 80,000 planned (specification, section 10.1) | 79,872 after synthesis, 105,241 at the end | 105,251 placed | 105,367 placed |
-| Clock skew (own check)                   | <= 0.30 ns           | 0.457 ns slow, 0.291 typ, 0.191 fast | 0.455 ns slow          | 0.455 ns slow          |
-| Scan shift, four-state reset (own)       | every chain, no unknown control output | 8 of 8, none | 8 of 8, none    | 8 of 8, none           |
-| Clock-tree slew, TopMetal2, SRAM clock advance (own) | 0.50 ns, TM2.bR, 0.45 +- 0.2 ns | all pass | all pass               | all pass               |
+| Cells                                    | about 32,000 (estimate); 80,000 planned (specification, section 10.1) | 79,872 after synthesis, 105,221 placed | 105,328 placed | 105,381 placed |
+| Power at the workload (sign-off, typical corner) | 10% below release 1.1: 122.77, 122.84, 122.92 mW | 121.584 mW | 121.654 mW | 121.730 mW |
+| Clock skew (own check)                   | <= 0.30 ns           | 0.770 ns slow, 0.438 typ, 0.276 fast | 0.764 ns slow | 0.765 ns slow |
+| Scan shift, four-state reset (own)       | every chain, no unknown control output | 8 of 8, none | 8 of 8, none    | 8 of 8, none |
+| Clock-tree slew, TopMetal2, SRAM clock advance (own) | 0.50 ns, TM2.bR, 0.45 +- 0.2 ns | all pass | all pass               | all pass |
 
 The bench, mutant and coverage figures of each level come from its sign-off
 run's design, bench, mutants and coverage checks (doc/verification.rst,
-section 8). Power at the workload is 136.41 mW for the base, 136.49 mW for
-revision 1 and 136.57 mW for revision 2 (sign-off's power check, typical
-corner).
+section 8). The power bars are those of the recovery, 10% below release
+1.1's 136.41, 136.49 and 136.57 mW.
 
 ## Status
 
 Closed:
 
-- the base and both revisions are signed off: one clean-checkout `make
-  signoff` (full-09) passed every check of all three, with setup, hold,
-  clock-pin slew, drc, lvs, equivalence, antenna, IR and electrical limits
-  met, and the hand-off views of each are written, checked and read back
-  with every net annotated (12 of 12 each);
+- the base and both revisions of release 1.2 are signed off: one
+  clean-checkout `make signoff` (full-13) passed every check of all three,
+  with setup, hold, clock-pin slew, drc, lvs, equivalence, antenna, IR and
+  electrical limits met, and the hand-off views of each are written,
+  checked and read back with every net annotated (12 of 12 each);
+- the power recovery: 10.9% less power at the same workload on every
+  level, fewer cells and less cell area, setup of at least +0.050 ns
+  and hold of at least 0 on every level, with the findings P1 to P7 and V1
+  to V5 each covered by a run (doc/design_review.rst, section 5);
 - the ECO's antenna round reads the design anew before each later route
   (pin access), so it keeps every base diode (E10), and a base cell that the
   repair sizes up without room in its row gets its master back and is
@@ -137,12 +150,13 @@ Closed:
   doc/design_review.rst);
 - all twelve bench runs pass on every revision, with both bench figures at
   their limits;
-- the flow times what sign-off times (finish stage +0.090 ns, sign-off
-  +0.090 ns), the SRAMs are clocked 0.45 ns ahead of their registers, a repair
+- the flow times what sign-off times (finish stage +0.106 ns, sign-off
+  +0.106 ns), the SRAMs are clocked 0.45 ns ahead of their registers, a repair
   stage after detailed routing closes timing and antennas on the extracted
-  parasitics, the tree moves registers off its branch nets (clock-pin slew
-  77.68 ps against 154.88 in full-07), and the closure findings C1 to C12
-  each have a run record (doc/design_review.rst, section 3);
+  parasitics and closure rounds after it size cells and delay capture
+  clocks with room, the tree moves registers off its branch nets, and the
+  closure findings C1 to C15 each have a run record (doc/design_review.rst,
+  section 3);
 - both ECOs are scripted stages on the routed database (`make eco1`,
   `make eco2`) whose patch is proved against the revision's synthesis
   (eco_patch.py, with ABC) and keeps the scan chains' outputs, within the
@@ -156,20 +170,24 @@ Closed:
 
 Open:
 
-- the own clock-skew check, 0.457 ns at the slow corner against 0.30 ns,
-  after three attempts (runs/cts-07.rst), in signoff/pending; the revisions
-  keep this tree (0.455 ns);
-- `make signoff` took 6 h 31 min in full-09 with a peak of 41.4 GB in use,
-  over both the five hours and the 40 GB aimed at; two sign-off runs at
-  once would meet the time but need about 65 GB (runs/full-09.rst);
-- revision 2's setup margin is +0.006 ns, since its repair keeps the
-  base's placement and holds bank 6's buffer place38753, which has no room
-  to grow (runs/full-09.rst);
-- the ECO routes rewire base nets that the patch does not touch (601 in
-  revision 1, 356 of them clock nets; 193 in revision 2, 95 clock), which
-  eco-compare counts. Holding those wires as special nets kept them all but
-  left revision 2's patch with 95 router errors at its pins
-  (runs/hold-01.rst), so the plain route stays.
+- the own clock-skew check, 0.770 ns at the slow corner against 0.30 ns on
+  release 1.2's base (0.764 and 0.765 ns on the revisions), in
+  signoff/pending. The closure stage delays two free-count registers on
+  purpose; without them the spread is 0.626 ns. Release 1.1's tree read
+  0.457 ns, and the attempts on both trees are listed in signoff/pending;
+- `make signoff` took 5 h 06 min in full-13 with a peak of 37.4 GB
+  in use (6 h 31 min and 41.4 GB in full-09), over the five hours aimed at;
+  two sign-off runs at once would meet the time but need about 65 GB
+  (runs/full-09.rst);
+- the ECO routes rewire base nets that the patch does not touch (244 in
+  revision 1, 85 of them clock nets; 116 in revision 2, 24 of them clock nets), which
+  eco-compare counts; release 1.1's base gave 601 (356) and 193 (95).
+  Holding those wires as special nets kept them all but left revision 2's
+  patch with 95 router errors at its pins (runs/hold-01.rst), so the plain
+  route stays;
+- the route repair still makes pin swaps, whose gain it reads without the
+  swapped pin's wire (C13); the closure rounds after it judge the result on
+  new parasitics and make no swaps.
 
 ## Test command
 
@@ -188,19 +206,20 @@ each with the run in which it must fail on a bad input. CI calls it from
 from the base's routed database and revision 2 from revision 1's
 (`make eco1`, `make eco2`), and signs each off: `signoff run` on
 signoff/mcd.toml, mcd_eco1.toml and mcd_eco2.toml, each beside the
-project's own checks of that revision. One sign-off run holds 31 to 35 GB
+project's own checks of that revision. One sign-off run holds 28 to 35 GB
 with its tools, so the sign-off runs take turns: the base's runs while the
 revisions are built, then revision 1's and revision 2's. A sign-off run
 that is killed fails the target. The defaults are the settings of the
 recorded figures (NUM_CORES=10, SIGNOFF_JOBS=6), so a plain `make signoff`
 repeats them, and `SIGNOFF_ARGS=--record` writes runs/signoff.csv. At the
 end the target prints the time and peak memory of each part
-(build/signoff/memory.log). Measured in full-09 on this 15-core, 47 GB machine: the
-base to GDS 2 h 11 min, each sign-off run 85 to 89 minutes (most of it the
-drc decks, up to 32.5 GB), each revision's build 62 minutes beside a
-sign-off run (up to 9.7 GB), 6 h 31 min in all, with a peak of 41.4 GB in use
-(runs/full-09.rst). Five hours would need two sign-off runs at once, which
-do not fit in memory. `make -j3 handoff` then writes the views that chip integration
+(build/signoff/memory.log). Measured in full-13 (release 1.2) on this
+15-core, 47 GB machine: the base to GDS 1 h 57 min, each sign-off run 62 to
+64 minutes (most of it the drc decks, up to 34.6 GB), each revision's build
+about 30 minutes beside a sign-off run (up to 9.4 GB), 5 h 06 min in all,
+with a peak of 37.4 GB in use (runs/full-13.rst; full-09 took 6 h 31 min).
+Two sign-off runs at once, which would bring it under five hours, do not
+fit in memory. `make -j3 handoff` then writes the views that chip integration
 takes for every revision (doc/integration.rst, section 9).
 
 ## Own checks
