@@ -58,7 +58,7 @@ Revision 1 (mcd-eco1): whole-frame pacing
  
 --- a/rtl/tx_scheduler.v
 +++ b/rtl/tx_scheduler.v
-@@ -312,15 +312,19 @@
+@@ -314,15 +314,19 @@
      // ------------------------------------------------------------------------
      // Pacer and transmit stage
      // ------------------------------------------------------------------------

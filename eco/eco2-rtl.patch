@@ -2,7 +2,7 @@ Revision 2 (mcd-eco2): free-cell reserve
 
 --- a/rtl/mcd.v
 +++ b/rtl/mcd.v
-@@ -127,6 +127,7 @@
+@@ -129,6 +129,7 @@
      wire [31:0]   route_rdata;
      wire [8:0]    free_count;
      wire [15:0]   events;
@@ -10,7 +10,7 @@ Revision 2 (mcd-eco2): free-cell reserve
      wire [127:0]  pace_rate;
      wire [47:0]   pace_depth;
      wire [7:0]    pace_enable;
-@@ -270,6 +271,7 @@
+@@ -276,6 +277,7 @@
          .result_valid         (result_valid),
          .result_hit           (result_hit),
          .result_mask          (result_mask),
@@ -18,7 +18,7 @@ Revision 2 (mcd-eco2): free-cell reserve
          .register_request     (route_request),
          .register_write       (route_write),
          .register_index       (route_index),
-@@ -348,6 +350,7 @@
+@@ -354,6 +356,7 @@
          .route_rdata       (route_rdata),
          .free_count        (free_count),
          .events            (events),
@@ -36,7 +36,7 @@ Revision 2 (mcd-eco2): free-cell reserve
  
      // Pacing registers
      output     [127:0] pace_rate,
-@@ -238,6 +239,23 @@
+@@ -250,6 +251,23 @@
      end
  
      // ------------------------------------------------------------------------
@@ -60,7 +60,7 @@ Revision 2 (mcd-eco2): free-cell reserve
      // Status counters: RUNT, NOROUTE, TRUNC, STRAY per lane
      // ------------------------------------------------------------------------
      wire [255:0] counters;
-@@ -275,7 +293,7 @@
+@@ -287,7 +305,7 @@
          if (is_pace)
              local_rdata = {pace_selected[22], 9'd0, pace_selected[21:0]};
          else if (is_free)
@@ -71,7 +71,7 @@ Revision 2 (mcd-eco2): free-cell reserve
          else
 --- a/rtl/route_table.v
 +++ b/rtl/route_table.v
-@@ -16,6 +16,7 @@
+@@ -18,6 +18,7 @@
      output     [3:0]  result_valid,
      output            result_hit,
      output     [7:0]  result_mask,
@@ -79,7 +79,7 @@ Revision 2 (mcd-eco2): free-cell reserve
  
      // Register port access
      input             register_request,
-@@ -81,6 +82,10 @@
+@@ -115,6 +116,10 @@
      reg        return_valid_bit;
      reg        return_read;
  
@@ -90,8 +90,8 @@ Revision 2 (mcd-eco2): free-cell reserve
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              issue_lane       <= 4'd0;
-@@ -95,7 +100,7 @@
-             issue_valid_bit  <= valid_bits[address];
+@@ -129,7 +134,7 @@
+             issue_valid_bit  <= lookup_now ? valid_bits[lookup_index[6*lane +: 6]] : valid_bits[register_index];
              return_lane      <= issue_lane;
              return_read      <= issue_read;
 -            return_valid_bit <= issue_valid_bit;

@@ -11,6 +11,7 @@ module descriptor_queue #(
     input                rst_n,
     input                scan_en,
     input  [3:0]         enqueue,
+    input  [3:0]         waiting,
     input  [4*WIDTH-1:0] data,
     input                pop,
     output               front_valid,
@@ -118,6 +119,32 @@ module descriptor_queue #(
     assign front       = empty ? arriving : entries[WIDTH*read_pointer +: WIDTH];
 
     // ------------------------------------------------------------------------
+    // Turns of owed frames
+    // ------------------------------------------------------------------------
+    // While lanes wait with owed frames, they enter one at a time in turn and
+    // the other lanes get no room, so that a busy lane cannot take every entry
+    // that the output frees.
+    reg        turn_valid;
+    reg  [1:0] turn;
+
+    wire       turn_keep   = turn_valid & ~enqueue[turn];
+    wire [7:0] waiting_two = {waiting, waiting} >> (turn + 2'd1);
+    wire [1:0] turn_step   = waiting_two[0] ? 2'd0 : waiting_two[1] ? 2'd1 :
+                             waiting_two[2] ? 2'd2 : 2'd3;
+    wire       turn_next_valid = turn_keep | (|waiting);
+    wire [1:0] turn_next       = turn_keep ? turn : turn + 2'd1 + turn_step;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            turn_valid <= 1'b0;
+            turn       <= 2'd0;
+        end else begin
+            turn_valid <= turn_next_valid;
+            turn       <= turn_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Pointers, count and room
     // ------------------------------------------------------------------------
     // Room leaves out this cycle's pop, which keeps the pop off the path
@@ -137,7 +164,8 @@ module descriptor_queue #(
                 read_pointer <= wrap({1'b0, read_pointer} + 6'd1);
             // The pop arrives late, so it only selects between two counts
             count <= pop ? count_added - 6'd1 : count_added;
-            room  <= {free_next > 6'd3, free_next > 6'd2, free_next > 6'd1, free_next > 6'd0};
+            room  <= turn_next_valid ? {4{free_next > 6'd0}} & (4'b0001 << turn_next) :
+                     {free_next > 6'd3, free_next > 6'd2, free_next > 6'd1, free_next > 6'd0};
         end
     end
 

@@ -84,7 +84,9 @@ module mcd #(
     wire [3:0]    lookup_valid;
     wire [23:0]   lookup_index;
     wire [71:0]   lookup_tag;
-    wire [3:0]    lookup_hold;
+    wire [3:0]    lookup_before;
+    wire          lookup_mark;
+    wire          slot_taken;
     wire [3:0]    result_valid;
     wire          result_hit;
     wire [7:0]    result_mask;
@@ -159,7 +161,9 @@ module mcd #(
                 .lookup_valid  (lookup_valid[w]),
                 .lookup_index  (lookup_index[6*w +: 6]),
                 .lookup_tag    (lookup_tag[18*w +: 18]),
-                .lookup_hold   (lookup_hold[w]),
+                .lookup_before (lookup_before[w]),
+                .lookup_mark   (lookup_mark),
+                .slot_taken    (slot_taken),
                 .result_valid  (result_valid[w]),
                 .result_hit    (result_hit),
                 .result_mask   (result_mask),
@@ -266,7 +270,9 @@ module mcd #(
         .lookup_valid         (lookup_valid),
         .lookup_index         (lookup_index),
         .lookup_tag           (lookup_tag),
-        .lookup_hold          (lookup_hold),
+        .lookup_before        (lookup_before),
+        .lookup_mark          (lookup_mark),
+        .slot_taken           (slot_taken),
         .result_valid         (result_valid),
         .result_hit           (result_hit),
         .result_mask          (result_mask),

@@ -52,17 +52,29 @@ module reg_port (
     reg [31:0] rdata_core;
 
     always @(posedge reg_clk or negedge reg_rst_n) begin
-        if (!reg_rst_n) begin
+        if (!reg_rst_n)
             request_held <= 1'b0;
-            write_held   <= 1'b0;
-            address_held <= 10'd0;
-            wdata_held   <= 32'd0;
-        end else begin
+        else
             request_held <= reg_req;
-            write_held   <= reg_we;
-            address_held <= reg_addr;
-            wdata_held   <= reg_wdata;
-        end
+    end
+
+    // The command loads only with the rising request and has no reset, so
+    // it stays as the host sent it while the core can still capture it, a
+    // register-port reset included.
+    wire command_load = reg_rst_n & reg_req & ~request_held;
+    wire held_clk;
+
+    clock_gate u_held_gate (
+        .clk       (reg_clk),
+        .enable    (command_load),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        write_held   <= reg_we;
+        address_held <= reg_addr;
+        wdata_held   <= reg_wdata;
     end
 
     // Acknowledge side
@@ -122,7 +134,7 @@ module reg_port (
         .gated_clk (command_clk)
     );
 
-    // Held by the host until the acknowledge, so qualified by request_sync
+    // Loaded before request_sync rises and kept until it falls
     always @(posedge command_clk) begin
         command_write   <= write_held;
         command_address <= address_held;
@@ -280,6 +292,23 @@ module reg_port (
             local_rdata = {16'd0, counters[16*command_address[3:0] +: 16]};
         else
             local_rdata = 32'd0;
+    end
+
+    // ========================================================================
+    // Checks
+    // ========================================================================
+    // Held command steady from the request's arrival to its capture
+    reg        write_at_arrival;
+    reg [9:0]  address_at_arrival;
+    reg [31:0] wdata_at_arrival;
+
+    always @(posedge clk) begin
+        if (capture && rst_n)
+            assert (write_held == write_at_arrival && address_held == address_at_arrival &&
+                    wdata_held == wdata_at_arrival);
+        write_at_arrival   <= write_held;
+        address_at_arrival <= address_held;
+        wdata_at_arrival   <= wdata_held;
     end
 
 endmodule

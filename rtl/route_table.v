@@ -12,7 +12,9 @@ module route_table (
     input      [3:0]  lookup_valid,
     input      [23:0] lookup_index,
     input      [71:0] lookup_tag,
-    input      [3:0]  lookup_hold,
+    input      [3:0]  lookup_before,
+    output            lookup_mark,
+    output reg        slot_taken,
     output     [3:0]  result_valid,
     output            result_hit,
     output     [7:0]  result_mask,
@@ -33,14 +35,46 @@ module route_table (
     wire [1:0] lane        = slot[1:0];
     wire       lane_lookup = lookup_valid[lane];
 
-    // A route write waits while a frame whose first word is already held
-    // still has to be looked up, so that frame sees the old entry.
-    assign register_grant = register_request & ~lane_lookup &
-                            (~register_write | ~|lookup_hold);
+    // ------------------------------------------------------------------------
+    // Register access
+    // ------------------------------------------------------------------------
+    // A route write first marks the first words that the writers hold, and
+    // waits until their lookups are issued, so that those frames see the old
+    // entry. Later first words do not hold it up.
+    localparam [3:0] TAKE_AFTER = 4'd12;
 
-    wire       write_now = register_grant & register_write;
-    wire       read_now  = register_grant & ~register_write;
-    wire [5:0] address   = lane_lookup ? lookup_index[6*lane +: 6] : register_index;
+    reg        request_seen;
+    reg  [3:0] refused;
+
+    assign lookup_mark = register_request & ~request_seen & register_write;
+
+    wire register_ready = register_request & request_seen & (~register_write | ~|lookup_before);
+
+    // An access refused for TAKE_AFTER cycles takes the next slot. Lanes with
+    // frames of seven words or more leave a slot free within that time, so
+    // only short frames lose a lookup slot to it. The take is registered, to
+    // keep the writers' lookup issue off the register port's paths.
+    assign register_grant = register_ready & (~lane_lookup | slot_taken);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_seen <= 1'b0;
+            refused      <= 4'd0;
+            slot_taken   <= 1'b0;
+        end else begin
+            request_seen <= register_request & ~register_grant;
+            slot_taken   <= register_ready & ~register_grant & (refused == TAKE_AFTER - 4'd1);
+            if (~register_ready | register_grant)
+                refused <= 4'd0;
+            else
+                refused <= refused + 4'd1;
+        end
+    end
+
+    wire       write_now   = register_grant & register_write;
+    wire       read_now    = register_grant & ~register_write;
+    wire       lookup_now  = lane_lookup & ~slot_taken;
+    wire [5:0] address     = lookup_now ? lookup_index[6*lane +: 6] : register_index;
 
     // ------------------------------------------------------------------------
     // VALID bits, cleared by core reset
@@ -61,9 +95,9 @@ module route_table (
 
     sram_64x64 u_memory (
         .clk           (clk),
-        .memory_enable (lane_lookup | register_grant),
+        .memory_enable (lookup_now | register_grant),
         .write_enable  (write_now),
-        .read_enable   (lane_lookup | read_now),
+        .read_enable   (lookup_now | read_now),
         .address       (address),
         .write_data    ({32'd0, register_wdata[31:14], 5'd0, register_wdata[8:0]}),
         .read_data     (macro_data)
@@ -90,9 +124,9 @@ module route_table (
             return_read      <= 1'b0;
             return_valid_bit <= 1'b0;
         end else begin
-            issue_lane       <= {4{lane_lookup}} & (4'b0001 << lane);
+            issue_lane       <= {4{lookup_now}} & (4'b0001 << lane);
             issue_read       <= read_now;
-            issue_valid_bit  <= valid_bits[address];
+            issue_valid_bit  <= lookup_now ? valid_bits[lookup_index[6*lane +: 6]] : valid_bits[register_index];
             return_lane      <= issue_lane;
             return_read      <= issue_read;
             return_valid_bit <= issue_valid_bit;

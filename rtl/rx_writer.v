@@ -22,7 +22,9 @@ module rx_writer #(
     output            lookup_valid,
     output     [5:0]  lookup_index,
     output     [17:0] lookup_tag,
-    output            lookup_hold,
+    output            lookup_before,
+    input             lookup_mark,
+    input             slot_taken,
     input             result_valid,
     input             result_hit,
     input      [7:0]  result_mask,
@@ -106,6 +108,9 @@ module rx_writer #(
     reg        route_hit;
     reg [7:0]  route_mask;
     reg        lookup_pending;
+    reg  [1:0] next_state;
+    reg        next_hit;
+    reg  [7:0] next_mask;
     reg [5:0]  saved_index;
     reg [17:0] saved_tag;
     reg [7:0]  stock0;
@@ -213,18 +218,32 @@ module rx_writer #(
     // ------------------------------------------------------------------------
     // Route lookup
     // ------------------------------------------------------------------------
-    wire head_lookup = head_valid & start_frame & (route_state == ROUTE_EMPTY) & ~lookup_pending;
-    wire issue       = lookup_valid & (slot[1:0] == LANE);
+    // A first word held behind the head word is looked up early into the
+    // next-frame route, so that a route write never waits for a head word
+    // that waits for a cell.
+    wire next_first  = skid_valid & port_valid & port_start & ~port_eof;
+    wire head_lookup = head_valid & start_frame & (route_state == ROUTE_EMPTY) & ~lookup_pending &
+                       (next_state == ROUTE_EMPTY);
+    wire main_lookup = lookup_pending | head_lookup;
+    wire next_wanted = next_first & (next_state == ROUTE_EMPTY);
+    wire next_lookup = next_wanted & ~main_lookup;
+    wire issue       = lookup_valid & (slot[1:0] == LANE) & ~slot_taken;
+    wire issue_main  = issue & main_lookup;
+    wire issue_next  = issue & ~main_lookup;
     wire route_clear = move & (early_end | admit_point);
+    wire take_next   = move & start_frame & (next_state != ROUTE_EMPTY);
 
-    assign lookup_valid = lookup_pending | head_lookup;
-    assign lookup_index = lookup_pending ? saved_index : head_data[5:0];
-    assign lookup_tag   = lookup_pending ? saved_tag   : head_data[23:6];
-    assign lookup_hold  = lookup_valid | (skid_valid & port_valid & port_start & ~port_eof);
+    wire [31:0] lookup_word = (skid_valid & skid_start & ~skid_eof) ? skid_data : port_data;
+
+    assign lookup_valid = main_lookup | next_lookup;
+    assign lookup_index = lookup_pending ? saved_index : lookup_word[5:0];
+    assign lookup_tag   = lookup_pending ? saved_tag   : lookup_word[23:6];
 
     wire       route_result    = result_valid & (route_state == ROUTE_WAIT);
+    wire       next_result     = result_valid & (next_state == ROUTE_WAIT);
     reg  [1:0] route_state_next;
     reg        lookup_pending_next;
+    reg  [1:0] next_state_next;
 
     always @(*) begin
         route_state_next    = route_state;
@@ -232,7 +251,9 @@ module rx_writer #(
         if (route_clear) begin
             route_state_next    = ROUTE_EMPTY;
             lookup_pending_next = 1'b0;
-        end else if (issue) begin
+        end else if (take_next) begin
+            route_state_next    = next_result ? ROUTE_HAVE : next_state;
+        end else if (issue_main) begin
             route_state_next    = ROUTE_WAIT;
             lookup_pending_next = 1'b0;
         end else if (route_result) begin
@@ -242,8 +263,27 @@ module rx_writer #(
         end
     end
 
-    wire       route_hit_next  = route_result ? result_hit  : route_hit;
-    wire [7:0] route_mask_next = route_result ? result_mask : route_mask;
+    always @(*) begin
+        next_state_next = next_state;
+        if (take_next)
+            next_state_next = ROUTE_EMPTY;
+        else if (issue_next)
+            next_state_next = ROUTE_WAIT;
+        else if (next_result)
+            next_state_next = ROUTE_HAVE;
+    end
+
+    wire       next_hit_next   = next_result ? result_hit  : next_hit;
+    wire [7:0] next_mask_next  = next_result ? result_mask : next_mask;
+    wire       route_hit_step  = route_result ? result_hit  : route_hit;
+    wire [7:0] route_mask_step = route_result ? result_mask : route_mask;
+    wire       route_hit_next  = take_next ? next_hit_next  : route_hit_step;
+    wire [7:0] route_mask_next = take_next ? next_mask_next : route_mask_step;
+
+    // The move decision and the offer read the route as if no next-frame
+    // route were taken, since the word after a first word never completes or
+    // admits a frame. This keeps the take off their paths.
+    wire       route_step_have = ~route_clear & ~issue_main & (route_result | (route_state == ROUTE_HAVE));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -253,11 +293,17 @@ module rx_writer #(
             lookup_pending <= 1'b0;
             saved_index    <= 6'd0;
             saved_tag      <= 18'd0;
+            next_state     <= ROUTE_EMPTY;
+            next_hit       <= 1'b0;
+            next_mask      <= 8'd0;
         end else begin
             route_state    <= route_state_next;
             lookup_pending <= lookup_pending_next;
             route_hit      <= route_hit_next;
             route_mask     <= route_mask_next;
+            next_state     <= next_state_next;
+            next_hit       <= next_hit_next;
+            next_mask      <= next_mask_next;
 
             if (move & start_frame) begin
                 saved_index <= head_data[5:0];
@@ -265,6 +311,23 @@ module rx_writer #(
             end
         end
     end
+
+    // First words held when a route write arrives, counted down as their
+    // lookups issue or their frames end before the lookup
+    reg  [1:0] before_count;
+    wire [1:0] held_first = {1'b0, main_lookup} + {1'b0, next_wanted};
+    wire       lookup_gone = issue | (route_clear & lookup_pending);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            before_count <= 2'd0;
+        else if (lookup_mark)
+            before_count <= held_first - {1'b0, lookup_gone};
+        else if (lookup_gone & (before_count != 2'd0))
+            before_count <= before_count - 2'd1;
+    end
+
+    assign lookup_before = (before_count != 2'd0);
 
     // ------------------------------------------------------------------------
     // Frame progress
@@ -536,7 +599,7 @@ module rx_writer #(
     wire        stock_after   = pop_stock ? (stock_count == 2'd2) : (stock_count != 2'd0);
     wire [1:0]  slot_next     = slot[1:0] + 2'd1;
     wire        bind_ready    = ~bind_valid_next | (slot_next[1:0] == LANE);
-    wire        route_after   = (route_state_next == ROUTE_HAVE);
+    wire        route_after   = route_step_have;
 
     // Next word index tests, taken from the current index and the registered
     // end tests, to keep the index increment off the offer path
@@ -557,19 +620,19 @@ module rx_writer #(
 
     wire held_allowed = move_allowed(held_start, held_eof, mode_next, next_index_admit, next_index_cell,
                                      parity_next, stock_after, pending_after, links_after,
-                                     bind_ready, route_after, route_hit_next);
+                                     bind_ready, route_after, route_hit_step);
     wire last_allowed = move_allowed(~accept_open, 1'b1, mode_next, next_index_admit, next_index_cell,
                                      parity_next, stock_after, pending_after, links_after,
-                                     bind_ready, route_after, route_hit_next);
+                                     bind_ready, route_after, route_hit_step);
     wire more_allowed = move_allowed(~accept_open, 1'b0, mode_next, next_index_admit, next_index_cell,
                                      parity_next, stock_after, pending_after, links_after,
-                                     bind_ready, route_after, route_hit_next);
+                                     bind_ready, route_after, route_hit_step);
     wire held_complete = frame_complete(held_start, held_eof, mode_next, next_index_admit,
-                                        next_index_end, route_hit_next);
+                                        next_index_end, route_hit_step);
     wire last_complete = frame_complete(~accept_open, 1'b1, mode_next, next_index_admit,
-                                        next_index_end, route_hit_next);
+                                        next_index_end, route_hit_step);
     wire more_complete = frame_complete(~accept_open, 1'b0, mode_next, next_index_admit,
-                                        next_index_end, route_hit_next);
+                                        next_index_end, route_hit_step);
 
     wire pins_allowed  = rx_eof ? last_allowed  : more_allowed;
     wire pins_complete = rx_eof ? last_complete : more_complete;
@@ -594,7 +657,7 @@ module rx_writer #(
             descriptor <= 24'd0;
         end else begin
             move_ready <= move_ready_next;
-            offer      <= owed_next | ({8{finish_next}} & route_mask_next);
+            offer      <= owed_next | ({8{finish_next}} & route_mask_step);
             // Loaded whenever nothing is owed, so the pins stay off its enable
             if (~|owed_next)
                 descriptor <= {word_index_next[9:4] + 6'd1, word_index_next + 10'd1, head_cell_next};
@@ -604,6 +667,23 @@ module rx_writer #(
     // ------------------------------------------------------------------------
     // Ready and status events
     // ------------------------------------------------------------------------
+    // The seventh word is accepted only once the frame's lookup has issued,
+    // which keeps the first-word latency when a register access took the
+    // lane's lookup slot.
+    reg  [2:0] frame_words;
+    wire       open_next   = accept ? ~rx_eof & (accept_open | rx_sof) : accept_open;
+    wire [2:0] words_next  = ~accept_word ? frame_words :
+                             ~accept_open ? 3'd1 :
+                             (frame_words == 3'd7) ? 3'd7 : frame_words + 3'd1;
+    wire       hold_seventh = open_next & (words_next == 3'd6) & (route_state == ROUTE_EMPTY);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            frame_words <= 3'd0;
+        else
+            frame_words <= words_next;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rx_ready      <= 1'b0;
@@ -612,7 +692,7 @@ module rx_writer #(
             trunc_event   <= 1'b0;
             stray_event   <= 1'b0;
         end else begin
-            rx_ready      <= ~(port_valid_next & skid_valid_next) & ~|owed_next;
+            rx_ready      <= ~(port_valid_next & skid_valid_next) & ~|owed_next & ~hold_seventh;
             runt_event    <= move & (start_runt | early_end);
             noroute_event <= move & admit_drop;
             trunc_event   <= move & in_store & index_last & ~head_eof;

@@ -54,6 +54,7 @@ module tx_scheduler #(
 
     // Each writer checks the same room for what it still owes
     wire [3:0] enqueue = offer & room;
+    wire [3:0] waiting = offer & ~room;
 
     descriptor_queue #(
         .DEPTH (QUEUE_DEPTH),
@@ -63,6 +64,7 @@ module tx_scheduler #(
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .enqueue     (enqueue),
+        .waiting     (waiting),
         .data        (descriptor),
         .pop         (pop),
         .front_valid (front_valid),

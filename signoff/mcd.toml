@@ -82,7 +82,7 @@ reason = "acknowledge of the four-phase register handshake, core_clk into reg_cl
 scheme = "qualified"
 from   = ["u_registers.write_held", "u_registers.address_held", "u_registers.wdata_held"]
 to     = ["u_registers.command_write", "u_registers.command_address", "u_registers.command_wdata"]
-reason = "the host holds write enable, address and write data from the request until the acknowledge, and the command register's clock gate opens only on the request out of u_request_sync"
+reason = "the held registers load only at the reg_clk edge at which request_held rises, outside reg_rst_n, and keep their value through reg_rst_n, so they are stable from before u_request_sync can show the request until it has fallen again; the command register's clock gate opens only on the request out of u_request_sync"
 
 [[crossing]]
 scheme = "qualified"
