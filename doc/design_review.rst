@@ -105,10 +105,10 @@ the testbench run or flow run that covers it.
      - Bound of 15 cycles, rx_ready registered, two entries per bank (S2)
      - ``workload``
    * - R11
-     - Frames admitted before the reserve is reached can still take 3 x 34
+     - Frames admitted before the reserve is reached can still take 4 x 35
        cells
      - Minor
-     - Stated, and a reserve of 136 cells gives a guarantee
+     - Stated, and a reserve of 22 units (176 cells) gives a guarantee
      - ``buffer_full`` on revision 2
    * - R12
      - Straps along the pin band miss VDDARRAY!, which lies in the upper part
@@ -307,7 +307,7 @@ through full-04's netlist at every corner (C2-1 to C2-5).
        0.13 ns of common-path credit, and no cell on the path can grow
      - Serious
      - The closure stage delays the capture clock of a failing register
-       whose outputs keep 0.5 ns of setup slack after the delay (clkskew_
+       whose outputs keep 0.5 ns of setup slack after the delay (``clkskew_``
        cells between its leaf and its clock pin, sg13g2_buf_1 or a delay
        cell); four registers on full-11, the free count's bits 8 and 7
        among them

@@ -316,7 +316,7 @@ of its receive FIFO depth.
 Revision 2 adds the five RESERVE flops in the core domain, loaded through an
 enable so that the clock tree stays as it is, and 41 gates in run full-13.
 The chip integrator must supply the list of priority routes. A
-reserve of at least 17 units (136 cells) guarantees that non-priority traffic
+reserve of at least 22 units (176 cells) guarantees that non-priority traffic
 cannot make a priority frame wait for cells (*Multicast Distributor
 Specification*, section 14).
 

@@ -242,15 +242,31 @@ the lane is still waiting for queue room).
 rx_ready falls when the lane's two-word input stage fills. This happens while
 the buffer has no free cell for the lane, while an earlier frame of the lane
 still waits for room in a destination queue (section 8), and for a few cycles
-when the lane's writer misses bank slots. Each output holds up to QUEUE_DEPTH
-complete frames waiting behind the frame it is sending. QUEUE_DEPTH is a
-parameter of the top, 8 by default.
+when the lane's writer misses bank slots. rx_ready is also low before the
+seventh word of a frame until the frame's route lookup has been issued, which
+takes up to four cycles after a register access took the lane's lookup slot
+(section 8).
 
-Queue room is counted per lane. A frame of lane l enters a queue in a cycle only
-if the queue holds fewer than QUEUE_DEPTH - l frames at the start of that cycle,
-where a frame that the output took from the queue in the previous cycle still
-counts. Lane l alone can therefore fill at most QUEUE_DEPTH - l entries of a
-queue, and lane 1, for example, waits with one entry still free.
+Each output queues up to QUEUE_DEPTH complete frames. QUEUE_DEPTH is a
+parameter of the top, 8 by default. The reader takes a frame from the queue
+when it starts the frame, and reads up to 20 words ahead into its transmit
+buffer, so an output that holds tx_ready low takes more frames than
+QUEUE_DEPTH before its lanes wait (12 seven-word frames with QUEUE_DEPTH 8).
+
+Queue room is counted per lane. While no lane waits with an owed frame for a
+queue, a frame of lane l enters it in a cycle only if the queue holds fewer
+than QUEUE_DEPTH - l frames at the start of that cycle, where a frame that the
+output took from the queue in the previous cycle still counts. Lane l alone
+can therefore fill at most QUEUE_DEPTH - l entries of a queue, and lane 1, for
+example, waits with one entry still free.
+
+A frame that finds no room is owed (section 8). While any lane has an owed
+frame for a queue, only one lane at a time has room there, and only once the
+queue holds fewer than QUEUE_DEPTH frames. The owed lanes take this turn in
+round-robin order, and lanes without an owed frame wait. An owed frame
+therefore waits for at most three owed frames of other lanes, and enters at
+the latest two cycles after the output has taken its fourth frame from the
+queue since the frame became owed.
 
 
 3. Transmit frames
@@ -270,7 +286,12 @@ tx_valid can fall between two words of a frame only in two cases:
 - In the base revision, at a cell boundary (after word 16k of the frame) while a
   paced output waits for credit.
 - After a bank read was skipped because the transmit buffer was full, in any
-  revision.
+  revision. Such a gap comes at the latest 32 cycles after a cycle with
+  tx_ready low. A read finds the ten transmit entries full only at the first
+  read of the held phase after that cycle, since with tx_ready high the port
+  frees an entry every two cycles and the phase fills at most one. The skipped
+  read is retried one round (16 cycles) later, and its words reach the port
+  within a further round.
 
 The order of frames at an output follows these rules:
 
@@ -291,9 +312,15 @@ follows.
 
 - The first-word latency of a frame is the number of cycles from the edge at
   which its last word is accepted at the receive port to the edge at which its
-  first word is accepted at an output. It is bounded for an output that is
-  idle (none of its frames queued or being sent, all earlier words accepted),
-  unpaced (ENABLE = 0) and has tx_ready high.
+  first word is accepted at an output. The last word of a frame cut to 535
+  words is word 535, and such a frame can start before its rx_eof arrives. The
+  latency is bounded for an output that is idle (none of its frames queued or
+  being sent, all earlier words accepted), unpaced (ENABLE = 0) and has
+  tx_ready high from the edge at which the last word is accepted to the edge
+  at which the first word is accepted. The bound does not hold while
+  FREE_COUNT is 0, since a last word that starts a cell then waits in the
+  input stage for a free cell (*Multicast Distributor Specification*, section
+  7.1).
 - The cell interval of a port is the number of cycles per cell over a steady
   window, where a cell is 64 bytes of a frame and a partial last cell counts as
   one. It is bounded for unpaced outputs with tx_ready high and no output
@@ -378,7 +405,19 @@ and its outputs change at rising reg_clk edges.
 reg_rdata is zero whenever reg_ack is low and during a write's acknowledge.
 Each direction of the handshake takes a few reg_clk cycles (two synchroniser
 stages, the core's execution and the output register), and the protocol needs
-no fixed latency. Every address is acknowledged.
+no fixed latency. reg_clk may stop between accesses once reg_ack is low.
+
+Every address is acknowledged within a bound. With the core out of reset and
+the clocks at their periods (7.30 ns and 40 ns), reg_ack rises at the latest
+at the seventh rising reg_clk edge after the edge that first samples reg_req
+high, whatever the traffic. A route write takes longest. Its request reaches
+the core within three core cycles of that edge, is captured in the next cycle
+and reaches the route table in the one after. The write then waits up to 7
+cycles for the lookups of the first words already held (section 8) and up to
+12 more for a free lookup slot, and takes a slot in the next cycle. The core's
+acknowledge is therefore set at most 25 core cycles (183 ns) after the edge
+that samples reg_req, or 21 for a route read, and the acknowledge synchroniser
+and reg_ack take three reg_clk edges from the first edge after that.
 
 6.2 Register map
 ----------------
@@ -416,7 +455,11 @@ Notes:
    FREE_COUNT.
 
 The counters wrap at 16 bits, count each event once, and are not cleared by a
-read.
+read. A stray word is counted at the edge after its acceptance. A runt, a frame
+without a route and a truncated frame are counted at the second edge after the
+acceptance of the word that decides it (the runt's last word, the seventh word,
+or word 535 without rx_eof), later by as many cycles as that word waits in the
+input stage (section 2.3).
 
 The fields of ROUTE[i] are as follows.
 
@@ -453,9 +496,11 @@ clocks running. The ports behave as follows while a reset is low.
 Reset low          Port behaviour
 =================  ==========================================================
 rst_n              rx_ready, tx_valid, reg_ack and reg_rdata low from the
-                   assertion on. No register access executes. reg_ack and
-                   reg_rdata stay low at least until two reg_clk edges after
-                   rst_n rises. xbus_out keeps running
+                   assertion on. No register access executes. reg_ack rises
+                   no earlier than the fifth reg_clk edge after rst_n rises
+                   (two edges release the reset, and the acknowledge
+                   synchroniser and reg_ack take three more). xbus_out keeps
+                   running
 reg_rst_n          reg_ack and reg_rdata low. Traffic and xbus_out are
                    untouched
 =================  ==========================================================
@@ -472,8 +517,11 @@ A register access meets the resets as follows:
   executed again after the reset if reg_req is still high. reg_ack can fall and
   rise again during it. A write is therefore executed once or twice, never in
   part.
-- Register-port reset during an access: the access is abandoned. A write that
-  the core had already executed stays done, and otherwise it is not executed.
+- Register-port reset during an access: the access is abandoned. The command
+  that the core captures is kept through the reset, so an access whose request
+  had reached the core before the reset can still execute, exactly as the host
+  sent it. Any other access is not executed. A request that is still high when
+  reg_rst_n rises starts the access again, so a write can then execute twice.
 - An access started in the first reg_clk cycle after reg_rst_n rises, or at any
   time after rst_n rises, executes normally. It waits for the core while the
   core finishes its reset.
@@ -497,6 +545,11 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - They enter its queue in that cycle in lane order. When the queue has
        room for fewer, the lanes that pass the room rule of section 2.3 enter
        and the others wait as owed frames
+   * - Owed frames of several lanes for one queue
+     - They enter one at a time, in round-robin order over the lanes, and
+       frames of other lanes wait meanwhile. Each owed frame enters at the
+       latest two cycles after the output has taken its fourth frame from the
+       queue since the frame became owed (section 2.3)
    * - Multicast frame whose destination queues fill unevenly
      - The frame enters each destination queue that has room at once, and
        idle destinations start it without waiting. The lane's next frame waits,
@@ -507,9 +560,15 @@ Where two requests meet on one address or resource, the outcome is as follows.
        the old one. In between either is used (order free), never a mix of the
        two
    * - Route access and lookups in one cycle
-     - The lookups go first. A register access waits for a cycle in which the
-       lane of that slot has no lookup. A route write also waits while any
-       lane holds a first word whose lookup has not been issued
+     - The lookups go first. A route write first waits until the lookups of
+       the first words that the lanes hold when it reaches the core have been
+       issued (up to 7 cycles), and not for later first words. A register
+       access then waits for a cycle in which the lane of that slot has no
+       lookup. After 12 such cycles it takes the slot, the lane's lookup moves
+       to its next slot four cycles later, and the lane holds the frame's
+       seventh word until the lookup is issued (section 2.3). With frames of
+       seven or more words on every lane, a slot is always free within those
+       12 cycles
    * - Register access and either reset
      - As in section 7
    * - Release and grant in one cycle

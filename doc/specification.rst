@@ -84,8 +84,8 @@ Clock gates (``clock_gate``, built on sg13g2_slgcp_1) stop the clock of wide
 data registers while they do not load. They sit on each descriptor-queue entry,
 each half of a writer cell-buffer entry, the writers' port and skid data
 registers, each transmit-buffer entry, the transmit data register, and the
-register file (command, PACE and status registers). The trial synthesis has 313
-of them. Their test enable is scan_en, so that shift reaches all flops.
+register file (held command, command, PACE and status registers). The
+synthesis of the present RTL has 314 of them. Their test enable is scan_en, so that shift reaches all flops.
 
 2.2 Resets
 ----------
@@ -119,14 +119,15 @@ The table gives what a reset of one domain alone does.
    * - Kept
      - Route SRAM fields (MASK, PRIORITY, TAG) and the request registers of
        the register port
-     - All traffic and all core registers
+     - All traffic, all core registers and the held command of the register
+       port
    * - Lost
      - Every frame in the block, whether being received, queued or being sent
      - The register access in flight, unless the core had already executed it
    * - After release
      - All 256 cells free and the stocks refilled within 8 cycles, all routes
-       invalid, all outputs unpaced, reg_ack held low until two reg_clk
-       edges after rst_n rises
+       invalid, all outputs unpaced, reg_ack rising no earlier than the fifth
+       reg_clk edge after rst_n rises
      - A new access may start in the first reg_clk cycle
 
 The outcome at the ports, including a register access that meets either reset,
@@ -147,7 +148,15 @@ register handshake:
   reset meanwhile, so the old acknowledge cannot reach the pin.
 - Each reset synchroniser releases its domain two clock edges after the pin
   rises. reg_ack stays low until the core reset has been released in the
-  reg_clk domain as well.
+  reg_clk domain as well, and rises no earlier than the fifth reg_clk edge
+  after rst_n rises, since the acknowledge synchroniser and reg_ack take three
+  edges after the release.
+- The held command of the register port (write flag, address and write data)
+  has no reset and keeps its value through reg_rst_n. It loads only at the
+  reg_clk edge at which the request is registered rising, outside the reset,
+  so it stays as the host sent it while the core can still capture it. A
+  register-port reset in the cycle in which the core captures the command
+  then abandons the access or executes it whole, never in part.
 
 Four periods are about 22 core cycles and cover the longest of these, the four
 core cycles of the acknowledge, several times over. The clocks must run because
@@ -271,8 +280,8 @@ The other shared resources are also given fixed slots, as listed below.
 Resource                           Holder     Cycles
 =================================  =========  =================================
 Route SRAM lookup                  lane l     t mod 4 = l
-Route SRAM register access         register   a cycle whose lane has no lookup
-                                   port
+Route SRAM register access         register   a cycle whose lane has no lookup,
+                                   port       or the next after 12 cycles refused
 Buffer manager transaction         writer w   t mod 4 = w
 Cell release, handed over          reader r   t mod 8 = (r - 1) mod 8
 Cell release, applied              reader r   the cycle after the hand-over
@@ -380,7 +389,16 @@ A frame is admitted once its route and its seventh word (or its end) are known.
 Each lane looks up its route in the lane's lookup slot, so the result is in the
 writer at most 6 cycles after the first word, which at line rate is no later
 than the seventh word. The route is read from the route SRAM and its VALID flop
-in the same slot. A frame is dropped whole when it has fewer than seven words,
+in the same slot. A first word that waits in the input stage behind the last
+word of the frame before is looked up in the same way, and its route is kept
+beside the current frame's until the word moves. A register access that has
+waited 12 cycles for a free slot takes the next one, and that lane's lookup
+moves to its next slot four cycles later. The writer therefore accepts the
+seventh word of a frame only once the frame's lookup has been issued, which
+keeps the route in time for the seventh word. With frames of seven or more
+words, a lane issues lookups in at most two of any three consecutive slots of
+its own, so an access always finds a free slot within 12 cycles and no lookup
+moves. A frame is dropped whole when it has fewer than seven words,
 because its route could still be unknown at its last word and its descriptor
 would then miss E1 (section 7.1). It is also dropped when its route is missing
 or its mask is empty. An admitted frame is ended after 535 words (2,140 bytes,
@@ -509,13 +527,18 @@ descriptor path from the writer's registers to the eight schedulers, and the
 address path from the scheduler's registered cell index through the owner
 select to the SRAM pins (design review R1). The bound holds when four lanes
 complete seven-word frames in the same cycle with a register access pending,
-because each lane has a lookup slot (R2). It also holds just after the
+because each lane has a lookup slot, and a lane whose lookup slot was taken by
+a register access holds its seventh word until the lookup is issued (R2,
+section 5.2). It also holds just after the
 output sent a frame whose last cell has one word, because the reader gives up
 its phase after its last bank read (S3).
 
 The last word moves into its entry at E1 unless that entry is still pending,
 which takes more than 31 cycles without a writer slot on one bank. Only the
-corner in section 12.2 does that. The last word never waits for the link bank,
+corner in section 12.2 does that. A last word, or the word before it, that
+starts a cell also waits in the input stage for a free cell when the free count
+is 0 and the writer's stock is empty (section 5.3), and the frame then starts
+only after another output has freed a cell. The last word never waits for the link bank,
 because a frame's last cell has no link entry, and a last word that starts a
 cell finds the link entry of its parity written (section 4.4). This also holds
 when readers 2w and 2w + 1 are busy and the frame before ended with a
@@ -541,9 +564,10 @@ The register port is a four-phase request and acknowledge port on reg_clk. The
 request is registered on reg_clk, crosses to the core through a ``sync_cell``
 and is executed there: a route read or write in a free route-SRAM slot, a PACE
 write, or a read of a status register. The acknowledge returns through a
-``sync_cell``. The host holds address, write enable and write data while reg_req
-is high, and the core holds the read data while its acknowledge is high, so
-these cross as qualified data. The register map and the protocol are in
+``sync_cell``. The register port loads address, write enable and write data
+with the rising request and keeps them until the next request, through a
+register-port reset too, and the core holds the read data while its
+acknowledge is high, so these cross as qualified data. The register map and the protocol are in
 *Multicast Distributor Ports and Registers*, section 6.
 
 The VALID bits of the 64 routes are flops in the core domain, so a core reset
@@ -628,14 +652,14 @@ moved onto such taps (estimate, since the moved clock nets carry no wire),
 and are given as advance at the slow corner. The clock buffers' delay at the
 fast corner is 0.46 of that at the slow corner, and 0.65 at the typical one.
 
-==================================================  =================  ================
-Bound (advance at the slow corner, ns)              Data banks         Route, link
-==================================================  =================  ================
-Hold of A_DIN and A_ADDR, fast corner binding       at least 0.42-0.50 at least 0.45
-Setup of A_MEN and A_WEN (up to 0.97 ns), slow      at most 0.31-0.58  more than 1
-Setup of A_DIN, slow, without delay cells           at most 0.31-1.0   more than 1
-Read path to the capture registers, slow            no bound           no bound
-==================================================  =================  ================
+==================================================  ==================  ================
+Bound (advance at the slow corner, ns)              Data banks          Route, link
+==================================================  ==================  ================
+Hold of A_DIN and A_ADDR, fast corner binding       at least 0.42-0.50  at least 0.45
+Setup of A_MEN and A_WEN (up to 0.97 ns), slow      at most 0.31-0.58   more than 1
+Setup of A_DIN, slow, without delay cells           at most 0.31-1.0    more than 1
+Read path to the capture registers, slow            no bound            no bound
+==================================================  ==================  ================
 
 The hold bound comes from the writers' gated cell-buffer registers, which are
 clocked 0.03 to 0.21 ns ahead of the reference, and from the register file
@@ -982,10 +1006,15 @@ review of the changes) is met as follows.
      - Four lanes start seven-word frames in one cycle, register access
        pending
      - Each lookup in its lane's slot, result at most 6 cycles after the first
-       word, register access in a later free slot
+       word, register access in a free slot within 12 cycles
    * - R2
      - Frame of 1 to 6 words
      - Dropped whole and counted
+   * - R2
+     - Short frames on every lane keep all lookup slots busy, register access
+       pending
+     - The access takes a slot after 12 cycles, and that lane holds its
+       seventh word until its lookup has moved to the next slot
    * - R3
      - Four lanes end 17-word frames on one edge
      - Successors come from the stocks at the cell-starting word, so each link
@@ -1016,7 +1045,7 @@ review of the changes) is met as follows.
      - Absorbed by two cell-buffer entries per bank (section 4.4)
    * - R11
      - Reserve with frames already admitted (revision 2)
-     - Up to 3 x 34 cells taken below the reserve (section 14)
+     - Up to 4 x 35 cells taken below the reserve (section 14)
    * - R12
      - VDDARRAY! only in the upper part of the SRAM
      - Straps across the whole macro height
@@ -1175,9 +1204,11 @@ the revision's layout. If it fails, the gate after the capture register in the
 table above removes the path at a cost of 294 gates, which needs a larger ECO.
 
 The reserve does not cover frames that passed their lookup before the free
-count fell below it. A lane looks up a frame only after the last word of the
-frame before it has moved, so each of the other three lanes can still take one
-non-priority frame of up to 34 cells, 3 x 34 = 102 cells in all. A reserve of
-17 units (136 cells, those 102 and 34 for the priority frame itself)
+count fell below it. Each of the four lanes, the priority frame's own
+included, can still take one non-priority frame of up to 34 cells. A lane
+also looks up a frame while the last word of the frame before it waits in the
+input stage (section 5.2), and that word can still take one cell, so the four
+lanes take at most 4 x 35 = 140 cells below the reserve. A reserve of 22 units
+(176 cells, covering those 140 and 34 for the priority frame itself)
 guarantees that non-priority traffic cannot make a priority frame wait for
 cells. A smaller reserve only makes that wait less likely.
