@@ -10,7 +10,7 @@
    localparam logic [31:0] ROUTE_BITS = 32'hFFFF_C3FF;
  
    // Settings from the bench
-@@ -105,6 +108,28 @@
+@@ -108,6 +111,28 @@
    bit          held_ready[8];
    logic [33:0] held_word[8];
  
@@ -39,7 +39,7 @@
    function new();
      paced = '0;
      check_lane_order = 0;
-@@ -142,7 +167,25 @@
+@@ -150,7 +175,25 @@
        held_valid[o] = 0;
        held_ready[o] = 0;
        held_word[o] = '0;
@@ -66,7 +66,7 @@
    endfunction
  
    // --------------------------------------------------------------------------
-@@ -365,6 +408,132 @@
+@@ -373,6 +416,132 @@
    endfunction
  
    // --------------------------------------------------------------------------
@@ -199,7 +199,7 @@
    // Transmit ports
    // --------------------------------------------------------------------------
  
-@@ -514,21 +683,26 @@
+@@ -523,21 +692,26 @@
  
      word = tx_words[port].size();
      tx_words[port].push_back(data);
@@ -233,7 +233,7 @@
        if (!broken[port])
          finish_frame(port);
        tx_open[port] = 0;
-@@ -553,6 +727,10 @@
+@@ -562,6 +736,10 @@
        broken[o] = 0;
        gap_open[o] = 0;
        held_valid[o] = 0;
@@ -244,7 +244,7 @@
        candidate_lane[o].delete();
        candidate_index[o].delete();
      end
-@@ -599,6 +777,9 @@
+@@ -610,6 +788,9 @@
                           o, held_word[o], tx_valid[o], word));
          if (!tx_ready[o])
            last_low[o] = cycle;
@@ -256,7 +256,7 @@
            gap_start[o] = cycle;
 --- a/tb/mcd_tb.sv
 +++ b/tb/mcd_tb.sv
-@@ -224,6 +224,8 @@
+@@ -225,6 +225,8 @@
    int          tx_sof_total[8];
    bit          track_cells[8];
    longint      cell_start[8][$];
@@ -265,7 +265,7 @@
    bit          watch_ready[4];
    logic [143:0] xbus_seen[2];
    logic [31:0] pace_value[8];
-@@ -312,6 +314,10 @@
+@@ -313,6 +315,10 @@
          end
          if (tx_eof[o])
            tx_eof_edge[o] = edge_count;
@@ -276,7 +276,7 @@
          tx_word_index[o]++;
        end
        case (ready_mode[o])
-@@ -357,6 +363,12 @@
+@@ -364,6 +370,12 @@
      else
        core_reset_edges++;
  
@@ -289,7 +289,7 @@
      if (reg_armed && reg_rst_n) begin
        if (!reg_ack && reg_rdata !== 32'h0)
          fail($sformatf("reg_rdata = %08h while reg_ack is low", reg_rdata));
-@@ -410,8 +422,11 @@
+@@ -446,8 +458,11 @@
        model.board.route_write_begin(address, data);
        route_written[address] = 1;
      end
@@ -303,7 +303,7 @@
    endfunction
  
    function automatic void access_end(bit write, logic [9:0] address, logic [31:0] data);
-@@ -424,6 +439,7 @@
+@@ -460,6 +475,7 @@
        port = address - PACE_BASE;
        pace_value[port] = data & PACE_BITS;
        model.board.paced[port] = data[31];
@@ -311,7 +311,7 @@
        pace_since[port] = edge_count;
      end
    endfunction
-@@ -640,6 +656,12 @@
+@@ -676,6 +692,12 @@
      set_route(index, mask, 1);
    endtask
  
@@ -324,7 +324,7 @@
    task automatic queue_word(input int lane, input logic [31:0] data, input bit sof, input bit eof, input int gap);
      stimulus.add_word(lane, data, sof, eof, gap);
    endtask
-@@ -656,6 +678,12 @@
+@@ -692,6 +714,12 @@
      return 1;
    endfunction
  
@@ -337,7 +337,7 @@
    task automatic wait_lanes(input int limit);
      int waited;
      waited = 0;
-@@ -1639,47 +1667,54 @@
+@@ -2157,47 +2185,54 @@
    // Run: registers_pacing
    // ==========================================================================
  
@@ -415,7 +415,7 @@
    endtask
  
    task automatic run_registers_pacing();
-@@ -1777,6 +1812,8 @@
+@@ -2295,6 +2330,8 @@
      reg_write(PACE_BASE + 7, {1'b1, 9'h0, 6'd2, 16'h0555});
      for (int o = 0; o < 8; o++) begin
        cell_start[o].delete();
@@ -424,7 +424,7 @@
        track_cells[o] = 1;
      end
      for (int n = 0; n < 3; n++) begin
-@@ -1800,7 +1837,7 @@
+@@ -2318,7 +2355,7 @@
        fail($sformatf("output 3: %0d cells within %0d cycles of a PACE write with DEPTH 8", burst, 8 * 16 + 32));
  
      wait_quiet(20000);
@@ -433,7 +433,7 @@
  
      // Second set on the other outputs, so that every pacer is enabled once
      for (int o = 0; o < 8; o++)
-@@ -1814,8 +1851,11 @@
+@@ -2332,8 +2369,11 @@
      reg_write(PACE_BASE + 4, {1'b1, 9'h0, 6'd2, 16'h0600});
      reg_write(PACE_BASE + 5, {1'b1, 9'h0, 6'd2, 16'h0555});
      reg_write(PACE_BASE + 6, {1'b1, 9'h0, 6'd4, 16'h0400});
@@ -446,7 +446,7 @@
      for (int n = 0; n < 2; n++) begin
        queue_frame(0, destination(54), 256);
        queue_frame(2, destination(56), 256);
-@@ -1823,9 +1863,218 @@
+@@ -2341,9 +2381,218 @@
      end
      queue_frame(1, destination(55), 256);
      wait_quiet(20000);

@@ -50,7 +50,7 @@
    localparam logic [31:0] ROUTE_BITS = 32'hFFFF_C3FF;
  
    // Settings from the bench
-@@ -130,6 +152,18 @@
+@@ -133,6 +155,18 @@
    int          bucket_cells;
    int          start_wait_max;
  
@@ -69,7 +69,7 @@
    function new();
      paced = '0;
      check_lane_order = 0;
-@@ -186,6 +220,14 @@
+@@ -194,6 +228,14 @@
      bucket_starts = 0;
      bucket_cells = 0;
      start_wait_max = 0;
@@ -84,7 +84,7 @@
    endfunction
  
    // --------------------------------------------------------------------------
-@@ -201,8 +243,12 @@
+@@ -209,8 +251,12 @@
    endfunction
  
    function string describe(mcd_frame frame);
@@ -98,7 +98,7 @@
    endfunction
  
    // --------------------------------------------------------------------------
-@@ -342,16 +388,24 @@
+@@ -350,16 +396,24 @@
    endfunction
  
    function void complete_frame(mcd_frame frame, bit truncated);
@@ -126,7 +126,7 @@
      if (frame.choices == 2 && frame.outcome[0] == frame.outcome[1] && reach(frame, 0) == reach(frame, 1))
        frame.choices = 1;
      if (frame.choices == 1) begin
-@@ -361,20 +415,17 @@
+@@ -369,20 +423,17 @@
        frame.decision = 0;
      end else begin
        frame.decision = -1;
@@ -152,7 +152,7 @@
        port_cells[frame.lane].push_back((frame.words.size() + 15) / 16);
      end
    endfunction
-@@ -400,6 +451,10 @@
+@@ -408,6 +459,10 @@
      frame.accepted++;
      if (!frame.complete) begin
        frame.words.push_back(data);
@@ -163,7 +163,7 @@
        if (eof || frame.words.size() == MAX_WORDS)
          complete_frame(frame, !eof);
      end
-@@ -408,6 +463,199 @@
+@@ -416,6 +471,199 @@
    endfunction
  
    // --------------------------------------------------------------------------
@@ -363,7 +363,7 @@
    // Frame pacing
    // --------------------------------------------------------------------------
  
-@@ -699,8 +947,15 @@
+@@ -708,8 +956,15 @@
      if (!broken[port])
        filter_candidates(port, word, data, eof);
      // Word 1 carries the lane and serial, so one frame is left
@@ -381,7 +381,7 @@
      if (eof) begin
        last_end[port] = cycle;
        if (!broken[port])
-@@ -743,6 +998,12 @@
+@@ -754,6 +1009,12 @@
        route_previous[i][9] = 1'b0;
      end
      paced = '0;
@@ -394,7 +394,7 @@
    endfunction
  
    // --------------------------------------------------------------------------
-@@ -768,6 +1029,7 @@
+@@ -779,6 +1040,7 @@
        end
      end else if (armed) begin
        in_reset = 0;
@@ -402,7 +402,7 @@
  
        for (int o = 0; o < 8; o++) begin
          logic [33:0] word;
-@@ -819,6 +1081,23 @@
+@@ -830,6 +1092,23 @@
      return count;
    endfunction
  
@@ -428,7 +428,7 @@
        if (tx_open[o])
 --- a/tb/mcd_tb.sv
 +++ b/tb/mcd_tb.sv
-@@ -418,6 +418,8 @@
+@@ -454,6 +454,8 @@
    function automatic void access_begin(bit write, logic [9:0] address, logic [31:0] data);
      if (!write)
        return;
@@ -437,7 +437,7 @@
      if (address < 10'h040) begin
        model.board.route_write_begin(address, data);
        route_written[address] = 1;
-@@ -433,6 +435,8 @@
+@@ -469,6 +471,8 @@
      int port;
      if (!write)
        return;
@@ -446,7 +446,7 @@
      if (address < 10'h040)
        model.board.route_write_end(address);
      if (address >= PACE_BASE && address < PACE_BASE + 8) begin
-@@ -571,8 +575,10 @@
+@@ -607,8 +611,10 @@
        fail($sformatf("register %03h read %08h, expected %08h", address, value, expected));
      if (!known && address < 10'h040 && (value[13:10] !== 4'h0 || (!route_written[address] && value[9])))
        fail($sformatf("ROUTE[%0d] read %08h, reserved bits or VALID set", address, value));
@@ -459,7 +459,7 @@
    endtask
  
    task automatic read_expect(input logic [9:0] address, input logic [31:0] expected);
-@@ -845,8 +851,13 @@
+@@ -914,8 +920,13 @@
        end
    endtask
  
@@ -474,7 +474,7 @@
    endtask
  
    task automatic final_checks();
-@@ -1245,6 +1256,13 @@
+@@ -1446,6 +1457,13 @@
      traffic_on = 0;
      reset_sweep(1, 0, 60);
  
@@ -488,7 +488,7 @@
      // Traffic after the last reset
      reprogram_pool(32, 8);
      start_traffic(10, 32, 8, 7, 200, 10);
-@@ -1625,6 +1643,162 @@
+@@ -2064,6 +2082,162 @@
        for (int l = 0; l < 4; l++)
          queue_frame(l, destination(n % 2 == 0 ? 40 : 44), pick(7, 300));
      wait_quiet(20000);
@@ -651,7 +651,7 @@
    endtask
  
    // ==========================================================================
-@@ -1653,6 +1827,7 @@
+@@ -2092,6 +2266,7 @@
      if (stalled < 200)
        fail("the cell buffer never filled");
      reg_read(FREE_COUNT, free);
@@ -659,7 +659,7 @@
      $display("all receive lanes stalled, FREE_COUNT = %0d", free);
      if (free !== 32'h0)
        fail($sformatf("FREE_COUNT = %0d with every lane stalled on a full buffer", free));
-@@ -1747,6 +1922,20 @@
+@@ -2265,6 +2440,20 @@
      check_free();
      reg_write(RESERVE, 32'hFFFF_FFFF);
      read_expect(RESERVE, 32'h0);

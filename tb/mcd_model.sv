@@ -66,6 +66,7 @@ class mcd_scoreboard;
   int         delivered;
   int         frames_lost;
   int         raced;
+  int         lane_delivered[4][8];
   int         latency_max;
   int         latency_count;
   // Ports 0-3 receive, 4-11 transmit. The arrays have 16 entries because the
@@ -78,6 +79,8 @@ class mcd_scoreboard;
   mcd_frame   current[4];
   bit         open[4];
   int         stray[4];
+  int         runts_retired[4];
+  int         noroute_retired[4];
   int         next_id;
   bit         armed;
   bit         in_reset;
@@ -114,6 +117,9 @@ class mcd_scoreboard;
     delivered = 0;
     frames_lost = 0;
     raced = 0;
+    for (int l = 0; l < 4; l++)
+      for (int o = 0; o < 8; o++)
+        lane_delivered[l][o] = 0;
     latency_max = 0;
     latency_count = 0;
     next_id = 0;
@@ -129,6 +135,8 @@ class mcd_scoreboard;
     for (int l = 0; l < 4; l++) begin
       open[l] = 0;
       stray[l] = 0;
+      runts_retired[l] = 0;
+      noroute_retired[l] = 0;
       current[l] = null;
     end
     for (int o = 0; o < 8; o++) begin
@@ -475,6 +483,7 @@ class mcd_scoreboard;
       check_order(port, frame);
     frame.received[port] = 1;
     delivered++;
+    lane_delivered[frame.lane][port]++;
 
     if (frame.idle_at_end[port] && !paced[port] && low_before_first[port] < frame.end_cycle) begin
       latency = int'(first_cycle[port] - frame.end_cycle);
@@ -559,6 +568,8 @@ class mcd_scoreboard;
     for (int l = 0; l < 4; l++) begin
       open[l] = 0;
       stray[l] = 0;
+      runts_retired[l] = 0;
+      noroute_retired[l] = 0;
     end
     for (int i = 0; i < 64; i++) begin
       route_value[i][9] = 1'b0;
@@ -678,12 +689,35 @@ class mcd_scoreboard;
     end
   endfunction
 
+  // Frames decided to reach no output are kept as counts only, so that long
+  // runs of runts do not slow every later search of the records
+  function void retire_dropped();
+    mcd_frame kept[$];
+    foreach (records[i]) begin
+      mcd_frame frame;
+      frame = records[i];
+      if (!frame.complete || frame.decision < 0 || reach(frame, frame.decision) != 8'h00 || frame.received != 8'h00)
+        kept.push_back(frame);
+      else if (frame.outcome[frame.decision] == RUNT)
+        runts_retired[frame.lane]++;
+      else if (frame.outcome[frame.decision] == NO_ROUTE)
+        noroute_retired[frame.lane]++;
+      else
+        kept.push_back(frame);
+    end
+    records = kept;
+  endfunction
+
   // Counter values after final_check: 0 runt, 1 no route, 2 truncated, 3 stray
   function logic [15:0] counter(int kind, int lane);
     int count;
     count = 0;
     if (kind == 3)
       return stray[lane][15:0];
+    if (kind == 0)
+      count = runts_retired[lane];
+    if (kind == 1)
+      count = noroute_retired[lane];
     foreach (records[i]) begin
       mcd_frame frame;
       int outcome;

@@ -74,17 +74,18 @@ module mcd_tb;
   // Constants
   // ==========================================================================
 
-  localparam int          FREE_CELLS   = 248;
-  localparam int          LATENCY_MAX  = 12;
-  localparam real         INTERVAL_MAX = 16.0;
-  localparam realtime     RESET_LENGTH = 160.0;
-  localparam int          ACK_EARLIEST = 6;
-  localparam logic [31:0] ROUTE_BITS   = 32'hFFFF_C3FF;
-  localparam logic [31:0] PACE_BITS    = 32'h803F_FFFF;
-  localparam logic [9:0]  PACE_BASE    = 10'h040;
-  localparam logic [9:0]  FREE_COUNT   = 10'h048;
-  localparam logic [9:0]  RESERVE      = 10'h049;
-  localparam logic [9:0]  RUNT_BASE    = 10'h050;
+  localparam int          FREE_CELLS      = 248;
+  localparam int          LATENCY_MAX     = 12;
+  localparam real         INTERVAL_MAX    = 16.0;
+  localparam realtime     RESET_LENGTH    = 160.0;
+  localparam int          ACK_EARLIEST    = 6;
+  localparam int          ROUTE_ACK_EDGES = 7;
+  localparam logic [31:0] ROUTE_BITS      = 32'hFFFF_C3FF;
+  localparam logic [31:0] PACE_BITS       = 32'h803F_FFFF;
+  localparam logic [9:0]  PACE_BASE       = 10'h040;
+  localparam logic [9:0]  FREE_COUNT      = 10'h048;
+  localparam logic [9:0]  RESERVE         = 10'h049;
+  localparam logic [9:0]  RUNT_BASE       = 10'h050;
 
   localparam int READY_HIGH     = 0;
   localparam int READY_LOW      = 1;
@@ -340,6 +341,12 @@ module mcd_tb;
   bit      ack_before;
   bit      req_before;
   bit      access_write;
+  bit      bound_on;
+  bit      ack_timed;
+  int      ack_edges;
+  int      ack_edges_max;
+  int      ack_timed_total;
+  int      core_release_edges;
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -376,10 +383,39 @@ module mcd_tb;
                          port_release_edges, ACK_EARLIEST));
       end
     end
+
+    // Acknowledge bound. The reg_ack sampled here was set at the edge before,
+    // edge ack_edges after the one that first sampled reg_req. The host may
+    // already have dropped reg_req on seeing it.
+    if (ack_timed) begin
+      if (reg_rst_n && rst_n && reg_ack) begin
+        ack_timed = 0;
+        if (ack_edges > ack_edges_max)
+          ack_edges_max = ack_edges;
+      end else if (!reg_rst_n || !rst_n || !reg_req) begin
+        ack_timed = 0;
+      end else if (ack_edges >= ROUTE_ACK_EDGES) begin
+        fail($sformatf("no reg_ack by reg_clk edge %0d after reg_req (reg_we %b, reg_addr %03h), limit %0d",
+                       ack_edges, reg_we, reg_addr, ROUTE_ACK_EDGES));
+        ack_timed = 0;
+      end else begin
+        ack_edges++;
+      end
+    end
+    if (bound_on && reg_req && !req_before && reg_rst_n && port_release_edges >= 2 && core_release_edges >= 3) begin
+      ack_timed = 1;
+      ack_edges = 0;
+      ack_timed_total++;
+    end
+
     ack_before = reg_ack;
     req_before = reg_req;
     if (reg_rst_n && port_release_edges < 1000)
       port_release_edges++;
+    if (!rst_n)
+      core_release_edges = 0;
+    else if (core_release_edges < 1000)
+      core_release_edges++;
   end
 
   // ==========================================================================
@@ -799,6 +835,39 @@ module mcd_tb;
       set_route(i, entry_mask[i], 1);
   endtask
 
+  // Frames of one length back to back on a lane, rx_valid held high
+  int streams;
+  bit stream_on[4];
+
+  task automatic frame_stream(input int lane, input logic [23:0] target, input int length);
+    streams++;
+    while (stream_on[lane]) begin
+      if (stimulus.size(lane) < 16)
+        queue_frame(lane, target, length);
+      step(1);
+    end
+    streams--;
+  endtask
+
+  task automatic start_streams(input logic [3:0] lanes, input logic [23:0] target, input int length);
+    for (int l = 0; l < 4; l++)
+      if (lanes[l]) begin
+        automatic int lane = l;
+        stream_on[lane] = 1;
+        fork
+          frame_stream(lane, target, length);
+        join_none
+      end
+    step(1);
+  endtask
+
+  task automatic stop_streams();
+    for (int l = 0; l < 4; l++)
+      stream_on[l] = 0;
+    while (streams > 0)
+      step(1);
+  endtask
+
   // ==========================================================================
   // End-of-run checks
   // ==========================================================================
@@ -991,10 +1060,142 @@ module mcd_tb;
       line = {line, $sformatf(" %0d:%0d", d, offsets[d])};
     $display("follow-up frames by cycles after the last word left:%s", line);
 
+    // Seven-word frames among runts, route reads taking lookup slots
+    taken_slots();
+
     $display("FIGURE first_word_cycles %0d", model.board.latency_max);
     $display("latency measured on %0d frames at idle outputs", model.board.latency_count);
     if (model.board.latency_count == 0)
       fail("no frame met the idle-output condition");
+  endtask
+
+  // ==========================================================================
+  // Lookup slots taken by route accesses
+  // ==========================================================================
+
+  bit     feeding;
+  int     feeders;
+  int     trial;
+  int     offset;
+  longint seventh_edge;
+  int     seventh_held;
+  int     seventh_total;
+  int     held_by_offset[int];
+
+  // Runts back to back keep the lane's lookup slot busy. In each trial one
+  // seven-word frame goes in, its first word accepted at seventh_edge, to
+  // outputs 2l and 2l + 1 in turn.
+  task automatic slot_feeder(input int lane);
+    int lengths[$];
+    int placed;
+    int count;
+    bit held;
+    longint left;
+
+    feeders++;
+    placed = -1;
+    count = 0;
+    held = 0;
+    while (feeding || lengths.size() > 0) begin
+      // Values seen here are those sampled at the next rising edge
+      if (rx_valid[lane] && rx_eof[lane] && lengths.size() > 0) begin
+        if (!rx_ready[lane] && lengths[0] == 7 && !held) begin
+          held = 1;
+          seventh_held++;
+          held_by_offset[offset]++;
+        end
+        if (rx_ready[lane]) begin
+          void'(lengths.pop_front());
+          held = 0;
+        end
+      end
+
+      if (feeding && rx_ready[lane] && stimulus.size(lane) <= 2) begin
+        left = seventh_edge - (edge_count + stimulus.size(lane) + 1);
+        if (placed != trial && seventh_edge > 0 && left == 0) begin
+          queue_frame(lane, destination(24 + 2 * lane + count % 2), 7);
+          lengths.push_back(7);
+          seventh_total++;
+          placed = trial;
+          count++;
+        end else begin
+          int length;
+          // A one-word frame has no lookup, so the count never leaves one
+          if (seventh_edge > 0 && left > 0)
+            length = (left == 3 || left == 5) ? 3 : 2;
+          else
+            length = pick(2, 3);
+          queue_frame(lane, destination(40), length);
+          lengths.push_back(length);
+        end
+      end
+      step(1);
+    end
+    feeders--;
+  endtask
+
+  task automatic taken_slots();
+    longint request_edge;
+    logic [31:0] value;
+    bit done;
+    bit finished;
+    int entry;
+    string line;
+
+    set_ready(READY_HIGH);
+    seventh_held = 0;
+    seventh_total = 0;
+    seventh_edge = 0;
+    trial = 0;
+    feeding = 1;
+    for (int l = 0; l < 4; l++) begin
+      automatic int lane = l;
+      fork
+        slot_feeder(lane);
+      join_none
+    end
+    step(60);
+
+    // The access waits 12 cycles for a slot and then takes the next one. The
+    // offsets of the frames from the request's reg_clk edge span that take
+    // with a cycle to spare on either side.
+    for (int n = 0; n < 96; n++) begin
+      entry = 24 + pick(0, 7);
+      finished = 0;
+      fork
+        begin
+          reg_access(0, 10'(entry), '0, value, done);
+          finished = 1;
+        end
+      join_none
+      @(access_started);
+      @(posedge reg_clk);
+      request_edge = edge_count;
+      step(1);
+      trial = n;
+      offset = 12 + n % 6;
+      seventh_edge = request_edge + offset;
+      wait (finished);
+      seventh_edge = 0;
+      if (!done)
+        fail($sformatf("read of ROUTE[%0d] beside seven-word frames never acknowledged", entry));
+      else if (value !== model.board.route_read(entry))
+        fail($sformatf("ROUTE[%0d] read %08h beside seven-word frames, expected %08h",
+                       entry, value, model.board.route_read(entry)));
+      step(pick(10, 30));
+    end
+
+    feeding = 0;
+    while (feeders > 0)
+      step(1);
+    wait_quiet(4000);
+    model.board.retire_dropped();
+    line = "";
+    foreach (held_by_offset[d])
+      line = {line, $sformatf(" %0d:%0d", d, held_by_offset[d])};
+    $display("taken slots: %0d of %0d seven-word frames held, by offset%s", seventh_held, seventh_total, line);
+    if (seventh_held == 0)
+      fail("no seven-word frame was held for its lookup behind a taken slot");
   endtask
 
   // ==========================================================================
@@ -1260,6 +1461,52 @@ module mcd_tb;
     end
   endtask
 
+  // Register-port reset between the request's arrival at the core and the
+  // capture of the command. The bench cannot see that cycle, so the reset
+  // falls at each core cycle after the reg_clk edge that samples reg_req.
+  task automatic port_reset_capture_sweep();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] readback;
+    bit done;
+
+    new_route(0, 8'h11);
+    new_route(1, 8'h22);
+    reg_write(PACE_BASE + 1, {1'b0, 9'h0, 6'd5, 16'h1234});
+    for (int offset = 0; offset < 8; offset++) begin
+      previous = pace_value[1];
+      written = {1'b0, 9'(random32()), 6'(random32()), 16'(random32()) | 16'h0101};
+      if ((written & PACE_BITS) == previous)
+        written[15:0] = ~written[15:0];
+
+      fork
+        reg_access(1, PACE_BASE + 1, written, value, done);
+        begin
+          @(access_started);
+          @(posedge reg_clk);
+          repeat (offset)
+            @(posedge clk);
+          #0.9;
+          pulse_resets(0, 1, RESET_LENGTH);
+        end
+      join
+
+      reg_read(PACE_BASE + 1, readback);
+      if (readback !== previous && readback !== (written & PACE_BITS))
+        fail($sformatf("PACE[1] read %08h after a port reset %0d core cycles into a write, old %08h, new %08h",
+                       readback, offset, previous, written & PACE_BITS));
+      else if (done && readback !== (written & PACE_BITS))
+        fail($sformatf("PACE[1] read %08h after its write was acknowledged, new %08h", readback, written & PACE_BITS));
+      pace_value[1] = readback;
+      read_check(0);
+      read_check(1);
+    end
+    for (int i = 0; i < 64; i++)
+      if (route_written[i])
+        read_check(i);
+  endtask
+
   task automatic run_reset_port();
     logic [31:0] value;
     bit done;
@@ -1286,6 +1533,9 @@ module mcd_tb;
     step(300);
     pulse_resets(0, 1, RESET_LENGTH);
     read_check(34);
+
+    // Register-port reset swept over the capture of a PACE write
+    port_reset_capture_sweep();
 
     // Register-port reset swept over a write and over a route read, traffic running
     reset_sweep(0, 1, 60);
@@ -1542,6 +1792,192 @@ module mcd_tb;
       ready_mode[full] = READY_HIGH;
       wait_quiet(8000);
     end
+
+    shut_out();
+  endtask
+
+  // Lane 0 oversubscribes output 6, whose queue it keeps full. Lane 1's frame
+  // to output 6 must still get in, and its frames behind it to output 3 too.
+  task automatic shut_out();
+    int shared_before;
+    int own_before;
+    int shared;
+    int own;
+    int ends;
+    longint start;
+
+    new_route(33, 8'h40);
+    new_route(34, 8'h08);
+    set_ready(READY_HIGH);
+    start_streams(4'h1, destination(33), 7);
+    step(500);
+
+    shared_before = model.board.lane_delivered[1][6];
+    own_before = model.board.lane_delivered[1][3];
+    ends = rx_end_total[1];
+    queue_frame(1, destination(33), 20);
+    for (int n = 0; n < 8; n++)
+      queue_frame(1, destination(34), 20);
+    start = edge_count;
+    shared = 0;
+    own = 0;
+    while (edge_count - start < 5000 && (shared < 1 || own < 8)) begin
+      step(1);
+      shared = model.board.lane_delivered[1][6] - shared_before;
+      own = model.board.lane_delivered[1][3] - own_before;
+    end
+    if (shared < 1 || own < 8)
+      fail($sformatf("lane 1 delivered %0d of its 9 frames in 5000 cycles (%0d of 8 at output 3) beside lane 0's stream to output 6, and completed %0d",
+                     shared + own, own, rx_end_total[1] - ends));
+    else
+      $display("lane 1 delivered its 9 frames in %0d cycles beside lane 0's stream to output 6", edge_count - start);
+
+    stop_streams();
+    wait_quiet(8000);
+  endtask
+
+  // ==========================================================================
+  // Route accesses behind busy lanes
+  // ==========================================================================
+
+  // PACE writes leave the output unpaced
+  task automatic side_accesses(input int port);
+    reg_write(PACE_BASE + port, {1'b0, 9'(random32()), 6'(random32()), 16'(random32())});
+    read_check(PACE_BASE + port);
+    read_check(RUNT_BASE + pick(0, 15));
+  endtask
+
+  // An access that never finished is taken into the model from a read
+  task automatic resync_route(input int index);
+    logic [31:0] value;
+    reg_read(index, value);
+    model.board.route_set(index, value);
+  endtask
+
+  // Short frames start at a given slot phase, and the access comes 300
+  // cycles later
+  task automatic start_busy(input logic [3:0] lanes, input int length, input int phase);
+    longint start;
+    wait_quiet(4000);
+    model.board.retire_dropped();
+    align(phase);
+    start = edge_count;
+    start_streams(lanes, destination(40), length);
+    step(150);
+    side_accesses(phase % 8);
+    while (edge_count < start + 300)
+      step(1);
+  endtask
+
+  task automatic route_write_behind(input logic [3:0] lanes, input int length, input int phase);
+    logic [31:0] value;
+    logic [31:0] written;
+    bit done;
+
+    start_busy(lanes, length, phase);
+    written = route_word(entry_tag[12], (8'h01 << (phase % 8)) | (8'h80 >> (length + phase % 3)), 1);
+    entry_mask[12] = written[7:0];
+    reg_access(1, 12, written, value, done);
+    read_check(RUNT_BASE);
+    stop_streams();
+    if (!done) begin
+      fail($sformatf("write of ROUTE[12] behind %0d-word frames on lanes %b from slot phase %0d never acknowledged",
+                     length, lanes, phase));
+      wait_quiet(4000);
+      resync_route(12);
+    end
+    queue_frame(phase % 4, destination(12), pick(7, 20));
+  endtask
+
+  task automatic route_read_behind(input int length, input int phase);
+    logic [31:0] value;
+    bit done;
+
+    start_busy(4'hF, length, phase);
+    reg_access(0, 12, '0, value, done);
+    read_check(RUNT_BASE + pick(0, 15));
+    stop_streams();
+    if (!done)
+      fail($sformatf("read of ROUTE[12] behind %0d-word frames on four lanes from slot phase %0d never acknowledged",
+                     length, phase));
+    else if (value !== model.board.route_read(12))
+      fail($sformatf("ROUTE[12] read %08h behind %0d-word frames, expected %08h",
+                     value, length, model.board.route_read(12)));
+  endtask
+
+  // Lookups come every fourth cycle, so fewer phases cover the longer frames
+  // and the busier lanes
+  task automatic route_access_behind();
+    entry_tag[12] = random32();
+    set_route(12, 8'hFF, 1);
+    for (int phase = 0; phase < 16; phase++)
+      route_write_behind(4'h1, 2, phase);
+    for (int phase = 0; phase < 8; phase++)
+      route_write_behind(4'h1, 4, phase);
+    for (int phase = 0; phase < 4; phase++)
+      route_write_behind(4'h3, 2, phase);
+    for (int length = 2; length <= 4; length++)
+      for (int phase = length; phase < 16; phase += 8)
+        route_read_behind(length, phase);
+    wait_quiet(8000);
+  endtask
+
+  // Lanes 1 to 3 fill the buffer towards stopped outputs. Lane 0 then takes
+  // its two stock cells with a 33-word frame to the idle output 0 and waits
+  // for a third, with the first word of the next frame behind it.
+  task automatic route_write_full();
+    logic [31:0] free;
+    logic [31:0] value;
+    bit done;
+    int stalled;
+
+    for (int l = 0; l < 4; l++)
+      new_route(13 + l, 8'h01 << l);
+    set_ready(READY_LOW);
+    ready_mode[0] = READY_HIGH;
+    for (int n = 0; n < 4; n++)
+      for (int l = 1; l < 4; l++)
+        queue_frame(l, destination(13 + l), 535);
+    stalled = 0;
+    for (int waited = 0; waited < 20000 && stalled < 200; waited++) begin
+      step(1);
+      if (rx_ready[3:1] == 3'b000 && rx_valid[3:1] == 3'b111)
+        stalled++;
+      else
+        stalled = 0;
+    end
+    if (stalled < 200)
+      fail("lanes 1 to 3 never stalled on a full buffer");
+    reg_read(FREE_COUNT, free);
+    if (free[8:0] !== 9'd0)
+      fail($sformatf("FREE_COUNT = %0d with lanes 1 to 3 stalled on a full buffer", free[8:0]));
+
+    // The 33-word frame's last word waits for a cell, so the first-word
+    // bound of an idle output does not apply to it
+    model.board.latency_limit = 0;
+    queue_frame(0, destination(13), 33);
+    queue_frame(0, destination(13), 10);
+    for (int waited = 0; waited < 2000 && rx_stall[0] < 64; waited++)
+      step(1);
+    if (rx_stall[0] < 64)
+      fail("lane 0 never waited for a cell");
+    $display("buffer full, lane 0 waits for a cell with %0d words to send", stimulus.size(0));
+
+    side_accesses(5);
+    entry_tag[50] = random32();
+    entry_mask[50] = 8'h21;
+    reg_access(1, 50, route_word(entry_tag[50], 8'h21, 1), value, done);
+    side_accesses(6);
+    if (!done)
+      fail("write of ROUTE[50] with lane 0 waiting for a cell never acknowledged");
+
+    set_ready(READY_HIGH);
+    wait_quiet(40000);
+    model.board.latency_limit = LATENCY_MAX;
+    if (!done)
+      resync_route(50);
+    queue_frame(0, destination(50), 40);
+    wait_quiet(4000);
   endtask
 
   // ==========================================================================
@@ -1592,6 +2028,9 @@ module mcd_tb;
     for (int l = 0; l < 4; l++)
       watch_ready[l] = 0;
 
+    // Route accesses behind back-to-back runts
+    route_access_behind();
+
     // Normal traffic must still pass
     for (int n = 0; n < 6; n++)
       for (int l = 0; l < 4; l++)
@@ -1633,6 +2072,85 @@ module mcd_tb;
     wait_lanes(40000);
     set_ready(READY_HIGH);
     wait_quiet(40000);
+
+    route_write_full();
+    kept_routes();
+  endtask
+
+  // ==========================================================================
+  // Routes kept for a waiting first word
+  // ==========================================================================
+
+  // Lanes fill the buffer with frames to stopped outputs, and a last frame of
+  // lane 0 takes exactly the cells left, so every stock stays full
+  task automatic fill_buffer();
+    logic [31:0] free;
+    int cells;
+
+    for (int l = 0; l < 4; l++) begin
+      queue_frame(l, destination(22 + l), 535);
+      queue_frame(l, destination(22 + l), 384);
+    end
+    wait_lanes(4000);
+    step(200);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      reg_read(FREE_COUNT, free);
+      if (free[8:0] == 0)
+        break;
+      cells = (free[8:0] > 33) ? 33 : free[8:0];
+      queue_frame(0, destination(22), 16 * cells);
+      wait_lanes(1000);
+      step(100);
+    end
+    reg_read(FREE_COUNT, free);
+    if (free[8:0] !== 9'd0)
+      fail($sformatf("FREE_COUNT = %0d after filling the buffer towards stopped outputs", free[8:0]));
+  endtask
+
+  // Each lane's 33-word frame needs a third cell for its last word, which
+  // waits with the next frame's first word behind it. The next frames' masks
+  // are complements in the two rounds, so every bit of a kept mask is set
+  // once and clear once, and each frame goes to four outputs.
+  task automatic kept_routes();
+    logic [7:0] masks[4] = '{8'h5A, 8'h3C, 8'h69, 8'hC3};
+    int lengths[4];
+    int stalled;
+    int waiting;
+
+    for (int l = 0; l < 4; l++)
+      new_route(22 + l, 8'h01 << (2 * l));
+    for (int round = 0; round < 2; round++) begin
+      wait_quiet(8000);
+      set_ready(READY_LOW);
+      for (int l = 0; l < 4; l++)
+        new_route(17 + l, round == 0 ? masks[l] : ~masks[l]);
+      fill_buffer();
+
+      for (int l = 0; l < 4; l++) begin
+        lengths[l] = pick(7, 16);
+        queue_frame(l, destination(22 + l), 33);
+        queue_frame(l, destination(17 + l), lengths[l]);
+      end
+      stalled = 0;
+      for (int waited = 0; waited < 2000 && stalled < 100; waited++) begin
+        step(1);
+        if (rx_valid == 4'hF && rx_ready == 4'h0)
+          stalled++;
+        else
+          stalled = 0;
+      end
+      waiting = 0;
+      for (int l = 0; l < 4; l++)
+        if (stalled >= 100 && stimulus.size(l) == lengths[l] - 1)
+          waiting++;
+        else
+          fail($sformatf("lane %0d took %0d words of the frame behind its 33-word frame, all lanes stalled %0d cycles, expected 1",
+                         l, lengths[l] - stimulus.size(l), stalled));
+      $display("kept routes, round %0d: %0d lanes wait for a cell with the next first word behind the last", round, waiting);
+
+      set_ready(READY_HIGH);
+    end
+    wait_quiet(20000);
   endtask
 
   // ==========================================================================
@@ -1868,6 +2386,7 @@ module mcd_tb;
     errors = 0;
     edge_count = 0;
     generators = 0;
+    streams = 0;
     traffic_on = 0;
     keep_port_busy = 0;
     keep_readers_busy = 0;
@@ -1880,6 +2399,13 @@ module mcd_tb;
     ack_before = 0;
     req_before = 0;
     access_write = 0;
+    ack_timed = 0;
+    ack_edges = 0;
+    ack_edges_max = 0;
+    ack_timed_total = 0;
+    core_release_edges = 0;
+    // The acknowledge bound holds at the nominal clocks only
+    bound_on = period_ns > 7.227 && period_ns < 7.373 && reg_period_ns > 39.6 && reg_period_ns < 40.4;
     for (int l = 0; l < 4; l++) begin
       presenting[l] = 0;
       gap_loaded[l] = 0;
@@ -1952,6 +2478,8 @@ module mcd_tb;
 
     $display("run %s: %0d cycles, %0d deliveries checked, %0d lost to core resets, %0d frames raced a route write",
              test_name, edge_count, model.board.delivered, model.board.frames_lost, model.board.raced);
+    $display("run %s: %0d register accesses timed, slowest reg_ack at reg_clk edge %0d after reg_req, limit %0d",
+             test_name, ack_timed_total, ack_edges_max, ROUTE_ACK_EDGES);
     $display("run %s: %0d bench and %0d model errors", test_name, errors, model.board.errors);
     if (errors == 0 && model.board.errors == 0)
       $display("BENCH PASS");
