@@ -35,8 +35,16 @@ also checks the following:
 The testbench itself checks the register port and the crossing bus. reg_ack
 and reg_rdata must be low while reg_rst_n is low, reg_rdata must be zero
 whenever reg_ack is low and during a write's acknowledge, and reg_ack must not
-rise before the sixth reg_clk edge after reg_rst_n rises. xbus_out must equal
+rise before the sixth reg_clk edge after reg_rst_n rises. Every access of every
+run that starts and ends outside both resets must be acknowledged at the latest
+at the seventh reg_clk edge after the edge that first samples reg_req
+(*Multicast Distributor Ports and Registers*, section 6.1). xbus_out must equal
 xbus_in of two cycles earlier throughout.
+
+The register port's RTL holds one assertion: the held write flag, address and
+write data must be the same at the clk edge at which the core captures the
+command as at the edge before, when the request arrived. The synthesis drops
+it with its three shadow registers.
 
 Every run starts with both resets held for the minimum length of 160 ns from
 the power-up state. At its end, every complete frame must have reached exactly
@@ -66,7 +74,10 @@ RTL in sign-off's bench check.
      - Single frames of 7, 17 and 100 words at every slot alignment, four lanes
        ending seven-word frames in one cycle, and frames ending 1 to 6 cycles
        after a 17-word frame left the same output. Register accesses are
-       pending throughout
+       pending throughout. Then 96 route reads, each beside seven-word frames
+       that all four lanes start among runts 12 to 17 cycles after the read's
+       request, so that the slot the read takes holds the lookup of one of
+       them. The run fails if no seventh word was ever held back
    * - ``random``
      - 3
      - Four lanes of mixed lengths from runts to over-length frames, stray
@@ -81,7 +92,10 @@ RTL in sign-off's bench check.
      - 7
      - Register-port reset alone in mid-traffic during a read, with no access
        followed by an access at once, and swept over a write and over a route
-       read. No delivery may be lost
+       read. No delivery may be lost. Then a reset at each of eight core
+       cycles after a PACE[1] write is sampled, one of which falls between the
+       request's arrival and the command capture. PACE[1] must then read its
+       old or exactly its new value, and the routes must be unchanged
    * - ``reset_both``
      - 11
      - Both resets together during a route write in mid-traffic, then swept
@@ -102,17 +116,31 @@ RTL in sign-off's bench check.
      - none
      - One output's queue filled while its tx_ready is low. A frame to it and
        to an idle output must reach the idle output within 12 cycles, and the
-       sending lane must then take no word. Four rounds on different outputs
+       sending lane must then take no word. Four rounds on different outputs.
+       Then lane 0 oversubscribes output 6 with seven-word frames back to back,
+       and lane 1 must deliver one 20-word frame to output 6 and eight to the
+       idle output 3 within 5,000 cycles
    * - ``drops``
      - 17
      - Runts of 1 to 6 words, invalid entries, empty masks, tag mismatches,
        stray words, 535-word and longer frames, and rx_sof inside a frame, with
        their counters. Then 320 runts at line rate with rx_ready held high,
-       then traffic
+       then traffic. Then route accesses behind runts back to back at line
+       rate: a write of ROUTE[12] behind two-word frames on lane 0 at each of
+       the 16 slot alignments, behind four-word frames at 8 and behind two
+       lanes of two-word frames at 4, and a read behind all four lanes of two-,
+       three- and four-word frames. Each must meet the acknowledge bound, and a
+       frame afterwards must take the new route
    * - ``buffer_full``
      - 19
      - All outputs stopped until all four lanes stall, where FREE_COUNT must
-       read 0. The buffer must then drain
+       read 0. The buffer must then drain. Then outputs 1 to 7 stopped until
+       lanes 1 to 3 stall, a 33-word frame and a 10-word frame on lane 0 to
+       output 0, and a write of ROUTE[50] that must meet the acknowledge bound
+       while the lanes wait for cells. Then, in two rounds, a full buffer with
+       every stock full and a 33-word frame on each lane whose last word waits
+       for a cell, with the first word of a frame to four outputs behind it.
+       The masks of the two rounds are complements
    * - ``registers_pacing``
      - 23
      - Read-back of route and PACE fields, reserved, read-only and unmapped
@@ -140,12 +168,15 @@ First-word latency, readers busy     12 cycles   12 cycles     ``stale_link``
 ==========
 
 The figures of this section and the next come from ``signoff run
-signoff/mcd.toml --only lock,design,bench,mutants,coverage -j 4`` on the RTL
-with the writer change of section 6, in which every run passes.
+signoff/mcd.toml --only design,bench,mutants,coverage -j 6`` on commit
+8646fd3, in which every run passes.
 
 Sign-off's default draw of mutants catches 26 of 30 overall (87%, bar 26) and
 19 of 20 in control logic (95%, bar 14). The five survivors are listed below.
-None of them changes anything that can be seen at the ports.
+None of them changes anything that can be seen at the ports. The draw also
+places two mutants in the route logic of the writers (the seventh-word hold
+and a bit of the next-frame route's mask), which the last parts of
+``latency`` and ``buffer_full`` catch.
 
 .. list-table::
    :header-rows: 1
@@ -182,19 +213,19 @@ at least 2 cycles apart, any three of them span at least 16 cycles, and its
 release slot comes every 8 cycles (*Multicast Distributor Specification*,
 section 5.1).
 
-The three survivors of the earlier draw in the writer's link-entry logic are
-gone with that logic. The draw now places two mutants on the remaining link
-entries (rtl/rx_writer.v:447 and :459), and both are caught.
-
 
 5. Coverage
 ===========
 
-The twelve runs reach 99.5% of lines (613 of 616) and 99.3% of branches (279
-of 281), against bars of 90%. The port-reset sweep over a route read in
-``reset_port`` reaches the case in which the request falls while the register
-port waits for the route SRAM (rtl/reg_port.v:182). The two branches that are
-not reached cannot be reached in function mode, for the reasons below.
+The twelve runs reach 100% of lines (671 of 671) and 99.7% of branches (327
+of 328), against bars of 90%, with the two exclusions below taken out. The
+port-reset sweep over a route read in ``reset_port`` reaches the case in which
+the request falls while the register port waits for the route SRAM. The one
+branch not reached is the case in which a first word that takes its
+next-frame route moves in the cycle in which that route's lookup result
+arrives (rtl/rx_writer.v, ``next_result ? ROUTE_HAVE : next_state``). It can
+be reached, and no run times a move to that cycle. The two excluded branches
+cannot be reached in function mode, for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +236,7 @@ not reached cannot be reached in function mode, for the reasons below.
    * - rtl/reset_sync.v:27, test_mode arm
      - test_mode is held at 0 in function mode. The bypass from the pin
        serves only scan shift
-   * - rtl/rx_writer.v:350, else arm of ``if (stock_count == 2'd1)``
+   * - rtl/rx_writer.v:413, else arm of ``if (stock_count == 2'd1)``
      - A grant needs a stock below two and a pop needs at least one, so a pop
        and a grant in one cycle always meet a stock of one. The three lines of
        this arm are the lines not reached
@@ -270,6 +301,12 @@ placed timing is not checked yet.
 The following is not run yet:
 
 - Wrap of the 16-bit status counters, which no run drives to 65,536 events.
+- A request held high through a register-port reset, which starts the access
+  again at the release. The host of the testbench drops reg_req at a reset.
+- The bound on a gap after a skipped read (32 cycles after a cycle with
+  tx_ready low) and the bound on an owed frame (four frames taken from the
+  queue) as checks on every frame. Only the oversubscribed output of
+  ``full_queue`` tests the second.
 - Gate-level simulation and equivalence of the two revisions' netlists, which
   wait for their layouts.
 
@@ -554,7 +591,8 @@ bucket, so spent_over is never true. The draw also inverts spent[22]
 takes the credit below zero.
 
 The reg_ack check was seen to fail in ``reset_core`` on a mutant that keeps
-the acknowledge register out of the core reset (rtl/reg_port.v:73). Sign-off
+the acknowledge register out of the core reset (``acknowledge_rst_n`` in
+rtl/reg_port.v). Sign-off
 placed it with ``--seed 2`` on the revision 2 sources before the amendment of
 revision 1. That draw was not repeated on the amended sources. Neither draw
 places a mutant on the reserve logic of revision 2, so the two mutants of
@@ -635,7 +673,7 @@ Revision 1                             ``registers_pacing`` (4), ``reset_core`` 
 RESERVE write-only at 0x049            ``registers_pacing`` (71), ``reset_core`` (1),
                                        ``drops`` (60)
 PRIORITY left out of the VALID gate    ``drops`` (52)
-Reserve met from 8 x RESERVE + 8      ``drops`` (51)
+Reserve met from 8 x RESERVE + 8       ``drops`` (51)
 =====================================  ==============================================
 
 Revision 1 and the write-only RESERVE fail the read-back first, and in
