@@ -70,6 +70,8 @@ full-12        0f71055  routed       +0.106    0.000     +0.030    n/a       0  
 full-13        note 22  routed       +0.106    0.000     +0.030    0         0      2.85
 full-13 eco1   note 22  routed       +0.080    0.000     +0.030    n/a       0      2.85
 full-13 eco2   note 22  routed       +0.101    0.000     +0.029    n/a       0      2.85
+place-05       eedfc0c  placement    -0.667    -26.5     -0.331    n/a       n/a    2.59
+place-06       24a0fc5  placement    -0.624    -4.502    -0.296    n/a       n/a    2.60
 =============  =======  ===========  ========  ========  ========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -209,3 +211,8 @@ Note 22: full-13 is release 1.2, one clean-checkout ``make signoff`` of
 commit 82a4702, whose revisions were built on its own base in the same run
 (runs/full-13.rst). WNS and hold are sign-off's. Its base is byte for byte
 full-12's, and its stages up to the detailed route full-10's.
+
+place-05 placed release 1.2's RTL once more through the same flow, as the
+reference for place-06, which placed the RTL that mends three port faults
+(runs/ports-01.rst). Both are place.tcl's figures at 10 threads. place-05
+repeats full-09's placement.
