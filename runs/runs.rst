@@ -9,70 +9,70 @@ is the worst of both corners, repaired only from the clock tree on. Global
 route rows give the router's estimate before repair. Area is the design area
 that OpenROAD reports.
 
-=============  =======  ===========  ========  ========  ========  ========  =====  ===========
-Run            RTL      Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC    Area (mm2)
-=============  =======  ===========  ========  ========  ========  ========  =====  ===========
-size-01        a8a1f0e  synthesis    -0.95 *   -2121 *   n/a       n/a       n/a    1.34 **
-place-02       dbf2a07  placement    -0.527    -7.914    n/a       n/a       n/a    n/a
-groute-02      note 1   global route -0.239    -4.226    n/a       299       n/a    n/a
-place-03       3cb77b6  placement    -0.059    -0.410    -0.394    n/a       n/a    2.65 ***
-groute-03      note 2   global route -0.406    -32.09    n/a       813       n/a    n/a
-groute-04      note 2   global route -0.406    -32.10    n/a       290       n/a    2.65
-cts-01         note 2   clock tree   -0.204    -2.772    -0.785    n/a       n/a    3.03
-groute-05      4448c86  global route -0.377    -12.70    n/a       266       n/a    2.65
-cts-02         4448c86  clock tree   -0.426    -12.31    +0.042    n/a       n/a    2.99
-groute-06      4448c86  global route -4.402    -2108     n/a       16591     n/a    n/a
-cts-03         ab83d63  clock tree   -0.669    -6.263    +0.038    n/a       n/a    2.97
-groute-07      ab83d63  global route -1.487    n/a       -2.827    0         n/a    n/a
-full-01        ab83d63  routed       -1.619 *4 -10.22    -0.464 *4 0         13997  3.00
-full-02        ab83d63  routed       -2.640 *4 -12.70    -0.097 *4 0         14483  3.01
-cts-05         ab83d63  global route -0.591 *5 -10.46    +0.014    0         n/a    n/a
-full-03        ab83d63  routed       -0.720 *6 -30.43    -0.086 *6 0         27924  3.01
-drt-01         ab83d63  routed       n/a       n/a       n/a       0         35     n/a
-full-04        ab83d63  routed       -0.876 *7 -38.94    -0.128 *7 0         0      2.99
-sta-01         ab83d63  routed       -0.876 *8 -38.94    n/a       n/a       n/a    n/a
-nwell-01       ab83d63  routed       n/a       n/a       n/a       n/a       5 *8   n/a
-rrp-01         ab83d63  routed       -1.798 *8 -135.3    +0.032    n/a       0      n/a
-full-05        ab83d63  tree repair  -1.058 *9 -8.960    +0.095    n/a       n/a    n/a
-cts-07         ab83d63  clock tree   -2.171    -112.9    -0.212    n/a       n/a    n/a
-full-06        ab83d63  routed       +0.013 *10 0.000    +0.020    0         0      2.87
-cts-08         ab83d63  clock tree   -2.170    n/a       -0.218    n/a       n/a    n/a
-eco1-01        note 11  routed       -8.065    -1780     -0.086    n/a       0      n/a
-full-07        ab83d63  routed       +0.025 *12 0.000    +0.023    0         0      2.87
-eco1-02        note 13  patch        -0.808    -2.518    n/a       n/a       n/a    n/a
-eco1-03        note 13  routed       +0.000    0.000     +0.020    n/a       0      2.88
-eco1-04        note 14  routed       +0.025    0.000     +0.023    n/a       0      2.88
-eco2-01        note 14  routed       -1.396    -10.90    n/a       n/a       0      n/a
-eco2-02        note 14  routed       +0.009    0.000     +0.023    n/a       0      2.88
-eco2-03        note 14  routed       +0.006    0.000     +0.023    n/a       0      2.88
-cts-09         ab83d63  clock tree   -2.156    n/a       -0.218    n/a       n/a    n/a
-eco2-04        note 15  routed       +0.005    0.000     +0.023    n/a       0      2.88
-full-08        ab83d63  routed       +0.090 *16 0.000    +0.009    0         0      2.87
-eco1-05        note 17  routed       +0.085    0.000     +0.009    n/a       0      2.88
-eco2-05        note 17  routed       +0.083    0.000     +0.009    n/a       0      2.88
-eco1-06        note 18  routed       +0.089    0.000     +0.009    n/a       0      2.88
-eco2-06        note 18  routed       +0.012    0.000     +0.009    n/a       0      2.88
-spef-01        ab83d63  views        +0.090    0.000     +0.009    n/a       n/a    n/a
-schedule-01    note 18  sign-off     n/a       n/a       n/a       n/a       n/a    n/a
-eco1-07        a8ecb66  routed       +0.085    0.000     +0.009    n/a       0      2.88
-hold-01        a8ecb66  ECO route    n/a       n/a       n/a       n/a       95     n/a
-full-09        ab83d63  routed       +0.090    0.000     +0.009    0         0      2.87
-full-09 eco1   note 19  routed       +0.085    0.000     +0.009    n/a       0      2.88
-full-09 eco2   note 19  routed       +0.006    0.000     +0.009    n/a       0      2.88
-cts-10         ab83d63  tree repair  -0.708    n/a       +0.044    n/a       n/a    n/a
-place-04       ab83d63  placement    -2.598    -2763     n/a       n/a       n/a    n/a
-full-10        note 20  routed       -0.130    -0.271    +0.027    0         0      2.86
-hold-03        note 20  routed       -0.117    -0.220    +0.030    n/a       n/a    2.85
-full-11        note 21  routed       +0.106    0.000     +0.030    0         0      2.85
-full-11 eco1   note 21  routed       +0.080    0.000     +0.030    n/a       0      2.85
-full-11 eco2   note 21  routed       +0.101    0.000     +0.029    n/a       0      2.85
-full-12        0f71055  routed       +0.106    0.000     +0.030    n/a       0      2.85
-full-13        note 22  routed       +0.106    0.000     +0.030    0         0      2.85
-full-13 eco1   note 22  routed       +0.080    0.000     +0.030    n/a       0      2.85
-full-13 eco2   note 22  routed       +0.101    0.000     +0.029    n/a       0      2.85
-place-05       eedfc0c  placement    -0.667    -26.5     -0.331    n/a       n/a    2.59
-place-06       24a0fc5  placement    -0.624    -4.502    -0.296    n/a       n/a    2.60
-=============  =======  ===========  ========  ========  ========  ========  =====  ===========
+============  =======  ============  ===========  ========  ==========  ========  =====  ===========
+Run           RTL      Stage         WNS (ns)     TNS (ns)  Hold (ns)   Overflow  DRC    Area (mm2)
+============  =======  ============  ===========  ========  ==========  ========  =====  ===========
+size-01       a8a1f0e  synthesis     -0.95 \*     -2121 \*  n/a         n/a       n/a    1.34 \*\*
+place-02      dbf2a07  placement     -0.527       -7.914    n/a         n/a       n/a    n/a
+groute-02     note 1   global route  -0.239       -4.226    n/a         299       n/a    n/a
+place-03      3cb77b6  placement     -0.059       -0.410    -0.394      n/a       n/a    2.65 \*\*\*
+groute-03     note 2   global route  -0.406       -32.09    n/a         813       n/a    n/a
+groute-04     note 2   global route  -0.406       -32.10    n/a         290       n/a    2.65
+cts-01        note 2   clock tree    -0.204       -2.772    -0.785      n/a       n/a    3.03
+groute-05     4448c86  global route  -0.377       -12.70    n/a         266       n/a    2.65
+cts-02        4448c86  clock tree    -0.426       -12.31    +0.042      n/a       n/a    2.99
+groute-06     4448c86  global route  -4.402       -2108     n/a         16591     n/a    n/a
+cts-03        ab83d63  clock tree    -0.669       -6.263    +0.038      n/a       n/a    2.97
+groute-07     ab83d63  global route  -1.487       n/a       -2.827      0         n/a    n/a
+full-01       ab83d63  routed        -1.619 \*4   -10.22    -0.464 \*4  0         13997  3.00
+full-02       ab83d63  routed        -2.640 \*4   -12.70    -0.097 \*4  0         14483  3.01
+cts-05        ab83d63  global route  -0.591 \*5   -10.46    +0.014      0         n/a    n/a
+full-03       ab83d63  routed        -0.720 \*6   -30.43    -0.086 \*6  0         27924  3.01
+drt-01        ab83d63  routed        n/a          n/a       n/a         0         35     n/a
+full-04       ab83d63  routed        -0.876 \*7   -38.94    -0.128 \*7  0         0      2.99
+sta-01        ab83d63  routed        -0.876 \*8   -38.94    n/a         n/a       n/a    n/a
+nwell-01      ab83d63  routed        n/a          n/a       n/a         n/a       5 \*8  n/a
+rrp-01        ab83d63  routed        -1.798 \*8   -135.3    +0.032      n/a       0      n/a
+full-05       ab83d63  tree repair   -1.058 \*9   -8.960    +0.095      n/a       n/a    n/a
+cts-07        ab83d63  clock tree    -2.171       -112.9    -0.212      n/a       n/a    n/a
+full-06       ab83d63  routed        +0.013 \*10  0.000     +0.020      0         0      2.87
+cts-08        ab83d63  clock tree    -2.170       n/a       -0.218      n/a       n/a    n/a
+eco1-01       note 11  routed        -8.065       -1780     -0.086      n/a       0      n/a
+full-07       ab83d63  routed        +0.025 \*12  0.000     +0.023      0         0      2.87
+eco1-02       note 13  patch         -0.808       -2.518    n/a         n/a       n/a    n/a
+eco1-03       note 13  routed        +0.000       0.000     +0.020      n/a       0      2.88
+eco1-04       note 14  routed        +0.025       0.000     +0.023      n/a       0      2.88
+eco2-01       note 14  routed        -1.396       -10.90    n/a         n/a       0      n/a
+eco2-02       note 14  routed        +0.009       0.000     +0.023      n/a       0      2.88
+eco2-03       note 14  routed        +0.006       0.000     +0.023      n/a       0      2.88
+cts-09        ab83d63  clock tree    -2.156       n/a       -0.218      n/a       n/a    n/a
+eco2-04       note 15  routed        +0.005       0.000     +0.023      n/a       0      2.88
+full-08       ab83d63  routed        +0.090 \*16  0.000     +0.009      0         0      2.87
+eco1-05       note 17  routed        +0.085       0.000     +0.009      n/a       0      2.88
+eco2-05       note 17  routed        +0.083       0.000     +0.009      n/a       0      2.88
+eco1-06       note 18  routed        +0.089       0.000     +0.009      n/a       0      2.88
+eco2-06       note 18  routed        +0.012       0.000     +0.009      n/a       0      2.88
+spef-01       ab83d63  views         +0.090       0.000     +0.009      n/a       n/a    n/a
+schedule-01   note 18  sign-off      n/a          n/a       n/a         n/a       n/a    n/a
+eco1-07       a8ecb66  routed        +0.085       0.000     +0.009      n/a       0      2.88
+hold-01       a8ecb66  ECO route     n/a          n/a       n/a         n/a       95     n/a
+full-09       ab83d63  routed        +0.090       0.000     +0.009      0         0      2.87
+full-09 eco1  note 19  routed        +0.085       0.000     +0.009      n/a       0      2.88
+full-09 eco2  note 19  routed        +0.006       0.000     +0.009      n/a       0      2.88
+cts-10        ab83d63  tree repair   -0.708       n/a       +0.044      n/a       n/a    n/a
+place-04      ab83d63  placement     -2.598       -2763     n/a         n/a       n/a    n/a
+full-10       note 20  routed        -0.130       -0.271    +0.027      0         0      2.86
+hold-03       note 20  routed        -0.117       -0.220    +0.030      n/a       n/a    2.85
+full-11       note 21  routed        +0.106       0.000     +0.030      0         0      2.85
+full-11 eco1  note 21  routed        +0.080       0.000     +0.030      n/a       0      2.85
+full-11 eco2  note 21  routed        +0.101       0.000     +0.029      n/a       0      2.85
+full-12       0f71055  routed        +0.106       0.000     +0.030      n/a       0      2.85
+full-13       note 22  routed        +0.106       0.000     +0.030      0         0      2.85
+full-13 eco1  note 22  routed        +0.080       0.000     +0.030      n/a       0      2.85
+full-13 eco2  note 22  routed        +0.101       0.000     +0.029      n/a       0      2.85
+place-05      eedfc0c  placement     -0.667       -26.5     -0.331      n/a       n/a    2.59
+place-06      24a0fc5  placement     -0.624       -4.502    -0.296      n/a       n/a    2.60
+============  =======  ============  ===========  ========  ==========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
 \*\* Cell area of the Yosys trial netlist at QUEUE_DEPTH 16, before scan.
@@ -216,3 +216,4 @@ place-05 placed release 1.2's RTL once more through the same flow, as the
 reference for place-06, which placed the RTL that mends three port faults
 (runs/ports-01.rst). Both are place.tcl's figures at 10 threads. place-05
 repeats full-09's placement.
+
