@@ -171,6 +171,11 @@ proc upsize_drivers {} {
             # would match one character, so they are escaped
             set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
             if {$pin eq ""} {
+                # A macro's bus pin keeps its brackets as an index
+                set at [string last / $name]
+                set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string range $name 0 $at]][string range $name [expr {$at + 1}] end]]
+            }
+            if {$pin eq ""} {
                 error "$::stage_label: no pin $name of the violator report"
             }
             if {[get_property $pin direction] ne "output"} {
