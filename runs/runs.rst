@@ -72,6 +72,7 @@ full-13 eco1  note 22  routed        +0.080       0.000     +0.030      n/a     
 full-13 eco2  note 22  routed        +0.101       0.000     +0.029      n/a       0      2.85
 place-05      eedfc0c  placement     -0.667       -26.5     -0.331      n/a       n/a    2.59
 place-06      24a0fc5  placement     -0.624       -4.502    -0.296      n/a       n/a    2.60
+full-14       8646fd3  route repair  -0.583       -2.450    -0.071      n/a       0      n/a
 ============  =======  ============  ===========  ========  ==========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -216,4 +217,9 @@ place-05 placed release 1.2's RTL once more through the same flow, as the
 reference for place-06, which placed the RTL that mends three port faults
 (runs/ports-01.rst). Both are place.tcl's figures at 10 threads. place-05
 repeats full-09's placement.
+
+full-14 took the mended RTL through the flow in the project's build folder
+and stopped in the route repair on a macro pin in the violator report,
+which commit ee5d049 mends (runs/full-14.rst). Its row gives the repair
+stage's figures on entry, after the detailed route's 0 violations.
 

@@ -17,6 +17,33 @@ banks in the centre column, the route SRAM in the north-west and the link
 SRAM in the south-west corner, the buffer manager in the south-east.
 Release 1.0's and 1.1's base is runs/mcd_final.png.
 
+## Main after release 1.2
+
+From commit 24a0fc5 on, main's RTL is not the RTL of any release. It mends
+three faults seen at the ports of release 1.2: route accesses that could
+wait for ever (behind short frames, behind four busy lanes, or with the
+buffer full), a receive lane that a lower lane oversubscribing an output
+could shut out of that output's queue for ever, and a register-port reset
+that could tear a register write. doc/interface.rst (sections 2.3, 6.1, 7
+and 8) gives the rules and bounds that now hold, and runs/ports-01.rst the
+causes, the tests, each of which fails on release 1.2's RTL, and the
+placement of the mended RTL. The revisions take the mends from the base
+sources, and their patches are rebased with unchanged content.
+
+On main (commit 8646fd3 and later), all twelve bench runs pass on the base
+and on both revisions, and sign-off's function checks pass: 26 of 30 mutants
+(19 of 20 in control logic), 671 of 671 lines and 327 of 328 branches. The
+mended RTL places at WNS -0.624 ns against -0.667 ns for release 1.2's RTL
+through the same flow (runs/ports-01.rst). A trial of the whole flow on it
+(run full-14, runs/full-14.rst) closed timing up to the global route and
+routed with no violation, then stopped in the route repair on an SRAM pin in
+the slew report, which commit ee5d049 mends in the flow. No level of the
+mended RTL has been routed to the end or signed off yet.
+
+Every other figure in this README, the tables below included, is release
+1.2's, of commit 82a4702. The release that signs off the mended RTL is one
+clean-checkout `make signoff SIGNOFF_ARGS=--record` of main.
+
 ## Release 1.2
 
 Release 1.2 is run full-13 (runs/full-13.rst). A clean checkout of commit
@@ -170,6 +197,8 @@ Closed:
 
 Open:
 
+- the mended RTL of main is not signed off at any level yet (section "Main
+  after release 1.2"), so release 1.2 does not carry the mends;
 - the own clock-skew check, 0.770 ns at the slow corner against 0.30 ns on
   release 1.2's base (0.764 and 0.765 ns on the revisions), in
   signoff/pending. The closure stage delays two free-count registers on
