@@ -95,7 +95,12 @@ RTL in sign-off's bench check.
        read. No delivery may be lost. Then a reset at each of eight core
        cycles after a PACE[1] write is sampled, one of which falls between the
        request's arrival and the command capture. PACE[1] must then read its
-       old or exactly its new value, and the routes must be unchanged
+       old or exactly its new value, and the routes must be unchanged. Then
+       seven PACE[1] accesses whose reg_req is held high through the
+       release, raised during the reset or up to 8 core cycles before it.
+       Each must be acknowledged from the sixth to the tenth reg_clk edge
+       after the release, a read must return the register, and PACE[1] must
+       then hold exactly the host's data
    * - ``reset_both``
      - 11
      - Both resets together during a route write in mid-traffic, then swept
@@ -301,12 +306,18 @@ placed timing is not checked yet.
 The following is not run yet:
 
 - Wrap of the 16-bit status counters, which no run drives to 65,536 events.
-- A request held high through a register-port reset, which starts the access
-  again at the release. The host of the testbench drops reg_req at a reset.
 - The bound on a gap after a skipped read (32 cycles after a cycle with
-  tx_ready low) and the bound on an owed frame (four frames taken from the
-  queue) as checks on every frame. Only the oversubscribed output of
-  ``full_queue`` tests the second.
+  tx_ready low). The model excuses a gap inside a frame only within 32
+  cycles of a cycle with tx_ready low, but no run of the base or of either
+  revision makes such a gap, so the bound is never exercised. The model also
+  takes the last low cycle at the gap's end, not at its start, and does not
+  bound the gap's length.
+- The bound on an owed frame (four frames taken from the queue) as a check
+  on every frame. Only the oversubscribed output of ``full_queue`` tests it.
+- A held write flag, address or data that follows reg_rst_n is caught only
+  by the register port's assertion, which the mutant check does not read.
+  At the ports, the second execution of a request held through the reset
+  hides a torn first one.
 - Gate-level simulation and equivalence of the two revisions' netlists, which
   wait for their layouts.
 

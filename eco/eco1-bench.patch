@@ -3,7 +3,7 @@
 @@ -53,6 +53,9 @@
    localparam int MIN_WORDS   = 7;
    localparam int MAX_WORDS   = 535;
-   localparam int GAP_WINDOW  = 64;
+   localparam int GAP_AFTER_STALL = 32;
 +  localparam longint ONE_CELL    = 65536;
 +  localparam int     RELOAD_LAG  = 6;
 +  localparam int     START_SLACK = 19;
@@ -211,13 +211,13 @@
 -      bit pause;
 -      bit stalled;
 -      pause = paced[port] && (word % 16 == 0);
--      stalled = gap_start[port] - last_low[port] <= GAP_WINDOW;
+-      stalled = gap_start[port] - last_low[port] <= GAP_AFTER_STALL;
 -      if (!pause && !stalled)
 -        fail($sformatf("output %0d word %0d: tx_valid fell for %0d cycles inside a frame with no pacing or stall to explain it",
 -                       port, word, cycle - gap_start[port]));
 +      string kind;
 +      kind = paced[port] ? "paced frame" : "frame";
-+      if (gap_start[port] - last_low[port] > GAP_WINDOW)
++      if (gap_start[port] - last_low[port] > GAP_AFTER_STALL)
 +        fail($sformatf("output %0d word %0d: tx_valid fell for %0d cycles inside a %s with no stall to explain it",
 +                       port, word, cycle - gap_start[port], kind));
        gap_open[port] = 0;
@@ -337,7 +337,7 @@
    task automatic wait_lanes(input int limit);
      int waited;
      waited = 0;
-@@ -2157,47 +2185,54 @@
+@@ -2273,47 +2301,54 @@
    // Run: registers_pacing
    // ==========================================================================
  
@@ -415,7 +415,7 @@
    endtask
  
    task automatic run_registers_pacing();
-@@ -2295,6 +2330,8 @@
+@@ -2411,6 +2446,8 @@
      reg_write(PACE_BASE + 7, {1'b1, 9'h0, 6'd2, 16'h0555});
      for (int o = 0; o < 8; o++) begin
        cell_start[o].delete();
@@ -424,7 +424,7 @@
        track_cells[o] = 1;
      end
      for (int n = 0; n < 3; n++) begin
-@@ -2318,7 +2355,7 @@
+@@ -2434,7 +2471,7 @@
        fail($sformatf("output 3: %0d cells within %0d cycles of a PACE write with DEPTH 8", burst, 8 * 16 + 32));
  
      wait_quiet(20000);
@@ -433,7 +433,7 @@
  
      // Second set on the other outputs, so that every pacer is enabled once
      for (int o = 0; o < 8; o++)
-@@ -2332,8 +2369,11 @@
+@@ -2448,8 +2485,11 @@
      reg_write(PACE_BASE + 4, {1'b1, 9'h0, 6'd2, 16'h0600});
      reg_write(PACE_BASE + 5, {1'b1, 9'h0, 6'd2, 16'h0555});
      reg_write(PACE_BASE + 6, {1'b1, 9'h0, 6'd4, 16'h0400});
@@ -446,7 +446,7 @@
      for (int n = 0; n < 2; n++) begin
        queue_frame(0, destination(54), 256);
        queue_frame(2, destination(56), 256);
-@@ -2341,9 +2381,218 @@
+@@ -2457,9 +2497,218 @@
      end
      queue_frame(1, destination(55), 256);
      wait_quiet(20000);

@@ -488,7 +488,7 @@
      // Traffic after the last reset
      reprogram_pool(32, 8);
      start_traffic(10, 32, 8, 7, 200, 10);
-@@ -2064,6 +2082,162 @@
+@@ -2180,6 +2198,162 @@
        for (int l = 0; l < 4; l++)
          queue_frame(l, destination(n % 2 == 0 ? 40 : 44), pick(7, 300));
      wait_quiet(20000);
@@ -651,7 +651,7 @@
    endtask
  
    // ==========================================================================
-@@ -2092,6 +2266,7 @@
+@@ -2208,6 +2382,7 @@
      if (stalled < 200)
        fail("the cell buffer never filled");
      reg_read(FREE_COUNT, free);
@@ -659,7 +659,7 @@
      $display("all receive lanes stalled, FREE_COUNT = %0d", free);
      if (free !== 32'h0)
        fail($sformatf("FREE_COUNT = %0d with every lane stalled on a full buffer", free));
-@@ -2265,6 +2440,20 @@
+@@ -2381,6 +2556,20 @@
      check_free();
      reg_write(RESERVE, 32'hFFFF_FFFF);
      read_expect(RESERVE, 32'h0);

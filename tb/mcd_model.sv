@@ -52,7 +52,7 @@ class mcd_scoreboard;
   localparam int OPTIONAL    = 2;
   localparam int MIN_WORDS   = 7;
   localparam int MAX_WORDS   = 535;
-  localparam int GAP_WINDOW  = 64;
+  localparam int GAP_AFTER_STALL = 32;
   localparam logic [31:0] ROUTE_BITS = 32'hFFFF_C3FF;
 
   // Settings from the bench
@@ -528,7 +528,7 @@ class mcd_scoreboard;
       bit pause;
       bit stalled;
       pause = paced[port] && (word % 16 == 0);
-      stalled = gap_start[port] - last_low[port] <= GAP_WINDOW;
+      stalled = gap_start[port] - last_low[port] <= GAP_AFTER_STALL;
       if (!pause && !stalled)
         fail($sformatf("output %0d word %0d: tx_valid fell for %0d cycles inside a frame with no pacing or stall to explain it",
                        port, word, cycle - gap_start[port]));

@@ -1507,6 +1507,119 @@ module mcd_tb;
         read_check(i);
   endtask
 
+  // Register-port reset under a request that the host holds through the
+  // release. A negative offset raises reg_req while reg_rst_n is low. Any
+  // other offset raises it first, and the reset falls that many core cycles
+  // after the reg_clk edge that samples it. The request starts the access
+  // again after the release, so a write can execute twice, each time whole.
+  task automatic port_reset_held_request(input bit write, input int offset, output int edges);
+    logic [31:0] written;
+    logic [31:0] expected;
+    int waited;
+    bit acked;
+
+    expected = pace_value[1];
+    written = {1'b0, 9'(random32()), 6'(random32()), 16'(random32())};
+    if ((written & PACE_BITS) == expected)
+      written[15:0] = ~written[15:0];
+    if (write)
+      expected = written & PACE_BITS;
+
+    while (port_busy)
+      @(negedge reg_clk);
+    port_busy = 1;
+
+    // Request and reset
+    @(negedge reg_clk);
+    if (offset < 0) begin
+      reg_rst_n = 1'b0;
+      @(negedge reg_clk);
+    end
+    reg_we = write;
+    reg_addr = PACE_BASE + 1;
+    reg_wdata = write ? written : random32();
+    reg_req = 1'b1;
+    access_write = write;
+    if (offset >= 0) begin
+      @(posedge reg_clk);
+      repeat (offset)
+        @(posedge clk);
+      #0.9;
+      if (reg_ack)
+        fail($sformatf("reg_ack rose %0d core cycles after the reg_clk edge that sampled reg_req", offset));
+      reg_rst_n = 1'b0;
+    end
+    #(RESET_LENGTH);
+    reg_rst_n = 1'b1;
+
+    // Acknowledge from the sixth edge after the release. The third edge
+    // registers the request, so the acknowledge bound counts from there.
+    edges = 0;
+    acked = 0;
+    while (!acked && edges < 3 + ROUTE_ACK_EDGES) begin
+      @(posedge reg_clk);
+      edges++;
+      @(negedge reg_clk);
+      acked = reg_ack;
+    end
+    if (!acked && bound_on)
+      fail($sformatf("no reg_ack by reg_clk edge %0d after reg_rst_n rose under a held request (reg_we %b)",
+                     edges, write));
+    while (!acked && edges < 400) begin
+      @(negedge reg_clk);
+      edges++;
+      acked = reg_ack;
+    end
+    if (!acked)
+      fail($sformatf("reg_req held through a port reset never acknowledged (offset %0d)", offset));
+    else if (edges < ACK_EARLIEST)
+      fail($sformatf("reg_ack rose at reg_clk edge %0d after reg_rst_n rose under a held request, earliest %0d",
+                     edges, ACK_EARLIEST));
+    if (acked && !write && reg_rdata !== expected)
+      fail($sformatf("PACE[1] read %08h under a request held through a port reset, expected %08h",
+                     reg_rdata, expected));
+
+    // Release the handshake
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack && waited < 400) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack)
+      fail("reg_ack stuck high after a request held through a port reset");
+    access_write = 0;
+    port_busy = 0;
+
+    // PACE[1] as the host last wrote it
+    read_expect(PACE_BASE + 1, expected);
+    pace_value[1] = expected;
+  endtask
+
+  task automatic held_request_resets();
+    bit writes[7] = '{1, 0, 1, 1, 1, 1, 0};
+    int offsets[7] = '{-1, -1, 0, 2, 4, 6, 8};
+    int edges;
+    int first;
+    int last;
+
+    first = 1000;
+    last = 0;
+    for (int n = 0; n < 7; n++) begin
+      port_reset_held_request(writes[n], offsets[n], edges);
+      first = edges < first ? edges : first;
+      last = edges > last ? edges : last;
+    end
+    $display("port resets under a held request: reg_ack at reg_clk edges %0d to %0d after the release", first, last);
+
+    // No other register took a write
+    for (int o = 0; o < 8; o++)
+      read_check(PACE_BASE + o);
+    for (int i = 0; i < 64; i++)
+      if (route_written[i])
+        read_check(i);
+  endtask
+
   task automatic run_reset_port();
     logic [31:0] value;
     bit done;
@@ -1536,6 +1649,9 @@ module mcd_tb;
 
     // Register-port reset swept over the capture of a PACE write
     port_reset_capture_sweep();
+
+    // Register-port reset under a request held through the release
+    held_request_resets();
 
     // Register-port reset swept over a write and over a route read, traffic running
     reset_sweep(0, 1, 60);
