@@ -73,6 +73,7 @@ full-13 eco2  note 22  routed        +0.101       0.000     +0.029      n/a     
 place-05      eedfc0c  placement     -0.667       -26.5     -0.331      n/a       n/a    2.59
 place-06      24a0fc5  placement     -0.624       -4.502    -0.296      n/a       n/a    2.60
 full-14       8646fd3  route repair  -0.583       -2.450    -0.071      n/a       0      n/a
+full-15       note 23  routed        +0.127       0.000     +0.029      0         0      2.87
 ============  =======  ============  ===========  ========  ==========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -223,3 +224,8 @@ and stopped in the route repair on a macro pin in the violator report,
 which commit ee5d049 mends (runs/full-14.rst). Its row gives the repair
 stage's figures on entry, after the detailed route's 0 violations.
 
+Note 23: full-15 is one clean-checkout ``make signoff`` of commit 2f04020,
+the mended RTL (runs/full-15.rst). Its row gives the final stage's own
+figures of the base. The base's sign-off run failed the electrical check
+(one slew, one capacitance and two clock fanout misses) and was stopped
+with the revisions unbuilt, so no level was signed off.

@@ -30,15 +30,27 @@ causes, the tests, each of which fails on release 1.2's RTL, and the
 placement of the mended RTL. The revisions take the mends from the base
 sources, and their patches are rebased with unchanged content.
 
-On main (commit 8646fd3 and later), all twelve bench runs pass on the base
-and on both revisions, and sign-off's function checks pass: 26 of 30 mutants
-(19 of 20 in control logic), 671 of 671 lines and 327 of 328 branches. The
-mended RTL places at WNS -0.624 ns against -0.667 ns for release 1.2's RTL
-through the same flow (runs/ports-01.rst). A trial of the whole flow on it
-(run full-14, runs/full-14.rst) closed timing up to the global route and
-routed with no violation, then stopped in the route repair on an SRAM pin in
-the slew report, which commit ee5d049 mends in the flow. No level of the
-mended RTL has been routed to the end or signed off yet.
+On main (commit d8cf902), all twelve bench runs pass on the base and on
+both revisions, and sign-off's function checks pass: 26 of 30 mutants (19
+of 20 in control logic), 671 of 671 lines and 327 of 328 branches. Commit
+d8cf902 adds register accesses held through the release of reg_rst_n to
+the bench and narrows the model's stall-gap window to the documented 32
+cycles. It changes no RTL or flow file.
+
+A clean-checkout `make signoff SIGNOFF_ARGS=--record` of commit 2f04020
+(run full-15, runs/full-15.rst, picture runs/full-15.png) built the base
+to GDS in 4 h 41 min, with setup +0.127 ns and hold +0.029 ns by the flow's
+final report. Its sign-off run passed slack (39 of 39 items), corners,
+equivalence, crossings, coverage, antenna, grid, parasitics and placement
+before the stop, but failed the electrical check on three items: the
+slew at the link SRAM's A_DIN[11] (0.656 ns against 0.595 ns, from a
+NAND2 that has no larger size), the capacitance at bank 0's
+capture[26] (300.7 fF against 300 fF) and the fanout of two clock-tree
+buffers of output 1's gated entry clocks (16 against 8). Each needs a
+change of the flow and a new layout from the tree on. The run was
+stopped before the revisions were built and signed off, because on this
+machine the whole command needs about nine hours. No level of the
+mended RTL is signed off yet.
 
 Every other figure in this README, the tables below included, is release
 1.2's, of commit 82a4702. The release that signs off the mended RTL is one
@@ -198,7 +210,10 @@ Closed:
 Open:
 
 - the mended RTL of main is not signed off at any level yet (section "Main
-  after release 1.2"), so release 1.2 does not carry the mends;
+  after release 1.2"), so release 1.2 does not carry the mends. Its base
+  (full-15) misses sign-off's electrical check on one SRAM input's slew,
+  one register output's capacitance and the fanout of two clock-tree
+  buffers, which the flow does not yet mend;
 - the own clock-skew check, 0.770 ns at the slow corner against 0.30 ns on
   release 1.2's base (0.764 and 0.765 ns on the revisions), in
   signoff/pending. The closure stage delays two free-count registers on
@@ -207,7 +222,10 @@ Open:
 - `make signoff` took 5 h 06 min in full-13 with a peak of 37.4 GB
   in use (6 h 31 min and 41.4 GB in full-09), over the five hours aimed at;
   two sign-off runs at once would meet the time but need about 65 GB
-  (runs/full-09.rst);
+  (runs/full-09.rst). On the mended RTL and a slower machine (full-15) the
+  base alone took 4 h 41 min to GDS, with a detailed route of 62 minutes and
+  a route repair of 91 minutes in three routing rounds, so the whole
+  command needs about nine hours;
 - the ECO routes rewire base nets that the patch does not touch (244 in
   revision 1, 85 of them clock nets; 116 in revision 2, 24 of them clock nets), which
   eco-compare counts; release 1.1's base gave 601 (356) and 193 (95).
@@ -247,7 +265,8 @@ end the target prints the time and peak memory of each part
 64 minutes (most of it the drc decks, up to 34.6 GB), each revision's build
 about 30 minutes beside a sign-off run (up to 9.4 GB), 5 h 06 min in all,
 with a peak of 37.4 GB in use (runs/full-13.rst; full-09 took 6 h 31 min).
-Two sign-off runs at once, which would bring it under five hours, do not
+The mended RTL on a slower machine of the same kind (full-15, 2.00 GHz
+cores) took 4 h 41 min for the base alone (runs/full-15.rst). Two sign-off runs at once, which would bring it under five hours, do not
 fit in memory. `make -j3 handoff` then writes the views that chip integration
 takes for every revision (doc/integration.rst, section 9).
 
