@@ -145,14 +145,19 @@ miss, and sign-off notes that it takes the nominal extraction's
 capacitance times 1.12 as its maximum. The
 fanout miss lies in the clock tree: the root buffers of two gated entry
 clocks of output 1's transmit buffer drive 16 sinks each, against the
-Liberty limit of 8 that sign-off applies to clocks too. The flow's own
-report lists it, but the flow acts only on slew and capacitance. Release
+Liberty limit of 8 that sign-off applies to clocks too. Read from the
+final database, each of those two sg13g2_buf_16 roots drives 16 buffers of
+a fourth tree level (clkbuf_4_12__f_ to clkbuf_4_15__f_ and the rest),
+where the same entries of output 0 have 8 of a third level. The tree
+stage's split of wide leaves counts only register and macro sinks, so it
+leaves a trunk net of 16 buffers alone. The flow's own report lists the
+miss, but the flow acts only on slew and capacitance. Release
 1.2's layout had none of these, so they come with the mended RTL's netlist.
 
 Each needs a change of the flow: a buffer at the pin where the driver
 cannot grow, the closure stage's capacitance read with sign-off's 1.12
-factor, and the tree's leaf fanout of 8 held on gated branches (or those
-two branches split after the tree). The layout has to be built again from
+factor, and the tree stage's split extended to any clock net whose driver
+has more than 8 loads, buffers included. The layout has to be built again from
 the tree onwards, then the revisions and every sign-off run.
 
 Projection
