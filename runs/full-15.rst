@@ -154,6 +154,33 @@ leaves a trunk net of 16 buffers alone. The flow's own report lists the
 miss, but the flow acts only on slew and capacitance. Release
 1.2's layout had none of these, so they come with the mended RTL's netlist.
 
+Later checks of the same run, before the stop, added a fourth miss and
+passed three more::
+
+  PASS  constrained  19 of 19 items passed, 1476 s
+  FAIL  clocks       14 of 16 items passed, 1476 s
+        fail slew/func/typ_1p20V_25C: 217.54 ps (at most 150), g_output[0].u_scheduler/flight_data$_DFF_PN0_/CLK; 5 of 17005 pins over
+  PASS  sdc          23 of 23 items passed, 1478 s
+  PASS  routing      6 of 6 items passed, 2009 s
+
+Release 1.2's worst clock-pin slew was 88.51 ps. The base's own checks
+beside the sign-off show the tree itself has moved from release 1.2's
+(full-13 figures in brackets)::
+
+  core_clk slow  16922 sinks  2.925 to 3.665 ns  skew 0.740  (0.770)
+  core_clk typ                                   skew 0.473  (0.438)
+  core_clk fast                                  skew 0.326  (0.276)
+  reg_clk  slow     83 sinks  0.776 to 1.171 ns  skew 0.394  (0.015)
+  FAIL SRAM clock advance within 0.20 ns of 0.45 ns: 4 problems
+     g_bank[1]: advance 0.682 ns, g_bank[3]: 0.671, g_bank[5]: 0.240, g_bank[7]: 0.214
+
+The scan shift (8 of 8 chains), the four-state check, the clock-tree slew
+of both modes (worst sink 0.348 ns slow against the project's 0.50 ns) and
+the floorplan check pass, and each bad case fails as it must. The reg_clk
+spread and the SRAM clock advance were within their bounds in release 1.2
+with the same tree stage, so the mended netlist's tree has to be read
+before the next layout. This run did not find the cause.
+
 Each needs a change of the flow: a buffer at the pin where the driver
 cannot grow, the closure stage's capacitance read with sign-off's 1.12
 factor, and the tree stage's split extended to any clock net whose driver
@@ -174,13 +201,12 @@ content of their inputs changes.
 Not run
 =======
 
-The base's sign-off run did not end (drc, lvs and the other long checks
-were still running at the stop). Revision 1's build had reached its patch
+The base's sign-off run did not end (drc, lvs, power, IR and the other long
+checks were still running at the stop). Revision 1's build had reached its patch
 route, and revision 2's build, both revisions' sign-off runs, the hand-off
 views, ``make size-classes`` and the power figures were not run. The own
-checks of the base ran beside its sign-off, and their figures were not read
-before the stop apart from the floorplan check (17 of 17, utilization 46.5%
-after placement) and the four-state check (pass, and its bad case fails).
+checks of the base ran beside its sign-off (section Sign-off of the base)
+and the TopMetal2 check had not run by the stop.
 
 A CI run of commit d8cf902 (``.ci/run`` in a clone of its own, with an
 empty HOME) shared the machine from 07:23 to about 08:00, during the

@@ -46,8 +46,11 @@ before the stop, but failed the electrical check on three items: the
 slew at the link SRAM's A_DIN[11] (0.656 ns against 0.595 ns, from a
 NAND2 that has no larger size), the capacitance at bank 0's
 capture[26] (300.7 fF against 300 fF) and the fanout of two clock-tree
-buffers of output 1's gated entry clocks (16 against 8). Each needs a
-change of the flow and a new layout from the tree on. The run was
+buffers of output 1's gated entry clocks (16 against 8). It also failed
+the clock-pin slew at the typical corner (217.5 ps against 150 ps, 5 of
+17,005 pins), and the own checks read a reg_clk skew of 0.394 ns and four
+SRAMs' clock advance outside 0.45 +- 0.2 ns, all within bounds in release
+1.2. Each needs a change of the flow and a new layout from the tree on. The run was
 stopped before the revisions were built and signed off, because on this
 machine the whole command needs about nine hours. No level of the
 mended RTL is signed off yet.
@@ -213,7 +216,9 @@ Open:
   after release 1.2"), so release 1.2 does not carry the mends. Its base
   (full-15) misses sign-off's electrical check on one SRAM input's slew,
   one register output's capacitance and the fanout of two clock-tree
-  buffers, which the flow does not yet mend;
+  buffers, and its clock-pin slew check at 5 pins, which the flow does not
+  yet mend, and its tree misses the own reg_clk skew and SRAM clock
+  advance bounds;
 - the own clock-skew check, 0.770 ns at the slow corner against 0.30 ns on
   release 1.2's base (0.764 and 0.765 ns on the revisions), in
   signoff/pending. The closure stage delays two free-count registers on
