@@ -178,8 +178,18 @@ The scan shift (8 of 8 chains), the four-state check, the clock-tree slew
 of both modes (worst sink 0.348 ns slow against the project's 0.50 ns) and
 the floorplan check pass, and each bad case fails as it must. The reg_clk
 spread and the SRAM clock advance were within their bounds in release 1.2
-with the same tree stage, so the mended netlist's tree has to be read
-before the next layout. This run did not find the cause.
+with the same tree stage. For reg_clk the tree log shows a likely cause.
+The mended register port loads its held flag, address and data through a
+clock gate of its own, so the tree builder sees a gated net beside the
+free one::
+
+  [INFO CTS-0011]  Clock net "reg_clk_regs" for registers has 40 sinks.
+  [INFO CTS-0010]  Clock net "u_registers/held_clk" has 43 sinks.
+
+Release 1.2's reg_clk had no gate, and the tree builder balances a gated
+branch against a free one only coarsely. The run did not trace which of the
+83 sinks arrive late, nor why four SRAMs' clock advance and five clock
+pins' slew moved.
 
 Each needs a change of the flow: a buffer at the pin where the driver
 cannot grow, the closure stage's capacitance read with sign-off's 1.12
