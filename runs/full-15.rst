@@ -10,8 +10,9 @@ on 2026-12-29. The machine was a new one of the same kind (15 cores,
 Intel Xeon at 2.00 GHz, 47 GB). The run was meant as release 1.3, the
 sign-off of the RTL that mends the three port faults of runs/ports-01.rst.
 The base reached GDS after 4 h 41 min and its sign-off run found three
-electrical misses (section Sign-off of the base). The run was stopped after 08:20 UTC, with the base's sign-off and revision 1's build unfinished,
-because the working session ended. No level was signed off, and
+electrical misses (section Sign-off of the base). The run was stopped after 08:20 UTC,
+with the base's sign-off and revision 1's build unfinished, because the
+working session ended. No level was signed off, and
 runs/signoff.csv stays release 1.2's.
 
 Stages
