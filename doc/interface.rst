@@ -257,8 +257,8 @@ Queue room is counted per lane. While no lane waits with an owed frame for a
 queue, a frame of lane l enters it in a cycle only if the queue holds fewer
 than QUEUE_DEPTH - l frames at the start of that cycle, where a frame that the
 output took from the queue in the previous cycle still counts. Lane l alone
-can therefore fill at most QUEUE_DEPTH - l entries of a queue, and lane 1, for
-example, waits with one entry still free.
+therefore enters at once while fewer than QUEUE_DEPTH - l frames are queued,
+and then as an owed frame, one at a time, until the queue is full.
 
 A frame that finds no room is owed (section 8). While any lane has an owed
 frame for a queue, only one lane at a time has room there, and only once the

@@ -438,12 +438,14 @@ cycle, and they enter each destination queue in that cycle in lane order.
 Each writer offers its descriptor from registers, an offer bit per output and
 the 24-bit descriptor, in the cycle in which the frame's last word moves. Each
 scheduler enqueues the offers for which it has room. Room for lane l is a
-register that is set when the queue has more than l free entries. At most l
-lower lanes enter in the same cycle, so lane l's descriptor always fits and its
-room does not wait for the other offers. Lane l can therefore fill at most
-QUEUE_DEPTH - l entries of a queue. The room is formed before the reader's pop
-is known, so a descriptor that the reader takes still counts for one more
-cycle. The exact rule is given in *Multicast Distributor Ports and Registers*,
+register. While no lane has an owed frame for the queue, it is set when the
+queue has more than l free entries; at most l lower lanes enter in the same
+cycle, so lane l's descriptor always fits and its room does not wait for the
+other offers. While a lane has an owed frame for the queue, the room goes to
+one owed lane at a time, in round-robin order, whenever the queue has a free
+entry, and a lane alone can fill the queue. The room is formed before the
+reader's pop is known, so a descriptor that the reader takes still counts for
+one more cycle. The exact rule is given in *Multicast Distributor Ports and Registers*,
 section 2.3.
 
 A frame enters each destination queue that has room at once. The writer keeps
