@@ -9,6 +9,8 @@
 # specification allows seven. Liberty's fanout limit is eight.
 export CTS_CLUSTER_SIZE     = 6
 export CTS_LEAF_LIMIT       = 7
+# Any tree net, trunk or leaf, drives at most this many loads
+export CTS_FANOUT_LIMIT     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 200
 export CTS_BUF_LIST         = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -25,6 +27,8 @@ export SRAM_CLOCK_BUFFER    = sg13g2_buf_8
 # the median register is delayed by a buffer in front of its clock pin.
 export CTS_GATE_BALANCE     = 0.10
 export CTS_GATE_DELAY_BUFFER = sg13g2_buf_2
+# Clock ports whose branches below the port are balanced against each other
+export CTS_BRANCH_CLOCKS    = reg_clk
 # Buffer for the registers of a leaf that lie across the column
 export CTS_SPLIT_BUFFER     = sg13g2_buf_8
 
@@ -73,9 +77,22 @@ export DETAILED_ROUTE_ITERATIONS = 20
 # Parasitics are extracted from the detailed route. A hold margin of 0.03 ns
 # is what survives extraction of the rerouted nets.
 export ROUTE_REPAIR_HOLD_MARGIN = 0.03
+# The repairs on a routed database keep pins this many percent under their
+# capacitance and slew limits, since sign-off extracts on its own: it read
+# 300.7 fF against 300 at a pin of full-15's base that the flow had under
+# the limit. A driver with no larger size gets a CLOSE_BUFFER_CELL instead.
+export CLOSE_CAP_MARGIN        = 3
+export CLOSE_SLEW_MARGIN       = 2
+export CLOSE_BUFFER_CELL       = sg13g2_buf_8
+# Sign-off's clock-pin slew limit and the corner at which it holds it
+export CLOSE_CLOCK_SLEW_NS     = 0.150
+export CLOSE_CLOCK_SLEW_CORNER = typ
 # Hold cells that keep ROUTE_REPAIR_HOLD_MARGIN plus HOLD_TRIM_GUARD of hold
 # slack without their own delay are taken out before the repair
 # (flow/scripts/hold_trim.tcl), as measured in runs/hold-03.rst.
 export HOLD_TRIM               = 1
 export HOLD_TRIM_GUARD         = 0.05
 export ANTENNA_DRT_ROUNDS       = 2
+# Antenna rounds of the route repair itself (flow/scripts/route_repair.tcl);
+# the closure rounds after it mend what is left
+export ROUTE_REPAIR_ANTENNA_ROUNDS = 0

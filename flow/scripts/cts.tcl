@@ -336,6 +336,7 @@ foreach entry $macro_clocks {
     dict set root_places [$buffer getName] [list $buffer_x $buffer_y]
     [$buffer findITerm A] connect $tap
     lappend sram_roots $buffer
+    dict set sram_macro [$buffer getName] $macro
     puts [format "cts: %-44s buffer at %.1f %.1f, fed from %s" [$macro getName] \
         [microns $buffer_x] [microns $buffer_y] [$tap getName]]
 }
@@ -346,24 +347,41 @@ foreach entry $macro_clocks {
 # The tree builder gave the gated clock of one transmit entry a single buffer
 # for its 16 sinks (run full-02, where the fanout limit is 8). A leaf over
 # CTS_LEAF_LIMIT sinks is split here into buffers of at most
-# CTS_CLUSTER_SIZE sinks each, ordered along the leaf's longer side.
+# CTS_CLUSTER_SIZE sinks each, ordered along the leaf's longer side. In
+# full-15 the root buffers of two gated entry clocks of output 1 drove 16
+# tree buffers each and no register, which sign-off's fanout check of 8
+# failed; a tree net over CTS_FANOUT_LIMIT loads of any kind is split in the
+# same way, all its loads moving to the new buffers. The gated branches
+# are balanced again below, after the extra level.
+proc input_loads {net} {
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads $load
+        }
+    }
+    return $loads
+}
+
 set wide {}
 foreach net [$block getNets] {
     set driver [driver_of $net]
     if {$driver ne "" && [string match clkbuf* [[$driver getInst] getName]]
-        && [sink_count $net] > $::env(CTS_LEAF_LIMIT)} {
+        && ([sink_count $net] > $::env(CTS_LEAF_LIMIT)
+            || [llength [input_loads $net]] > $::env(CTS_FANOUT_LIMIT))} {
         lappend wide $net
     }
 }
 set split 0
 foreach net $wide {
     set master [[[driver_of $net] getInst] getMaster]
+    set all [expr {[llength [input_loads $net]] > $::env(CTS_FANOUT_LIMIT)}]
     set pins {}
     set xs {}
     set ys {}
-    foreach load [$net getITerms] {
+    foreach load [input_loads $net] {
         set load_master [[$load getInst] getMaster]
-        if {[$load isInputSignal] && ([$load_master isSequential] || [$load_master isBlock])} {
+        if {$all || [$load_master isSequential] || [$load_master isBlock]} {
             lassign [$load getAvgXY] found x y
             lappend pins [list $x $y $load]
             lappend xs $x
@@ -397,7 +415,8 @@ foreach net $wide {
         $buffer setPlacementStatus PLACED
         incr split
     }
-    puts [format "cts: leaf %s with %d sinks split into %d buffers" [$net getName] [llength $pins] $groups]
+    puts [format "cts: %s %s with %d loads split into %d buffers" [expr {$all ? "net" : "leaf"}] \
+        [$net getName] [llength $pins] $groups]
 }
 global_connect
 
@@ -655,11 +674,60 @@ foreach root $tap_roots {
     dict set channel_targets [$root getName] $target
 }
 
+# An SRAM's advance is measured against the registers that capture its
+# output, as the own layout check measures it: the registers that its
+# output pins drive, directly or through up to four buffers or inverters.
+# The target of its buffer is their mean arrival less SRAM_CLOCK_ADVANCE,
+# taken again in every pass, since the channel trees that clock a bank's
+# capture registers are tapped in the same passes. In full-15 the median
+# register around the buffer served as the reference, and four SRAMs ended
+# 0.21 to 0.68 ns ahead of their capture registers.
+proc capture_clock_pins {macro} {
+    set pins {}
+    set nets {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [list [$iterm getNet] 0]
+        }
+    }
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        lassign [lindex $nets $index] net depth
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
+                lappend pins [$inst findITerm CLK]
+            } elseif {$depth < 4 && [regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [list [$output getNet] [expr {$depth + 1}]]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc sram_target {root} {
+    set pins [capture_clock_pins [dict get $::sram_macro [$root getName]]]
+    if {![llength $pins]} {
+        error "cts: no capture register for [$root getName]"
+    }
+    return [expr {[mean [lmap pin $pins {arrival $pin}]] - $::env(SRAM_CLOCK_ADVANCE)}]
+}
+
 # The wire from the tap to the root is counted at the delay per micron that
 # the present tap shows. Each net feeds one root at most, because four roots
 # on one delay buffer's net slowed it by 0.1 ns.
 foreach pass {1 2 3} {
     set taken {}
+    foreach root $sram_roots {
+        dict set channel_targets [$root getName] [sram_target $root]
+    }
     foreach root $tap_roots {
         set input [$root findITerm A]
         lassign [$input getAvgXY] found rx ry
@@ -702,6 +770,9 @@ foreach pass {1 2 3} {
     estimate_parasitics -placement
 }
 
+foreach root $sram_roots {
+    dict set channel_targets [$root getName] [sram_target $root]
+}
 foreach root $tap_roots {
     set sinks {}
     foreach pin [channel_sink_pins $root] {
@@ -806,6 +877,149 @@ foreach pass {1 2 3} {
     estimate_parasitics -placement
 }
 puts "cts: $gate_delays gate delay buffers, $gate_moves gate clock pins moved up"
+
+# ==============================================================================
+# Branches of the register-port clock
+# ==============================================================================
+# reg_clk clocks the register port's free registers through one tree and
+# its held flag, address and data through a clock gate and a tree of its
+# own. In full-15 the gated tree arrived 0.38 ns after the free one, and
+# the own check read 0.394 ns of skew at the slow corner. Each branch of a
+# port net in CTS_BRANCH_CLOCKS whose registers arrive more than
+# CTS_GATE_BALANCE ahead of the latest branch gets a delay buffer in front
+# of it, one per pass.
+proc branch_sinks {load} {
+    set inst [$load getInst]
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
+    }
+    if {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"} {
+        return [list $load]
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return {}
+    }
+    set pins {}
+    foreach net [tree_nets [$output getNet] 1] {
+        foreach sink [$net getITerms] {
+            set sink_inst [$sink getInst]
+            if {[$sink isInputSignal] && [[$sink_inst getMaster] isSequential]
+                    && [$sink_inst findITerm GCLK] eq "NULL"} {
+                lappend pins $sink
+            }
+        }
+    }
+    return $pins
+}
+
+set branch_delays 0
+foreach port $::env(CTS_BRANCH_CLOCKS) {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "cts: no clock port $port"
+    }
+    set port_net [$bterm getNet]
+    # Down a chain of single buffers to the net where the branches part
+    while {[llength [input_loads $port_net]] == 1} {
+        set output [[[lindex [input_loads $port_net] 0] getInst] findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            break
+        }
+        set port_net [$output getNet]
+    }
+    foreach pass {1 2 3 4 5 6 7 8} {
+        set means {}
+        foreach load [input_loads $port_net] {
+            set sinks [branch_sinks $load]
+            if {[llength $sinks]} {
+                lappend means [list $load [mean [lmap pin $sinks {arrival $pin}]] [llength $sinks]]
+            }
+        }
+        if {[llength $means] < 2} {
+            break
+        }
+        set latest [tcl::mathfunc::max {*}[lmap entry $means {lindex $entry 1}]]
+        set early {}
+        foreach entry $means {
+            lassign $entry load mean count
+            puts [format "cts: %s pass %d, branch %-40s %3d registers, mean %.3f ns" $port $pass \
+                [$load getName] $count $mean]
+            if {$mean < $latest - $::env(CTS_GATE_BALANCE)} {
+                lappend early $load
+            }
+        }
+        if {![llength $early]} {
+            break
+        }
+        foreach load $early {
+            incr branch_delays
+            lassign [$load getAvgXY] found x y
+            insert_buffer -buffer_cell $::env(CTS_GATE_DELAY_BUFFER) \
+                -load_pins [get_pins [$load getName]] \
+                -location [list [microns $x] [microns $y]] \
+                -buffer_name clkbranch_$branch_delays -net_name clknet_branch_delay_$branch_delays
+        }
+        estimate_parasitics -placement
+    }
+}
+puts "cts: $branch_delays branch delay buffers on $::env(CTS_BRANCH_CLOCKS)"
+
+# ==============================================================================
+# SRAM clock advance, after the gates
+# ==============================================================================
+# The gate passes above move registers' arrivals, so each SRAM buffer is
+# checked once more against its capture registers. A buffer that arrives
+# more than CTS_GATE_BALANCE ahead of its target gets a delay buffer in
+# front of it, one per pass. A bank's buffer that arrives that much after
+# its target found no earlier net within reach of the taps above (banks 4
+# and 7, 0.31 and 0.22 ns late, when this pass was first tried); the roots
+# of that bank's channel trees then get the delay buffer instead, which
+# moves its capture registers later, towards the latest registers of the
+# tree and not past them. An SRAM outside the banks that is late is listed.
+set sram_delays 0
+foreach pass {1 2 3 4 5 6} {
+    set early {}
+    set late  {}
+    foreach root $sram_roots {
+        set target [sram_target $root]
+        set macro [dict get $sram_macro [$root getName]]
+        set now [arrival [$macro findITerm A_CLK]]
+        if {$now < $target - $::env(CTS_GATE_BALANCE)} {
+            lappend early [$root findITerm A]
+        } elseif {$now > $target + $::env(CTS_GATE_BALANCE)
+                  && [regexp {^g_bank\[(\d+)\]} [string map {\\ {}} [$macro getName]] -> index]} {
+            foreach side {west east} {
+                set channel_root [$block findInst clkbuf_channel_${index}_$side]
+                if {$channel_root ne "NULL"} {
+                    lappend late [$channel_root findITerm A]
+                }
+            }
+        }
+        puts [format "cts: pass %d, %-44s clock %.3f ns, target %.3f ns, off %+.3f" $pass \
+            [$root getName] $now $target [expr {$now - $target}]]
+    }
+    if {![llength $early] && ![llength $late]} {
+        break
+    }
+    foreach input [concat $early $late] {
+        incr sram_delays
+        lassign [$input getAvgXY] found x y
+        insert_buffer -buffer_cell $::env(CTS_GATE_DELAY_BUFFER) \
+            -load_pins [get_pins [$input getName]] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name clksram_delay_$sram_delays -net_name clknet_sram_delay_$sram_delays
+    }
+    estimate_parasitics -placement
+}
+foreach root $sram_roots {
+    set target [sram_target $root]
+    set now [arrival [[dict get $sram_macro [$root getName]] findITerm A_CLK]]
+    if {abs($now - $target) > $::env(CTS_GATE_BALANCE)} {
+        puts [format "cts: %s arrives %+.3f ns off its target after the passes" [$root getName] [expr {$now - $target}]]
+    }
+}
+puts "cts: $sram_delays SRAM and channel clock delay buffers"
 
 # ==============================================================================
 # Registers on branch nets
@@ -923,6 +1137,21 @@ foreach net [$block getNets] {
 foreach sinks [lsort -integer [dict keys $histogram]] {
     puts [format "cts: leaves with %2d sinks %6d" $sinks [dict get $histogram $sinks]]
 }
+# No tree net drives more than CTS_FANOUT_LIMIT loads, Liberty's fanout limit
+set over 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ([$net getSigType] ne "CLOCK" && ![string match clkbuf* [[$driver getInst] getName]]
+                            && [[$driver getMTerm] getName] ne "GCLK")} {
+        continue
+    }
+    set loads [llength [input_loads $net]]
+    if {$loads > $::env(CTS_FANOUT_LIMIT)} {
+        puts "cts: clock net [$net getName] drives $loads loads, over the fanout limit of $::env(CTS_FANOUT_LIMIT)"
+        incr over
+    }
+}
+puts "cts: $over clock nets over the fanout limit"
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -7,12 +7,14 @@
 # (u_buffer's free count, runs/full-10.rst). A round (flow/scripts/
 # route_close.sh) reads the parasitics of the route as it stands at every
 # corner. Where setup slack is under ROUTE_CLOSE_TARGET, hold slack is
-# negative or a pin is over a slew or capacitance limit, it sizes drivers
-# over a limit one step up (full-11's base failed sign-off's capacitance
-# check by 2 fF at a bank capture register), delays capture clocks where
-# there is room (below), sizes cells on the failing paths (no new buffers,
-# no clones, no buffer removal, so that few nets change), repairs hold with
-# the route repair's margin, and routes the changed nets again.
+# negative, a pin is over a slew or capacitance limit or its margin, or a
+# net is over the antenna ratio, it mends antennas, sizes drivers over a
+# limit one step up (full-11's base failed sign-off's capacitance check by
+# 2 fF at a bank capture register) and buffers a pin whose driver has no
+# larger size, delays capture clocks where there is room (below), sizes
+# cells on the failing paths (no other new buffers, no clones, no buffer
+# removal, so that few nets change), repairs hold with the route repair's
+# margin, and routes the changed nets again.
 #
 # Pin swaps are left out: a swapped pin is missing from its net's
 # parasitics as read from the SPEF, so the repair reads that pin's wire as
@@ -49,9 +51,11 @@ source flow/scripts/route_procs.tcl
 report_stage "round_$round"
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
-set electrical [electrical_violations]
-set figures [format "setup %.3f ns, hold %.3f ns, %d pins over a slew or capacitance limit" $setup $hold $electrical]
-if {$setup >= $::env(ROUTE_CLOSE_TARGET) && $hold >= 0 && !$electrical} {
+set electrical [llength [electrical_pins]]
+set antennas [check_antennas]
+set figures [format "setup %.3f ns, hold %.3f ns, %d pins over a slew or capacitance limit or its margin, %d nets over the antenna ratio" \
+    $setup $hold $electrical $antennas]
+if {$setup >= $::env(ROUTE_CLOSE_TARGET) && $hold >= 0 && !$electrical && !$antennas} {
     puts "route_close: round $round reads $figures: met"
     close [open $flow_dir/5_4_close.met w]
     save_stage 5_4_close
@@ -148,6 +152,7 @@ remove_fillers
 set cells [snapshot]
 global_route -start_incremental -allow_congestion
 repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+buffer_unsized_drivers
 upsize_drivers
 delay_capture_clocks
 repair_timing -setup -setup_margin $::env(ROUTE_CLOSE_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \

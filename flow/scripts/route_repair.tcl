@@ -51,6 +51,7 @@ if {$::env(HOLD_TRIM)} {
     trim_hold_cells
 }
 repair_antennas -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+buffer_unsized_drivers
 upsize_drivers
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
@@ -65,9 +66,14 @@ filler_placement $::env(ROW_FILL_CELLS)
 global_connect
 route_details
 
-# A further round for nets that the new routes left over the antenna ratio
+# A further round for nets that the new routes left over the antenna ratio,
+# up to ROUTE_REPAIR_ANTENNA_ROUNDS. In full-15 two such rounds, for 5 nets
+# and then 1, took 24 and 23 minutes, since each repeats the router's pin
+# access and first iterations on the whole design. The closure stage that
+# follows mends antennas in its own rounds and does not end while a net is
+# over the ratio, so these rounds are off by default.
 set round 0
-while {[check_antennas] && $round < $::env(ANTENNA_DRT_ROUNDS)} {
+while {[check_antennas] && $round < $::env(ROUTE_REPAIR_ANTENNA_ROUNDS)} {
     remove_fillers
     set cells [snapshot]
     global_route -start_incremental -allow_congestion
