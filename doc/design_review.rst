@@ -322,6 +322,47 @@ through full-04's netlist at every corner (C2-1 to C2-5).
        detailed route is routed once more, and one left after that stops
        the stage
      - runs/full-11.rst
+   * - C16
+     - Two root buffers of output 1's gated entry clocks drove 16 tree
+       buffers each against the fanout limit of 8; the split of wide leaves
+       counted only register and macro sinks
+     - Serious
+     - The tree stage splits any tree net over eight loads of any kind
+       (CTS_FANOUT_LIMIT) and reports every clock net over the limit
+     - runs/full-15.rst, runs/full-16.rst
+   * - C17
+     - Slew 0.656 ns against 0.595 ns at the link SRAM's A_DIN[11], from an
+       sg13g2_nand2_2 with no larger size, and 300.7 fF against 300 fF at a
+       bank capture register that the flow's final report had under the
+       limit
+     - Serious
+     - The repairs on the routed database read pins within 3% of a
+       capacitance limit and 2% of a slew limit, and put a buffer beside a
+       listed pin's driver where it has no larger size
+     - runs/full-15.rst, runs/full-16.rst
+   * - C18
+     - Clock-pin slew of 217.5 ps against sign-off's 150 ps at the typical
+       corner, at 5 pins, which no flow stage read
+     - Serious
+     - The closure rounds list register clock pins over 150 ps at the
+       typical corner and size up their leaf drivers
+     - runs/full-15.rst, runs/full-16.rst
+   * - C19
+     - reg_clk skew 0.394 ns after the register port gained a clock gate,
+       and the SRAM clock advance of banks 1, 3, 5 and 7 at 0.21 to 0.68 ns
+       against 0.45 +- 0.2 ns
+     - Minor
+     - The branches below reg_clk are balanced with delay buffers; each
+       SRAM's buffer aims at its capture registers' mean arrival and is
+       checked again after the gate passes (specification, section 9.3)
+     - runs/full-15.rst, runs/full-16.rst
+   * - C20
+     - The route repair's two antenna rounds for 5 and 1 nets took 24 and
+       23 minutes, each repeating pin access on the whole design
+     - Minor
+     - The route repair leaves its antenna nets to the closure rounds,
+       which run while a net is over the antenna ratio
+     - runs/full-15.rst, runs/full-16.rst
 
 
 4. ECO findings

@@ -645,8 +645,9 @@ review R13).
 ----------------------
 
 Every SRAM clock pin is driven by a buffer of its own, fed from the register
-tree at a point that clocks it SRAM_CLOCK_ADVANCE ahead of the median
-register within 250 um. The advance must cover the data-in hold of the SRAM
+tree at a point that clocks it SRAM_CLOCK_ADVANCE ahead of the mean arrival of
+its capture registers (the registers that its outputs drive, directly or
+through buffers). The advance must cover the data-in hold of the SRAM
 for the shortest path from a launching register, and it is taken from the
 setup of every path into the SRAM. The read path gains it. The bounds below
 were measured on the routed netlist of run full-04 with the SRAM clock pins
@@ -668,9 +669,15 @@ clocked 0.03 to 0.21 ns ahead of the reference, and from the register file
 into the route table. The setup bounds of banks 6 and 7 (0.31 and 0.34 ns)
 come from the owner select's enable paths from the schedulers across the
 column, which repair after routing shortens. SRAM_CLOCK_ADVANCE is 0.45 ns.
-The taps of the tree lie 0.12 to 0.14 ns apart, so an SRAM lands within about
-0.2 ns of the planned advance, and delay cells remain where a launching
-register is clocked far enough ahead of the reference.
+The taps of the tree lie 0.12 to 0.14 ns apart. After the taps are chosen,
+the tree stage checks each SRAM again against its capture registers: an SRAM
+clocked more than 0.1 ns (CTS_GATE_BALANCE) too early gets a delay buffer in
+front of its own buffer, and a data bank clocked that much too late, for want
+of an earlier tap within reach, gets one in front of each of its channel
+roots instead, which moves its capture registers later. An SRAM outside the
+banks that stays late is listed by the stage. The own layout check holds the
+routed advance within 0.2 ns of the plan. Delay cells remain where a
+launching register is clocked far enough ahead of the reference.
 
 9.4 Ports
 ---------
@@ -946,14 +953,18 @@ kept off the net while the trees are built. Each SRAM then gets a clock buffer
 of its own, a data bank's at the end of its channel beside the channel root
 and the other SRAMs' below their clock pins. The buffer is fed from the
 register-tree net whose arrival, with the buffer and its wire, falls
-SRAM_CLOCK_ADVANCE (0.45 ns at the slow corner) ahead of the median arrival of
-the registers within 250 um, in the same way as the channel roots are fed
-with no advance (section 9.3). Leaves are clusters of at most six sinks,
+SRAM_CLOCK_ADVANCE (0.45 ns at the slow corner) ahead of the mean arrival of
+the SRAM's capture registers. The channel roots are fed in the same way, with
+no advance, against the median arrival of the registers within 250 um
+(section 9.3). Leaves are clusters of at most six sinks,
 so every leaf, including the ungated ones beside the register file and each
 pacer, keeps a free sink for an ECO flop on the frozen tree (design review R7).
-The limit is seven, one below the Liberty fanout limit of eight. The clock-path
-slew is held to 0.5 ns at every pin of the tree. The reg_clk tree serves only
-the register-port flops.
+The limit is seven, one below the Liberty fanout limit of eight, and no net
+of the tree, trunk or leaf, drives more than eight loads. The clock-path
+slew is held to 0.5 ns at every pin of the tree, and sign-off holds the
+register clock pins to 150 ps at the typical corner. The reg_clk tree serves
+only the register-port flops; its free branch and the branch behind the
+register port's clock gate are balanced with delay buffers.
 
 
 11. Scan and ECO readiness
