@@ -19,8 +19,9 @@ ECO_CHECKS     ?= build/checks-eco
 ECO_ANTENNA_ROUNDS ?= 2
 export ECO_ROUTE_ATTEMPTS ?= 3
 
-# Rounds in which a start cell that the repair sized up without room beside
-# it gets its master back and the repair runs again (flow/scripts/eco_repair.tcl)
+# Rounds in which a start cell that a repair sized up without room beside
+# it gets its master back and the repair runs again, in the patch
+# (flow/scripts/eco.tcl) and after the route (flow/scripts/eco_repair.tcl)
 export ECO_SIZE_ROUNDS ?= 3
 
 # The synthesis target places its ORFS work below the project root
@@ -42,12 +43,12 @@ ECO_RESULTS  = $(abspath $(1))/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 define eco_flow
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(abspath $(2))/design.json FLOW=$(call ECO_RELATIVE,$(3))
 	@FLOW_DIR=$(3) ECO_TAG=$(1) ECO_START_ODB=$(4) ECO_START_SYNTH=$(5) ECO_START_CHAINS=$(dir $(4))3_2_scan_chains.txt ECO_SYNTH=$(3)/1_synth.v \
-	    $(STAGE) eco_patch "$(4) $(5) $(dir $(4))3_2_scan_chains.txt $(3)/1_synth.v $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_patch.py $(BACKEND) $(SDC)" "" \
+	    $(STAGE) eco_patch "$(4) $(5) $(dir $(4))3_2_scan_chains.txt $(3)/1_synth.v $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_crowded.tcl $(SCRIPTS)/eco_patch.py $(BACKEND) $(SDC)" "ECO_SIZE_ROUNDS" \
 	    "$(3)/6_1_patch.odb $(3)/3_2_scan_chains.txt" \
 	    $(OPENROAD) $(SCRIPTS)/eco.tcl
 	@FLOW_DIR=$(3) $(STAGE) eco_route "$(3)/6_1_patch.odb $(SCRIPTS)/eco_route.tcl $(BACKEND)" "" "$(3)/6_2_route.odb" \
 	    $(OPENROAD) $(SCRIPTS)/eco_route.tcl
-	@FLOW_DIR=$(3) ECO_TAG=$(1) ANTENNA_DRT_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(STAGE) eco_repair "$(3)/6_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/spef_names.tcl $(BACKEND) $(SDC)" \
+	@FLOW_DIR=$(3) ECO_TAG=$(1) ANTENNA_DRT_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(STAGE) eco_repair "$(3)/6_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/eco_crowded.tcl $(SCRIPTS)/spef_names.tcl $(BACKEND) $(SDC)" \
 	    "ANTENNA_DRT_ROUNDS ECO_REPAIR_ANTENNAS ECO_ROUTE_ATTEMPTS ECO_SIZE_ROUNDS" \
 	    "$(3)/5_3_repair.odb" \
 	    sh -c 'EXTRACT_STAGE=6_2_route $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/eco_repair.tcl'

@@ -74,6 +74,7 @@ place-05      eedfc0c  placement     -0.667       -26.5     -0.331      n/a     
 place-06      24a0fc5  placement     -0.624       -4.502    -0.296      n/a       n/a    2.60
 full-14       8646fd3  route repair  -0.583       -2.450    -0.071      n/a       0      n/a
 full-15       note 23  routed        +0.127       0.000     +0.029      0         0      2.87
+full-16       note 24  routed        +0.107       0.000     +0.030      0         0      2.87
 ============  =======  ============  ===========  ========  ==========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -229,3 +230,9 @@ the mended RTL (runs/full-15.rst). Its row gives the final stage's own
 figures of the base. The base's sign-off run failed the electrical check
 (one slew, one capacitance and two clock fanout misses) and was stopped
 with the revisions unbuilt, so no level was signed off.
+
+Note 24: full-16 built commit 9226ae0's base in the project's build folder,
+stage by stage, and ran ``make signoff SIGNOFF_ARGS=--record`` on it
+(runs/full-16.rst). WNS and hold are sign-off's; **SIGNOFF PASS mcd (29
+checks)**. Revision 1's sign-off failed frozen and clocks and was stopped
+with the session, and revision 2 was not signed off.

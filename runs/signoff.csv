@@ -1,19 +1,19 @@
 name,figure,value
 mcd,bench_cell_interval_cycles,16
 mcd,bench_first_word_cycles,12
-mcd,cell_area_um2,2.02323e+06
+mcd,cell_area_um2,2.04425e+06
 mcd,core_area_um2,5.60481e+06
 mcd,die_area_um2,5.71393e+06
-mcd,excepted_endpoints,9842
+mcd,excepted_endpoints,9930
 mcd,exceptions,10
-mcd,hold_slack_ns,0.030018
+mcd,hold_slack_ns,0.029886
 mcd,max_delays_ns,7.3
 mcd,period_ns,7.3
-mcd,power_mw,121.584
-mcd,setup_slack_ns,0.105763
-mcd,synth_cells,79872
-mcd,timed_endpoints,80046
-mcd,wire_length_um,7.90791e+06
+mcd,power_mw,121.652
+mcd,setup_slack_ns,0.107427
+mcd,synth_cells,81027
+mcd,timed_endpoints,80496
+mcd,wire_length_um,7.9458e+06
 mcd-eco1,bench_cell_interval_cycles,16
 mcd-eco1,bench_first_word_cycles,12
 mcd-eco1,cell_area_um2,2.02521e+06

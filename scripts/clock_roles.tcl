@@ -195,11 +195,21 @@ proc clock_roles::classify {block} {
         dict set roles $name [list $role $master $gated $count [expr {$count + $buffers}]]
     }
 
-    # Tree names and clock pins that the trace did not reach
+    # Tree names and clock pins that the trace did not reach. repair_design
+    # names its long-wire buffers on signal nets max_length as well (one in
+    # full-16's base, max_length24657), so such a cell counts as a tree cell
+    # only where its input is on a clock net.
     set unreached {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $roles $name] && [named_role $name] ne ""} {
+        set role [named_role $name]
+        if {$role eq "long wire"} {
+            set input [$inst findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
+                continue
+            }
+        }
+        if {![dict exists $roles $name] && $role ne ""} {
             error "clock_roles: $name carries a clock-tree name but is on no clock net of [join $ports {, }]"
         }
         if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {

@@ -19,8 +19,8 @@ gds   = "build/eco1/flow/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["*.u_pacer._*_"]
-reason = "the revision replaces each pacer's credit test, so the synthesised gates of the old test that drive nothing any more are removed from the pacers; every other start cell keeps its place"
+except = ["*.u_pacer._*_", "*.u_pacer.place*"]
+reason = "the revision replaces each pacer's credit test, so the synthesised gates of the old test that drive nothing any more are removed from the pacers, with the buffers that the placement's repair put on their nets (g_output[0]'s place37469 in full-16); every other start cell keeps its place"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -611,9 +611,39 @@ estimate_parasitics -placement
 puts "eco: before repair"
 report_worst_slack -max -digits 3
 report_tns -digits 3
-repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::env(REPAIR_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+proc repair_patch {} {
+    repair_design -cap_margin $::env(REPAIR_CAP_MARGIN) -slew_margin $::env(REPAIR_SLEW_MARGIN)
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+}
+repair_patch
+
+# A start cell that the repair sized up where its row has no room would be
+# moved by the legaliser below. In full-16's revision 1 the repair sized up
+# cells_left registers of outputs 5 and 6, and the legaliser moved them up to
+# 22 um, which sign-off's frozen check failed. As in the repair after the
+# route (flow/scripts/eco_repair.tcl, whose crowded_cells is used here), such
+# a cell gets its master back and is held, and the repair runs again, at most
+# ECO_SIZE_ROUNDS times; a cell that still has no room is named.
+source flow/scripts/eco_crowded.tcl
+for {set round 1} {$round <= $::env(ECO_SIZE_ROUNDS)} {incr round} {
+    set crowded [crowded_cells $start_cells]
+    if {![llength $crowded]} {
+        break
+    }
+    foreach inst $crowded {
+        $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $start_cells [$inst getName]] 0]]
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+    puts "eco: size round $round, [llength $crowded] start cells sized back for want of room: [lmap inst $crowded {$inst getName}]"
+    estimate_parasitics -placement
+    repair_patch
+}
+set crowded [lmap inst [crowded_cells $start_cells] {$inst getName}]
+if {[llength $crowded]} {
+    puts "eco: [llength $crowded] start cells sized without room, to be moved: $crowded"
+}
 foreach inst $held_cells {
     $inst setDoNotTouch 0
 }

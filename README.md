@@ -38,22 +38,30 @@ the bench and narrows the model's stall-gap window to the documented 32
 cycles. It changes no RTL or flow file.
 
 A clean-checkout `make signoff SIGNOFF_ARGS=--record` of commit 2f04020
-(run full-15, runs/full-15.rst, picture runs/full-15.png) built the base
-to GDS in 4 h 41 min, with setup +0.127 ns and hold +0.029 ns by the flow's
-final report. Its sign-off run passed slack (39 of 39 items), corners,
-equivalence, crossings, coverage, antenna, grid, parasitics and placement
-before the stop, but failed the electrical check on three items: the
-slew at the link SRAM's A_DIN[11] (0.656 ns against 0.595 ns, from a
-NAND2 that has no larger size), the capacitance at bank 0's
-capture[26] (300.7 fF against 300 fF) and the fanout of two clock-tree
-buffers of output 1's gated entry clocks (16 against 8). It also failed
-the clock-pin slew at the typical corner (217.5 ps against 150 ps, 5 of
-17,005 pins), and the own checks read a reg_clk skew of 0.394 ns and four
-SRAMs' clock advance outside 0.45 +- 0.2 ns, all within bounds in release
-1.2. Each needs a change of the flow and a new layout from the tree on. The run was
-stopped before the revisions were built and signed off, because on this
-machine the whole command needs about nine hours. No level of the
-mended RTL is signed off yet.
+(run full-15, runs/full-15.rst) failed the base's electrical check (an SRAM
+input's slew from a NAND2 with no larger size, a capture register's
+capacitance 0.7 fF over, two 16-way clock-tree roots) and its typical
+clock-pin slew, and the own checks read a reg_clk skew of 0.394 ns and
+four SRAMs' clock advance out of bounds. Commit 9226ae0 changes the tree
+stage and the repairs after routing for each of these (doc/design_review.rst,
+C16 to C20).
+
+Run full-16 (runs/full-16.rst, picture runs/full-16.png) built commit
+9226ae0's base stage by stage in the project's build folder, 2 h 10 min
+to GDS, and `make signoff SIGNOFF_ARGS=--record` signed it off:
+**SIGNOFF PASS mcd (29 checks)**, setup +0.107 ns and hold +0.030 ns,
+power 121.652 mW at the workload, reg_clk skew 0.021 ns and every SRAM's
+clock advance within bounds. It is not a clean-checkout run. Revision 1,
+built on that base, failed sign-off's frozen check (two patch registers
+moved by the patch's own repair, and a pacer's placement buffer removed
+that the exception list did not name) and its clocks check (one clock
+pin at 150.31 ps against 150 at the typical corner); the run was stopped
+with the session before revision 1's drc and revision 2's build ended.
+The patch stage and revision 1's exception list are mended in the commit
+after the run (the patch stage alone was rerun: no start cell moves); the
+clock-pin slew of the ECO stages is open. No revision of the mended RTL
+is signed off yet. runs/signoff.csv holds full-16's figures for the base
+and release 1.2's for the revisions.
 
 Every other figure in this README, the tables below included, is release
 1.2's, of commit 82a4702. The release that signs off the mended RTL is one
@@ -197,7 +205,7 @@ Closed:
   stage after detailed routing closes timing and antennas on the extracted
   parasitics and closure rounds after it size cells and delay capture
   clocks with room, the tree moves registers off its branch nets, and the
-  closure findings C1 to C15 each have a run record (doc/design_review.rst,
+  closure findings C1 to C20 each have a run record (doc/design_review.rst,
   section 3);
 - both ECOs are scripted stages on the routed database (`make eco1`,
   `make eco2`) whose patch is proved against the revision's synthesis
@@ -212,25 +220,26 @@ Closed:
 
 Open:
 
-- the mended RTL of main is not signed off at any level yet (section "Main
-  after release 1.2"), so release 1.2 does not carry the mends. Its base
-  (full-15) misses sign-off's electrical check on one SRAM input's slew,
-  one register output's capacitance and the fanout of two clock-tree
-  buffers, and its clock-pin slew check at 5 pins, which the flow does not
-  yet mend, and its tree misses the own reg_clk skew and SRAM clock
-  advance bounds;
+- the mended RTL of main is signed off for the base only (full-16, not a
+  clean-checkout run), so release 1.2 does not carry the mends. Revision 1
+  on that base failed sign-off's frozen check, which the commit after the
+  run mends in the patch stage but no full run has shown, and its clocks
+  check by 0.31 ps of clock-pin slew at one pin, which no ECO stage reads
+  yet; revision 2 was not built to the end. A clean-checkout
+  `make signoff` of main is still owed;
 - the own clock-skew check, 0.770 ns at the slow corner against 0.30 ns on
-  release 1.2's base (0.764 and 0.765 ns on the revisions), in
+  release 1.2's base (0.758 ns on full-16's) (0.764 and 0.765 ns on the revisions), in
   signoff/pending. The closure stage delays two free-count registers on
   purpose; without them the spread is 0.626 ns. Release 1.1's tree read
   0.457 ns, and the attempts on both trees are listed in signoff/pending;
 - `make signoff` took 5 h 06 min in full-13 with a peak of 37.4 GB
   in use (6 h 31 min and 41.4 GB in full-09), over the five hours aimed at;
   two sign-off runs at once would meet the time but need about 65 GB
-  (runs/full-09.rst). On the mended RTL and a slower machine (full-15) the
-  base alone took 4 h 41 min to GDS, with a detailed route of 62 minutes and
-  a route repair of 91 minutes in three routing rounds, so the whole
-  command needs about nine hours;
+  (runs/full-09.rst). On the mended RTL, full-15's base took 4 h 41 min to
+  GDS on a slower machine, with a route repair of 91 minutes in three
+  routing rounds; with the route repair's antenna rounds moved to the
+  closure (C20), full-16's base took 2 h 10 min and its sign-off run
+  1 h 09 min on a faster one;
 - the ECO routes rewire base nets that the patch does not touch (244 in
   revision 1, 85 of them clock nets; 116 in revision 2, 24 of them clock nets), which
   eco-compare counts; release 1.1's base gave 601 (356) and 193 (95).
