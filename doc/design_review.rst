@@ -363,6 +363,20 @@ through full-04's netlist at every corner (C2-1 to C2-5).
      - The route repair leaves its antenna nets to the closure rounds,
        which run while a net is over the antenna ratio
      - runs/full-15.rst, runs/full-16.rst
+   * - C21
+     - Revision 1 of full-16 read 150.31 ps against 150 ps at a command
+       register's clock pin at the typical corner. Its leaf, 300 um from
+       a buf_16, kept the base's wire shape for shape and had gained
+       10.5 fF of coupling to one patch net routed alongside it. The ECO
+       repair read neither clock pins nor electrical limits
+     - Serious
+     - The ECO repair reads signal pins over a limit or the closure's
+       margins and mends them as the closure does, with their drivers
+       opened whatever the scope. The tree stays frozen: a clock pin over
+       150 ps at the typical corner has the patch nets that couple more
+       than 2 fF to its leaf routed again, away from the gcells of the
+       leaf's wire. The stage ends with a reading of its saved route
+     - runs/full-16.rst, runs/full-17.rst
 
 
 4. ECO findings

@@ -992,7 +992,9 @@ cells. New cells go into free area beside the changed logic. New flops use a
 load-enable multiplexer instead of a clock gate, join an ungated leaf with a
 free sink (section 10.6) and join the nearest scan chain. The SRAMs' own clock
 nets are no such leaves, because they are clocked ahead (section 9.3). The clock tree stays
-frozen. Each revision is proved equivalent to its changed RTL and signed off
+frozen, so a clock pin that the patch's route takes over the clock-pin slew limit
+is mended by routing the patch nets that couple to its leaf away from it (design
+review C21). Each revision is proved equivalent to its changed RTL and signed off
 again.
 
 

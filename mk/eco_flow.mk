@@ -24,6 +24,13 @@ export ECO_ROUTE_ATTEMPTS ?= 3
 # (flow/scripts/eco.tcl) and after the route (flow/scripts/eco_repair.tcl)
 export ECO_SIZE_ROUNDS ?= 3
 
+# A clock pin that the patch's route leaves over the slew limit: patch nets
+# that couple more than ECO_CLOCK_COUPLING_FF (fF) to its leaf are routed
+# again, with ECO_CLOCK_REGION_ADJUSTMENT of the global router's capacity
+# taken from the gcells of the leaf's wire (flow/scripts/eco_repair.tcl)
+export ECO_CLOCK_COUPLING_FF       ?= 2
+export ECO_CLOCK_REGION_ADJUSTMENT ?= 1.0
+
 # The synthesis target places its ORFS work below the project root
 ECO_RELATIVE = $(shell realpath -m --relative-to=$(CURDIR) $(1))
 ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -48,8 +55,8 @@ define eco_flow
 	    $(OPENROAD) $(SCRIPTS)/eco.tcl
 	@FLOW_DIR=$(3) $(STAGE) eco_route "$(3)/6_1_patch.odb $(SCRIPTS)/eco_route.tcl $(BACKEND)" "" "$(3)/6_2_route.odb" \
 	    $(OPENROAD) $(SCRIPTS)/eco_route.tcl
-	@FLOW_DIR=$(3) ECO_TAG=$(1) ANTENNA_DRT_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(STAGE) eco_repair "$(3)/6_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/eco_crowded.tcl $(SCRIPTS)/spef_names.tcl $(BACKEND) $(SDC)" \
-	    "ANTENNA_DRT_ROUNDS ECO_REPAIR_ANTENNAS ECO_ROUTE_ATTEMPTS ECO_SIZE_ROUNDS" \
+	@FLOW_DIR=$(3) ECO_TAG=$(1) ANTENNA_DRT_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(STAGE) eco_repair "$(3)/6_2_route.odb $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/eco_crowded.tcl $(SCRIPTS)/spef_names.tcl $(SCRIPTS)/route_procs.tcl $(BACKEND) $(SDC)" \
+	    "ANTENNA_DRT_ROUNDS ECO_REPAIR_ANTENNAS ECO_ROUTE_ATTEMPTS ECO_SIZE_ROUNDS ECO_CLOCK_COUPLING_FF ECO_CLOCK_REGION_ADJUSTMENT" \
 	    "$(3)/5_3_repair.odb" \
 	    sh -c 'EXTRACT_STAGE=6_2_route $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/eco_repair.tcl'
 	@FLOW_DIR=$(3) $(STAGE) finish "$(3)/5_3_repair.odb $(SCRIPTS)/finish.tcl $(SCRIPTS)/spef_names.tcl $(BACKEND) $(SDC)" "" \

@@ -28,6 +28,21 @@ set block   [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
 
+# The closure's readings of electrical limits (route_procs.tcl). The
+# procedures of the same name below are this stage's own and replace the
+# shared ones.
+set stage_label   eco_repair
+set report_prefix 6_3
+source flow/scripts/route_procs.tcl
+
+# The tree is frozen in a revision, so its drivers are not sized: the
+# signal pins are read by electrical_pins, and the clock pins apart by
+# tree_slew_pins.
+rename clock_slew_pins tree_slew_pins
+proc clock_slew_pins {} {
+    return {}
+}
+
 proc report_stage {label} {
     puts "eco_repair: $label"
     report_worst_slack -max -digits 3
@@ -103,6 +118,118 @@ puts "eco_repair: $opened cells of failing paths outside the patch opened"
 
 report_stage before
 
+# ==============================================================================
+# Clock pins over the slew limit
+# ==============================================================================
+# A clock pin over the slew that sign-off holds the clocks to cannot be
+# mended at its driver, since the tree is frozen. In revision 1 of full-16 a
+# command register's clock pin read 150.31 ps at typ against 150 ps. Its
+# leaf ran 300 um from a buf_16 and had the base's wire shape for shape;
+# the 10.5 fF that it had gained was coupling to one patch net routed
+# alongside it. The patch nets that couple more than ECO_CLOCK_COUPLING_FF
+# to the leaf of such a pin lose their wires and are routed again, with
+# the global router's capacity taken from the gcells of the leaf's wire on
+# each of its layers. The couplings are read from the typical corner's
+# parasitics.
+proc bare_name {name} {
+    return [string map {\\ ""} $name]
+}
+
+# Coupling of each named net to each other net, in fF, by bare names
+proc spef_couplings {file leaves} {
+    set names {}
+    set wanted {}
+    set result {}
+    set unit ""
+    set current ""
+    set section ""
+    set spef [open $file]
+    while {[gets $spef line] >= 0} {
+        if {[regexp {^\*C_UNIT ([\d.]+) PF$} $line -> value]} {
+            set unit [expr {$value * 1000.0}]
+        } elseif {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+            dict set names $index [bare_name $name]
+            if {[dict exists $leaves [bare_name $name]]} {
+                dict set wanted $index [bare_name $name]
+            }
+        } elseif {[regexp {^\*D_NET (\S+) } $line -> index]} {
+            set current [expr {[dict exists $wanted $index] ? $index : ""}]
+            set section ""
+        } elseif {$current eq ""} {
+            continue
+        } elseif {[string match {\*CAP*} $line]} {
+            set section cap
+        } elseif {[string match {\*RES*} $line] || [string match {\*END*} $line]} {
+            set section ""
+        } elseif {$section eq "cap" && [regexp {^\d+ (\S+) (\S+) ([\d.eE+-]+)$} $line -> first second value]} {
+            set first [lindex [split $first :] 0]
+            set second [lindex [split $second :] 0]
+            set partner [expr {$first eq $current ? $second : $first}]
+            if {![dict exists $names $partner]} {
+                error "eco_repair: coupling to $partner, which the name map of $file lacks"
+            }
+            dict set result [dict get $wanted $current] [dict get $names $partner] \
+                [expr {$value * $unit + ([dict exists $result [dict get $wanted $current] [dict get $names $partner]] \
+                    ? [dict get $result [dict get $wanted $current] [dict get $names $partner]] : 0.0)}]
+        }
+    }
+    close $spef
+    if {$unit eq ""} {
+        error "eco_repair: $file has no capacitance unit"
+    }
+    return $result
+}
+
+proc wire_boxes {net} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $boxes
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+set leaves {}
+foreach name [tree_slew_pins] {
+    set net [sta::sta_to_db_net [get_nets -of_objects [report_pin $name]]]
+    dict set leaves [bare_name [$net getName]] $net
+    puts "eco_repair: clock pin $name over the slew limit, on [$net getName]"
+}
+set aggressors {}
+if {[dict size $leaves]} {
+    set patch_nets {}
+    dict for {name -} $scope_nets {
+        dict set patch_nets [bare_name $name] $name
+    }
+    dict for {leaf partners} [spef_couplings $flow_dir/6_2_route_typ.spef $leaves] {
+        dict for {partner value} $partners {
+            if {$value >= $::env(ECO_CLOCK_COUPLING_FF) && [dict exists $patch_nets $partner]} {
+                dict set aggressors [dict get $patch_nets $partner] 1
+                puts [format "eco_repair: %s couples %.2f fF to %s" $partner $value $leaf]
+            }
+        }
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        foreach box [wire_boxes [dict get $leaves $leaf]] {
+            lassign $box layer x1 y1 x2 y2
+            set_global_routing_region_adjustment [lmap value [list $x1 $y1 $x2 $y2] {expr {double($value) / $dbu}}] \
+                -layer $layer -adjustment $::env(ECO_CLOCK_REGION_ADJUSTMENT)
+        }
+    }
+}
+puts "eco_repair: [dict size $leaves] clock leaves over the slew limit, [dict size $aggressors] patch nets to route apart"
+
 # Cells as routed: master and place
 proc snapshot {} {
     set cells {}
@@ -165,6 +292,13 @@ source flow/scripts/eco_crowded.tcl
 remove_fillers
 set cells [snapshot]
 global_route -start_incremental -allow_congestion
+foreach name [dict keys $aggressors] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    touch_nets [list $net]
+}
 
 # repair_antennas names its diodes ANTENNA_ and a number that counts the
 # diodes already placed. Where the patch removed a diode with its dead net,
@@ -213,6 +347,39 @@ foreach net [$block getNets] {
     }
 }
 puts "eco_repair: [dict size $scope_cells] cells and [dict size $scope_nets] nets open to repair"
+
+# A signal pin over a slew or capacitance limit, or within the closure's
+# margin of it, has its driver and the driver's net opened whatever the
+# scope, and is mended as in the closure: a buffer beside a driver with no
+# larger size, else one size up. Revision 1 of full-16 came to sign-off
+# with no such pin, but the stage had not read them.
+proc open_electrical_drivers {} {
+    set opened 0
+    foreach name [electrical_pins] {
+        set driver [driver_of_pin [report_pin $name]]
+        if {$driver eq ""} {
+            continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+        if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+            puts "eco_repair: $name is on the frozen tree's net [$net getName], left as it is"
+            continue
+        }
+        foreach object [list [sta::sta_to_db_inst [get_cells -of_objects $driver]] $net] {
+            if {[$object isDoNotTouch]} {
+                $object setDoNotTouch 0
+                incr opened
+            }
+        }
+        foreach iterm [$net getITerms] {
+            [$iterm getInst] setDoNotTouch 0
+        }
+    }
+    return $opened
+}
+puts "eco_repair: [open_electrical_drivers] cells and nets opened for electrical limits"
+buffer_unsized_drivers
+upsize_drivers
 
 # Setup repair on the patch's long nets stopped with RSZ-0074 in run
 # eco1-01, where the resizer rebuilt a net from its global route. A repair
@@ -382,3 +549,26 @@ while {$repair_antennas && [check_antennas] && $round < $::env(ANTENNA_DRT_ROUND
 }
 check_placement -verbose
 check_antennas -report_file $reports/6_3_antennas.rpt
+
+# ==============================================================================
+# Reading of the saved route
+# ==============================================================================
+# The saved route's parasitics are extracted and read at every corner, and
+# the signal pins over a limit or the closure's margin and the clock pins
+# over the slew limit are named, so that the log tells what sign-off will
+# read. Nothing is mended here.
+write_corner_spefs 5_3_repair
+foreach corner $::env(CORNERS) {
+    escape_spef_names $flow_dir/5_3_repair_$corner.spef
+}
+rename_divider_names
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $flow_dir/5_3_repair_$corner.spef
+}
+check_parasitic_annotation $::env(CORNERS)
+set signal_pins [electrical_pins]
+set clock_pins [tree_slew_pins]
+restore_divider_names
+report_stage routed
+puts "eco_repair: the saved route has [llength $signal_pins] signal pins over a limit or its margin\
+    ([join $signal_pins {, }]) and [llength $clock_pins] clock pins over the slew limit ([join $clock_pins {, }])"
