@@ -16,19 +16,19 @@ mcd,timed_endpoints,80496
 mcd,wire_length_um,7.9458e+06
 mcd-eco1,bench_cell_interval_cycles,16
 mcd-eco1,bench_first_word_cycles,12
-mcd-eco1,cell_area_um2,2.02521e+06
+mcd-eco1,cell_area_um2,2.04599e+06
 mcd-eco1,core_area_um2,5.60481e+06
 mcd-eco1,die_area_um2,5.71393e+06
-mcd-eco1,excepted_endpoints,9842
+mcd-eco1,excepted_endpoints,9930
 mcd-eco1,exceptions,10
-mcd-eco1,hold_slack_ns,0.029799
+mcd-eco1,hold_slack_ns,0.024137
 mcd-eco1,max_delays_ns,7.3
 mcd-eco1,period_ns,7.3
-mcd-eco1,power_mw,121.654
-mcd-eco1,setup_slack_ns,0.0795
-mcd-eco1,synth_cells,80040
-mcd-eco1,timed_endpoints,80046
-mcd-eco1,wire_length_um,7.98338e+06
+mcd-eco1,power_mw,121.733
+mcd-eco1,setup_slack_ns,0.031306
+mcd-eco1,synth_cells,80975
+mcd-eco1,timed_endpoints,80496
+mcd-eco1,wire_length_um,8.02144e+06
 mcd-eco2,bench_cell_interval_cycles,16
 mcd-eco2,bench_first_word_cycles,12
 mcd-eco2,cell_area_um2,2.02617e+06

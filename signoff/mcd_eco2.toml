@@ -19,8 +19,8 @@ gds   = "build/eco2/flow/6_final.gds"
 [frozen]
 start = "build/eco1/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_registers.*", "u_slot.slot*"]
-reason = "the revision's patch lies in the register port: its load and read logic is rebuilt, gates of the old logic that drive nothing any more are removed, cells at the ends of the changed nets are resized and legalised, among them a slot counter flop that moved 16 um in eco2-03, and the five RESERVE flops join existing leaves of the register tree; every other start cell keeps its place, and the tree its cells"
+except = ["u_registers.*"]
+reason = "the revision's patch lies in the register port: its load and read logic is rebuilt, gates of the old logic that drive nothing any more are removed, cells at the ends of the changed nets are resized in place, and the five RESERVE flops join existing leaves of the register tree; every other start cell keeps its place, and the tree its cells"
 
 # ----------------------------------------------------------------------------
 # Modes

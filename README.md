@@ -57,11 +57,22 @@ moved by the patch's own repair, and a pacer's placement buffer removed
 that the exception list did not name) and its clocks check (one clock
 pin at 150.31 ps against 150 at the typical corner); the run was stopped
 with the session before revision 1's drc and revision 2's build ended.
-The patch stage and revision 1's exception list are mended in the commit
-after the run (the patch stage alone was rerun: no start cell moves); the
-clock-pin slew of the ECO stages is open. No revision of the mended RTL
-is signed off yet. runs/signoff.csv holds full-16's figures for the base
-and release 1.2's for the revisions.
+The patch stage and revision 1's exception list are mended in commit
+15e7b9e.
+
+The clock-pin miss came from coupling: the leaf kept the base's wire, and
+gained 13.4 fF to a patch net routed alongside it. From commit 49d6b27 on,
+the ECO repair reads electrical limits and clock-pin slew as the closure
+does, and routes patch nets that couple to a slow clock leaf away from it
+(doc/design_review.rst, C21). Run full-17 (runs/full-17.rst) rebuilt both
+revisions on full-16's base in the build folder. Revision 1 is signed
+off: **SIGNOFF PASS mcd-eco1 (30 checks)**, setup +0.031 ns, hold
++0.024 ns, power 121.733 mW, clock-pin slew 141.2 ps at typ. Revision 2's
+sign-off had not ended at this commit. runs/signoff.csv holds full-16's
+figures for the base, full-17's for revision 1 and release 1.2's for
+revision 2. The three levels of the mended RTL have not yet been signed
+off in one clean-checkout `make signoff`, and the hand-off views, size
+classes and power table are release 1.2's.
 
 Every other figure in this README, the tables below included, is release
 1.2's, of commit 82a4702. The release that signs off the mended RTL is one
@@ -205,7 +216,7 @@ Closed:
   stage after detailed routing closes timing and antennas on the extracted
   parasitics and closure rounds after it size cells and delay capture
   clocks with room, the tree moves registers off its branch nets, and the
-  closure findings C1 to C20 each have a run record (doc/design_review.rst,
+  closure findings C1 to C21 each have a run record (doc/design_review.rst,
   section 3);
 - both ECOs are scripted stages on the routed database (`make eco1`,
   `make eco2`) whose patch is proved against the revision's synthesis
@@ -220,13 +231,13 @@ Closed:
 
 Open:
 
-- the mended RTL of main is signed off for the base only (full-16, not a
-  clean-checkout run), so release 1.2 does not carry the mends. Revision 1
-  on that base failed sign-off's frozen check, which the commit after the
-  run mends in the patch stage but no full run has shown, and its clocks
-  check by 0.31 ps of clock-pin slew at one pin, which no ECO stage reads
-  yet; revision 2 was not built to the end. A clean-checkout
-  `make signoff` of main is still owed;
+- the mended RTL of main is signed off for the base (full-16) and for
+  revision 1 on that base (full-17), neither in a clean-checkout run, so
+  release 1.2 does not carry the mends. Revision 2 on that base is built
+  and its sign-off had not ended at this commit. A clean-checkout
+  `make signoff` of main is still owed. The ECO repair's reroute of patch
+  nets away from a slow clock leaf (C21) has not yet been called on by
+  any run;
 - the own clock-skew check, 0.770 ns at the slow corner against 0.30 ns on
   release 1.2's base (0.758 ns on full-16's) (0.764 and 0.765 ns on the revisions), in
   signoff/pending. The closure stage delays two free-count registers on
