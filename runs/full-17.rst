@@ -99,13 +99,30 @@ Revision 2's first sign-off run failed frozen on a stale exception::
 The slot counter flop that eco2-03 moved stays in place since the patch
 stage's size-back rounds, so the entry was taken out of
 signoff/mcd_eco2.toml and its reason, and the run was stopped and started
-again at 02:42. That run had not ended when this record was written.
+again at 02:42. It ended with drc after 3,879 s::
 
-The own checks of revision 1 pass except core_clk's skew, the listed miss
-of every release (0.756 ns slow, 0.471 typ, 0.325 fast, the base's
-figures within 2 ps): SRAM clock advance, clock-tree slew in both modes,
-TopMetal2, and the ECO comparison (120 gates, 0 flops, 0.000% moved, the
-clock tree unchanged).
+  SIGNOFF PASS mcd-eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures in runs/signoff.csv (rows named mcd-eco2), against release
+1.2's revision 2::
+
+  figure            release 1.2   full-17
+  setup_slack_ns    +0.101338     +0.024933
+  hold_slack_ns     +0.029145     +0.021397
+  power_mw          121.73        121.819
+  cell_area_um2     2.02617e+06   2.04676e+06
+  wire_length_um    7.99871e+06   8.03456e+06
+  synth_cells       80049         81234
+
+Clock-pin slew at typ reads 142.30 ps. The frozen figures are 61 cells
+added, 15 removed, 0 resized, 0 moved and 205 nets rerouted.
+
+The own checks of both revisions pass except core_clk's skew, the listed
+miss of every release (revision 1 0.756 ns slow, 0.471 typ, 0.325 fast,
+revision 2 0.756, 0.470 and 0.325 ns, the base's figures within 2 ps):
+SRAM clock advance, clock-tree slew in both modes, TopMetal2, and the ECO
+comparison (120 gates and 0 flops, and 44 gates and 5 flops, 0.000%
+moved, the clock tree unchanged).
 
 Pictures: runs/full-17-eco1.png and runs/full-17-eco2.png.
 

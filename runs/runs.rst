@@ -76,7 +76,7 @@ full-14       8646fd3  route repair  -0.583       -2.450    -0.071      n/a     
 full-15       note 23  routed        +0.127       0.000     +0.029      0         0      2.87
 full-16       note 24  routed        +0.107       0.000     +0.030      0         0      2.87
 full-17 eco1  note 25  routed        +0.031       0.000     +0.024      n/a       0      2.87
-full-17 eco2  note 25  ECO repair    +0.025       0.000     +0.021      n/a       0      2.87
+full-17 eco2  note 25  routed        +0.025       0.000     +0.021      n/a       0      2.87
 ============  =======  ============  ===========  ========  ==========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -241,6 +241,6 @@ with the session, and revision 2 was not signed off.
 
 Note 25: full-17 rebuilt both revisions on full-16's base with the patch
 stage of commit 15e7b9e and the ECO repair of commit 49d6b27, in the
-project's build folder (runs/full-17.rst). Revision 1's WNS and hold are
-sign-off's: **SIGNOFF PASS mcd-eco1 (30 checks)**. Revision 2's row gives
-its repair stage's figures on the saved route.
+project's build folder (runs/full-17.rst). WNS and hold are
+sign-off's: **SIGNOFF PASS mcd-eco1 (30 checks)** and, after a stale
+frozen exception was taken out, **SIGNOFF PASS mcd-eco2 (30 checks)**.

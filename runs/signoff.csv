@@ -31,16 +31,16 @@ mcd-eco1,timed_endpoints,80496
 mcd-eco1,wire_length_um,8.02144e+06
 mcd-eco2,bench_cell_interval_cycles,16
 mcd-eco2,bench_first_word_cycles,12
-mcd-eco2,cell_area_um2,2.02617e+06
+mcd-eco2,cell_area_um2,2.04676e+06
 mcd-eco2,core_area_um2,5.60481e+06
 mcd-eco2,die_area_um2,5.71393e+06
-mcd-eco2,excepted_endpoints,9852
+mcd-eco2,excepted_endpoints,9940
 mcd-eco2,exceptions,10
-mcd-eco2,hold_slack_ns,0.029145
+mcd-eco2,hold_slack_ns,0.021397
 mcd-eco2,max_delays_ns,7.3
 mcd-eco2,period_ns,7.3
-mcd-eco2,power_mw,121.73
-mcd-eco2,setup_slack_ns,0.101338
-mcd-eco2,synth_cells,80049
-mcd-eco2,timed_endpoints,80076
-mcd-eco2,wire_length_um,7.99871e+06
+mcd-eco2,power_mw,121.819
+mcd-eco2,setup_slack_ns,0.024933
+mcd-eco2,synth_cells,81234
+mcd-eco2,timed_endpoints,80526
+mcd-eco2,wire_length_um,8.03456e+06

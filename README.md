@@ -65,12 +65,12 @@ gained 13.4 fF to a patch net routed alongside it. From commit 49d6b27 on,
 the ECO repair reads electrical limits and clock-pin slew as the closure
 does, and routes patch nets that couple to a slow clock leaf away from it
 (doc/design_review.rst, C21). Run full-17 (runs/full-17.rst) rebuilt both
-revisions on full-16's base in the build folder. Revision 1 is signed
+revisions on full-16's base in the build folder, and both are signed
 off: **SIGNOFF PASS mcd-eco1 (30 checks)**, setup +0.031 ns, hold
-+0.024 ns, power 121.733 mW, clock-pin slew 141.2 ps at typ. Revision 2's
-sign-off had not ended at this commit. runs/signoff.csv holds full-16's
-figures for the base, full-17's for revision 1 and release 1.2's for
-revision 2. The three levels of the mended RTL have not yet been signed
++0.024 ns, power 121.733 mW, and **SIGNOFF PASS mcd-eco2 (30 checks)**,
+setup +0.025 ns, hold +0.021 ns, power 121.819 mW. runs/signoff.csv
+holds full-16's figures for the base and full-17's for the revisions.
+The three levels of the mended RTL have not yet been signed
 off in one clean-checkout `make signoff`, and the hand-off views, size
 classes and power table are release 1.2's.
 
@@ -232,9 +232,8 @@ Closed:
 Open:
 
 - the mended RTL of main is signed off for the base (full-16) and for
-  revision 1 on that base (full-17), neither in a clean-checkout run, so
-  release 1.2 does not carry the mends. Revision 2 on that base is built
-  and its sign-off had not ended at this commit. A clean-checkout
+  both revisions on that base (full-17), but not in one clean-checkout
+  run, so release 1.2 does not carry the mends. A clean-checkout
   `make signoff` of main is still owed. The ECO repair's reroute of patch
   nets away from a slow clock leaf (C21) has not yet been called on by
   any run;
