@@ -227,11 +227,12 @@ scan_out[6:0]                       clk      3.458 to 4.178   1.509 to 1.776
 scan_out[7]                         reg_clk  1.249 to 1.249   0.516 to 0.516
 ==================================  =======  ===============  ===============
 
-The tables were read from the Liberty views by a probe script (setup and
-hold as the larger of the rise and fall constraint, clock-to-output as the
-larger of the rise and fall delay interpolated at 20 fF), which gives the
-figures that these notes carried for release 1.1 to the last digit when
-run on release 1.1's views. The chip's
+The tables are read from the Liberty views by ``make handoff-ports``
+(scripts/port_timing.py), which takes setup and hold as the larger of the
+rise and fall constraint and clock-to-output as the larger of the rise and
+fall delay, interpolated at 20 fF in the load index. The views carry scalar
+constraints and delays indexed by load alone, so no input transition is
+chosen. The chip's
 tree must balance the block by its insertion delay. The largest hold at the
 pins (2.045 ns slow, 0.954 ns fast) is then shorter than the block's
 earliest register insertion at the same corner (2.250 and 1.053 ns,

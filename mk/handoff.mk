@@ -162,3 +162,46 @@ handoff-bad: handoff-base
 	 ! grep -q "WARNING" $(HANDOFF_BAD)/logs/reread_spef.log || \
 	 { tail $(HANDOFF_BAD)/logs/reread_spef.log; echo "handoff-bad: the missing parasitics of $$(cat $(HANDOFF_BAD_NET)) were not the reason"; exit 1; }
 	@echo "handoff-bad: failed as expected"
+
+# ==============================================================================
+# Port timing
+# ==============================================================================
+# The port tables of doc/integration.rst section 5, from one revision's
+# Liberty views. The views are read as they are and never remade here, so a
+# revision without them stops at its first missing file.
+PORTS_REVISION ?= base
+PORTS_LOAD     ?= 20
+PORTS_VIEWS    := $(HANDOFF)/$(PORTS_REVISION)
+PORTS_BAD      := $(HANDOFF)/bad-ports
+
+.PHONY: handoff-ports handoff-ports-bad
+
+handoff-ports:
+	@mkdir -p $(PORTS_VIEWS)
+	@python3 scripts/port_timing.py --load $(PORTS_LOAD) $(PORTS_VIEWS)/mcd_slow.lib $(PORTS_VIEWS)/mcd_fast.lib \
+	    > $(PORTS_VIEWS)/ports.txt 2>&1; \
+	    status=$$?; cat $(PORTS_VIEWS)/ports.txt; exit $$status
+
+# Damaged copies of the slow view, each read with the good fast view: one
+# without pin xbus_in[17], one where tx_ready[3] keeps its pin but loses its
+# timing groups, and one cut 30 lines before its end. Each must fail, and for
+# its own reason.
+define ports_bad
+	@if python3 scripts/port_timing.py $(PORTS_BAD)/$(1).lib $(PORTS_VIEWS)/mcd_fast.lib > $(PORTS_BAD)/$(1).log 2>&1; then \
+	    cat $(PORTS_BAD)/$(1).log; echo "handoff-ports-bad: $(1) passed a damaged view"; exit 1; \
+	fi
+	@grep -q "$(2)" $(PORTS_BAD)/$(1).log || \
+	 { tail -n 5 $(PORTS_BAD)/$(1).log; echo "handoff-ports-bad: $(1) did not fail on '$(2)'"; exit 1; }
+	@echo "handoff-ports-bad: $(1) failed as expected: $$(grep -m1 "$(2)" $(PORTS_BAD)/$(1).log | cut -c1-160)"
+endef
+
+handoff-ports-bad:
+	@rm -rf $(PORTS_BAD) && mkdir -p $(PORTS_BAD)
+	sed '/^    pin("xbus_in\[17\]") {$$/,/^    }$$/d' $(PORTS_VIEWS)/mcd_slow.lib > $(PORTS_BAD)/no_pin.lib
+	sed '/^    pin("tx_ready\[3\]") {$$/,/^    }$$/{/^      timing() {$$/,/^      }$$/d}' \
+	    $(PORTS_VIEWS)/mcd_slow.lib > $(PORTS_BAD)/no_arcs.lib
+	head -n -30 $(PORTS_VIEWS)/mcd_slow.lib > $(PORTS_BAD)/cut.lib
+	$(call ports_bad,no_pin,inputs xbus_in: no pin xbus_in\[17\]$$)
+	$(call ports_bad,no_arcs,inputs tx_ready: tx_ready\[3\] has no setup arc to clk$$)
+	$(call ports_bad,cut,line [0-9]*: the file ends inside this [a-z_]* group$$)
+	@echo "handoff-ports-bad: every damaged view failed as expected"

@@ -315,9 +315,9 @@ start database on their own folders. `make eco-compare-bad` and
 (flow/scripts/eco_patch.py) fail on bad input, and `make handoff-bad` that the
 view check does.
 
-Four tools serve the power and area work. None is a sign-off check, and each
-has a bad case that must fail (`make classes-bad`, `make power-screen-bad`,
-`make hold-endpoints-bad`):
+Five tools serve the power, area and hand-off work. None is a sign-off
+check, and each has a bad case that must fail (`make classes-bad`,
+`make power-screen-bad`, `make hold-endpoints-bad`, `make handoff-ports-bad`):
 
 | Target           | Output                                                           |
 |------------------|------------------------------------------------------------------|
@@ -326,6 +326,7 @@ has a bad case that must fail (`make classes-bad`, `make power-screen-bad`,
 | buffer-origins   | buffers, inverters and delay cells by the stage and reason that inserted them |
 | power-screen     | power of a placed, tree or routed database at the workload, simulated on its own netlist (an estimate at the typical corner) |
 | hold-endpoints   | hold cells by endpoint class, with the hold and setup slack through each |
+| handoff-ports    | setup and hold of each input group and clock-to-output of each output group at 20 fF, slow and fast, from a revision's Liberty views (doc/integration.rst section 5) |
 
 Static IR drop is measured by `signoff` itself, with the feed points of the
 chip's TopMetal2 grid under [power] in signoff/mcd.toml and the locked bar of
