@@ -77,6 +77,7 @@ full-15       note 23  routed        +0.127       0.000     +0.029      0       
 full-16       note 24  routed        +0.107       0.000     +0.030      0         0      2.87
 full-17 eco1  note 25  routed        +0.031       0.000     +0.024      n/a       0      2.87
 full-17 eco2  note 25  routed        +0.025       0.000     +0.021      n/a       0      2.87
+full-18       note 26  routed        +0.107       0.000     +0.030      0         0      2.87
 ============  =======  ============  ===========  ========  ==========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -244,3 +245,9 @@ stage of commit 15e7b9e and the ECO repair of commit 49d6b27, in the
 project's build folder (runs/full-17.rst). WNS and hold are
 sign-off's: **SIGNOFF PASS mcd-eco1 (30 checks)** and, after a stale
 frozen exception was taken out, **SIGNOFF PASS mcd-eco2 (30 checks)**.
+
+Note 26: full-18 is one clean-checkout ``make signoff`` of commit
+2f34d28 (runs/full-18.rst). WNS and hold are sign-off's: **SIGNOFF PASS
+mcd (29 checks)**. The machine was replaced before the revisions' verdicts
+were read, so the run gives none for them. Its databases were byte for
+byte full-16's (base) and full-17's (revisions).
