@@ -78,6 +78,9 @@ full-16       note 24  routed        +0.107       0.000     +0.030      0       
 full-17 eco1  note 25  routed        +0.031       0.000     +0.024      n/a       0      2.87
 full-17 eco2  note 25  routed        +0.025       0.000     +0.021      n/a       0      2.87
 full-18       note 26  routed        +0.107       0.000     +0.030      0         0      2.87
+full-19       note 27  routed        +0.107       0.000     +0.030      0         0      2.87
+full-19 eco1  note 27  routed        +0.031       0.000     +0.024      n/a       0      2.87
+full-19 eco2  note 27  routed        +0.025       0.000     +0.021      n/a       0      2.87
 ============  =======  ============  ===========  ========  ==========  ========  =====  ===========
 
 \* Yosys with the slow Liberty and OpenROAD repair at zero wire load.
@@ -251,3 +254,9 @@ Note 26: full-18 is one clean-checkout ``make signoff`` of commit
 mcd (29 checks)**. The machine was replaced before the revisions' verdicts
 were read, so the run gives none for them. Its databases were byte for
 byte full-16's (base) and full-17's (revisions).
+
+Note 27: full-19 is release 1.3, one clean-checkout ``make signoff`` of
+commit ee8b799, whose revisions were built on its own base in the same run
+(runs/full-19.rst). WNS and hold are sign-off's: **SIGNOFF PASS mcd (29
+checks), mcd-eco1 (30) and mcd-eco2 (30)**. Every recorded figure equals
+full-16's (base) and full-17's (revisions).
