@@ -16,13 +16,13 @@ given in *Multicast Distributor Specification*, and their ports and registers in
 *Multicast Distributor Ports and Registers*.
 
 The figures in these notes were measured on the routed databases of run
-full-13, release 1.2 (a clean checkout of commit 82a4702), in which sign-off
+full-19, release 1.3 (a clean checkout of commit ee8b799), in which sign-off
 passed the base and both revisions (SIGNOFF PASS), unless a section names
-another run. Release 1.2 has the RTL, floorplan, pins and supply straps of
-release 1.1 (run full-09, commit 9e33fcd) and release 1.0 (run full-08);
-its clock tree, hold cells and routes are new. Run full-06 is the earlier
-layout of the same RTL with the same floorplan and pins. The open items are
-in section 10.
+another run. Release 1.3 has the floorplan, pins and supply straps of
+releases 1.0 to 1.2 (runs full-08, full-09 and full-13). Its RTL mends
+three faults seen at the ports of release 1.2, and its placement, clock
+tree and routes are new. Run full-06 is an earlier layout with the same
+floorplan and pins. The open items are in section 10.
 
 
 2. Pins
@@ -90,17 +90,17 @@ coarser chip grid, or fewer vias at the crossings, adds to the block's drop.
 The straps above are 65 um apart, well clear of the kit's TopMetal2 spacing
 rule for wide lines that run side by side (TM2.bR, 5 um).
 
-Sign-off's static analysis of run full-13 gave the worst drops below, at a
-total power of 121.6 mW (release 1.1: 1.24 mV on VDD and 1.34 mV on VSS at
-136.4 mW). That power was computed at the typical corner from
+Sign-off's static analysis of run full-19 gave the worst drops below, at a
+total power of 121.7 mW (release 1.2: 1.33 mV on VDD and 1.41 mV on VSS at
+121.6 mW). That power was computed at the typical corner from
 the activity of the bench's workload run without cell delays, so the drops are
 estimates.
 
 =====  ==========  ==============  ===============
 Net    Worst drop  Share of 1.2 V  Block's share
 =====  ==========  ==============  ===============
-VDD    1.33 mV     0.11%           2%
-VSS    1.41 mV     0.12%           2%
+VDD    1.04 mV     0.09%           2%
+VSS    1.59 mV     0.13%           2%
 =====  ==========  ==============  ===============
 
 
@@ -118,8 +118,8 @@ reg_clk  reg_clk   40 ns      40 ns      register port only, asynchronous
                                          to clk
 =======  ========  =========  =========  ====================================
 
-The clock insertion delay was measured on the base database of run full-13
-(release 1.2), with the SPEF of each corner, in a session with that corner
+The clock insertion delay was measured on the base database of run full-19
+(release 1.3), with the SPEF of each corner, in a session with that corner
 alone (``make handoff``). It runs from an ideal
 edge at the clock pin to the clock pins of the registers and SRAMs, without
 derates, as the Liberty views carry it. Min is the earliest arrival and max
@@ -128,15 +128,16 @@ the latest, in ns.
 ========  =========  ======  ========  ========  ========  ========
 Clock     Sinks      Pins    Slow min  Slow max  Fast min  Fast max
 ========  =========  ======  ========  ========  ========  ========
-core_clk  registers  16,832  2.250     2.960     1.053     1.311
-core_clk  SRAMs      10      2.081     2.312     0.920     1.039
-reg_clk   registers  83      0.385     0.399     0.172     0.189
+core_clk  registers  16,922  2.473     3.174     1.105     1.416
+core_clk  SRAMs      10      2.256     2.522     1.023     1.120
+reg_clk   registers  83      0.978     0.998     0.431     0.438
 ========  =========  ======  ========  ========  ========  ========
 
-The register range includes the two free-count registers whose clocks the
-block's closure stage delays on purpose (useful skew, runs/full-11.rst).
-Release 1.1's tree, with larger leaf buffers, gave 2.177 to 2.613 ns at
-the slow corner.
+The register range includes the capture registers whose clocks the
+block's closure stage delays on purpose (useful skew, runs/full-16.rst).
+reg_clk's ungated registers are delayed to meet those behind the register
+port's clock gate, so its insertion is about 1 ns at the slow corner
+(release 1.2: 0.39 ns).
 
 The SRAMs are clocked ahead of the registers around them on purpose
 (*Multicast Distributor Specification*, section 9.3). The Liberty views give
@@ -174,8 +175,10 @@ reset also holds reg_ack low until it has been released in the reg_clk domain.
 The port budgets below are the specification's. They are given at the block's
 pins with a sg13g2_buf_4 driving each input and 20 fF on each output, and they
 count from the mean clock arrival at the block's registers. Sign-off measured
-that mean for core_clk at 2.959 ns at the slow corner and 1.275 ns at the fast
-one in run full-13 (2.711 and 1.172 ns in release 1.0 and 1.1), with the constraints' driver at clk and their derates. The
+that mean for core_clk at 3.064 ns at the slow corner and 1.327 ns at the fast
+one in run full-19 (2.959 and 1.275 ns in release 1.2), and for reg_clk at
+1.076 and 0.463 ns, with the constraints' driver at the clock pin and the
+derates. The
 hand-off SDC names the register nearest the mean as the reference pin of each
 budget.
 
@@ -197,20 +200,20 @@ reg_rst_n are bounded at 7.3 ns from the pin to every register they reach,
 with no hold check. scan_en and test_mode are static in each mode.
 
 The Liberty views turn these constraints into times at the pins. The worst
-figures of run full-13's base views are given below in ns, counted from the edge at the
+figures of run full-19's base views are given below in ns, counted from the edge at the
 block's clock pin, so they contain the insertion delay of section 4. Setup and
 hold are the largest over the pins of a group.
 
 ==================================  =======  ==========  =========  ==========  =========
 Inputs                              Clock    Setup slow  Hold slow  Setup fast  Hold fast
 ==================================  =======  ==========  =========  ==========  =========
-rx_data, rx_valid, rx_sof, rx_eof   clk      0.733       2.045      0.062       0.948
-tx_ready                            clk      0.790       1.999      0.180       0.954
-xbus_in                             clk      -1.549      1.859      -0.774      0.875
-reg_req, reg_we, reg_addr,          reg_clk  0.138       0.081      0.015       0.057
+rx_data, rx_valid, rx_sof, rx_eof   clk      0.509       2.088      0.020       0.977
+tx_ready                            clk      0.692       2.059      0.127       0.967
+xbus_in                             clk      -1.393      2.186      -0.702      0.972
+reg_req, reg_we, reg_addr,          reg_clk  0.166       0.646      0.023       0.293
 reg_wdata
-scan_in[6:0]                        clk      -1.392      1.948      -0.706      0.932
-scan_in[7]                          reg_clk  0.395       -0.244     0.094       -0.040
+scan_in[6:0]                        clk      -1.445      2.082      -0.712      0.961
+scan_in[7]                          reg_clk  -0.490      0.602      -0.244      0.284
 ==================================  =======  ==========  =========  ==========  =========
 
 The clock-to-output times at 20 fF are given below as a range over the pins
@@ -219,12 +222,12 @@ of each group.
 ==================================  =======  ===============  ===============
 Outputs                             Clock    Slow             Fast
 ==================================  =======  ===============  ===============
-rx_ready                            clk      3.317 to 3.852   1.456 to 1.627
-tx_data, tx_valid, tx_sof, tx_eof   clk      3.005 to 4.087   1.337 to 1.721
-xbus_out                            clk      3.171 to 3.636   1.411 to 1.561
-reg_ack, reg_rdata                  reg_clk  0.949 to 1.348   0.398 to 0.536
-scan_out[6:0]                       clk      3.458 to 4.178   1.509 to 1.776
-scan_out[7]                         reg_clk  1.249 to 1.249   0.516 to 0.516
+rx_ready                            clk      3.319 to 3.831   1.460 to 1.628
+tx_data, tx_valid, tx_sof, tx_eof   clk      3.152 to 4.414   1.394 to 1.812
+xbus_out                            clk      3.174 to 3.623   1.404 to 1.550
+reg_ack, reg_rdata                  reg_clk  1.530 to 1.703   0.651 to 0.712
+scan_out[6:0]                       clk      3.429 to 4.213   1.496 to 1.856
+scan_out[7]                         reg_clk  1.763 to 1.763   0.734 to 0.734
 ==================================  =======  ===============  ===============
 
 The tables are read from the Liberty views by ``make handoff-ports``
@@ -234,17 +237,17 @@ fall delay, interpolated at 20 fF in the load index. The views carry scalar
 constraints and delays indexed by load alone, so no input transition is
 chosen. The chip's
 tree must balance the block by its insertion delay. The largest hold at the
-pins (2.045 ns slow, 0.954 ns fast) is then shorter than the block's
-earliest register insertion at the same corner (2.250 and 1.053 ns,
-section 4), so it is met by data that changes after the chip's own clock
+pins (2.186 ns slow, 0.977 ns fast) is then shorter than the block's
+earliest register insertion at the same corner (2.473 and 1.105 ns,
+section 4), and the same holds for reg_clk (0.646 against 0.978 ns slow), so it is met by data that changes after the chip's own clock
 edge. The Liberty views
 carry no derate. The block was signed off with 5% early and late on cells and
 nets, and the chip applies its own.
 
-Inside the block the smallest hold margin is 30 ps at the fast corner, at a
-scan input of a receive entry register, and 35 ps at the slow corner, at
-bank 2's SRAM data pin A_DIN[30] (run full-13; 9 ps at the bank SRAMs' data
-pins in release 1.1). It is met at the block's own sign-off, but a chip
+Inside the block the smallest hold margin of the base is 30 ps at the fast
+corner, at a room register of output 3's descriptor queue, and 45 ps at
+the slow corner, at bank 7's SRAM (run full-19). Revisions 1 and 2 read 24
+and 21 ps at the fast corner, at a saved-tag register of receive lane 0. It is met at the block's own sign-off, but a chip
 that times the block flat, with its own clock at clk, can read a few
 picoseconds less there and should check those pins.
 
@@ -311,11 +314,11 @@ cycles the frames that start at an output hold at most max(DEPTH, 1) + 33 +
 n x RATE / 65536 cells. At RATE 0 the bucket never counts as full, so a frame
 of more than max(DEPTH, 1) cells waits for a RATE above 0. Unpaced outputs
 and the first-word latency do not change. The revision adds 120 gates and no
-flop in run full-13, and it awaits the display vendor's approval
+flop in run full-19, and it awaits the display vendor's approval
 of its receive FIFO depth.
 
 Revision 2 adds the five RESERVE flops in the core domain, loaded through an
-enable so that the clock tree stays as it is, and 41 gates in run full-13.
+enable so that the clock tree stays as it is, and 44 gates in run full-19.
 The chip integrator must supply the list of priority routes. A
 reserve of at least 22 units (176 cells) guarantees that non-priority traffic
 cannot make a priority frame wait for cells (*Multicast Distributor
@@ -332,8 +335,8 @@ the views without starting any flow stage. A
 revision whose final files are missing stops the target with make's "No rule
 to make target" message. ``make handoff HANDOFF_REVISIONS=base`` writes the
 base alone. Every OpenROAD session is single-threaded, and none took more than
-2.7 GB in full-13, where each revision's views took 7 minutes (9 in
-full-09). The files
+2.8 GB in full-19, where the base's views took 11 minutes and both
+revisions' 7 minutes side by side, each beside a sign-off run. The files
 are listed below with their sizes for the base of run
 full-06.
 
@@ -385,16 +388,16 @@ check fails the target unless all of the following hold:
 
 The physical netlist, the function-mode SDC and each corner's SPEF are then
 read back in a session of their own, and any warning fails the target, as
-does a net with loads but without parasitics. The views of full-13 read
+does a net with loads but without parasitics. The views of full-19 read
 back with every net annotated and with the slack below. The slow corner's
 setup slack of each revision is sign-off's to within 1 ps.
 
 ==========  ==============  =============  ==============  =============
 Revision    Setup slow      Hold slow      Setup fast      Hold fast
 ==========  ==============  =============  ==============  =============
-base        +0.106 ns       +0.035 ns      +2.915 ns       +0.030 ns
-eco1        +0.079 ns       +0.037 ns      +2.913 ns       +0.030 ns
-eco2        +0.101 ns       +0.036 ns      +2.913 ns       +0.029 ns
+base        +0.107 ns       +0.045 ns      +2.785 ns       +0.030 ns
+eco1        +0.031 ns       +0.045 ns      +2.785 ns       +0.024 ns
+eco2        +0.025 ns       +0.045 ns      +2.785 ns       +0.021 ns
 ==========  ==============  =============  ==============  =============
 
 Note that mcd.v must not be timed against the SPEF. Without the diodes that
@@ -410,21 +413,20 @@ IR drop of each revision are recorded with its sign-off run.
 10. Open items
 ==============
 
-The following items are open at release 1.2 (run full-13), in which the
+The following items are open at release 1.3 (run full-19), in which the
 base and both revisions pass their whole sign-off runs (SIGNOFF PASS mcd,
 mcd-eco1 and mcd-eco2).
 
-- The project's own skew check reads 0.770 ns at the slow corner against
-  0.30 ns (0.438 ns typical, 0.276 ns fast) on the base, 0.764 ns on
-  revision 1 and 0.765 ns on revision 2, which keep its tree. Two
-  free-count registers of the buffer manager are clocked late on purpose;
-  without them the spread is 0.626 ns. Section 4 gives the insertion
-  delays that the chip must balance.
-- The smallest hold margin inside the block is 30 ps (section 5).
-- The ECO routes rewire base nets that the patch does not touch (244 in
-  revision 1, 116 in revision 2, counted by eco-compare), so
-  the revisions' base paths differ slightly from the base's. Holding those
-  wires in the router left the patch with 95 router errors
-  (runs/hold-01.rst).
+- The project's own skew check reads 0.758 ns at the slow corner against
+  0.30 ns (0.472 ns typical, 0.326 ns fast) on the base, and 0.756 ns on
+  each revision, which keep its tree. Some capture registers are clocked
+  late on purpose. Section 4 gives the insertion delays that the chip must
+  balance.
+- The smallest hold margin inside the block is 21 ps, on revision 2
+  (section 5).
+- The ECO routes rewire base nets that the patch does not touch (228 in
+  revision 1, 73 in revision 2, counted by eco-compare), so the revisions'
+  base paths differ slightly from the base's. Holding those wires in the
+  router left the patch with 95 router errors (runs/hold-01.rst).
 - Revision 1 awaits the display vendor's approval, and revision 2 the chip's
   list of priority routes (section 8).

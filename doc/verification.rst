@@ -190,7 +190,7 @@ and a bit of the next-frame route's mask), which the last parts of
    * - Location
      - Mutation
      - Reason it is not caught
-   * - rtl/tx_scheduler.v:296
+   * - rtl/tx_scheduler.v:298
      - release_write[1] stuck at 0 for release_entry0
      - Needs three cells in a reader's release list, which never holds more
        than two
@@ -208,7 +208,7 @@ and a bit of the next-frame route's mask), which the last parts of
      - spent[22] inverted
      - A paced start needs at least one cell of credit, so spent is never
        negative
-   * - rtl/tx_scheduler.v:294
+   * - rtl/tx_scheduler.v:296
      - release_push stuck at 1 for release_entry3
      - Needs four cells in a reader's release list, which never holds more
        than two
@@ -546,15 +546,10 @@ case cannot pass without being tested. The pacing cases fail when fewer than
 8.3 Results
 -----------
 
-The runs were made with ``signoff run signoff/mcd_eco1.toml --only
-design,bench,mutants,coverage -j 2`` and the same command on
-``signoff/mcd_eco2.toml``, on the sources from ``make eco1-source`` and
-``make eco2-source`` with the amended revision 1. Every run passes on both
-revisions. Revision 1 was run again with ``-j 3`` after its pacer test was
-amended to the form of section 13 of the specification and the RATE 0 case was
-added, and revision 2 with ``-j 3`` on the revision that holds RESERVE in
-FREE_COUNT, on top of that revision 1. Their columns and the figures below
-come from those runs.
+The figures below come from the sign-off runs of release 1.3 (run full-19),
+whose design, bench, mutants and coverage checks ran on the sources of
+``make eco1-source`` and ``make eco2-source``. Every run passes on every
+level.
 
 ======================================  ===========  ===========  ===========
 Figure                                  Base         Revision 1   Revision 2
@@ -563,15 +558,15 @@ Cycles per cell, slowest port           16           16           16
 First-word latency                      12 cycles    12 cycles    12 cycles
 Mutants caught, all (bar 26 of 30)      26 of 30     27 of 30     27 of 30
 Mutants caught, control (bar 14 of 20)  19 of 20     19 of 20     19 of 20
-Lines covered                           613 of 616   610 of 610   615 of 615
-Branches covered                        279 of 281   277 of 277   280 of 280
-Bench time, twelve runs                 5.5 s        4.9 s        5.6 s
+Lines covered                           671 of 671   671 of 671   676 of 676
+Branches covered                        327 of 328   327 of 328   330 of 331
+Bench time, twelve runs                 8.3 s        5.3 s        6.1 s
 ======================================  ===========  ===========  ===========
 
-The base column repeats sections 3 to 5, except for its bench time, which
-comes from run full-04. The bench figures come from ``workload`` and
-``latency``. Lines and branches exclude the two points of section 5 in both
-revisions.
+The bench figures come from ``workload`` and ``latency``, and the bench time
+is sign-off's rtl_simulation_s. Lines and branches exclude the two points of
+section 5 on every level, and the branch not covered is the one of section 5
+on each.
 
 The pacing cases of ``registers_pacing`` gave the results below.
 
@@ -579,20 +574,20 @@ The pacing cases of ``registers_pacing`` gave the results below.
 Result                                          Revision 1    Revision 2
 ==============================================  ============  ============
 Head cells checked against the bucket           54            54
-Cells debited by the model                      828           821
-Latest start after its credit (limit 19)        16 cycles     15 cycles
-PACE inside a frame, start after repayment      94 cycles     80 cycles
-Stall inside a frame, start after repayment     41 cycles     25 cycles
+Cells debited by the model                      828           828
+Latest start after its credit (limit 19)        16 cycles     16 cycles
+PACE inside a frame, start after repayment      95 cycles     93 cycles
+Stall inside a frame, start after repayment     41 cycles     41 cycles
 Small frame at an idle output (limit 31)        9 cycles      9 cycles
 ==============================================  ============  ============
 
 In ``drops`` of revision 2, the model decided 7 admissions and 6 drops in the
-cases at the reserve. In the traffic part it decided 70 admissions and 26 drops,
-and left 5 frames to either outcome.
+cases at the reserve. In the traffic part it decided 54 admissions and 18 drops,
+and left 4 frames to either outcome.
 
 Line numbers below are those of the patched sources. Sign-off's default draw
 leaves the same four survivors in both revisions. Three are the base
-revision's survivors of section 4 (rtl/tx_scheduler.v:294 and :296 and
+revision's survivors of section 4 (rtl/tx_scheduler.v:298 and :296 and
 rtl/sync_cell.v:16). The fourth, rtl/pacer.v:34, inverts a bit of the constant
 in ``spent_over ? limit : spent`` and is the base revision's survivor at
 rtl/pacer.v:30. A start always debits a cell from a credit no higher than the
